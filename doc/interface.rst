@@ -1,0 +1,370 @@
+Wasp-SSE interface
+==================
+
+You connect Wasp-SSE to the SoC through a sample stream in, a sample stream
+out, an APB3 slave with an interrupt, two clocks with their resets, and the
+scan ports. This document gives what is seen at the ports and in the registers,
+fully enough to verify the block from. The model and its arithmetic are in the
+Wasp-SSE specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - Input sample valid
+   * - ``in_ready``
+     - out
+     - 1
+     - ``clk``
+     - Input sample accepted when high with ``in_valid``
+   * - ``in_data``
+     - in
+     - 32
+     - ``clk``
+     - Input sample, two's complement
+   * - ``in_stream``
+     - in
+     - 3
+     - ``clk``
+     - Stream number of the input sample
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - Output sample valid
+   * - ``out_ready``
+     - in
+     - 1
+     - ``clk``
+     - Output sample taken when high with ``out_valid``
+   * - ``out_data``
+     - out
+     - 32
+     - ``clk``
+     - Output sample, two's complement
+   * - ``out_stream``
+     - out
+     - 3
+     - ``clk``
+     - Stream number of the output sample
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB3 control
+   * - ``paddr``
+     - in
+     - 12
+     - ``pclk``
+     - Byte address, bits 1:0 ignored
+   * - ``pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - Write data
+   * - ``prdata``
+     - out
+     - 32
+     - ``pclk``
+     - Read data, valid with ``pready``
+   * - ``pready``
+     - out
+     - 1
+     - ``pclk``
+     - Access completes
+   * - ``pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - Access failed, valid with ``pready``
+   * - ``irq``
+     - out
+     - 1
+     - ``pclk``
+     - Double-error interrupt, level, active high
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in every test mode
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - Scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``, ``pclk``
+     - Scan chain inputs, chain 15 on ``pclk``
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``, ``pclk``
+     - Scan chain outputs, chain 15 on ``pclk``
+
+``test_mode`` and ``scan_en`` are 0 in normal operation.
+
+Sample streams
+--------------
+
+Both streams follow the usual valid/ready rules. A transfer happens in a cycle
+in which valid and ready are both high at the rising edge of ``clk``. Once
+``out_valid`` is high, it stays high with ``out_data`` and ``out_stream``
+unchanged until the transfer. ``in_ready`` never depends on ``in_valid``,
+``in_data`` or ``in_stream``.
+
+``in_ready`` is low while the core is not ready (during and after a core
+reset, until the state banks are filled), while any stream holds two complete
+chunks that the engine has not yet started, and for single cycles while the
+framer is busy with the previous sample. A sample of a stream whose clear is
+pending is accepted and discarded.
+
+Each stream's samples are processed in chunks of 16, and each chunk gives 16
+output samples of that stream, in order. Chunks are processed in the order in
+which they complete at the input, so the outputs of different streams come in
+that order. The first output sample of a stream after a reset or clear belongs
+to the overlap-add of its first frame (see the specification, section Mask,
+decoder and overlap-add). The engine runs only while ``CTRL.RUN`` is 1. When
+``out_ready`` stays low the engine stalls at its next output sample and the
+input backs up.
+
+APB
+---
+
+The slave follows APB3 with wait states. Accesses to the ``ID`` register are
+answered in the ``pclk`` domain with no wait state. Every other register lives
+in the ``clk`` domain, and an access to it waits for the request and
+acknowledge to cross, typically 4 to 6 cycles of ``pclk``. Reads of
+write-only bits return 0. An access to an address that holds no register
+completes with ``pslverr`` and has no effect.
+
+An access to a ``clk``-domain register while the core is not ready completes
+at once with ``pslverr``, raises no request and has no effect. The core is
+ready once ``rst_n`` is released and the state banks are filled.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x57535345
+     - Block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``RUN``, bit 1 ``FILL`` (write 1 to start, reads 0)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0x1
+     - bit 0 ``STOPPED``, bit 1 ``FILL_BUSY``, bit 2 ``DOUBLE``,
+       bit 3 ``SINGLE``
+   * - 0x00C
+     - ``SHIFT``
+     - RW
+     - 0
+     - bits 4:0 ``IN_SHIFT``, bits 11:8 ``OUT_SHIFT``
+   * - 0x010
+     - ``WADDR``
+     - RW
+     - 0
+     - bits 10:0 ``ADDR``, bits 18:16 ``BANK``
+   * - 0x014
+     - ``WDATA``
+     - RW
+     - 
+     - Weight word data, bits 31:0
+   * - 0x018
+     - ``WCHECK``
+     - RO
+     - 0
+     - bits 6:0 stored check and parity bits of the last ``WDATA`` read,
+       bit 8 single error, bit 9 double error in that read
+   * - 0x01C
+     - ``INJECT_DATA``
+     - RW
+     - 0
+     - XOR mask on data bits 31:0 of every ``WDATA`` write
+   * - 0x020
+     - ``INJECT_CHECK``
+     - RW
+     - 0
+     - bits 6:0 XOR mask on stored bits 38:32 of every ``WDATA`` write
+   * - 0x024
+     - ``ECC_COUNT``
+     - RO, write clears
+     - 0
+     - bits 15:0 corrected single errors, bits 31:16 double errors
+   * - 0x028
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - bit 0 enables ``irq`` on ``STATUS.DOUBLE``
+   * - 0x02C
+     - ``CLEAR``
+     - RW
+     - 0
+     - Write 1 to bit ``s`` to clear stream ``s``. A bit reads 1 while
+       that clear is pending
+   * - 0x030
+     - ``CHUNKS``
+     - RO
+     - 0
+     - Number of chunks completed, wrapping
+
+Engine control
+~~~~~~~~~~~~~~
+
+Writing ``CTRL.RUN`` to 1 lets the sequencer take complete chunks. Writing it
+to 0 requests a stop, which takes effect at the next chunk boundary. The
+chunk in process finishes, with all its output samples delivered to the
+output holding register. ``STATUS.STOPPED`` is 1 while ``RUN`` is 0 and no
+chunk is in process. The framer keeps accepting samples while the engine is
+stopped, until the queues are full.
+
+Weight access
+~~~~~~~~~~~~~
+
+Weights are written and read through ``WADDR`` and ``WDATA`` only while
+``STATUS.STOPPED`` is 1 and ``STATUS.FILL_BUSY`` is 0. A write of ``WDATA``
+encodes the data with its check bits, applies the two injection masks and
+writes the word to bank ``BANK`` at ``ADDR``. A read of ``WDATA`` returns the
+corrected data of that word, records its stored check bits and flags in
+``WCHECK``, and counts its error like an engine read. After either access
+``ADDR`` increments by one and wraps from 2047 to 0, and ``BANK`` is unchanged.
+
+A ``WDATA`` access while the engine is not stopped, while a fill is busy, or
+with ``BANK`` above 5 completes with ``pslverr``, does not touch the bank and
+does not advance ``ADDR``. A write of ``CTRL`` with ``FILL`` at 1 while the
+engine is not stopped completes with ``pslverr`` and is ignored as a whole.
+
+Writing ``CTRL.FILL`` while stopped writes zero data with valid check bits
+(all zero) into all 2,048 words of all six banks in 2,048 cycles, with
+``STATUS.FILL_BUSY`` high meanwhile. ``RUN`` writes are accepted during a fill,
+but the engine starts only after it.
+
+Error reporting
+~~~~~~~~~~~~~~~
+
+Every word that the engine or ``WDATA`` reads is checked. A single error sets
+``STATUS.SINGLE`` and counts in ``ECC_COUNT[15:0]``. A double error sets
+``STATUS.DOUBLE`` and counts in ``ECC_COUNT[31:16]``. Both counters saturate at
+0xFFFF. A write of any value to ``ECC_COUNT`` clears both counters and both
+sticky bits. ``irq`` is high while ``STATUS.DOUBLE`` and ``IRQ_ENABLE[0]`` are
+both 1. It follows them through a synchronizer, two or three cycles of
+``pclk`` later.
+
+Stream clear
+~~~~~~~~~~~~
+
+Writing 1 to bit ``s`` of ``CLEAR`` starts a clear of stream ``s``. From the
+write on, samples of stream ``s`` are accepted and discarded. When no chunk of
+stream ``s`` is in process, the clear drops its staged samples and its queued
+chunks, zeroes its 96 inter-state words, its last-sample register and its
+overlap-add carry, and then drops bit ``s`` of ``CLEAR``. From then on the
+stream starts afresh as after a core reset. Output samples of a chunk that
+was already in process are still delivered. A clear of other streams, and the
+engine's work on them, go on meanwhile.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - ``WDATA`` access or ``FILL`` while the engine runs
+     - ``pslverr``, no effect. Software stops the engine and waits for
+       ``STATUS.STOPPED`` first
+   * - ``WDATA`` access during a fill
+     - ``pslverr``, no effect
+   * - Framer read-modify-write and engine access on one state bank
+     - The engine goes first. The framer waits, holding ``in_ready`` low
+   * - Clear of a stream whose chunk is in process
+     - The chunk finishes and its outputs are delivered, then the clear acts
+   * - Clear of a stream with queued chunks
+     - The queued chunks are dropped and never processed
+   * - Two clears, or a clear written again while pending
+     - Each stream's clear acts once. Order between streams is free
+   * - Access to a ``clk``-domain register while the core is not ready
+     - ``pslverr`` at once, no request
+   * - ``RUN`` written 0 and 1 again before the stop took effect
+     - The engine goes on without stopping
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Resets every ``clk``-domain register, the engine, the framer, the
+       queues, the overlap-add carries and the ``clk`` end of the APB
+       handshake, then zero-fills the state banks. The weight banks keep their
+       contents. The ``pclk`` end of the handshake is reset too. An APB access
+       in flight to a ``clk``-domain register completes with ``pslverr``
+   * - ``presetn`` alone
+     - Resets the APB slave, ``irq``'s register and both ends of the APB
+       handshake. Every ``clk``-domain register, the engine and the streams
+       keep running, and no access is repeated or made up
+   * - Both
+     - Every register is reset and the state banks are zero-filled
+
+Each reset must be held low for at least 4 cycles of ``clk`` and 4 cycles of
+``pclk``, with both clocks running. Each is taken by a two-flop synchronizer
+in each domain, so it acts two or three cycles after the pin falls and is
+released two or three cycles after the pin rises. No port accepts a transfer
+while the logic behind it is in reset. ``in_ready`` is low from when the reset
+acts until the state banks are filled. While ``presetn`` is in effect
+``pready`` is low.
+
+After ``rst_n`` rises, ``in_ready`` can rise within 300 cycles of ``clk``
+(release, then the 256-cycle fill). APB accesses to ``clk``-domain registers
+succeed once the ready level has crossed, within 300 cycles of ``clk`` and 4
+cycles of ``pclk``. After ``presetn`` rises alone, the first access may start
+in the fourth ``pclk`` cycle.

@@ -1,0 +1,77 @@
+# Generated test case checks
+
+import filecmp
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+
+import gen_cases
+import wasp_sse_model as model
+
+COMMITTED = Path(__file__).resolve().parents[2] / "tests" / "cases"
+
+
+def relative_files(directory):
+    return sorted(str(path.relative_to(directory)) for path in directory.rglob("*") if path.is_file())
+
+
+def test_generator_is_reproducible(tmp_path):
+    first = tmp_path / "first"
+    second = tmp_path / "second"
+    gen_cases.generate(first, log=print)
+    gen_cases.generate(second, log=lambda text: None)
+    names = relative_files(first)
+    assert names == relative_files(second)
+    for name in names:
+        assert filecmp.cmp(first / name, second / name, shallow=False), name
+
+
+def test_generator_matches_committed_files(tmp_path):
+    assert COMMITTED.is_dir(), "no generated cases in %s" % COMMITTED
+    gen_cases.generate(tmp_path, log=lambda text: None)
+    names = relative_files(tmp_path)
+    assert names == relative_files(COMMITTED)
+    for name in names:
+        assert filecmp.cmp(tmp_path / name, COMMITTED / name, shallow=False), name
+
+
+def test_saturate_case_reaches_every_limit():
+    case = gen_cases.build_cases()[2]
+    assert case.name == "saturate"
+    engine, outputs = gen_cases.run_case(case)
+    for name in gen_cases.REQUIRED_SATURATIONS:
+        print("%s %d" % (name, engine.stats[name]))
+        assert engine.stats[name] > 0, name
+
+
+def test_workload_weights_are_sparse_and_on_live_lanes():
+    words = gen_cases.workload_words(model.LANES, 11)
+    assert len(words) <= 1400
+    layers = model.weight_map(model.LANES)
+    for bank, address, data in words:
+        layer = next(layer for layer in layers if layer.base <= address < layer.base + layer.passes * layer.columns)
+        pass_index = (address - layer.base) // layer.columns
+        for byte, value in enumerate(model.unpack_word(data)):
+            if value:
+                assert pass_index * model.LANES + 4 * bank + byte < layer.rows
+
+
+def test_case_files_are_well_formed():
+    assert COMMITTED.is_dir(), "no generated cases in %s" % COMMITTED
+    for name in ("workload", "short", "saturate", "clear"):
+        folder = COMMITTED / name
+        weights = (folder / "weights.hex").read_text().split()
+        assert weights[-1] == "F00000000000"
+        assert all(len(line) == 12 and int(line[0], 16) < 6 and int(line[1:4], 16) < 2048 for line in weights[:-1])
+        for file_name in ("input.hex", "expected.hex"):
+            lines = (folder / file_name).read_text().split()
+            assert lines[-1] == "F00000000"
+            assert all(len(line) == 9 and line[0] in "01234567E" for line in lines[:-1])
+        assert len((folder / "config.hex").read_text().split()) == 2
+
+
+def test_generator_runs_at_other_lane_counts(tmp_path):
+    for lanes in (16, 20):
+        summaries = gen_cases.generate(tmp_path / str(lanes), log=print, lanes=lanes)
+        assert [summary["outputs"] for summary in summaries] == [256, 48, 64, 176]
