@@ -1,0 +1,223 @@
+# Floorplan procedures
+
+# Instances of a master, each with the unit index found in its name
+# The index is the first number after the unit's name, as in
+# u_weight_bank_3/u_ram or g_bank[3].u_weight_bank/u_ram.
+proc find_units {master_name unit} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} {
+            continue
+        }
+        set name [$inst getName]
+        if {![regexp "${unit}_(\\d+)" $name -> index] && ![regexp {\[(\d+)\\?\][^/]*} $name -> index]} {
+            flow_error "no $unit index in macro name $name"
+        }
+        if {[dict exists $found $index]} {
+            flow_error "two macros of $unit $index"
+        }
+        dict set found $index $inst
+    }
+    return $found
+}
+
+# Lowest y at or above a wanted one that puts the macro's pins on the
+# tracks of the given layer
+proc pin_aligned_y {inst orient y_wanted layer_name} {
+    set master [$inst getMaster]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set pitch [to_um [$layer getPitch]]
+    set offset [to_um [$layer getOffset]]
+    set height [to_um [$master getHeight]]
+    set centre ""
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq $layer_name} {
+                    set centre [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+                    break
+                }
+            }
+            break
+        }
+        if {$centre ne ""} {
+            break
+        }
+    }
+    if {$orient in {MX R180}} {
+        set centre [expr {$height - $centre}]
+    }
+    set track_grid [expr {$offset - $centre}]
+    set steps [expr {ceil(($y_wanted - $track_grid) / $pitch - 1e-9)}]
+    return [format %.3f [expr {$track_grid + $steps * $pitch}]]
+}
+
+# Place one macro, fixed, at a corner position in microns
+proc put_macro {inst x y orient} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    puts [format "placed %-32s %-4s at %9.3f %9.3f" [$inst getName] $orient $x $y]
+}
+
+# Remove the rows inside a box and keep the pieces of each row beside it
+proc cut_rows_in_box {x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set box_x0 [to_dbu $x0]
+    set box_y0 [to_dbu $y0]
+    set box_x1 [to_dbu $x1]
+    set box_y1 [to_dbu $y1]
+    foreach row [$block getRows] {
+        set bounds [$row getBBox]
+        if {[$bounds xMax] <= $box_x0 || [$bounds xMin] >= $box_x1 || [$bounds yMax] <= $box_y0 || [$bounds yMin] >= $box_y1} {
+            continue
+        }
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set y [$bounds yMin]
+        set left_sites [expr {([$bounds xMin] < $box_x0) ? ($box_x0 - [$bounds xMin]) / $site_width : 0}]
+        set right_start [expr {[$bounds xMin] + int(ceil(double($box_x1 - [$bounds xMin]) / $site_width)) * $site_width}]
+        set right_sites [expr {([$bounds xMax] > $right_start) ? ([$bounds xMax] - $right_start) / $site_width : 0}]
+        set left_x [$bounds xMin]
+        odb::dbRow_destroy $row
+        if {$left_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $left_x $y $orient HORIZONTAL $left_sites $site_width
+        }
+        if {$right_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $right_start $y $orient HORIZONTAL $right_sites $site_width
+        }
+    }
+}
+
+# Put a tap at both ends of every row and at most a given distance apart
+# between them. The kit's tap cell also serves as the end cap.
+proc place_row_taps {master_name distance} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set tap_width [$master getWidth]
+    set step [to_dbu $distance]
+    set count 0
+    foreach row [$block getRows] {
+        set bounds [$row getBBox]
+        set site_width [[$row getSite] getWidth]
+        set x0 [$bounds xMin]
+        set x1 [expr {[$bounds xMax] - $tap_width}]
+        if {$x1 < $x0} {
+            continue
+        }
+        set places [list $x0]
+        set pieces [expr {int(ceil(double($x1 - $x0) / $step))}]
+        for {set piece 1} {$piece < $pieces} {incr piece} {
+            set x [expr {$x0 + ($x1 - $x0) * $piece / $pieces}]
+            lappend places [expr {$x0 + (($x - $x0) / $site_width) * $site_width}]
+        }
+        if {$x1 > $x0} {
+            lappend places [expr {$x0 + (($x1 - $x0) / $site_width) * $site_width}]
+        }
+        foreach x $places {
+            set tap [odb::dbInst_create $block $master TAP_[incr count]]
+            $tap setOrient [$row getOrient]
+            $tap setLocation $x [$bounds yMin]
+            $tap setPlacementStatus FIRM
+        }
+    }
+    puts "placed $count taps, at most $distance um apart along every row"
+}
+
+# Group the instances whose names match any of the regular expressions
+# into a region made of the given boxes in microns, leaving out those that
+# an earlier region took
+proc make_region {name boxes patterns} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+    }
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL"} {
+            continue
+        }
+        set inst_name [$inst getName]
+        foreach pattern $patterns {
+            if {[regexp $pattern $inst_name]} {
+                $group addInst $inst
+                incr count
+                break
+            }
+        }
+    }
+    if {$count == 0} {
+        flow_error "region $name holds no cells"
+    }
+    puts "region $name holds $count cells"
+}
+
+# Put each cell of no region into the region that most of its neighbours
+# are in, over nets of at most a given fanout, leaving out the cells whose
+# names match a pattern
+proc join_neighbours {free_pattern max_fanout} {
+    set block [ord::get_db_block]
+    set joined 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            if {[regexp $free_pattern [$inst getName]]} {
+                continue
+            }
+            set votes {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                set others [$net getITerms]
+                if {[llength $others] > $max_fanout} {
+                    continue
+                }
+                foreach other $others {
+                    set group [[$other getInst] getGroup]
+                    if {$group ne "NULL"} {
+                        dict incr votes [$group getName]
+                    }
+                }
+            }
+            if {![dict size $votes]} {
+                continue
+            }
+            set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+            [$block findGroup $best] addInst $inst
+            incr joined
+            incr changed
+        }
+        if {!$changed} {
+            break
+        }
+    }
+    puts "joined $joined cells of no unit to the region of their neighbours"
+}
+
+# Remove every region and group, so that later cells may go anywhere
+proc remove_regions {} {
+    set block [ord::get_db_block]
+    foreach group [$block getGroups] {
+        foreach inst [$group getInsts] {
+            $group removeInst $inst
+        }
+        odb::dbGroup_destroy $group
+    }
+    foreach region [$block getRegions] {
+        odb::dbRegion_destroy $region
+    }
+    puts "removed the placement regions"
+}

@@ -1,0 +1,51 @@
+# Wasp-SSE placement
+
+source [file dirname [info script]]/setup.tcl
+source $flow_root/wasp_sse/scan.tcl
+source $flow_root/lib/timing.tcl
+source $flow_root/lib/floorplan.tcl
+
+load_stage floorplan
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+
+# Global placement in the columns
+# The first placement holds each unit in its column and spreads the cells
+# evenly there. It is driven by wire length alone, because the buffers of a
+# timing-driven placement join no region and would crowd the west strip.
+global_placement -density 0.60
+save_stage global
+remove_regions
+
+# Scan chains stitched by location, with a tree on the enable
+scan_stitch 10.0
+scan_enable_tree
+check_constrained $build_dir/place/unconstrained.txt
+
+# Placement again with the chains and the enable tree
+# Timing repair follows as separate steps, which spend less area on
+# buffers than a timing-driven placement.
+global_placement -incremental -density 0.60
+
+# Port buffers, electrical repair and setup repair
+buffer_ports
+repair_design
+detailed_placement
+estimate_parasitics -placement
+report_timing_summary $build_dir/place/before_repair
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Supplies of the new cells, and the checks of the floorplan again
+global_connect
+check_macros
+check_supplies [list $power_net $ground_net]
+
+# Timing at the slow corner
+estimate_parasitics -placement
+report_timing_summary $build_dir/place
+write_verilog $build_dir/place/$design.v
+save_stage place
