@@ -27,3 +27,7 @@ TOOL_VERSIONS = $(SYNTH_VERSION) / $(PNR_VERSION) / $(EQUIV_VERSION)
 SIM_TOOL := poppy
 SIM_VERSION := $(shell $(SIM_TOOL) --version 2>/dev/null | head -1)
 SIM_FOURSTATE = tools/fourstate.sh
+
+# Scan shift simulation of a netlist: the folder with the chain include,
+# then the sources
+SIM_SCAN_SHIFT = tools/scan_shift.sh
