@@ -5,6 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/wasp_sse.toml
 
 include flow/flow.mk
+include flow/scan.mk
 
 .PHONY: test model-test cases bench reset-check signoff-ci signoff
 

@@ -333,6 +333,16 @@ Where requests meet
      - ``pslverr`` at once, no request
    * - ``RUN`` written 0 and 1 again before the stop took effect
      - The engine goes on without stopping
+   * - ``FILL`` written again during a fill
+     - The fill starts again and ends 2,048 cycles after the last command
+   * - Write to ``ECC_COUNT`` in a cycle in which a read finds an error
+     - The counters and sticky bits clear, and keep that cycle's error
+   * - Write to a read-only register or field
+     - Completes without ``pslverr`` and changes nothing
+   * - ``WDATA`` access cut off by ``presetn``
+     - A write that has reached the ``clk`` domain takes effect. A read
+       still reads and checks the word but leaves ``WCHECK`` and ``ADDR``
+       unchanged
 
 Resets
 ------

@@ -93,6 +93,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 flow-ci:
 	$(FLOW_MAKE) place
 	$(FLOW_MAKE) flow-check
+	$(FLOW_MAKE) scan-shift
+	$(FLOW_MAKE) scan-shift-bad
 	$(FLOW_MAKE) flow-check-bad
 	$(FLOW_MAKE) flow-equivalence
 	$(FLOW_MAKE) flow-early
