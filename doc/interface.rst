@@ -147,8 +147,9 @@ unchanged until the transfer. ``in_ready`` never depends on ``in_valid``,
 
 ``in_ready`` is low while the core is not ready (during and after a core
 reset, until the state banks are filled), while any stream holds two complete
-chunks that the engine has not yet started, and for single cycles while the
-framer is busy with the previous sample. A sample of a stream whose clear is
+chunks that the engine has not yet started, and for a few cycles after each
+accepted sample while the framer stores it (up to 7 cycles for a
+read-modify-write). A sample of a stream whose clear is
 pending is accepted and discarded.
 
 Each stream's samples are processed in chunks of 16, and each chunk gives 16

@@ -1,0 +1,88 @@
+// Multiply-accumulate lane
+
+module mac_lane (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        test_enable,
+  input  logic [7:0]  weight,
+  input  logic [7:0]  activation,
+  input  logic        product_enable,
+  input  logic        accumulate_enable,
+  input  logic        accumulate_start,
+  input  logic        shadow_load,
+  output logic [15:0] result
+);
+
+  logic signed [7:0]  weight_value;
+  logic signed [7:0]  activation_value;
+  logic signed [15:0] product;
+  logic signed [31:0] product_extended;
+  logic signed [31:0] accumulator;
+  logic signed [31:0] accumulator_base;
+  logic               accumulator_fits;
+  logic               product_clk;
+  logic               accumulate_clk;
+  logic               shadow_clk;
+
+  assign weight_value = weight;
+  assign activation_value = activation;
+
+  // Register the product
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_enable),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    if (reset) begin
+      product <= '0;
+    end else begin
+      product <= weight_value * activation_value;
+    end
+  end
+
+  // Accumulate, or start a new sum on the first column
+  assign product_extended = 32'(product);
+  assign accumulator_base = accumulate_start ? 32'sd0 : accumulator;
+
+  clock_gate u_accumulate_gate (
+    .clk         (clk),
+    .enable      (accumulate_enable),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (accumulate_clk)
+  );
+
+  always_ff @(posedge accumulate_clk) begin
+    if (reset) begin
+      accumulator <= '0;
+    end else begin
+      accumulator <= accumulator_base + product_extended;
+    end
+  end
+
+  // Narrow the sum to 16 bits into the shadow register
+  assign accumulator_fits = (accumulator[31:16] == {16{accumulator[31]}});
+
+  clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (shadow_load),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
+    if (reset) begin
+      result <= '0;
+    end else if (accumulator_fits) begin
+      result <= accumulator[16:1];
+    end else begin
+      result <= {accumulator[31], {15{!accumulator[31]}}};
+    end
+  end
+
+endmodule

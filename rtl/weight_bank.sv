@@ -1,0 +1,97 @@
+// Weight bank
+
+module weight_bank (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        test_enable,
+  input  logic        engine_read,
+  input  logic [10:0] engine_address,
+  input  logic        maint_request,
+  input  logic        maint_write,
+  input  logic [10:0] maint_address,
+  input  logic [38:0] maint_word,
+  output logic [38:0] read_word,
+  output logic        read_valid
+);
+
+  logic        chip_enable;
+  logic        write_enable;
+  logic [10:0] address;
+  logic [38:0] write_word;
+  logic        write_load;
+  logic        write_clk;
+  logic [38:0] macro_word;
+  logic        read_pending;
+  logic        capture_clk;
+
+  // Register the request at the macro pins, maintenance first
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      chip_enable <= 1'b0;
+      write_enable <= 1'b0;
+      address <= '0;
+    end else begin
+      chip_enable <= maint_request | engine_read;
+      write_enable <= maint_request & maint_write;
+      address <= maint_request ? maint_address : engine_address;
+    end
+  end
+
+  // Register the write data
+  assign write_load = maint_request & maint_write;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_load),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (reset) begin
+      write_word <= '0;
+    end else begin
+      write_word <= maint_word;
+    end
+  end
+
+  // Macro
+  fakeram7_2048x39 u_ram (
+    .clk     (clk),
+    .ce_in   (chip_enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_word),
+    .rd_out  (macro_word)
+  );
+
+  // Follow the read through the macro
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pending <= 1'b0;
+      read_valid <= 1'b0;
+    end else begin
+      read_pending <= chip_enable & !write_enable;
+      read_valid <= read_pending;
+    end
+  end
+
+  // Capture the read data at the macro pins
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    if (reset) begin
+      read_word <= '0;
+    end else begin
+      read_word <= macro_word;
+    end
+  end
+
+endmodule
