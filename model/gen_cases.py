@@ -13,6 +13,8 @@ import wasp_sse_model as model
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 CASES_DIRECTORY = REPOSITORY / "tests" / "cases"
+RUN_TAG = 0xC
+DRAIN_TAG = 0xD
 CLEAR_TAG = 0xE
 END_TAG = 0xF
 WEIGHTS_END = "F00000000000"
@@ -255,18 +257,117 @@ def clear_case(words):
                 words, 0, 0, events)
 
 
-def run_case(case, lanes=model.LANES, record=False):
+# Last sample of each stream's first chunk in the queue case, with many bits set
+QUEUE_LAST_SAMPLES = (-1, -91, -1, 90, -1, -1, -1, 127)
+
+
+def queue_case(words):
+    rng = random.Random(505)
+    sources = {stream: oscillator(rng, 80, 9000 + 1500 * stream, 1 + stream % 3, 3000) for stream in range(8)}
+
+    # Every stream completes a chunk that ends on a sample with many bits set
+    events = round_robin(sources, range(8), model.CHUNK - 1)
+    for stream in range(8):
+        events.append(("sample", stream, (QUEUE_LAST_SAMPLES[stream] << 8) | rng.randint(0, 255)))
+
+    # Clear an idle stream between the chunks of the others
+    events.append(("drain",))
+    events.append(("clear", 6))
+    events += round_robin(sources, (0, 3, 4, 6), model.CHUNK)
+
+    # Stop, clear the idle stream 6 again and queue a chunk of streams 0, 5, 2 and 7 each
+    events.append(("drain",))
+    events.append(("run", 0))
+    events.append(("clear", 6))
+    events += round_robin(sources, (0, 5, 2, 7), model.CHUNK)
+
+    # Clear streams 5 and 2 each with a second chunk queued behind the others
+    events += round_robin(sources, (5,), model.CHUNK)
+    events.append(("clear", 5))
+    events += round_robin(sources, (2,), model.CHUNK)
+    events.append(("clear", 2))
+
+    # Clear stream 0 with one queued chunk and staged samples
+    events += round_robin(sources, (0,), 5)
+    events.append(("clear", 0))
+
+    # Queue fresh chunks and run
+    events += round_robin(sources, (5, 2, 0, 1), model.CHUNK)
+    events.append(("run", 1))
+
+    # Clear stream 4 while its own chunk is in process and another is queued
+    events.append(("drain",))
+    events += round_robin(sources, (4, 1), model.CHUNK)
+    events.append(("clear", 4))
+    events += round_robin(sources, (3, 4), model.CHUNK)
+    return Case("queue", "Clears of streams with 0, 1 and 2 queued chunks and with a chunk in process",
+                words, 8, 4, events)
+
+
+def run_events(case, lanes=model.LANES, record=False):
+    """Run a case through the model, giving the outputs delivered before each event."""
     engine = model.Engine(lanes, record=record)
     engine.fill()
     engine.load(case.words)
     engine.set_shift(case.in_shift, case.out_shift)
     outputs = []
+    marks = []
+    running = True
+    for event in case.events:
+        marks.append(len(outputs))
+        if event[0] == "sample":
+            engine.accept(event[1], event[2])
+            if running:
+                outputs += engine.process()
+        elif event[0] == "clear":
+            engine.clear(event[1])
+        elif event[0] == "run":
+            running = bool(event[1])
+            if running:
+                outputs += engine.process()
+    return engine, outputs, marks
+
+
+def run_case(case, lanes=model.LANES, record=False):
+    engine, outputs, marks = run_events(case, lanes, record)
+    return engine, outputs
+
+
+def check_event_order(case, lanes):
+    """Require the order of the events to hold at the hardware's pace too.
+
+    The model runs each chunk as soon as it completes, while the hardware
+    queues it. A clear while running must therefore find no queued chunk of
+    its stream: its only chunk since the last full drain must be the first
+    to complete after it, so that it is in process. A stop must follow a
+    full drain, and no sample may wait behind two queued chunks while stopped.
+    """
+    engine = model.Engine(lanes)
+    running = True
+    completions = []
     for event in case.events:
         if event[0] == "sample":
-            outputs += engine.push(event[1], event[2])
-        else:
+            queued = sum(1 for entry in engine.queue if entry[0] == event[1])
+            assert running or all(sum(1 for entry in engine.queue if entry[0] == stream) < 2
+                                  for stream in range(model.STREAMS)), "sample behind a full queue"
+            engine.accept(event[1], event[2])
+            if sum(1 for entry in engine.queue if entry[0] == event[1]) > queued:
+                completions.append(event[1])
+            if running:
+                engine.queue.clear()
+        elif event[0] == "clear":
+            if running:
+                assert event[1] not in completions[1:], "clear of stream %d with a queued chunk" % event[1]
+            completions = [stream for stream in completions if stream != event[1]]
             engine.clear(event[1])
-    return engine, outputs
+        elif event[0] == "run":
+            assert event[1] == 1 or (not completions and running), "stop without a full drain"
+            running = bool(event[1])
+            if running:
+                engine.queue.clear()
+        elif running:
+            # Leave no chunk in process or queued after a drain
+            completions = []
 
 
 def check_clear_case(case, outputs, lanes):
@@ -292,6 +393,64 @@ def check_clear_case(case, outputs, lanes):
             fresh_outputs += fresh.push(2, event[2])
     after_clear = [output for output in outputs if output[0] == 2][model.CHUNK:]
     assert after_clear == fresh_outputs and len(fresh_outputs) == 2 * model.CHUNK
+
+
+def check_queue_case(case, outputs, marks, lanes):
+    # Count the chunks that complete and the clears between the chunks that run of each stream
+    counter = model.Engine(lanes)
+    completed = 0
+    running = True
+    clears_between = [None] * model.STREAMS
+    odd_gaps = set()
+    for event in case.events:
+        if event[0] == "sample":
+            queued = len(counter.queue)
+            counter.accept(event[1], event[2])
+            completed += len(counter.queue) - queued
+        elif event[0] == "clear":
+            counter.clear(event[1])
+            clears_between = [count if count is None else count + 1 for count in clears_between]
+            clears_between[event[1]] = None
+        elif event[0] == "run":
+            running = bool(event[1])
+
+        # Run the queued chunks, noting an odd number of clears since the stream's last chunk
+        if running:
+            for stream, chunk in counter.queue:
+                if clears_between[stream] is not None and clears_between[stream] % 2 == 1:
+                    odd_gaps.add(stream)
+                clears_between[stream] = 0
+            counter.queue.clear()
+    assert odd_gaps >= {0, 1, 3, 4, 7}, odd_gaps
+
+    # Require the clears to drop the five queued chunks of streams 5, 2 and 0
+    assert len(outputs) == model.CHUNK * (completed - 5), (len(outputs), completed)
+
+    # Compare each cleared stream until its next clear with a fresh stream
+    restarted = set()
+    for index, event in enumerate(case.events):
+        if event[0] != "clear":
+            continue
+        stream = event[1]
+        fresh = model.Engine(lanes)
+        fresh.fill()
+        fresh.load(case.words)
+        fresh.set_shift(case.in_shift, case.out_shift)
+        fresh_outputs = []
+        end = len(case.events)
+        for later_index in range(index + 1, len(case.events)):
+            later = case.events[later_index]
+            if later == ("clear", stream):
+                end = later_index
+                break
+            if later[0] == "sample" and later[1] == stream:
+                fresh_outputs += fresh.push(stream, later[2])
+        stop = marks[end] if end < len(case.events) else len(outputs)
+        after_clear = [output for output in outputs[marks[index]:stop] if output[0] == stream]
+        assert after_clear == fresh_outputs, stream
+        if fresh_outputs:
+            restarted.add(stream)
+    assert restarted == {0, 2, 4, 5, 6}, restarted
 
 
 def describe(trace):
@@ -320,18 +479,22 @@ def hex_lines(values, digits):
     return "".join("%0*X\n" % (digits, value) for value in values)
 
 
-def write_case(directory, case, outputs):
+def write_case(directory, case, outputs, marks):
     folder = directory / case.name
     folder.mkdir(parents=True, exist_ok=True)
     weights = "".join("%X%03X%08X\n" % word for word in case.words) + WEIGHTS_END + "\n"
     (folder / "weights.hex").write_text(weights)
     (folder / "config.hex").write_text(hex_lines([case.in_shift, case.out_shift], 8))
     events = []
-    for event in case.events:
+    for event, mark in zip(case.events, marks):
         if event[0] == "sample":
             events.append((event[1] << 32) | (event[2] & model.WORD_MASK))
-        else:
+        elif event[0] == "clear":
             events.append((CLEAR_TAG << 32) | event[1])
+        elif event[0] == "run":
+            events.append((RUN_TAG << 32) | event[1])
+        else:
+            events.append((DRAIN_TAG << 32) | mark)
     (folder / "input.hex").write_text(hex_lines(events, 9) + EVENTS_END + "\n")
     expected = [(stream << 32) | data for stream, data in outputs]
     (folder / "expected.hex").write_text(hex_lines(expected, 9) + EVENTS_END + "\n")
@@ -372,7 +535,11 @@ def readme_text(summaries, saturations, lanes):
         "     - One input event. A tag ``T`` from 0 to 7 is a sample of that",
         "       stream with data ``DDDDDDDD``. Tag ``E`` clears the stream in data",
         "       bits 2 to 0, and you wait until the clear has completed before the",
-        "       next event. The end marker is ``F00000000``.",
+        "       next event. Tag ``D`` waits until the first ``DDDDDDDD`` expected",
+        "       output samples have been delivered. Tag ``C`` writes ``CTRL.RUN``",
+        "       from data bit 0, and after a 0 you wait for ``STATUS.STOPPED``.",
+        "       Each of ``E``, ``D`` and ``C`` first waits until every earlier",
+        "       sample has been accepted. The end marker is ``F00000000``.",
         "   * - ``expected.hex``",
         "     - ``TDDDDDDDD``",
         "     - One output sample of stream ``T`` in the order of the output",
@@ -384,6 +551,21 @@ def readme_text(summaries, saturations, lanes):
         "first chunk of stream 2 completes first and is in process when the clear",
         "is written, so its outputs are delivered and no chunk of stream 2 is",
         "queued at the clear.",
+        "",
+        "The ``queue`` case first ends a chunk of every stream on a sample with",
+        "many bits set and clears the idle stream 6 between those chunks and the",
+        "next ones. It then stops the engine, clears stream 6 again and queues a",
+        "chunk of streams 0, 5, 2 and 7 each. Streams 5 and 2 are each cleared",
+        "after a second chunk has queued behind the others, and stream 0 with one",
+        "queued chunk and staged samples, so the clears drop five queued chunks.",
+        "Fresh chunks follow when the engine runs again. Last, after a drain, a",
+        "chunk of stream 4 completes first, so it is in process when its clear is",
+        "written, with a chunk of stream 1 queued behind it. Streams 0, 1, 3, 4",
+        "and 7 each see an odd number of clears of other streams between two of",
+        "their chunks. The generator checks that the model's order of events",
+        "holds at the hardware's pace. A clear while the engine runs finds no",
+        "queued chunk of its stream, a stop follows a drain, and no sample waits",
+        "behind two queued chunks while the engine is stopped.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -436,7 +618,7 @@ def readme_text(summaries, saturations, lanes):
 def build_cases(lanes=model.LANES):
     words = workload_words(lanes, 11)
     return [workload_case(words), short_case(words), saturate_case(saturate_words(lanes, 33)),
-            clear_case(words)]
+            clear_case(words), queue_case(words)]
 
 
 def generate(directory, statistics=False, log=print, lanes=model.LANES):
@@ -446,7 +628,7 @@ def generate(directory, statistics=False, log=print, lanes=model.LANES):
     saturations = None
     for case in build_cases(lanes):
         log("case %s" % case.name)
-        engine, outputs = run_case(case, lanes, record=statistics)
+        engine, outputs, marks = run_events(case, lanes, record=statistics)
 
         # Check the case's own conditions
         if case.name == "saturate":
@@ -455,10 +637,13 @@ def generate(directory, statistics=False, log=print, lanes=model.LANES):
             saturations = engine.stats
         if case.name == "clear":
             check_clear_case(case, outputs, lanes)
+        if case.name == "queue":
+            check_queue_case(case, outputs, marks, lanes)
 
-        write_case(directory, case, outputs)
+        check_event_order(case, lanes)
+        write_case(directory, case, outputs, marks)
         samples = sum(1 for event in case.events if event[0] == "sample")
-        clears = len(case.events) - samples
+        clears = sum(1 for event in case.events if event[0] == "clear")
         summaries.append({"name": case.name, "purpose": case.purpose, "words": len(case.words),
                           "samples": samples, "clears": clears, "outputs": len(outputs),
                           "in_shift": case.in_shift, "out_shift": case.out_shift})

@@ -38,6 +38,11 @@ module wasp_sse_tb;
   localparam int          READY_CYCLES = 300;
   localparam int          WEIGHT_FILL  = 2048;
 
+  // Tags of the input events
+  localparam logic [3:0] RUN_TAG   = 4'hC;
+  localparam logic [3:0] DRAIN_TAG = 4'hD;
+  localparam logic [3:0] CLEAR_TAG = 4'hE;
+
   // Limits of the bench
   localparam int MAX_WEIGHTS    = 16384;
   localparam int MAX_LINES      = 8192;
@@ -266,7 +271,7 @@ module wasp_sse_tb;
     end
     for (int index = 0; index < input_count; index++) begin
       if (input_file[index][35:32] <= 4'd7) case_streams[input_file[index][34:32]] = 1'b1;
-      else if (input_file[index][35:32] != 4'hE)
+      else if (input_file[index][35:32] < RUN_TAG)
         fail($sformatf("case %s input line %0d has tag %0h", name, index, input_file[index][35:32]));
     end
     for (int index = 0; index < expected_count; index++) begin
@@ -290,6 +295,8 @@ module wasp_sse_tb;
   int          staged [STREAMS];
   int          accepted_total = 0;
   int          input_chunks = 0;
+  int          chunk_order [$];
+  bit          order_check = 1'b0;
 
   // Load the case's expected outputs and clear the counters
   function automatic void arm_expected();
@@ -304,6 +311,12 @@ module wasp_sse_tb;
       expected_queue[expected_file[index][34:32]].push_back(expected_file[index][31:0]);
       expected_total++;
     end
+
+    // Note the stream of each chunk in the order of the output stream
+    chunk_order.delete();
+    for (int index = 0; index < expected_count; index += CHUNK)
+      chunk_order.push_back(int'(expected_file[index][34:32]));
+    order_check = 1'b1;
     output_total = 0;
     chunks_completed = 0;
     chunk_cycles.delete();
@@ -321,6 +334,14 @@ module wasp_sse_tb;
       return;
     end
     index = received[stream];
+
+    // Chunks come out in the order in which they completed at the input
+    if (order_check && index % CHUNK == 0) begin
+      if (chunk_order.size() == 0) fail($sformatf("chunk of stream %0d beyond the model's chunks", stream));
+      else if (chunk_order[0] != int'(stream))
+        fail($sformatf("chunk of stream %0d comes out where the model gives stream %0d", stream, chunk_order[0]));
+      if (chunk_order.size() != 0) void'(chunk_order.pop_front());
+    end
     if (index >= expected_queue[stream].size())
       fail($sformatf("extra output %0d of stream %0d: 0x%08h", index, stream, data));
     else if (data !== expected_queue[stream][index])
@@ -348,12 +369,25 @@ module wasp_sse_tb;
   bit          hold_pending = 1'b0;
   logic [31:0] held_data = '0;
   logic [2:0]  held_stream = '0;
+  bit          end_hold_armed = 1'b0;
+
+  // Modes of out_ready, 0 always ready, 1 random, 2 held low
+  int          out_ready_mode = 0;
+  int          out_ready_percent = 60;
 
   always @(negedge clk) begin
     if (core_reset_acted) begin
       // Record the transfers of the coming edge
       if (in_valid && in_ready) record_input(in_stream);
-      if (out_valid && out_ready) record_output(out_stream, out_data);
+      if (out_valid && out_ready) begin
+        record_output(out_stream, out_data);
+
+        // Stop taking outputs two samples before the end of a chunk
+        if (end_hold_armed && (received[out_stream] + counted[out_stream]) % CHUNK == CHUNK - 2) begin
+          out_ready_mode = 2;
+          end_hold_armed = 1'b0;
+        end
+      end
 
       // No unknown control output
       assert (!$isunknown(in_ready) && !$isunknown(out_valid))
@@ -610,6 +644,9 @@ module wasp_sse_tb;
     progress($sformatf("weight fill done after %0d cycles", cycle - start));
   endtask
 
+  // Weight lines of the loaded case
+  logic [47:0] loaded_weights [$];
+
   // Load the case's shifts and weights as software does
   task automatic program_case();
     int          next_bank = -1;
@@ -621,7 +658,9 @@ module wasp_sse_tb;
     longint      start = cycle;
     fill_weights();
     reg_write(SHIFT_ADDRESS, case_shift());
+    loaded_weights.delete();
     for (int index = 0; index < weight_count; index++) begin
+      loaded_weights.push_back(weight_file[index]);
       bank = int'(weight_file[index][47:44]);
       address = int'(weight_file[index][43:32]);
       data = weight_file[index][31:0];
@@ -710,10 +749,7 @@ module wasp_sse_tb;
     while (inputs_queued != 0) @(inputs_queued);
   endtask
 
-  // 0 always ready, 1 random, 2 held low
-  int out_ready_mode = 0;
-  int out_ready_percent = 60;
-
+  // Drive out_ready by its mode
   initial begin
     forever begin
       clk_drive_point();
@@ -725,12 +761,40 @@ module wasp_sse_tb;
     end
   end
 
+  // Hold the last two samples of a chunk at the output, so that the last one waits behind the one offered
+  task automatic hold_chunk_end(input int hold_cycles);
+    int mode = out_ready_mode;
+    end_hold_armed = 1'b1;
+    while (end_hold_armed) @(end_hold_armed);
+    wait_cycles(hold_cycles);
+    if (!out_valid) fail("no output offered while the end of a chunk is held");
+    progress($sformatf("last two samples of a chunk held for %0d cycles", hold_cycles));
+    out_ready_mode = mode;
+  endtask
+
   // Clear one stream and wait until the clear has acted
   task automatic clear_stream(input int stream);
     progress($sformatf("clearing stream %0d with %0d samples staged", stream, staged[stream] % CHUNK));
     reg_write(CLEAR_ADDRESS, 32'h1 << stream);
     reg_poll(CLEAR_ADDRESS, 32'h1 << stream, 32'h0, "clear");
     staged[stream] = 0;
+  endtask
+
+  // Wait until a number of the case's outputs have been delivered
+  task automatic wait_delivered(input int count);
+    longint last_change = cycle;
+    int     last_total = output_total;
+    while (output_total < count && !feed_stop) begin
+      wait_cycles(64);
+      if (output_total != last_total) begin
+        last_total = output_total;
+        last_change = cycle;
+      end
+      else if (cycle - last_change > longint'(OUTPUT_TIMEOUT)) begin
+        fail($sformatf("drain: outputs stop at %0d of %0d", output_total, count));
+        break;
+      end
+    end
   endtask
 
   // Feed the case's input lines in order
@@ -744,7 +808,19 @@ module wasp_sse_tb;
       if (tag <= 4'd7) send_sample(int'(tag), value);
       else begin
         wait_inputs_taken();
-        if (!feed_stop) clear_stream(int'(value[2:0]));
+        if (feed_stop) break;
+        case (tag)
+          CLEAR_TAG: clear_stream(int'(value[2:0]));
+          DRAIN_TAG: begin
+            wait_delivered(int'(value));
+            progress($sformatf("drained with %0d outputs delivered", output_total));
+          end
+          default: begin
+            progress($sformatf("RUN written %0d", value[0]));
+            reg_write(CTRL_ADDRESS, 32'(value[0]));
+            if (!value[0]) reg_poll(STATUS_ADDRESS, 32'h1, 32'h1, "stop of the case");
+          end
+        endcase
       end
     end
     wait_inputs_taken();
@@ -952,6 +1028,7 @@ module wasp_sse_tb;
     end
     for (int index = 0; index < CHUNK; index++) fresh_expected.push_back(expected_queue[stream][index]);
     other = (stream + 4) % STREAMS;
+    order_check = 1'b0;
     progress($sformatf("clear of stream %0d with a chunk in process and one queued", stream));
 
     // Queue two chunks that the model does not cover
@@ -989,9 +1066,38 @@ module wasp_sse_tb;
     if (counted[stream] != CHUNK) fail("the queued chunk was processed after its clear");
   endtask
 
+  // Clear every stream at once, then run a case from that fresh state
+  task automatic run_after_clear_all(input string name);
+    bit same;
+    progress("clearing all streams");
+    reg_write(CLEAR_ADDRESS, 32'hFF);
+    reg_poll(CLEAR_ADDRESS, 32'hFF, 32'h0, "clear of all streams");
+    read_case(name);
+
+    // Keep the weights when the case shares them
+    same = loaded_weights.size() == weight_count;
+    for (int index = 0; index < weight_count && same; index++) same = loaded_weights[index] == weight_file[index];
+    if (!same) begin
+      reg_write(CTRL_ADDRESS, 32'h0);
+      reg_poll(STATUS_ADDRESS, 32'h1, 32'h1, "stop before loading weights");
+      program_case();
+    end
+    reg_write(SHIFT_ADDRESS, case_shift());
+    start_case();
+
+    // Hold the output before the last two samples of the first four chunks, one cycle longer each time
+    fork
+      for (int round = 0; round < 4; round++) hold_chunk_end(400 + round);
+    join_none
+    wait_outputs(name);
+    check_quiet(4000, name);
+    reg_expect(CLEAR_ADDRESS, 32'hFF, 32'h0, "no clear pending at the end");
+  endtask
+
   task automatic run_clear();
     run_plain("clear");
     run_clear_meets();
+    run_after_clear_all("queue");
   endtask
 
   // Stop and resume
@@ -1247,6 +1353,7 @@ module wasp_sse_tb;
     // Queue a chunk, then fill with RUN written meanwhile
     reg_write(SHIFT_ADDRESS, 32'h0000_0300);
     arm_expected();
+    order_check = 1'b0;
     for (int index = 0; index < 4 * CHUNK; index++) expected_queue[6].push_back(32'h0);
     expected_total = 4 * CHUNK;
     for (int index = 0; index < CHUNK; index++) send_sample(6, $urandom());

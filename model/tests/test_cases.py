@@ -4,6 +4,8 @@ import filecmp
 import sys
 from pathlib import Path
 
+import pytest
+
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 import gen_cases
@@ -31,7 +33,11 @@ def test_generator_matches_committed_files(tmp_path):
     assert COMMITTED.is_dir(), "no generated cases in %s" % COMMITTED
     gen_cases.generate(tmp_path, log=lambda text: None)
     names = relative_files(tmp_path)
-    assert names == relative_files(COMMITTED)
+
+    # Compare the generator's own folders, since other cases share the folder
+    folders = [case.name for case in gen_cases.build_cases()]
+    committed = [name for name in relative_files(COMMITTED) if name == "README.rst" or name.split("/")[0] in folders]
+    assert names == committed
     for name in names:
         assert filecmp.cmp(tmp_path / name, COMMITTED / name, shallow=False), name
 
@@ -59,7 +65,7 @@ def test_workload_weights_are_sparse_and_on_live_lanes():
 
 def test_case_files_are_well_formed():
     assert COMMITTED.is_dir(), "no generated cases in %s" % COMMITTED
-    for name in ("workload", "short", "saturate", "clear"):
+    for name in ("workload", "short", "saturate", "clear", "queue"):
         folder = COMMITTED / name
         weights = (folder / "weights.hex").read_text().split()
         assert weights[-1] == "F00000000000"
@@ -67,11 +73,25 @@ def test_case_files_are_well_formed():
         for file_name in ("input.hex", "expected.hex"):
             lines = (folder / file_name).read_text().split()
             assert lines[-1] == "F00000000"
-            assert all(len(line) == 9 and line[0] in "01234567E" for line in lines[:-1])
+            tags = "01234567CDE" if file_name == "input.hex" else "01234567"
+            assert all(len(line) == 9 and line[0] in tags for line in lines[:-1])
         assert len((folder / "config.hex").read_text().split()) == 2
 
 
 def test_generator_runs_at_other_lane_counts(tmp_path):
     for lanes in (16, 20):
         summaries = gen_cases.generate(tmp_path / str(lanes), log=print, lanes=lanes)
-        assert [summary["outputs"] for summary in summaries] == [256, 48, 64, 176]
+        assert [summary["outputs"] for summary in summaries] == [256, 48, 64, 176, 336]
+
+
+def test_event_order_rejects_what_the_hardware_cannot_follow():
+    chunk = model.CHUNK
+    queued_clear = [("sample", 1, 0)] * chunk + [("sample", 2, 0)] * chunk + [("clear", 2)]
+    early_stop = [("sample", 1, 0)] * chunk + [("run", 0)]
+    full_queue = [("drain",), ("run", 0)] + [("sample", 3, 0)] * (2 * chunk + 1)
+    for events in (queued_clear, early_stop, full_queue):
+        case = gen_cases.Case("order", "", [], 0, 0, events)
+        with pytest.raises(AssertionError):
+            gen_cases.check_event_order(case, model.LANES)
+    allowed = [("drain",)] + [("sample", 4, 0)] * chunk + [("sample", 1, 0)] * chunk + [("clear", 4)]
+    gen_cases.check_event_order(gen_cases.Case("order", "", [], 0, 0, allowed), model.LANES)
