@@ -4,10 +4,14 @@ include = "signoff/wasp_sse.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+final = "build/flow/final"
+synthesized = "build/flow/synth/wasp_sse.v"
+
 [files]
-synth = "build/flow/synth/wasp_sse.v"
-def = "build/flow/final/wasp_sse.def"
-gds = "build/flow/final/wasp_sse.gds"
+synth = "$synthesized"
+def = "$final/wasp_sse.def"
+gds = "$final/wasp_sse.gds"
 
 [[mode]]
 name = "func"
@@ -53,3 +57,23 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.400]
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "every register is a 32-bit word, so the APB byte-address bits 1:0 are ignored"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request_toggle", "u_apb_bridge.acknowledge_toggle", "u_csr.irq_level", "u_mem_init.core_ready"]
+reason = "the toggle request and acknowledge of the APB handshake, the interrupt level and the core-ready level each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_address", "u_apb_bridge.held_write", "u_apb_bridge.held_write_data"]
+reason = "the pclk side holds the access stable while its request is open, and the clk side loads it only after the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_read_data", "u_apb_bridge.held_error"]
+reason = "the clk side holds the answer stable from its acknowledge until the next request, and the pclk side loads it only after the synchronized acknowledge toggle"
