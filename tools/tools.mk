@@ -7,10 +7,12 @@ SYNTH_TOOL := gatesyn
 SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1)
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 
-# Place and route: OpenROAD commands, one script a stage
+# Place and route: OpenROAD commands, one script a stage, and hooks with
+# the tool's own commands that the stages source by name
 PNR_TOOL := laypnr
 PNR_VERSION := $(shell $(PNR_TOOL) -version 2>/dev/null | head -1)
 PNR_RUN = $(PNR_TOOL) -exit
+PNR_HOOKS := tools/hooks
 
 # Messages of synthesis that stop the flow: a constraint that it could not
 # apply or that matches nothing, and a flop that no clock reaches
