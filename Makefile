@@ -7,10 +7,10 @@ CONFIG := signoff/wasp_sse.toml
 include flow/flow.mk
 include flow/scan.mk
 
-.PHONY: test model-test cases bench reset-check signoff-ci signoff
+.PHONY: test model-test cases reset-check reset-check-bad signoff-ci signoff
 
 # Run the continuous-integration checks
-test: model-test signoff-ci flow-ci reset-check
+test: model-test signoff-ci flow-ci reset-check reset-check-bad
 
 # Test the reference model
 model-test:
@@ -32,3 +32,13 @@ reset-check:
 # Rebuild every result and run the whole sign-off
 signoff: place
 	$(SIGNOFF) run $(CONFIG)
+
+# The reset check must fail on an output register that loses its reset
+reset-check-bad:
+	@echo "reset check: planting tests/faults/lost_output_reset.patch in a copy"
+	@rm -rf build/reset_check_bad && mkdir -p build/reset_check_bad
+	@cp -r rtl tb build/reset_check_bad/
+	@patch -s -d build/reset_check_bad -p1 < tests/faults/lost_output_reset.patch
+	@if (cd build/reset_check_bad && $(abspath $(SIM_FOURSTATE)) sim $(RTL_FILES) tb/models/*.sv tb/reset_check_tb.sv) > build/reset_check_bad.log 2>&1; then echo "the reset check passed a design with an unknown output"; exit 1; fi
+	@grep -q "reset check: FAIL" build/reset_check_bad.log
+	@echo "reset check: fails as it should on the planted fault"

@@ -107,3 +107,11 @@ set held_response [get_pins {u_apb_bridge/held_read_data*/CLK u_apb_bridge/held_
 set_max_delay 1000 -ignore_clock_latency -from $held_response -to [get_clocks pclk]
 # Taken only after the synchronized acknowledge, so no hold relation
 set_false_path -hold -from $held_response -to [get_clocks pclk]
+
+# Resets in shift
+# While test_mode is high the reset synchronizers pass the pins straight
+# through, and the tester holds both resets still for the whole shift. Each
+# reset is bounded to one shift period and has no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# The resets do not change during shift, so they have no hold relation
+set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -1,4 +1,4 @@
-# Wasp-SSE layout flow: synthesis, floorplan and placement
+# Wasp-SSE layout flow: synthesis to GDS and the hand-off views
 
 include tools/tools.mk
 
@@ -12,7 +12,7 @@ export FLOW_HOME FLOW_THREADS
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/func.sdc
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
-STAGE_ENV = FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_SDC=$(abspath $(FUNC_SDC))
+STAGE_ENV = FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_SDC=$(abspath $(FUNC_SDC)) FLOW_HOOKS=$(abspath $(PNR_HOOKS))
 
 # Stage stamps
 # A stage runs again only when the content of its inputs changes. Each
@@ -24,7 +24,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
 endef
 
-.PHONY: synth floorplan place flow-ci flow-check flow-check-bad flow-equivalence flow-early flow-picture FORCE
+.PHONY: synth floorplan place cts route eco final views flow-final clock-check clock-check-bad flow-ci flow-check flow-check-bad flow-equivalence flow-early flow-picture route-picture FORCE
 FORCE:
 
 # Synthesis
@@ -107,3 +107,124 @@ flow-check-bad:
 	@if $(PYTHON) scripts/check_floorplan.py --floorplan $(BAD_CASE)/bad.def --placed $(BAD_CASE)/bad.def --final $(BAD_CASE)/bad.def --settings $(BAD_CASE)/setup.tcl > $(FLOW_BUILD)/bad_floorplan.txt; then echo "the check passed a bad floorplan"; exit 1; fi
 	@missing=0; while IFS= read -r line; do grep -qF "FAIL: " $(FLOW_BUILD)/bad_floorplan.txt && grep -F "$$line" $(FLOW_BUILD)/bad_floorplan.txt | grep -q "FAIL" || { echo "not reported: $$line"; missing=1; }; done < $(BAD_CASE)/expected.txt; test $$missing = 0
 	@echo "the check reports every fault of $(BAD_CASE)"
+
+# Scripts that every stage from the clock tree on reads
+PNR_HOOK_FILES := $(wildcard $(PNR_HOOKS)/*.tcl)
+LAYOUT_SCRIPTS := $(FUNC_SDC) flow/wasp_sse/setup.tcl $(FLOW_LIB) $(PNR_HOOK_FILES) scripts/clock_report.tcl
+STAGE_FAILS = grep -E 'FLOW-ERROR|ERROR|Error' $(1)/log.txt | tail -20
+
+# Clock tree, scan reordering and repair at both corners
+CTS_OUT := $(FLOW_BUILD)/cts
+CTS_INPUTS := $(PLACE_OUT)/wasp_sse.odb flow/wasp_sse/clock.tcl flow/wasp_sse/scan.tcl $(LAYOUT_SCRIPTS)
+$(CTS_OUT)/inputs.sha256: $(PLACE_OUT)/wasp_sse.odb FORCE
+	$(call stamp,$(PNR_VERSION) $(FLOW_THREADS),$(CTS_INPUTS))
+
+$(CTS_OUT)/wasp_sse.odb: $(CTS_OUT)/inputs.sha256
+	@echo "building the clock tree of wasp_sse"
+	$(STAGE_ENV) $(PNR_RUN) flow/wasp_sse/clock.tcl > $(CTS_OUT)/log.txt 2>&1 || { $(call STAGE_FAILS,$(CTS_OUT)); exit 1; }
+	$(PYTHON) scripts/check_log.py $(CTS_OUT)/log.txt
+	@cat $(CTS_OUT)/clock.txt $(CTS_OUT)/hold_buffers.txt $(CTS_OUT)/timing.txt $(CTS_OUT)/hold.txt
+
+cts: $(CTS_OUT)/wasp_sse.odb
+
+# Global route, repair on the routes, detailed route
+ROUTE_OUT := $(FLOW_BUILD)/route
+ROUTE_INPUTS := $(CTS_OUT)/wasp_sse.odb flow/wasp_sse/route.tcl $(LAYOUT_SCRIPTS)
+$(ROUTE_OUT)/inputs.sha256: $(CTS_OUT)/wasp_sse.odb FORCE
+	$(call stamp,$(PNR_VERSION) $(FLOW_THREADS),$(ROUTE_INPUTS))
+
+$(ROUTE_OUT)/wasp_sse.odb: $(ROUTE_OUT)/inputs.sha256
+	@echo "routing wasp_sse"
+	$(STAGE_ENV) $(PNR_RUN) flow/wasp_sse/route.tcl > $(ROUTE_OUT)/log.txt 2>&1 || { $(call STAGE_FAILS,$(ROUTE_OUT)); exit 1; }
+	$(PYTHON) scripts/check_log.py $(ROUTE_OUT)/log.txt
+	@grep -E 'GRT-0096|GRT-9011|GRT-0018|^Total  |^M[0-9] ' $(ROUTE_OUT)/log.txt | head -12 > $(ROUTE_OUT)/global_route.txt
+	@cat $(ROUTE_OUT)/global_route.txt
+	@grep -E 'router violations|ANT-000' $(ROUTE_OUT)/log.txt
+
+route: $(ROUTE_OUT)/wasp_sse.odb
+
+# Parasitics and timing of a routed stage, in a session of their own
+define extraction
+$(FLOW_BUILD)/$(1)/wasp_sse.spef: $(FLOW_BUILD)/$(1)/wasp_sse.odb flow/wasp_sse/extract.tcl
+	@echo "extracting the parasitics of $(1)"
+	$(STAGE_ENV) FLOW_STAGE=$(1) $(PNR_RUN) flow/wasp_sse/extract.tcl > $(FLOW_BUILD)/$(1)/extract.log 2>&1 || { grep -E 'ERROR|Error' $(FLOW_BUILD)/$(1)/extract.log | tail -20; exit 1; }
+	$(PYTHON) scripts/check_log.py $(FLOW_BUILD)/$(1)/extract.log
+	@cat $(FLOW_BUILD)/$(1)/extracted/timing.txt $(FLOW_BUILD)/$(1)/extracted/hold.txt
+endef
+$(eval $(call extraction,route))
+$(eval $(call extraction,eco))
+$(eval $(call extraction,final))
+
+# Timing repair on the extracted routed design
+ECO_OUT := $(FLOW_BUILD)/eco
+ECO_INPUTS := $(ROUTE_OUT)/wasp_sse.odb $(ROUTE_OUT)/wasp_sse.spef flow/wasp_sse/eco.tcl $(LAYOUT_SCRIPTS)
+$(ECO_OUT)/inputs.sha256: $(ROUTE_OUT)/wasp_sse.spef FORCE
+	$(call stamp,$(PNR_VERSION) $(FLOW_THREADS),$(ECO_INPUTS))
+
+$(ECO_OUT)/wasp_sse.odb: $(ECO_OUT)/inputs.sha256
+	@echo "repairing the routed wasp_sse"
+	$(STAGE_ENV) $(PNR_RUN) flow/wasp_sse/eco.tcl > $(ECO_OUT)/log.txt 2>&1 || { $(call STAGE_FAILS,$(ECO_OUT)); exit 1; }
+	$(PYTHON) scripts/check_log.py $(ECO_OUT)/log.txt
+	@grep -E 'routed design:|repair rounds|router violations' $(ECO_OUT)/log.txt
+
+eco: $(ECO_OUT)/wasp_sse.spef
+
+# Fill, final database and DEF, GDS
+FINAL_OUT := $(FLOW_BUILD)/final
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+FINAL_INPUTS := $(ECO_OUT)/wasp_sse.odb flow/wasp_sse/finish.tcl $(LAYOUT_SCRIPTS)
+$(FINAL_OUT)/inputs.sha256: $(ECO_OUT)/wasp_sse.odb FORCE
+	$(call stamp,$(PNR_VERSION) $(FLOW_THREADS),$(FINAL_INPUTS))
+
+$(FINAL_OUT)/wasp_sse.odb: $(FINAL_OUT)/inputs.sha256
+	@echo "finishing wasp_sse"
+	$(STAGE_ENV) $(PNR_RUN) flow/wasp_sse/finish.tcl > $(FINAL_OUT)/log.txt 2>&1 || { $(call STAGE_FAILS,$(FINAL_OUT)); exit 1; }
+	$(PYTHON) scripts/check_log.py $(FINAL_OUT)/log.txt
+
+# The SRAM macros have no layout in the kit, so they stay empty cells
+$(FINAL_OUT)/wasp_sse.gds: $(FINAL_OUT)/wasp_sse.odb scripts/merge_gds.py
+	@echo "streaming wasp_sse to GDS"
+	$(PYTHON) scripts/merge_gds.py --def $(FINAL_OUT)/wasp_sse.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --empty 'fakeram7_.*' --output $@ > $(FINAL_OUT)/gds.log 2>&1 || { tail -5 $(FINAL_OUT)/gds.log; exit 1; }
+	@tail -3 $(FINAL_OUT)/gds.log
+
+final: $(FINAL_OUT)/wasp_sse.gds $(FINAL_OUT)/wasp_sse.spef
+
+# Hand-off views: abstract with the reserved M7 bands open, timing model at
+# the slow corner with aging, netlist, parasitics and constraints
+VIEWS_OUT := $(FLOW_BUILD)/views
+$(VIEWS_OUT)/wasp_sse.lef: $(FINAL_OUT)/wasp_sse.odb $(FINAL_OUT)/wasp_sse.spef flow/wasp_sse/views.tcl scripts/open_lef_bands.py $(LAYOUT_SCRIPTS)
+	@echo "writing the views of wasp_sse"
+	@mkdir -p $(VIEWS_OUT)
+	$(STAGE_ENV) $(PNR_RUN) flow/wasp_sse/views.tcl > $(VIEWS_OUT)/log.txt 2>&1 || { $(call STAGE_FAILS,$(VIEWS_OUT)); exit 1; }
+	$(PYTHON) scripts/check_log.py $(VIEWS_OUT)/log.txt
+	$(PYTHON) scripts/open_lef_bands.py --lef $(VIEWS_OUT)/wasp_sse_closed.lef --def $(FINAL_OUT)/wasp_sse.def --output $@
+	@ls $(VIEWS_OUT)
+
+views: $(VIEWS_OUT)/wasp_sse.lef
+
+# Clock trunk layers of the final layout
+clock-check: $(FINAL_OUT)/wasp_sse.odb
+	$(PYTHON) scripts/check_clock_layers.py $(FINAL_OUT)/wasp_sse.def
+
+# The clock layer check must fail on a layout that breaks the rule
+BAD_CLOCK := tests/cases/bad_clock
+clock-check-bad:
+	@echo "checking that the clock layer check fails on $(BAD_CLOCK)"
+	@mkdir -p $(FLOW_BUILD)
+	@if $(PYTHON) scripts/check_clock_layers.py $(BAD_CLOCK)/bad.def > $(FLOW_BUILD)/bad_clock.txt; then echo "the check passed a bad layout"; exit 1; fi
+	@missing=0; while IFS= read -r line; do grep -F "$$line" $(FLOW_BUILD)/bad_clock.txt | grep -q "FAIL" || { echo "not reported: $$line"; missing=1; }; done < $(BAD_CLOCK)/expected.txt; test $$missing = 0
+	@echo "the check reports every fault of $(BAD_CLOCK)"
+
+# Picture of the routed layout
+route-picture: $(FINAL_OUT)/wasp_sse.odb
+	PICTURE_DEF=$(FINAL_OUT)/wasp_sse.def PICTURE_FILE=$(abspath $(FINAL_OUT)/wasp_sse.png) QT_QPA_PLATFORM=offscreen openroad -exit flow/lib/picture.tcl > $(FINAL_OUT)/picture.log 2>&1
+
+# Everything from synthesis to the views, with the clock layer checks
+# The steps run one after another, so that no two of them share the cores.
+flow-final:
+	$(FLOW_MAKE) views
+	$(FLOW_MAKE) final
+	$(FLOW_MAKE) clock-check
+	$(FLOW_MAKE) clock-check-bad

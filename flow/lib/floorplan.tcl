@@ -23,11 +23,15 @@ proc find_units {master_name unit} {
 
 # Lowest y at or above a wanted one that puts the macro's pins on the
 # tracks of the given layer
+# The tracks come from the block's track grid, whose origin differs from
+# the offset in the technology LEF, so the tracks must be made first.
 proc pin_aligned_y {inst orient y_wanted layer_name} {
     set master [$inst getMaster]
     set layer [[ord::get_db_tech] findLayer $layer_name]
-    set pitch [to_um [$layer getPitch]]
-    set offset [to_um [$layer getOffset]]
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    lassign [$grid getGridPatternY 0] origin count step
+    set pitch [to_um $step]
+    set offset [to_um $origin]
     set height [to_um [$master getHeight]]
     set centre ""
     foreach mterm [$master getMTerms] {

@@ -46,3 +46,44 @@ proc report_timing_summary {folder {margin 100}} {
     }
     close $channel
 }
+
+# Worst hold slack and the failing endpoints by kind, at each corner, into
+# hold.txt in a folder
+# The kinds are SRAM inputs, scan inputs, inputs from a port and the
+# other register inputs.
+proc report_hold_summary {folder} {
+    file mkdir $folder
+    set channel [open $folder/hold.txt w]
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        set kinds {sram 0 scan 0 port 0 register 0}
+        foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+            set endpoint [get_property $path endpoint]
+            set start [get_full_name [get_property $path startpoint]]
+            if {[get_property [get_cells -of_objects $endpoint] is_macro]} {
+                dict incr kinds sram
+            } elseif {[get_property $endpoint lib_pin_name] eq "SI"} {
+                dict incr kinds scan
+            } elseif {![string match */* $start]} {
+                dict incr kinds port
+            } else {
+                dict incr kinds register
+            }
+        }
+        set worst [get_property [lindex [find_timing_paths -path_delay min -scenes $corner -group_path_count 1] 0] slack]
+        set line [format "hold %-5s WNS %.1f ps, failing endpoints: %d SRAM inputs, %d scan inputs, %d from ports, %d other" $corner $worst {*}[dict values $kinds]]
+        puts $channel $line
+        puts $line
+    }
+    close $channel
+}
+
+# Repair slew and load with the test ports free
+# The functional constraints hold the test ports by case analysis, which
+# leaves the scan enable tree and the test mode nets untimed, so the case
+# analysis is lifted for the time of the repair.
+proc repair_design_with_test_ports {ports} {
+    unset_case_analysis [get_ports $ports]
+    repair_design
+    set_case_analysis 0 [get_ports $ports]
+}

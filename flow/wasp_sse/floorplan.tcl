@@ -97,11 +97,13 @@ set state_layout {
     3 state_b R0
     2 state_b R0
 }
-set stack_top [dict create state_a $core_y1 state_b $core_y1]
+# The banks of a stack stand at least 72 nm apart, the M4 spacing of wide
+# metal, because their M4 obstructions face each other.
+set stack_top [dict create state_a [expr {$core_y1 + 0.072}] state_b [expr {$core_y1 + 0.072}]]
 foreach {bank column orient} $state_layout {
     set inst [dict get $state_banks $bank]
     lassign [dict get $column_box $column] x0 x1
-    set y [pin_aligned_y $inst $orient [expr {[dict get $stack_top $column] - 84.0 - 0.048}] M4]
+    set y [pin_aligned_y $inst $orient [expr {[dict get $stack_top $column] - 84.0 - 0.120}] M4]
     put_macro $inst $x0 $y $orient
     dict set stack_top $column $y
 }

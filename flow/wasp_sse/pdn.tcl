@@ -11,7 +11,7 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 # stacks of their own. Each macro column gets a pair on each side of its
 # band, where the stacks reach the SRAM supply pins on M4 and stay clear
 # of the band.
-set strap_width 0.8
+set strap_width 0.6
 set strap_spacing 0.5
 set strap_pairs {}
 foreach {name kind width} $columns {
@@ -49,13 +49,16 @@ add_pdn_stripe -grid core -layer M8 -width $tie_width -pitch 1000.0 -offset [for
 add_pdn_stripe -grid core -layer M8 -width $tie_width -pitch 1000.0 -offset [format %.3f $ground_offset] -nets $ground_net -allow_out_of_core -number_of_straps 1
 
 # Vias
-# The M8 to M9 cuts need a wider pitch than the default arrays give.
+# The M8 to M9 cuts need a wider pitch than the default arrays give. The
+# V6 cuts of the stacks need 45 nm of spacing, and the M7 pads of the
+# stacks must stay under the 640 nm width limit of M7, which the 0.6 um
+# straps keep them to.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM supply pins reached from the M9 straps over them
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_.*} -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid sram -layers {M4 M9}
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.08
 
 pdngen

@@ -317,3 +317,296 @@ proc scan_enable_tree {} {
         puts "scan enable tree level $level: [llength $next] buffers"
     }
 }
+
+# Source of a scan input: the flop whose output reaches it through
+# buffers and inverter pairs, or the name of the scan input port
+proc scan_source {input} {
+    set net [$input getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[$driver findITerm SI] ne "NULL"} {
+            return $driver
+        }
+        if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Flops of each stitched chain in order, from its scan input port to its
+# scan output, as a dict from chain to flops
+# Each scan input is traced back to its source, through the buffers that
+# repair put on the way, because a flop's output net may also feed logic.
+proc chain_flops {} {
+    global scan_chains
+    set next {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set input [$inst findITerm SI]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            continue
+        }
+        set source [scan_source $input]
+        if {$source eq ""} {
+            flow_error "scan input of [$inst getName] has no source"
+        }
+        if {[dict exists $next $source]} {
+            flow_error "scan source [expr {[string match scan_in* $source] ? $source : [$source getName]}] feeds two scan inputs"
+        }
+        dict set next $source $inst
+    }
+    set chains {}
+    dict for {domain numbers} $scan_chains {
+        foreach chain $numbers {
+            set flops {}
+            set source "scan_in\[$chain\]"
+            while {[dict exists $next $source]} {
+                set source [dict get $next $source]
+                lappend flops $source
+            }
+            if {![llength $flops]} {
+                flow_error "scan chain $chain has no flops"
+            }
+            dict set chains $chain $flops
+        }
+    }
+    return $chains
+}
+
+# Remove the buffers and inverters whose output drives nothing, until
+# none is left
+proc remove_dangling_buffers {} {
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isFixed]} {
+                continue
+            }
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
+                odb::dbInst_destroy $inst
+                if {$net ne "NULL"} {
+                    odb::dbNet_destroy $net
+                }
+                incr removed
+                set found 1
+            }
+        }
+    }
+    return $removed
+}
+
+# Pin that joins the last flop of a chain to its scan output: the input
+# of the first buffer after the flop, or the port itself
+# Repair may have sized, added or removed the buffers on the way.
+proc chain_tail {chain} {
+    set port [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
+    set tail $port
+    set net [$port getNet]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            flow_error "scan output $chain has no driver"
+        }
+        if {[$driver findITerm SI] ne "NULL"} {
+            return $tail
+        }
+
+        # Stop at a net that also feeds logic
+        # A repair buffer on the way to the port can drive functional loads
+        # too. Rewiring its input would move those loads to the new last
+        # flop of the chain.
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+            return $tail
+        }
+        set tail [$driver findITerm A]
+        set net [$tail getNet]
+    }
+    flow_error "scan output $chain is not driven from a flop"
+}
+
+# Trunk tap that clocks a flop, found up its clock path, or an empty
+# string
+proc clock_tap_of {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[regexp {^clock_.*_tap_\d+$} [$driver getName]]} {
+            return $driver
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Serpentine key of the centre of a list of odb instances
+proc centre_key {insts stripe} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    serpentine_key [to_um [expr {$sum_x / [llength $insts]}]] [to_um [expr {$sum_y / [llength $insts]}]] $stripe
+}
+
+# Restitch the chains of each domain in the order of the clock tree, after
+# it is built
+# The flops are ordered by the trunk tap that clocks them, then by their
+# leaf net, then by place, each group following the serpentine by its
+# centre, and the order is cut into chains of nearly equal length as
+# before. Most scan hops then join two flops on one leaf net, and the
+# others two flops under one tap, which share most of their clock path and
+# need few hold buffers. A synchronizer's first stage stays right before
+# its second stage. The chains keep their scan input and output nets.
+proc scan_reorder {stripe} {
+    global scan_chains
+    set block [ord::get_db_block]
+    set all_chains [chain_flops]
+    set hops 0
+    set tap_hops 0
+    dict for {domain chains} $scan_chains {
+
+        # Ends of each chain, kept for the new order
+        set flops {}
+        set heads {}
+        set tails {}
+        foreach chain $chains {
+            set chain_list [dict get $all_chains $chain]
+            lappend flops {*}$chain_list
+            dict set heads $chain [[[lindex $chain_list 0] findITerm SI] getNet]
+            dict set tails $chain [chain_tail $chain]
+        }
+
+        # Groups by tap and by leaf net
+        set by_name {}
+        set tap_members {}
+        set leaf_members {}
+        foreach flop $flops {
+            dict set by_name [register_bit [$flop getName]] $flop
+            set tap [clock_tap_of $flop]
+            dict set tap_of $flop [expr {$tap eq "" ? "none" : [$tap getName]}]
+            dict lappend tap_members [dict get $tap_of $flop] $flop
+            dict lappend leaf_members [[[$flop findITerm CLK] getNet] getName] $flop
+        }
+        set tap_keys [dict map {tap members} $tap_members {centre_key $members $stripe}]
+        set leaf_keys [dict map {leaf members} $leaf_members {centre_key $members $stripe}]
+
+        # Units of one flop, or of a synchronizer's two stages
+        set seconds {}
+        foreach flop $flops {
+            set partner [synchronizer_partner [$flop getName] $by_name]
+            if {$partner ne ""} {
+                dict set seconds $partner 1
+            }
+        }
+        set units {}
+        foreach flop $flops {
+            set name [$flop getName]
+            if {[dict exists $seconds [register_bit $name]]} {
+                continue
+            }
+            set members [list $flop]
+            set partner [synchronizer_partner $name $by_name]
+            if {$partner ne ""} {
+                lappend members [dict get $by_name $partner]
+            }
+            lassign [$flop getLocation] x y
+            set tap [dict get $tap_of $flop]
+            set leaf [[[$flop findITerm CLK] getNet] getName]
+            lappend units [list [concat [dict get $tap_keys $tap] [list $tap] [dict get $leaf_keys $leaf] [list $leaf] [serpentine_key [to_um $x] [to_um $y] $stripe]] $members]
+        }
+        set units [lsort -command compare_keys -index 0 $units]
+
+        # Cut into chains and rewire each from its old head to its old tail
+        set total [llength $flops]
+        set position 0
+        set count 0
+        set done 0
+        foreach chain $chains {
+            incr done
+            set target [expr {round(double($total) * $done / [llength $chains])}]
+            set previous [dict get $heads $chain]
+            set last_leaf ""
+            set last_tap ""
+            while {$position < [llength $units] && ($done == [llength $chains] || $count < $target)} {
+                foreach flop [lindex $units $position 1] {
+                    set input [$flop findITerm SI]
+                    $input disconnect
+                    $input connect $previous
+                    set previous [[$flop findITerm QN] getNet]
+                    set leaf [[[$flop findITerm CLK] getNet] getName]
+                    if {$last_leaf ne "" && $leaf ne $last_leaf} {
+                        incr hops
+                        if {[dict get $tap_of $flop] ne $last_tap} {
+                            incr tap_hops
+                        }
+                    }
+                    set last_leaf $leaf
+                    set last_tap [dict get $tap_of $flop]
+                    incr count
+                }
+                incr position
+            }
+            set tail [dict get $tails $chain]
+            $tail disconnect
+            $tail connect $previous
+        }
+    }
+    puts "restitched the scan chains by clock tap and leaf net: $hops hops between leaf nets, $tap_hops of them between taps, [remove_dangling_buffers] buffers of the old order removed"
+}
+
+# Order of two keys, lists of numbers and names, element by element
+proc compare_keys {first second} {
+    foreach a $first b $second {
+        if {[string is double -strict $a] && [string is double -strict $b]} {
+            if {$a < $b} {
+                return -1
+            }
+            if {$a > $b} {
+                return 1
+            }
+        } else {
+            set order [string compare $a $b]
+            if {$order} {
+                return $order
+            }
+        }
+    }
+    return 0
+}

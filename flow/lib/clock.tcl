@@ -1,0 +1,419 @@
+# Clock trunk procedures
+
+# Logic columns between the macro columns, each as {x0 x1} in microns
+# A column is a gap of at least a given width between the halos of the
+# macros, or between them and the core edge.
+proc logic_columns {halo min_width} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set spans {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend spans [list [expr {[to_um [$box xMin]] - $halo}] [expr {[to_um [$box xMax]] + $halo}]]
+        }
+    }
+    set columns {}
+    set x [to_um [$core xMin]]
+    foreach span [lsort -real -index 0 $spans] {
+        lassign $span x0 x1
+        if {$x0 - $x >= $min_width} {
+            lappend columns [list $x $x0]
+        }
+        set x [expr {max($x, $x1)}]
+    }
+    if {[to_um [$core xMax]] - $x >= $min_width} {
+        lappend columns [list $x [to_um [$core xMax]]]
+    }
+    return $columns
+}
+
+# Row piece that holds a y in microns and lies nearest to an x, or NULL
+proc row_at {x y} {
+    set dbu_x [to_dbu $x]
+    set dbu_y [to_dbu $y]
+    set best NULL
+    set best_distance 0
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {$dbu_y < [$box yMin] || $dbu_y >= [$box yMax]} {
+            continue
+        }
+        set distance [expr {max(0, [$box xMin] - $dbu_x, $dbu_x - [$box xMax])}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $row
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Whether a box in database units overlaps a fixed instance
+proc overlaps_fixed {x0 y0 x1 y1} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![$inst isFixed]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Create a buffer and fix it on the row sites nearest to a point in
+# microns, clear of taps and other fixed cells. The cells that it covers
+# move at the next detailed placement.
+proc place_clock_buffer {name master_name x y} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set width [$master getWidth]
+    for {set step 0} {$step < 400} {incr step} {
+        set try_y [expr {$y + (($step % 2) ? -1 : 1) * ($step / 2) * 0.27}]
+        set row [row_at $x $try_y]
+        if {$row eq "NULL"} {
+            continue
+        }
+        set box [$row getBBox]
+        set site_width [[$row getSite] getWidth]
+        set centre [expr {min(max([to_dbu $x], [$box xMin] + $width / 2), [$box xMax] - $width / 2)}]
+        foreach shift {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 10 -10 14 -14 20 -20} {
+            set left [expr {$centre - $width / 2 + $shift * $site_width}]
+            set left [expr {[$box xMin] + (($left - [$box xMin]) / $site_width) * $site_width}]
+            if {$left < [$box xMin] || $left + $width > [$box xMax]} {
+                continue
+            }
+            if {[overlaps_fixed $left [$box yMin] [expr {$left + $width}] [$box yMax]]} {
+                continue
+            }
+            set inst [odb::dbInst_create $block $master $name]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $left [$box yMin]
+            $inst setPlacementStatus FIRM
+            return $inst
+        }
+    }
+    flow_error "no free row site for clock buffer $name near $x $y"
+}
+
+# Join a driver's output to the inputs of its loads on a new net
+proc clock_net {name driver loads} {
+    set block [ord::get_db_block]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$driver findITerm Y] connect $net
+    foreach load $loads {
+        [$load findITerm A] connect $net
+    }
+    return $net
+}
+
+# Centre of an instance in microns
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Whether a master passes the clock on: a buffer, an inverter or a clock
+# gate
+proc clock_passing {master} {
+    regexp {^(BUF|INV|CKINV|ICG|HB)} [$master getName]
+}
+
+# Sink pins that a net reaches through buffers, inverters and clock gates,
+# as odb instance terminals
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[clock_passing [$inst getMaster]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend sinks {*}[clock_sinks [$output getNet]]
+                }
+            }
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# Load pins of a net, each with its weight, the number of sinks behind it
+proc weighted_loads {net keep} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] in $keep} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set weight 1
+        if {[clock_passing [$inst getMaster]]} {
+            set weight 0
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    incr weight [llength [clock_sinks [$output getNet]]]
+                }
+            }
+        }
+        lappend loads [list $iterm $weight {*}[inst_centre $inst]]
+    }
+    return $loads
+}
+
+# Cut weighted loads, each {iterm weight x y}, along y into a number of
+# groups of nearly equal weight, and return each group with the weighted
+# mean of its y
+proc slice_loads {loads count} {
+    set total 0
+    foreach load $loads {
+        incr total [lindex $load 1]
+    }
+    set groups {}
+    set group {}
+    set weight 0
+    set sum_y 0.0
+    set done 0
+    foreach load [lsort -real -index 3 $loads] {
+        lassign $load iterm load_weight x y
+        lappend group $iterm
+        incr weight $load_weight
+        set sum_y [expr {$sum_y + $load_weight * $y}]
+        if {[llength $groups] < $count - 1 && $done + $weight >= $total * ([llength $groups] + 1) / double($count)} {
+            lappend groups [list [expr {$weight ? $sum_y / $weight : $y}] $weight $group]
+            incr done $weight
+            set group {}
+            set weight 0
+            set sum_y 0.0
+        }
+    }
+    if {[llength $group]} {
+        lappend groups [list [expr {$weight ? $sum_y / $weight : [lindex [inst_centre [[lindex $group 0] getInst]] 1]}] $weight $group]
+    }
+    return $groups
+}
+
+# Mean latency of clock pins at one corner, from odb instance terminals
+proc mean_latency {iterms clock_name corner} {
+    set sum 0.0
+    set count 0
+    foreach iterm $iterms {
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {![llength $pin]} {
+            continue
+        }
+        set latency [clock_pin_latency $pin $clock_name $corner]
+        if {$latency ne ""} {
+            set sum [expr {$sum + $latency}]
+            incr count
+        }
+    }
+    expr {$count ? $sum / $count : ""}
+}
+
+# Padding buffers in front of a trunk buffer, set to a given count
+# The chain stands between the buffer's input and the net that fed it, on
+# sites beside the buffer.
+proc set_padding {inst count pad_cell} {
+    set block [ord::get_db_block]
+    set name [$inst getName]
+    set input [$inst findITerm A]
+    set pads {}
+    set net [$input getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match ${name}_pad_* [$driver getName]]} {
+            break
+        }
+        lappend pads $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    set feed $net
+
+    # Take the old chain out
+    $input disconnect
+    foreach pad $pads {
+        set pad_net [[$pad findITerm Y] getNet]
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $pad_net
+    }
+
+    # Build the new one from the feeding net towards the buffer
+    lassign [inst_centre $inst] x y
+    set previous $feed
+    for {set index 1} {$index <= $count} {incr index} {
+        set pad [place_clock_buffer ${name}_pad_$index $pad_cell [expr {$x + 0.6 * $index}] $y]
+        [$pad findITerm A] connect $previous
+        set previous [odb::dbNet_create $block ${name}_pad_${index}_out]
+        $previous setSigType CLOCK
+        [$pad findITerm Y] connect $previous
+    }
+    $input connect $previous
+    return $count
+}
+
+# Pad each trunk buffer of a list towards its target latencies
+# Targets are a dict from buffer to a dict from corner to the wanted mean
+# latency of its sinks in ps, and sinks a dict from buffer to its sink
+# pins. Cells and wires scale apart between corners, so a count that
+# meets one corner may miss the other. The count taken is the one nearest
+# to the mean, over the corners, of the buffers that each corner wants.
+proc pad_to_targets {targets sinks clock_name pad_cell update} {
+    set padding {}
+    set step {slow 15.0 fast 9.0}
+    for {set round 0} {$round < 6} {incr round} {
+        {*}$update
+        set changed 0
+        dict for {inst corner_targets} $targets {
+            set count [expr {[dict exists $padding $inst] ? [dict get $padding $inst] : [padding_count $inst]}]
+            set wanted 0.0
+            dict for {corner target} $corner_targets {
+                set latency [mean_latency [dict get $sinks $inst] $clock_name $corner]
+                set wanted [expr {$wanted + ($target - $latency) / [dict get $step $corner]}]
+            }
+            set new_count [expr {max(0, $count + int(round($wanted / [dict size $corner_targets])))}]
+            if {$new_count != $count} {
+                set_padding $inst $new_count $pad_cell
+                dict set padding $inst $new_count
+                incr changed
+            }
+        }
+        if {!$changed} {
+            break
+        }
+    }
+    {*}$update
+    return $padding
+}
+
+# Count of the padding buffers in front of a trunk buffer
+proc padding_count {inst} {
+    set count 0
+    set block [ord::get_db_block]
+    while {[$block findInst [$inst getName]_pad_[expr {$count + 1}]] ne "NULL"} {
+        incr count
+    }
+    return $count
+}
+
+# Trunk taps of the design
+proc trunk_taps {} {
+    set taps {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^clock_.*_tap_\d+$} [$inst getName]]} {
+            lappend taps $inst
+        }
+    }
+    return $taps
+}
+
+# SRAM buffers of the trunk, each with the SRAM clock pin that it drives
+proc trunk_sram_buffers {} {
+    set buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^clock_sram_} [$inst getName]] || [regexp {_pad_\d+$} [$inst getName]]} {
+            continue
+        }
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                dict set buffers $inst $iterm
+            }
+        }
+    }
+    return $buffers
+}
+
+# Pad the taps towards the latest of them at both corners, and report each
+# tap before and after into taps.txt in a folder
+# A tap's latency is the mean latency of the registers that it clocks.
+proc balance_taps {taps pad_cell update folder} {
+    {*}$update
+    set tap_sinks {}
+    set before {}
+    foreach tap $taps {
+        set sinks [clock_sinks [[$tap findITerm Y] getNet]]
+        dict set tap_sinks $tap $sinks
+        foreach corner {slow fast} {
+            dict set before $tap $corner [mean_latency $sinks clk $corner]
+        }
+    }
+    set targets {}
+    foreach corner {slow fast} {
+        set latest [tcl::mathfunc::max {*}[lmap {tap latencies} $before {dict get $latencies $corner}]]
+        foreach tap $taps {
+            dict set targets $tap $corner $latest
+        }
+    }
+    pad_to_targets $targets $tap_sinks clk $pad_cell $update
+    file mkdir $folder
+    set channel [open $folder/taps.txt w]
+    puts $channel [format "%-24s %8s %12s %12s %12s %12s" tap padding "slow before" "slow after" "fast before" "fast after"]
+    foreach tap $taps {
+        set line [format "%-24s %8d %12.1f %12.1f %12.1f %12.1f" [$tap getName] [padding_count $tap] \
+            [dict get $before $tap slow] [mean_latency [dict get $tap_sinks $tap] clk slow] \
+            [dict get $before $tap fast] [mean_latency [dict get $tap_sinks $tap] clk fast]]
+        puts $channel $line
+        puts "tap $line"
+    }
+    close $channel
+    return $tap_sinks
+}
+
+# Pad the SRAM buffers until each SRAM is clocked a lead in ps ahead of
+# the mean latency of the registers at the fast corner
+proc lead_srams {sram_buffers register_pins lead pad_cell update} {
+    {*}$update
+    set register_latency [mean_latency $register_pins clk fast]
+    set targets {}
+    set sinks {}
+    dict for {buffer iterm} $sram_buffers {
+        dict set targets $buffer fast [expr {$register_latency - $lead}]
+        dict set sinks $buffer [list $iterm]
+    }
+    pad_to_targets $targets $sinks clk $pad_cell $update
+}
+
+# Clock pins of the macros on a net, taken off it and returned
+proc take_macro_clock_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend pins $iterm
+        }
+    }
+    foreach iterm $pins {
+        $iterm disconnect
+    }
+    return $pins
+}
+
+# Mark the trunk buffers, whose names begin with a prefix, so that repair
+# neither sizes nor removes them
+proc hold_trunk {prefix value} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ${prefix}* [$inst getName]]} {
+            $inst setDoNotTouch $value
+            incr count
+        }
+    }
+    return $count
+}
+
+# Fix the trunk buffers, whose names begin with a prefix, where they stand
+proc fix_trunk {prefix} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ${prefix}* [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+}

@@ -1,0 +1,189 @@
+# Routing procedures
+
+source [file dirname [info script]]/clock.tcl
+
+# Names of the clock nets from the clock ports down that reach only
+# buffers, inverters and clock gates, and so lie above the last buffer
+# level of their tree; with all set, every clock net; with roots, the nets
+# from those down instead
+proc clock_trunk_nets {{all 0} {roots {}}} {
+    set block [ord::get_db_block]
+    set trunk {}
+    set todo {}
+    foreach port {clk pclk} {
+        lappend todo [[$block findBTerm $port] getNet]
+    }
+    if {[llength $roots]} {
+        set todo [lmap name $roots {$block findNet $name}]
+    }
+    set seen {}
+    while {[llength $todo]} {
+        set net [lindex $todo 0]
+        set todo [lrange $todo 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set reaches_sink 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[clock_passing [$inst getMaster]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend todo [$output getNet]
+                    }
+                }
+            } else {
+                set reaches_sink 1
+            }
+        }
+        if {$all || !$reaches_sink} {
+            lappend trunk [$net getName]
+        }
+    }
+    return $trunk
+}
+
+# Count of the violations in a report of the router
+proc count_violations {file} {
+    set channel [open $file]
+    set count [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+    return $count
+}
+
+# Next larger buffer of the same flavour, or an empty string
+proc larger_buffer {master_name} {
+    set sizes {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f BUFx24}
+    if {![regexp {^(BUFx[0-9a-z]+)_(ASAP7_75t_\w+)$} $master_name -> size flavour]} {
+        return ""
+    }
+    set index [lsearch -exact $sizes $size]
+    if {$index < 0 || $index == [llength $sizes] - 1} {
+        return ""
+    }
+    return [lindex $sizes [expr {$index + 1}]]_$flavour
+}
+
+# Split a clock net along the column: the loads on each side of its driver
+# go behind a new buffer at their centre, so that every load gains the
+# same one level, and the names of the new buffers return
+proc split_clock_net {net driver} {
+    lassign [inst_centre $driver] driver_x driver_y
+    set sides {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [inst_centre [$iterm getInst]] x y
+        dict lappend sides [expr {$y >= $driver_y ? "north" : "south"}] [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set buffers {}
+    dict for {side loads} $sides {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $loads {
+            set sum_x [expr {$sum_x + [lindex $load 0]}]
+            set sum_y [expr {$sum_y + [lindex $load 1]}]
+        }
+        set x [expr {$sum_x / [llength $loads]}]
+        set y [expr {$sum_y / [llength $loads]}]
+        set name [$net getName]_$side
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [lmap load $loads {lindex $load 2}]] \
+            -location [list $x $y] -buffer_name $name -net_name $name
+        lappend buffers $name
+    }
+    return $buffers
+}
+
+# Upsize the buffer that drives each clock net whose loads see a slew over
+# a limit in ps, or, with split set, split a net of a leaf tree where the
+# buffer has no larger size, and return the count; with roots, only in the
+# trees under those nets
+# Repair of the design rules leaves clock nets alone, and extraction can
+# find a slew over the tree's own estimate on a long branch.
+proc upsize_clock_drivers {limit split {roots {}}} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach name [clock_trunk_nets 1 $roots] {
+        set net [$block findNet $name]
+        set worst 0.0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {![llength $pin]} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+        if {$worst <= $limit || $driver eq ""} {
+            continue
+        }
+        set larger [larger_buffer [[$driver getMaster] getName]]
+        if {$larger eq "" && $split && ![string match clock_* [$driver getName]]} {
+            set buffers [split_clock_net $net $driver]
+            puts [format "clock net %s: %.1f ps, split behind %s" $name $worst [join $buffers {, }]]
+            incr count
+            continue
+        }
+        if {$larger eq ""} {
+            puts [format "clock net %s: %.1f ps, its driver %s has no larger size" $name $worst [$driver getName]]
+            continue
+        }
+        set held [$driver isDoNotTouch]
+        $driver setDoNotTouch 0
+        replace_cell [$driver getName] $larger
+        $driver setDoNotTouch $held
+
+        # A fixed trunk buffer may move until the next legalization
+        if {[$driver isFixed]} {
+            $driver setPlacementStatus PLACED
+        }
+        puts [format "clock net %s: %.1f ps, %s now %s" $name $worst [$driver getName] $larger]
+        incr count
+    }
+    return $count
+}
+
+# Route again every clock trunk net that the project's layer check finds
+# off M5 and M6, at most three times, and stop the flow if one is left
+# The router may drop a trunk net below M5 for a few tracks to pass an
+# obstacle. Each such net loses its wire and is routed again, first among
+# all nets and held to the layers of its global route.
+proc reroute_trunk_layers {folder violations_file} {
+    global flow_root failing reroute_round build_dir
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= 4} {incr round} {
+        write_def $folder/layer_check.def
+        set failed [catch {exec python3 $flow_root/../scripts/check_clock_layers.py --failing $folder/layer_failing.txt $folder/layer_check.def} report]
+        file delete $folder/layer_check.def
+        if {!$failed} {
+            puts "clock trunk layers pass after [expr {$round - 1}] rounds of rerouting"
+            return
+        }
+        if {$round == 4} {
+            break
+        }
+        set channel [open $folder/layer_failing.txt]
+        set failing [split [string trim [read $channel]] \n]
+        close $channel
+        puts "clock trunk layers, round $round: rerouting [llength $failing] nets"
+        foreach name $failing {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        set reroute_round $round
+        set ::violations_file $violations_file
+        run_hook reroute_trunk
+    }
+    flow_error "clock trunk nets still leave M5 and M6 after three rounds: $failing"
+}

@@ -1,0 +1,371 @@
+# Wasp-SSE clock tree
+
+set timing_corners {slow fast}
+source [file dirname [info script]]/setup.tcl
+source $flow_root/lib/timing.tcl
+source $flow_root/lib/route.tcl
+source $flow_root/wasp_sse/scan.tcl
+source $flow_root/../scripts/clock_report.tcl
+
+load_stage place
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_dont_use $tree_dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Clock wires priced as M5
+# The platform prices clock wires at 51 ohm/um, but the trunk runs on M5
+# and M6 at 12 to 19 ohm/um.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_y0 [to_um [$core yMin]]
+set core_y1 [to_um [$core yMax]]
+set middle_y [expr {($core_y0 + $core_y1) / 2.0}]
+
+# Cells of the trunk
+# Every trunk net keeps its slew under 40 ps on the placement's estimates,
+# which leaves room for what extraction adds under the limit of 50 ps, so
+# no trunk net runs much over 100 um of wire from its driver. The SRAM
+# clock pin loads its buffer with 25 fF.
+set root_cell BUFx16f_ASAP7_75t_L
+set trunk_cell BUFx12_ASAP7_75t_L
+set splitter_cell BUFx16f_ASAP7_75t_L
+set sram_cell BUFx12_ASAP7_75t_L
+
+# Logic columns from west to east
+# They are the gaps between the macro columns: the west strip, the hub and
+# the three lane channels.
+set column_spans [logic_columns 1.0 2.0]
+if {[llength $column_spans] != 5} {
+    flow_error "expected 5 logic columns, found [llength $column_spans]: $column_spans"
+}
+set column_names {west hub lane_1 lane_2 lane_3}
+foreach name $column_names span $column_spans {
+    lassign $span x0 x1
+    dict set column_x $name [expr {($x0 + $x1) / 2.0}]
+    dict set column_box $name $span
+    puts [format "column %-7s %8.3f to %8.3f um" $name $x0 $x1]
+}
+lassign [dict get $column_box hub] hub_x0 hub_x1
+set hub_width [expr {$hub_x1 - $hub_x0}]
+set lane_names {lane_1 lane_2 lane_3}
+
+# SRAM clock pins off the clock net until the tree is built
+set clock_net [[$block findBTerm clk] getNet]
+set sram_pins [take_macro_clock_pins $clock_net]
+puts "took [llength $sram_pins] SRAM clock pins off [$clock_net getName]"
+
+# Root at the clock pin and its climb
+# clk enters the south edge under the hub. The root buffer stands just
+# inside the core above the pin, and its net climbs the hub on M5 to a
+# repeater halfway to the middle of the core.
+set pin_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set pin_x [to_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set root [place_clock_buffer clock_root $root_cell $pin_x [expr {$core_y0 + 0.5}]]
+set climb [place_clock_buffer clock_climb $trunk_cell $pin_x [expr {($core_y0 + $middle_y) / 2.0}]]
+set trunk_nets [list [clock_net clock_trunk_root $root [list $climb]]]
+
+# First level at the middle of the hub
+# East, west and hub drivers, and the driver of the hub's SRAM branch.
+set hub_middle_x [dict get $column_x hub]
+set east [place_clock_buffer clock_east $trunk_cell [expr {$hub_middle_x + 2.0}] $middle_y]
+set west [place_clock_buffer clock_west $trunk_cell [expr {$hub_middle_x - 2.0}] $middle_y]
+set hub [place_clock_buffer clock_hub $trunk_cell $hub_middle_x [expr {$middle_y - 0.54}]]
+set hub_sram [place_clock_buffer clock_hub_sram $trunk_cell $hub_middle_x [expr {$middle_y + 0.54}]]
+lappend trunk_nets [clock_net clock_trunk_climb $climb [list $east $west $hub $hub_sram]]
+
+# East run on M6 to the middle lane channel
+# A repeater in lane channel 1 halves the run. The splitter in lane
+# channel 2 drives the spines of every lane channel, so the three channels
+# see the same depth and nearly the same wire.
+set east_repeater [place_clock_buffer clock_east_repeat $trunk_cell [dict get $column_x lane_1] [expr {$middle_y + 2.16}]]
+set splitter [place_clock_buffer clock_lane_split $splitter_cell [dict get $column_x lane_2] $middle_y]
+lappend trunk_nets [clock_net clock_trunk_east $east [list $east_repeater]]
+lappend trunk_nets [clock_net clock_trunk_east_repeat $east_repeater [list $splitter]]
+
+# Half spines
+# Each spine runs on M5 up and down its column from two drivers at the
+# middle of the core, one for the north half and one for the south half.
+# The hub has two spines, at a quarter and three quarters of its width.
+set spine_x [dict create \
+    hub_0 [expr {$hub_x0 + 0.25 * $hub_width}] \
+    hub_1 [expr {$hub_x0 + 0.75 * $hub_width}] \
+    lane_1 [dict get $column_x lane_1] \
+    lane_2 [dict get $column_x lane_2] \
+    lane_3 [dict get $column_x lane_3] \
+    west [dict get $column_x west]]
+set half_spines {}
+foreach spine {hub_0 hub_1 lane_1 lane_2 lane_3 west} {
+    foreach half {north south} offset {1.08 -1.08} {
+        dict set half_spines $spine $half [place_clock_buffer clock_${spine}_${half} $trunk_cell [dict get $spine_x $spine] [expr {$middle_y + $offset}]]
+    }
+}
+set lane_loads {}
+foreach spine $lane_names {
+    lappend lane_loads [dict get $half_spines $spine north] [dict get $half_spines $spine south]
+}
+set lane_srams {}
+foreach name $lane_names {
+    foreach half {north south} offset {3.24 -3.24} {
+        set sram_driver [place_clock_buffer clock_${name}_sram_$half $trunk_cell [dict get $column_x $name] [expr {$middle_y + $offset}]]
+        dict set lane_srams $name $half $sram_driver
+        lappend lane_loads $sram_driver
+    }
+}
+lappend trunk_nets [clock_net clock_trunk_lanes $splitter $lane_loads]
+lappend trunk_nets [clock_net clock_trunk_west $west [dict values [dict get $half_spines west]]]
+lappend trunk_nets [clock_net clock_trunk_hub $hub [concat [dict values [dict get $half_spines hub_0]] [dict values [dict get $half_spines hub_1]]]]
+
+# Taps
+# Each register and clock gate joins the spine nearest to it across the
+# columns. Along each spine the loads are cut into stretches that hold
+# about the same number of registers, a clock gate counting for the
+# registers behind it, and each stretch gets a tap at its middle, driven
+# from the half spine of its side. Equal loads give leaf trees of about the
+# same depth. The hub holds most of the registers, so it gets two spines of
+# six taps, each lane channel one spine of five and the west strip one of
+# two.
+set tap_counts {hub_0 6 hub_1 6 lane_1 5 lane_2 5 lane_3 5 west 2}
+set spine_reach 50.0
+set spine_loads {}
+foreach load [weighted_loads $clock_net [list $root]] {
+    set x [lindex $load 2]
+    set nearest ""
+    dict for {spine x_spine} $spine_x {
+        set distance [expr {abs($x - $x_spine)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $spine
+            set nearest_distance $distance
+        }
+    }
+    dict lappend spine_loads $nearest $load
+}
+set taps {}
+set tap_nets {}
+dict for {spine count} $tap_counts {
+    set half_taps {north {} south {}}
+    set index 0
+    foreach group [slice_loads [dict get $spine_loads $spine] $count] {
+        lassign $group y weight iterms
+        set tap [place_clock_buffer clock_${spine}_tap_$index $trunk_cell [dict get $spine_x $spine] $y]
+        set net [clock_net clock_${spine}_tap_${index}_out $tap {}]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        puts [format "tap %-22s at %7.2f %7.2f: %4d loads, %5d registers" [$tap getName] [dict get $spine_x $spine] $y [llength $iterms] $weight]
+        dict lappend half_taps [expr {$y >= $middle_y ? "north" : "south"}] $tap
+        lappend tap_nets $net
+        lappend taps $tap
+        incr index
+    }
+    dict for {half loads} $half_taps {
+        set driver [dict get $half_spines $spine $half]
+        if {![llength $loads]} {
+            # A half with no tap loses its driver
+            odb::dbInst_destroy $driver
+            continue
+        }
+
+        # Relay for the far taps
+        # Taps over 50 um from the middle hang on a relay 50 um out, so
+        # that no stretch of the spine runs much over 50 um.
+        set sign [expr {$half eq "north" ? 1.0 : -1.0}]
+        set near {}
+        set far {}
+        foreach tap $loads {
+            if {abs([lindex [inst_centre $tap] 1] - $middle_y) > $spine_reach} {
+                lappend far $tap
+            } else {
+                lappend near $tap
+            }
+        }
+        if {[llength $far]} {
+            set relay [place_clock_buffer [$driver getName]_relay $trunk_cell [dict get $spine_x $spine] [expr {$middle_y + $sign * $spine_reach}]]
+            lappend trunk_nets [clock_net [$relay getName]_out $relay $far]
+            lappend near $relay
+        }
+        lappend trunk_nets [clock_net [$driver getName]_out $driver $near]
+    }
+}
+[$root findITerm A] connect $clock_net
+
+# SRAM branch
+# Each SRAM clock pin gets a buffer beside it, driven from a branch that
+# leaves the trunk at the level of the half spines, one level above the
+# taps. In a lane channel the west bank's pin lies at the north end and
+# the east bank's at the south end, each reached from its own half. The
+# state banks' pins lie on the two edges of the hub, each stack's pair
+# reached from a repeater on its edge between them.
+set sram_buffers {}
+foreach iterm $sram_pins {
+    set inst [$iterm getInst]
+    set pin_box [$iterm getBBox]
+    set pin_x [to_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set pin_y [to_um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set box [$inst getBBox]
+    set side [expr {$pin_x > [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] ? 1.0 : -1.0}]
+    set name [string trimright clock_sram_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _] _]
+    set buffer [place_clock_buffer $name $sram_cell [expr {$pin_x + $side * 1.6}] $pin_y]
+    dict set sram_buffers $buffer $iterm
+}
+set branch_loads {}
+set stack_repeaters {}
+foreach edge {west east} x [list [expr {$hub_x0 + 1.5}] [expr {$hub_x1 - 1.5}]] {
+    dict set stack_repeaters $edge [list $x {}]
+}
+dict for {buffer iterm} $sram_buffers {
+    lassign [inst_centre $buffer] x y
+    if {$x < $hub_x1 + 5.0} {
+        set edge [expr {$x < $hub_middle_x ? "west" : "east"}]
+        dict lappend branch_loads $edge $buffer
+        continue
+    }
+    set nearest ""
+    foreach name $lane_names {
+        set distance [expr {abs([dict get $column_x $name] - $x)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $name
+            set nearest_distance $distance
+        }
+    }
+    set half [expr {$y >= $middle_y ? "north" : "south"}]
+    dict lappend branch_loads [dict get $lane_srams $nearest $half] $buffer
+}
+set stack_list {}
+foreach edge {west east} {
+    set loads [dict get $branch_loads $edge]
+    set ys [lmap buffer $loads {lindex [inst_centre $buffer] 1}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+    set repeater [place_clock_buffer clock_sram_stack_$edge $trunk_cell [lindex [dict get $stack_repeaters $edge] 0] $y]
+    lappend trunk_nets [clock_net [$repeater getName]_out $repeater $loads]
+    lappend stack_list $repeater
+}
+lappend trunk_nets [clock_net clock_hub_sram_out $hub_sram $stack_list]
+foreach name $lane_names {
+    foreach half {north south} {
+        set driver [dict get $lane_srams $name $half]
+        if {![dict exists $branch_loads $driver]} {
+            flow_error "SRAM branch [$driver getName] has no SRAM"
+        }
+        lappend trunk_nets [clock_net [$driver getName]_out $driver [dict get $branch_loads $driver]]
+    }
+}
+dict for {buffer iterm} $sram_buffers {
+    clock_net [$buffer getName]_out $buffer {}
+}
+
+# Double spacing on the trunk
+# Wider wire would need a width from the layers' tables of widths, which
+# the cuts below it can't follow, so the rule widens the spacing alone.
+create_ndr -name clock_trunk -spacing {M5:M6 *2}
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# Trunk kept as built
+puts "trunk of [hold_trunk clock_ 1] buffers"
+
+# Cells under the new trunk buffers move aside
+detailed_placement
+
+# Long branches
+# Where a branch of the trunk or of a leaf tree would pass 35 ps of slew on
+# the placement's estimate, its driver grows, or a leaf tree's branch
+# splits, because extraction adds up to a third to the estimate on the long
+# clock wires of a lane channel. The branches are mended once all trees
+# stand: mending the gated trees before the taps' trees spreads the
+# registers' latencies further.
+proc mend_branches {roots} {
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        estimate_parasitics -placement
+        set mended [upsize_clock_drivers 35.0 1 $roots]
+        puts "pass $pass: mended $mended slow branches of the leaf trees"
+        if {!$mended} {
+            break
+        }
+    }
+}
+
+# Leaf trees
+# The gated nets get their trees first, so that the trees of the taps
+# count the delay behind each clock gate and balance the gated registers
+# against the free ones. The trunk
+# nets are left as they are. pclk gets a tree of its own from its pin. A
+# gated tree can span a whole lane channel, so no wire of the tree runs
+# over 50 um between two of its cells. The leaf trees take no wide
+# spacing: only the trunk above the taps carries the rule of its own.
+set gated_roots {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gated_roots [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+set tree_options [list -root_buf $trunk_cell -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_size 24 -sink_clustering_max_diameter 20 -distance_between_buffers 50 -apply_ndr none {*}$cts_tool_args]
+clock_tree_synthesis -clk_nets $gated_roots {*}$tree_options
+set leaf_roots [lmap net $tap_nets {$net getName}]
+lappend leaf_roots [[[$block findBTerm pclk] getNet] getName]
+clock_tree_synthesis -clk_nets $leaf_roots {*}$tree_options
+mend_branches {}
+detailed_placement
+fix_trunk clock_
+
+# SRAM clock pins on their branch
+hold_trunk clock_ 0
+dict for {buffer iterm} $sram_buffers {
+    $iterm connect [[$buffer findITerm Y] getNet]
+}
+
+# Taps balanced by padding
+# The taps differ in the depth of their trunk and of their leaf trees.
+# Buffers in front of the early taps bring the mean latency of each tap's
+# registers towards that of the latest tap, at both corners.
+set tap_sinks [balance_taps $taps $clock_pad_cell {estimate_parasitics -placement} $build_dir/cts]
+
+# SRAM clock ahead of the registers
+# Each SRAM buffer is padded until its SRAM is clocked ahead of the mean
+# register latency at the fast corner, where hold binds.
+lead_srams $sram_buffers [concat {*}[dict values $tap_sinks]] $sram_lead $clock_pad_cell {estimate_parasitics -placement}
+hold_trunk clock_ 1
+detailed_placement
+run_hook trunk_nets
+
+# Scan chains in the order of the clock leaves
+scan_reorder 10.0
+
+# Constraints again with the tree built
+# The port budgets now count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_clock_figures $build_dir/cts/before_repair
+report_timing_summary $build_dir/cts/before_repair
+report_hold_summary $build_dir/cts/before_repair
+
+# Slew and load repair of the new scan hops, then setup and hold repair
+# at both corners
+# Hold is repaired to a margin of 2 ps for the change from estimated to
+# extracted wires.
+set hold_margin 2
+repair_design_with_test_ports $test_ports
+repair_timing -setup
+set cells_after_setup [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin {*}$hold_tool_args
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_after_setup}]
+puts "hold repair added $hold_buffers cells"
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies [list $power_net $ground_net]
+
+# Reports
+estimate_parasitics -placement
+report_clock_figures $build_dir/cts
+report_timing_summary $build_dir/cts
+report_hold_summary $build_dir/cts
+set channel [open $build_dir/cts/hold_buffers.txt w]
+puts $channel "hold repair added $hold_buffers cells"
+close $channel
+save_stage cts

@@ -1,0 +1,61 @@
+# Wasp-SSE timing repair on the routed design
+
+set timing_corners {slow fast}
+source [file dirname [info script]]/setup.tcl
+source $flow_root/lib/timing.tcl
+source $flow_root/lib/route.tcl
+
+load_stage route
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_dont_use $tree_dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set trunk_nets [clock_trunk_nets]
+run_hook trunk_nets
+
+# Timing on the parasitics extracted from the routed design
+read_spef $build_dir/route/$design.spef
+file mkdir $build_dir/eco
+report_timing_summary $build_dir/eco/before
+report_hold_summary $build_dir/eco/before
+
+# Repair round
+# Setup, hold, slew and load are repaired on the extracted wires, the
+# changed cells are placed, and the router mends the nets that they touch.
+# A round runs only where something fails. The stage's own extraction
+# session then times the result.
+set setup_worst [sta::worst_slack -max]
+set hold_worst [get_property [lindex [find_timing_paths -path_delay min -group_path_count 1] 0] slack]
+unset_case_analysis [get_ports $test_ports]
+set slew_failures [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports $test_ports]
+
+# Clock slew to aim at on the extracted wires, under the limit of 50 ps,
+# and a hold margin for the nets that the round changes, which are timed
+# on estimates until the next extraction
+set clock_slew_aim 46.0
+set hold_margin 3
+puts [format "routed design: setup %.1f ps, hold %.1f ps, %d slew failures" $setup_worst $hold_worst $slew_failures]
+set rounds 0
+if {$setup_worst < 0 || $hold_worst < 0 || $slew_failures > 0} {
+    incr rounds
+    global_route -start_incremental
+    puts "upsized the drivers of [upsize_clock_drivers $clock_slew_aim 0] clock nets"
+    repair_design_with_test_ports $test_ports
+    repair_timing -setup
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_tool_args
+    detailed_placement
+    fix_trunk clock_
+    check_placement -verbose
+    global_route -end_incremental
+    global_connect
+    detailed_route -output_drc $build_dir/eco/violations.rpt -verbose 1
+    reroute_trunk_layers $build_dir/eco $build_dir/eco/violations.rpt
+    puts "router violations after the repair round: [count_violations $build_dir/eco/violations.rpt]"
+    check_antennas -report_file $build_dir/eco/antenna.txt
+}
+puts "repair rounds: $rounds"
+
+# The database is saved with the router's patches, before any extraction
+save_stage eco
