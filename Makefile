@@ -23,7 +23,7 @@ cases:
 
 # Run the sign-off checks that need only the sources
 signoff-ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j 4
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 4
 
 # Simulate reset in four states
 reset-check:

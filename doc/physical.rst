@@ -243,7 +243,7 @@ Power grid
 ----------
 
 The cells take their supply from M1 and M2 rails along every row. Straps run
-on M9 only, in VDD and VSS pairs of 0.8 um with 0.5 um between them, and
+on M9 only, in VDD and VSS pairs of 0.6 um with 0.5 um between them, and
 they are the block's supply pins. Each logic column gets one pair for every
 16 um of its width (two in the hub, one elsewhere), and each macro column
 gets one pair on each side of its band. A via stack joins each rail to each
@@ -253,7 +253,12 @@ over them.
 An M8 strap across a logic column would cut the via stacks of the other
 net's rails under it, so M8 carries two ties of 0.3 um along the south margin
 of the die, outside the core, which join all VDD straps and all VSS straps
-into one grid each. The vias between M8 and M9 use a cut pitch of 0.114 um.
+into one grid each. The vias between M8 and M9 use a cut pitch of 0.114 um,
+and the stacks from the rails and the SRAM pins a cut pitch of 0.08 um. The
+straps are 0.6 um wide because every stack leaves a pad on M7 as wide as the
+strap, and M7 allows at most 640 nm across its direction. The first layout
+had 0.8 um straps and default via arrays, and broke that rule and the 45 nm
+V6 spacing (run 003).
 
 Pins
 ----

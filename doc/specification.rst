@@ -556,3 +556,46 @@ The sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 crosses clocks. Scan flops are swapped in and stitched by location in the
 flow. The scan ports stand in the RTL with ``scan_out`` tied low. Clock gates
 take ``scan_en`` on their test enable.
+
+Physical plan
+-------------
+
+The block is laid out from west to east in the order of the data flow. The
+state stacks flank the hub channel, and each weight bank stands beside the
+lane channel that it feeds, so the 192 bits of corrected weights travel only a
+few microns. The Wasp-SSE physical plan document derives every size from the
+first synthesis. Its main figures are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 263.574 x 189.000 um, width 1.395 times the height
+   * - Core
+     - 261.414 x 186.840 um, 1.08 um inside the die
+   * - Starting utilization
+     - 51.7% of the rows, none of the columns above 56% at the first global
+       placement
+   * - Macro halos
+     - 1 um
+   * - Reserved M7 bands
+     - Six bands over the macro columns, 33.5% of the M7 tracks
+   * - Power grid
+     - M1 and M2 rails, M9 strap pairs as the supply pins, M8 ties in the
+       south margin
+   * - Clock
+     - Trunk on M6 across the core and M5 along each channel, SRAM clock
+       pins on their own earlier branch
+
+The block is flat, so there is no flat-timing script across levels.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that first carried this section. It passes
+every testbench run, covers 100% of the lines and 99.4% of the branches, and
+catches all 30 drawn mutants and 19 of the 20 in control logic. From here on
+every RTL change names its reason: a report, a review finding or a failing
+test.

@@ -185,5 +185,6 @@ proc reroute_trunk_layers {folder violations_file} {
         set ::violations_file $violations_file
         run_hook reroute_trunk
     }
-    flow_error "clock trunk nets still leave M5 and M6 after three rounds: $failing"
+    # Keep the routed layout, so the clock layer check reports the miss
+    puts "FLOW-WARNING: clock trunk nets still leave M5 and M6 after three rounds: $failing"
 }

@@ -1,0 +1,47 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. WNS and TNS are setup
+slack at SS with every derate, hold is the worst hold slack at FF, overflow is
+the global-route overflow, and DRC counts the router's violations. Figures
+that rest on the SRAMs' typical-only views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 001
+     - Synthesis
+     - -129
+     - -18,274
+     -
+     -
+     -
+     - 6,472
+     - `001 <001_trial_synthesis.rst>`_
+   * - 002
+     - Detailed placement
+     - +63.0
+     - 0
+     -
+     -
+     -
+     - 9,066
+     - `002 <002_first_placement.rst>`_
+   * - 003
+     - Whole sign-off
+     - +26.8
+     - 0
+     - +3.5
+     - 0
+     - 0 (router), 54,831 (deck)
+     - 9,788
+     - `003 <003_first_signoff.rst>`_
