@@ -45,3 +45,12 @@ that rest on the SRAMs' typical-only views are estimates.
      - 0 (router), 54,831 (deck)
      - 9,788
      - `003 <003_first_signoff.rst>`_
+   * - 004
+     - Whole sign-off
+     - +40.7
+     - 0
+     - +4.7
+     - 0
+     - 0 (router), 9,681 (deck)
+     - 9,585
+     - `004 <004_second_signoff.rst>`_
