@@ -30,8 +30,18 @@ reset-check:
 	$(SIM_FOURSTATE) build/reset_check $(RTL_FILES) tb/models/*.sv tb/reset_check_tb.sv
 
 # Rebuild every result and run the whole sign-off
-signoff: place
-	$(SIGNOFF) run $(CONFIG)
+# The project's own checks run after sign-off even when one fails, and
+# any failure fails the target.
+signoff:
+	$(MAKE) --no-print-directory views final
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	for check in flow-check clock-check clock-check-bad reset-check reset-check-bad scan-shift-bad; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_BUILD)/final/wasp_sse.v || status=1; \
+	$(PYTHON) scripts/netlist_stats.py $(FLOW_BUILD)/final/wasp_sse.v || status=1; \
+	exit $$status
 
 # The reset check must fail on an output register that loses its reset
 reset-check-bad:
