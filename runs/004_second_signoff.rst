@@ -64,7 +64,7 @@ The one deck rule still broken:
 
 The via stacks from the rails to the M9 straps leave an M7 pad as wide as
 the strap. M7's width table allows 0.032, 0.16, 0.288, 0.416 and 0.544 um, so
-the straps are now 0.544 um (run 005).
+run 005 tried straps of 0.544 um.
 
 The clock layer check found 0.5 um of the 13,602 um of trunk wire off M5 and
 M6, in nine pin-access pieces of one SRAM branch net, after three rounds of

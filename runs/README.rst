@@ -54,3 +54,12 @@ that rest on the SRAMs' typical-only views are estimates.
      - 0 (router), 9,681 (deck)
      - 9,585
      - `004 <004_second_signoff.rst>`_
+   * - 005
+     - drc, slack, electrical
+     - +20.0
+     - 0
+     - +5.2
+     - 0
+     - 9,592 (deck)
+     -
+     - `005 <005_strap_width.rst>`_

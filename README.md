@@ -9,7 +9,9 @@ ECC-protected weight banks, and four state banks hold each stream's chunk
 buffer and inter-chunk state. The block is one flat ASAP7 hard macro,
 `wasp_sse`, closed at 1.0 GHz at SS with a 4% aging derate.
 
-![Placement of wasp_sse](doc/placement.png)
+![Routed layout of wasp_sse](doc/layout.png)
+
+The picture is the routed layout of run 005, which differs from run 004 in its strap width alone.
 
 ## Targets and results
 
@@ -29,7 +31,7 @@ buffer and inter-chunk state. The block is one flat ASAP7 hard macro,
 | Clock trunk | M5 and M6 only | 0.5 um of 13,602 um off M5 and M6 (open) | 004 |
 | Static IR drop | at most 3% per rail | 1.97% | 004 |
 | Power | (workload) | 80.1 mW, 66.2 mW of it in the SRAM models | 004 |
-| DRC, LVS | clean | LVS clean; 9,681 markers of rule M7.W.3 (open, fix in run 005) | 004, 005 |
+| DRC, LVS | clean | LVS clean; 9,681 markers of rule M7.W.3 (open) | 004, 005 |
 | Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 99.4%; 30 of 30 and 19 of 20 | 004 |
 
 Timing and power figures rest on the SRAMs' typical-only views and are
@@ -38,9 +40,9 @@ estimates.
 The figures come from the whole sign-off of run 004, on the layout built at
 commit b304510. That run ended SIGNOFF FAIL with two checks failed, drc and
 record, so the design is not signed off. [signoff/pending](signoff/pending)
-lists every open item with its figure. The straps were then narrowed to
-0.544 um for the one broken deck rule, and only the deck check was run on
-that layout (run 005, see [runs/](runs/README.rst)).
+lists every open item with its figure. Narrower straps did not clear the one
+broken deck rule (run 005, see [runs/](runs/README.rst)), so the flow keeps
+the straps of run 004.
 
 The RTL is frozen (see the specification, section RTL freeze). The block is
 flat, so no flat-timing script across levels is needed.
