@@ -63,3 +63,15 @@ fakeram7_256x256 = 5.0
 [[goal]]
 figure = "bench_cycles_per_frame"
 max = 2048
+
+# Outline at RTL freeze: 52% starting utilization, width about 1.4 x height
+[[goal]]
+figure = "die_area_um2"
+min = 49300
+max = 50300
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.35
+max = 1.45
