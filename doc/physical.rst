@@ -366,3 +366,275 @@ Repair grows every column, most of all lane channel 1:
      - 64.0%
    * - West strip
      - 13.6%
+
+Clock tree
+----------
+
+``clk`` enters the south edge under the hub and reaches its registers
+through a trunk of placed buffers, leaf trees under the trunk's taps, and a
+branch of its own for the ten SRAM clock pins. ``pclk`` has a tree of its own
+from its pin. Every clock net above the last buffer level routes on M5 and
+M6. Only the leaf nets, which reach a register or SRAM clock pin, use M2 to
+M4. ``flow/wasp_sse/clock.tcl`` builds the tree from the macro positions,
+which give the columns, and from the placed registers.
+
+Trunk
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Place
+     - Drives
+   * - Root
+     - BUFx16f
+     - Above the ``clk`` pin
+     - A repeater halfway up the hub, on M5
+   * - Climb repeater
+     - BUFx12
+     - Halfway up the hub
+     - The first level, on M5
+   * - First level
+     - Four BUFx12
+     - Middle of the hub
+     - The east run, the west run, the hub's half spines and the hub's SRAM
+       branch
+   * - East repeater and splitter
+     - BUFx12, BUFx16f
+     - Middle of lane channels 1 and 2
+     - The half spines and SRAM drivers of the three lane channels, on M6
+   * - Half spines
+     - BUFx12, one for each half of each spine
+     - Middle of the core
+     - The taps of their half on M5, those over 50 um away through a relay
+   * - Taps
+     - 29 BUFx12
+     - Along the spines
+     - The leaf trees
+
+The hub has two spines, at a quarter and three quarters of its width, with
+six taps each. Each lane channel has one spine of five taps and the west
+strip one of two. Every register and clock gate joins the spine nearest to
+it, and each spine's loads are cut along y into stretches of nearly equal
+register count, a clock gate counting for the registers behind it. Each
+stretch gets a tap at its middle, so the leaf trees come out of about the
+same depth. The trunk nets have double spacing on M5 and M6. A wider wire
+would need a width of the layers' width tables, which the cuts under it
+cannot follow. No trunk net runs much over 50 um from its driver, which keeps
+its slew under 40 ps on the placement's estimate.
+
+Leaf trees
+~~~~~~~~~~
+
+The tree builder first builds a tree on the output of each of the 118 clock
+gates, then one on each tap's net, so that the taps' trees count the delay
+behind each clock gate and balance the gated registers against the free
+ones. The tree builder leaves the trunk as it stands. Where a branch passes
+35 ps of slew on the placement's estimate, its driver grows or the branch is
+split into a buffer for each side of its driver, because extraction adds up
+to a third on the long clock wires of a lane channel. The clock gates may
+take a larger size from the tree stage on, though no step adds one.
+
+The taps differ in the depth of their trunk, which is deepest for the lane
+channels, and of their leaf trees. Chains of BUFx2 in front of the early taps
+bring the mean latency of each tap's registers towards that of the latest
+tap, counted at both corners. Cells and wires scale apart between the
+corners, so the chain length is the mean of what each corner wants. The run
+of the table below takes 207 padding buffers, up to 11 in front of a tap of
+the west strip.
+
+SRAM branch
+~~~~~~~~~~~
+
+Each SRAM clock pin has a BUFx12 beside it. These buffers are driven from
+the level of the half spines, one level above the taps, so the SRAMs are
+clocked ahead of the registers by about the depth of the leaf trees. In a
+lane channel the west bank's pin lies at the north end and the east bank's at
+the south end, and each is reached from its own driver. The state banks'
+pins lie on the two edges of the hub, each stack's pair reached from a
+repeater on its edge. Padding then sets each SRAM 60 ps ahead of the mean
+register latency at FF. The SRAM's input hold is 50 ps, and the OCV derates
+take about 15 ps more off the register that drives the pin, which its
+clock-to-output of about 25 ps covers in part. The SRAMs' clock pins are
+taken off the clock net before the tree builder runs and joined to their
+buffers after it, so that it neither balances them against the registers nor
+builds a tree for them.
+
+Scan chains after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the tree stands, each domain's chains are stitched again in the order
+of the tree: by tap, then by leaf net, then by place, each group following
+the serpentine by its centre. The chains keep their ports, lengths and the
+synchronizer rule. Most scan hops then join two flops on one leaf net, whose
+clock paths differ by a few picoseconds. In the run below 823 hops join two
+leaf nets, 28 of them two taps.
+
+Results
+~~~~~~~
+
+The figures are from the final layout with extracted parasitics, as the
+flow's own timing reads them, and rest on the SRAMs' typical-only views, so
+they are estimates. A latency is the mean of a pin's early and late arrival,
+with the derates of the constraints. Skew is the spread of that latency over
+all registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Register latency, mean
+     - 462 ps
+     - 282 ps
+   * - Register skew
+     - 72 ps
+     - 44 ps
+   * - SRAM clock latency, mean
+     - 347 ps
+     - 214 ps
+   * - SRAM clock ahead of the registers
+     - 115 ps
+     - 68 ps
+   * - Largest clock pin slew
+     - 35 ps
+     - 35 ps
+   * - ``pclk`` register latency and skew
+     - 121 ps, 2 ps
+     - 72 ps, 5 ps
+
+Sign-off's clock check reads a latency of 457 ps and a skew of 69 ps at SS,
+and the stream and scan port registers within 37 ps of the mean, against 50
+ps allowed. Before hold repair at the tree stage, no SRAM input misses hold
+at either corner. The endpoints that miss are below, and repair at both
+corners adds 844 hold buffers. Most of them sit on the stream inputs, whose
+budget allows no hold time, and on short paths between the leaf trees of
+different taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints that miss hold after the tree
+     - SS
+     - FF
+   * - SRAM inputs
+     - 0
+     - 0
+   * - Scan inputs
+     - 14
+     - 50
+   * - Inputs from ports
+     - 35
+     - 78
+   * - Other register inputs
+     - 24
+     - 211
+   * - Worst hold slack
+     - -75.5 ps
+     - -39.4 ps
+
+``make cts`` builds the tree and prints these figures. ``scripts/clock_report.tcl``
+writes them at every routed stage into ``clock.txt`` of the stage's folder.
+
+Routing
+-------
+
+Signals route on M2 to M7, with M1 for pin access alone, and the M7 bands
+are routing blockages. Clock nets that reach no register or SRAM clock pin
+are held to M5 and M6. Global routing of the block ends without overflow.
+The router's first pass leaves overflow on 14,829 gcell edges, and its
+rounds of rerouting clear it. The tightest place is in the middle of the
+hub, where the trunk's first level stands, at 118% of what detailed routing
+can fill, and 1.3% of the die is above 100%. Detailed routing closes with no
+violation, and the antenna check finds none (the kit has no antenna rules).
+The hub at 69% and the lane channels at 64 to 74% utilization after
+placement thus route clean, so the floorplan keeps its columns.
+
+The router can drop a trunk net below M5 for a few tracks to pass an
+obstacle. After detailed routing the flow runs ``scripts/check_clock_layers.py``
+on the layout, and routes each such net again, first among the nets with
+wire beside the piece and without its wide spacing, until the check passes.
+The check counts as pin access, with the vias, pieces of M1 to M4 of at most
+0.5 um that start within 0.5 um of a cell of the net, and fails on any other
+piece. ``make clock-check`` runs it on the final layout, and
+``make clock-check-bad`` shows that it fails on ``tests/cases/bad_clock``,
+whose trunk runs 30 um on M3 and 2 um on M4.
+
+The stage ``eco`` then times the routed design on extracted parasitics,
+which a session of its own writes, because extraction drops the router's
+patches from the database in memory. Where setup, hold, slew or load fails,
+it repairs them, with the case analysis of the test ports lifted so that the
+scan enable tree is repaired too, and routes the changed nets. ``final``
+fills every row with filler cells and writes the database and the DEF before
+any extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, at SS with every derate
+     - Global route
+     - Routed, extracted
+     - Final, extracted
+   * - Setup WNS
+     - -34.4 ps
+     - +37.0 ps
+     - +37.0 ps
+   * - Hold WNS at FF
+     - -7.4 ps
+     - -3.4 ps
+     - +2.3 ps
+   * - Slew or load failures
+     - not counted
+     - 7
+     - 0
+   * - Router violations
+     - not routed
+     - 0
+     - 0
+
+Signal wire is 546,634 um, 13,158 um of it on the clock trunk.
+
+Final layout and views
+----------------------
+
+``scripts/merge_gds.py`` streams the final DEF to
+``build/flow/final/wasp_sse.gds`` with KLayout, with the layer map of the
+platform's technology file and the cells' layouts from the kit's GDS, kept
+as instances. The kit has no layout of the SRAM macros, so they stay empty
+cells, which sign-off takes as black boxes. ``make views`` writes the
+hand-off views into ``build/flow/views`` in a session that loads the slow
+corner alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``wasp_sse.lef``
+     - Abstract: one obstruction a layer over the block, with the six
+       reserved M7 bands and the M9 supply pins left open
+   * - ``wasp_sse_ss_aged.lib``
+     - Timing model at SS with the aging derate, written from the
+       constraints without ``set_driving_cell``, which would add the port's
+       driving cell to every arc
+   * - ``wasp_sse.v``
+     - Netlist without fillers and taps
+   * - ``wasp_sse.spef``
+     - Parasitics of the final layout
+   * - ``wasp_sse.sdc``
+     - Constraints as the session read them, without the driving cells
+
+Static IR drop
+--------------
+
+``make ir-drop`` estimates the static drop at the typical corner, with
+every SRAM at the power that the specification's limits give it, the cells
+switching at an activity of 0.1 a cycle, and M8 and M9 at the resistances of
+the kit's extraction rules, since the platform gives them none. Each M9 strap
+is fed at points 50 um apart along it. The total comes to 74 mW, and the
+drop to 3.0% on VDD and 4.4% on VSS, the worst of it at the west edge of the
+hub next to state bank S0. This is an estimate: sign-off measures power with
+the workload's activity and feeds the grid where its configuration says.

@@ -30,6 +30,11 @@ PASSING = [
 VIA_PIECE_UM = 0.5
 VIA_PIECE_REACH_UM = 0.5
 
+# Nets with wire on these layers within this many microns of a failing
+# piece are its neighbours, which a reroute may move aside
+NEIGHBOUR_LAYERS = {"M4", "M5", "M6"}
+NEIGHBOUR_REACH_UM = 1.0
+
 # Cell sizes come from the platform's cell LEFs
 DEFAULT_LEFS = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef", "asap7sc7p5t_28_*_1x_*.lef")
 
@@ -91,7 +96,12 @@ def read_def(path):
             length = 0
             for (x0, y0), (x1, y1) in zip(coordinates, coordinates[1:]):
                 length += abs(x1 - x0) + abs(y1 - y0)
-            pieces.append((layer, length / units, coordinates[0] if coordinates else None, rect))
+            box = None
+            if coordinates:
+                xs = [x for x, y in coordinates]
+                ys = [y for x, y in coordinates]
+                box = (min(xs), min(ys), max(xs), max(ys))
+            pieces.append((layer, length / units, coordinates[0] if coordinates else None, rect, box))
         nets[name] = (connections, pieces)
     return units, components, nets
 
@@ -139,6 +149,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", help="cell LEF files for the cell sizes; default the platform's")
     parser.add_argument("--failing", help="file to list the trunk nets that fail, one a line")
+    parser.add_argument("--neighbours", help="file to list the nets whose wire lies beside a failing piece, one a line")
     args = parser.parse_args()
 
     print(f"reading {args.def_file}")
@@ -157,6 +168,7 @@ def main():
     # Trunk wire on M5 and M6 alone
     trunk_length = collections.Counter()
     failing_nets = []
+    windows = []
     via_pieces = 0
     via_piece_length = 0.0
     unrouted = 0
@@ -174,7 +186,7 @@ def main():
             master, (x, y) = components[component]
             width, height = sizes.get(master, (0.0, 0.0))
             outlines.append((x, y, x + round(width * units), y + round(height * units)))
-        for layer, length, start, rect in pieces:
+        for layer, length, start, rect, box in pieces:
             if rect or length == 0:
                 continue
             if layer in TRUNK_LAYERS:
@@ -189,6 +201,7 @@ def main():
                 continue
             trunk_length[layer] += length
             failures += 1
+            windows.append(box)
             if name not in failing_nets:
                 failing_nets.append(name)
             if failures <= 20:
@@ -204,7 +217,7 @@ def main():
     # Wire of the leaf nets by layer
     leaf_length = collections.Counter()
     for name in leaf:
-        for layer, length, start, rect in nets[name][1]:
+        for layer, length, start, rect, box in nets[name][1]:
             if not rect:
                 leaf_length[layer] += length
     print("leaf wire by layer: " + ", ".join(f"{layer} {leaf_length[layer]:.1f} um" for layer in sorted(leaf_length)))
@@ -212,6 +225,20 @@ def main():
     if args.failing:
         with open(args.failing, "w") as handle:
             handle.write("".join(f"{name}\n" for name in failing_nets))
+    if args.neighbours:
+        reach = NEIGHBOUR_REACH_UM * units
+        neighbours = []
+        for name, (connections, pieces) in nets.items():
+            if name in failing_nets:
+                continue
+            for layer, length, start, rect, box in pieces:
+                if box and layer in NEIGHBOUR_LAYERS and any(
+                        box[0] <= w[2] + reach and box[2] >= w[0] - reach and box[1] <= w[3] + reach and box[3] >= w[1] - reach
+                        for w in windows):
+                    neighbours.append(name)
+                    break
+        with open(args.neighbours, "w") as handle:
+            handle.write("".join(f"{name}\n" for name in neighbours))
     if failures:
         print(f"FAIL: {failures} clock trunk wire pieces lie off M5 and M6")
         sys.exit(1)

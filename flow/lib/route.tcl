@@ -153,16 +153,18 @@ proc upsize_clock_drivers {limit split {roots {}}} {
 }
 
 # Route again every clock trunk net that the project's layer check finds
-# off M5 and M6, at most three times, and stop the flow if one is left
+# off M5 and M6, at most three times, and warn if one is left
 # The router may drop a trunk net below M5 for a few tracks to pass an
-# obstacle. Each such net loses its wire and is routed again, first among
-# all nets and held to the layers of its global route.
+# obstacle, often the wire of another net. Each such net and the nets with
+# wire beside the piece lose their wire, and the trunk net is routed again
+# first among them, without its wide spacing and held to the layers of its
+# global route.
 proc reroute_trunk_layers {folder violations_file} {
     global flow_root failing reroute_round build_dir
     set block [ord::get_db_block]
     for {set round 1} {$round <= 4} {incr round} {
         write_def $folder/layer_check.def
-        set failed [catch {exec python3 $flow_root/../scripts/check_clock_layers.py --failing $folder/layer_failing.txt $folder/layer_check.def} report]
+        set failed [catch {exec python3 $flow_root/../scripts/check_clock_layers.py --failing $folder/layer_failing.txt --neighbours $folder/layer_neighbours.txt $folder/layer_check.def} report]
         file delete $folder/layer_check.def
         if {!$failed} {
             puts "clock trunk layers pass after [expr {$round - 1}] rounds of rerouting"
@@ -174,8 +176,16 @@ proc reroute_trunk_layers {folder violations_file} {
         set channel [open $folder/layer_failing.txt]
         set failing [split [string trim [read $channel]] \n]
         close $channel
-        puts "clock trunk layers, round $round: rerouting [llength $failing] nets"
+        set channel [open $folder/layer_neighbours.txt]
+        set neighbours [split [string trim [read $channel]] \n]
+        close $channel
+        puts "clock trunk layers, round $round: rerouting [llength $failing] nets and their [llength $neighbours] neighbours"
+        # The wide spacing of the trunk's rule can leave no room on M5 and
+        # M6 where trunk wires crowd, so a failing net drops the rule
         foreach name $failing {
+            [$block findNet $name] setNonDefaultRule NULL
+        }
+        foreach name [concat $failing $neighbours] {
             set wire [[$block findNet $name] getWire]
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire

@@ -81,9 +81,10 @@ proc report_hold_summary {folder} {
 # Repair slew and load with the test ports free
 # The functional constraints hold the test ports by case analysis, which
 # leaves the scan enable tree and the test mode nets untimed, so the case
-# analysis is lifted for the time of the repair.
+# analysis is lifted for the time of the repair. A margin of 10% of each
+# limit covers what extraction and the router's detours add later.
 proc repair_design_with_test_ports {ports} {
     unset_case_analysis [get_ports $ports]
-    repair_design
+    repair_design -slew_margin 10 -cap_margin 10
     set_case_analysis 0 [get_ports $ports]
 }
