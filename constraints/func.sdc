@@ -21,10 +21,14 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Derates
 # OCV is 5% on cells and nets at every corner. At the slow corner the late
-# cell derate also carries 4% for 15 years of bias-temperature aging.
-set late_cell_derate 1.05
+# cell derate also carries 4% for 15 years of bias-temperature aging, on
+# top of OCV as a factor (1.05 x 1.04 = 1.092), the stricter of the two
+# readings of the specification's derate.
+set ocv 1.05
+set aging 1.04
+set late_cell_derate $ocv
 if {$corner_role eq "slow"} {
-    set late_cell_derate 1.09
+    set late_cell_derate [expr {$ocv * $aging}]
 }
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late $late_cell_derate -cell_delay
@@ -32,10 +36,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # SRAM views are typical-only, so their delays get 10% either way, and the
-# aging share on top at the slow corner.
+# aging factor on top at the slow corner (1.10 x 1.04 = 1.144).
 set sram_cells [get_lib_cells */fakeram7_*]
+set sram_late_derate 1.10
+if {$corner_role eq "slow"} {
+    set sram_late_derate [expr {$sram_late_derate * $aging}]
+}
 set_timing_derate -early 0.90 -cell_delay $sram_cells
-set_timing_derate -late [expr {$late_cell_derate + 0.05}] -cell_delay $sram_cells
+set_timing_derate -late $sram_late_derate -cell_delay $sram_cells
 
 # Transition limits
 set_max_transition 80 [current_design]

@@ -9,7 +9,10 @@ and the separated samples leave on an identical outgoing stream.
 
 The block is one flat hard macro named ``wasp_sse`` in ASAP7. It runs at
 1.0 GHz at the SS corner (0.63 V, 100 C) with a 4% aging derate on cell
-delays, and holds hold timing at FF. It contains about 48,000 standard cells,
+delays, and holds hold timing at FF. The aging derate multiplies the 5% OCV
+derate, which is the stricter reading of "4% on top of OCV": late cell
+delays at SS take 1.05 x 1.04 = 1.092, and the SRAMs, whose typical-only
+views carry 10%, take 1.10 x 1.04 = 1.144. It contains about 48,000 standard cells,
 six weight banks of 2048 x 39 bits and four state banks of 256 x 256 bits.
 
 The ports and registers are given in the Wasp-SSE interface document. This
