@@ -338,7 +338,7 @@ proc scan_source {input} {
         if {[$driver findITerm SI] ne "NULL"} {
             return $driver
         }
-        if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        if {![regexp {^(BUF|HB[0-9]|INV|CKINV)} [[$driver getMaster] getName]]} {
             return ""
         }
         set net [[$driver findITerm A] getNet]
