@@ -36,7 +36,7 @@ signoff:
 	$(MAKE) --no-print-directory views final
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) || status=1; \
-	for check in flow-check clock-check clock-check-bad reset-check reset-check-bad scan-shift-bad; do \
+	for check in flow-check clock-check clock-check-bad feed-check feed-check-bad reset-check reset-check-bad scan-shift-bad; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_BUILD)/final/wasp_sse.v || status=1; \

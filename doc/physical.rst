@@ -243,22 +243,36 @@ Power grid
 ----------
 
 The cells take their supply from M1 and M2 rails along every row. Straps run
-on M9 only, in VDD and VSS pairs of 0.6 um with 0.5 um between them, and
+on M9 only, in VDD and VSS pairs of 0.96 um with 0.5 um between them, and
 they are the block's supply pins. Each logic column gets one pair for every
-16 um of its width (two in the hub, one elsewhere), and each macro column
-gets one pair on each side of its band. A via stack joins each rail to each
-strap above it, and another joins the SRAM supply pins on M4 to the straps
-over them.
+11 um of its width, spread evenly (four in the hub, one elsewhere), and each
+macro column gets one pair on each side of its band, 20 pairs in all. A via
+stack joins each rail to each strap above it, and another joins the SRAM
+supply pins on M4 to the straps over them.
 
 An M8 strap across a logic column would cut the via stacks of the other
 net's rails under it, so M8 carries two ties of 0.3 um along the south margin
 of the die, outside the core, which join all VDD straps and all VSS straps
-into one grid each. The vias between M8 and M9 use a cut pitch of 0.114 um,
-and the stacks from the rails and the SRAM pins a cut pitch of 0.08 um. The
-straps are 0.6 um wide because every stack leaves a pad on M7 as wide as the
-strap, and M7 allows at most 640 nm across its direction. The first layout
-had 0.8 um straps and default via arrays, and broke that rule and the 45 nm
-V6 spacing (run 003).
+into one grid each. The vias between M8 and M9 use a cut pitch of 0.114 um.
+
+The stacks from the rails and the SRAM pins have at most five columns of
+cuts at a pitch of 0.086 um. A stack leaves a pad on M7 exactly as wide as
+its cut array, and M7 allows neither more than 640 nm across its direction
+nor a width that is an even multiple of 32 nm. Five cuts give 376 nm, and at
+that pitch no number of cuts gives a multiple of 32 nm. The earlier arrays of
+seven cuts at 0.08 um made pads of 512 nm, which broke rule M7.W.3 (runs 004
+and 005). Straps of 1 um and more need 1 um of spacing to their neighbour,
+so the straps stay under that width.
+
+Feed points
+~~~~~~~~~~~
+
+The SoC feeds each M9 strap from its bumps at points 50 um apart along the
+strap, the first 20 um above the south edge of the die, so each strap has
+four feed points. Sign-off's static drop takes exactly these points from the
+``[power]`` table of ``signoff/wasp_sse.toml``, which
+``scripts/feed_points.py`` writes from the final DEF. ``make feed-check``
+fails when the table and the straps of the final layout disagree.
 
 Pins
 ----

@@ -24,7 +24,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
 endef
 
-.PHONY: synth floorplan place cts route eco final views ir-drop flow-final clock-check clock-check-bad flow-ci flow-check flow-check-bad flow-equivalence flow-early flow-picture route-picture FORCE
+.PHONY: synth floorplan place cts route eco final views ir-drop flow-final clock-check clock-check-bad feed-check feed-check-bad flow-ci flow-check flow-check-bad flow-equivalence flow-early flow-picture route-picture FORCE
 FORCE:
 
 # Synthesis
@@ -228,6 +228,19 @@ clock-check-bad:
 	@missing=0; while IFS= read -r line; do grep -F "$$line" $(FLOW_BUILD)/bad_clock.txt | grep -q "FAIL" || { echo "not reported: $$line"; missing=1; }; done < $(BAD_CLOCK)/expected.txt; test $$missing = 0
 	@echo "the check reports every fault of $(BAD_CLOCK)"
 
+# Feed points of the sign-off configuration against the final straps
+feed-check: $(FINAL_OUT)/wasp_sse.odb
+	$(PYTHON) scripts/feed_points.py $(FINAL_OUT)/wasp_sse.def
+
+# The feed point check must fail on straps that moved
+BAD_FEED := tests/cases/bad_feed
+feed-check-bad:
+	@echo "checking that the feed point check fails on $(BAD_FEED)"
+	@mkdir -p $(FLOW_BUILD)
+	@if $(PYTHON) scripts/feed_points.py $(BAD_FEED)/bad.def --config $(BAD_FEED)/config.toml > $(FLOW_BUILD)/bad_feed.txt; then echo "the check passed moved straps"; exit 1; fi
+	@missing=0; while IFS= read -r line; do grep -F "$$line" $(FLOW_BUILD)/bad_feed.txt | grep -q "FAIL" || { echo "not reported: $$line"; missing=1; }; done < $(BAD_FEED)/expected.txt; test $$missing = 0
+	@echo "the check reports every fault of $(BAD_FEED)"
+
 # Picture of the routed layout
 route-picture: $(FINAL_OUT)/wasp_sse.odb
 	PICTURE_DEF=$(FINAL_OUT)/wasp_sse.def PICTURE_FILE=$(abspath $(FINAL_OUT)/wasp_sse.png) QT_QPA_PLATFORM=offscreen openroad -exit flow/lib/picture.tcl > $(FINAL_OUT)/picture.log 2>&1
@@ -240,3 +253,5 @@ flow-final:
 	$(FLOW_MAKE) ir-drop
 	$(FLOW_MAKE) clock-check
 	$(FLOW_MAKE) clock-check-bad
+	$(FLOW_MAKE) feed-check
+	$(FLOW_MAKE) feed-check-bad
