@@ -644,11 +644,10 @@ corner alone.
 Static IR drop
 --------------
 
-``make ir-drop`` estimates the static drop at the typical corner, with
-every SRAM at the power that the specification's limits give it, the cells
-switching at an activity of 0.1 a cycle, and M8 and M9 at the resistances of
-the kit's extraction rules, since the platform gives them none. Each M9 strap
-is fed at points 50 um apart along it. The total comes to 74 mW, and the
-drop to 3.0% on VDD and 4.4% on VSS, the worst of it at the west edge of the
-hub next to state bank S0. This is an estimate: sign-off measures power with
-the workload's activity and feeds the grid where its configuration says.
+Sign-off's ``ir`` check measures the static drop at the typical corner with
+the power of the workload, with the grid fed only at the feed points of the
+``[power]`` table. Run 006 read 1.28% on VDD and 1.26% on VSS, both worst at
+state bank S0, against the 3% that each rail may drop. The flow's own
+estimate of run 004, fed the same way on the earlier grid, read 3.0% on VDD
+and 4.4% on VSS, worst at the west edge of the hub, which the two pairs over
+the hub then fed from 11 um away.

@@ -24,7 +24,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
 endef
 
-.PHONY: synth floorplan place cts route eco final views ir-drop flow-final clock-check clock-check-bad feed-check feed-check-bad flow-ci flow-check flow-check-bad flow-equivalence flow-early flow-picture route-picture FORCE
+.PHONY: synth floorplan place cts route eco final views flow-final clock-check clock-check-bad feed-check feed-check-bad flow-ci flow-check flow-check-bad flow-equivalence flow-early flow-picture route-picture FORCE
 FORCE:
 
 # Synthesis
@@ -204,17 +204,6 @@ $(VIEWS_OUT)/wasp_sse.lef: $(FINAL_OUT)/wasp_sse.odb $(FINAL_OUT)/wasp_sse.spef 
 
 views: $(VIEWS_OUT)/wasp_sse.lef
 
-# Static IR drop of the final layout at the typical corner
-POWER_OUT := $(FLOW_BUILD)/power
-$(POWER_OUT)/ir.txt: $(FINAL_OUT)/wasp_sse.odb $(FINAL_OUT)/wasp_sse.spef flow/wasp_sse/power.tcl $(LAYOUT_SCRIPTS)
-	@echo "analyzing the static drop of wasp_sse"
-	@mkdir -p $(POWER_OUT)
-	$(STAGE_ENV) $(PNR_RUN) flow/wasp_sse/power.tcl > $(POWER_OUT)/log.txt 2>&1 || { $(call STAGE_FAILS,$(POWER_OUT)); exit 1; }
-	$(PYTHON) scripts/check_log.py $(POWER_OUT)/log.txt
-	@grep -iE 'feed points|worst|average|drop' $(POWER_OUT)/log.txt | head -20
-
-ir-drop: $(POWER_OUT)/ir.txt
-
 # Clock trunk layers of the final layout
 clock-check: $(FINAL_OUT)/wasp_sse.odb
 	$(PYTHON) scripts/check_clock_layers.py $(FINAL_OUT)/wasp_sse.def
@@ -250,7 +239,6 @@ route-picture: $(FINAL_OUT)/wasp_sse.odb
 flow-final:
 	$(FLOW_MAKE) views
 	$(FLOW_MAKE) final
-	$(FLOW_MAKE) ir-drop
 	$(FLOW_MAKE) clock-check
 	$(FLOW_MAKE) clock-check-bad
 	$(FLOW_MAKE) feed-check
