@@ -6,6 +6,7 @@ CONFIG := signoff/wasp_sse.toml
 
 include flow/flow.mk
 include flow/scan.mk
+include flow/views.mk
 
 .PHONY: test model-test cases reset-check reset-check-bad signoff-ci signoff
 
@@ -36,7 +37,7 @@ signoff:
 	$(MAKE) --no-print-directory views final
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) || status=1; \
-	for check in flow-check clock-check clock-check-bad feed-check feed-check-bad reset-check reset-check-bad scan-shift-bad; do \
+	for check in flow-check clock-check clock-check-bad feed-check feed-check-bad lef-check lef-check-bad liberty-check liberty-check-bad netlist-check-bad reset-check reset-check-bad scan-shift-bad; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_BUILD)/final/wasp_sse.v || status=1; \

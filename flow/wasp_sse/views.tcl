@@ -7,6 +7,7 @@
 # derate.
 set timing_corners slow
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/model_arcs.tcl
 
 load_stage final
 set views_dir $build_dir/views
@@ -26,21 +27,32 @@ foreach line $lines {
     }
 }
 close $channel
+
+# Parasitics of the final layout, then the constraints
+# The port budgets count from the register nearest the mean clock arrival,
+# which the extracted wires decide.
+source $platform/setRC.tcl
+read_spef $build_dir/final/$design.spef
 set ::clock_tree_built 1
 read_sdc $views_dir/constraints.sdc
-source $platform/setRC.tcl
-
-# Parasitics of the final layout
-read_spef $build_dir/final/$design.spef
 
 # Timing model at the slow corner with aging
-write_timing_model -library_name ${design}_ss_aged -cell_name $design $views_dir/${design}_ss_aged.lib
+set model $views_dir/${design}_ss_aged.lib
+write_timing_model -library_name ${design}_ss_aged -cell_name $design $model
 
 # Netlist without fillers and taps, constraints and parasitics
 write_verilog -remove_cells [list {*}$filler_cells TAPCELL_ASAP7_75t_L] $views_dir/$design.v
-write_sdc $views_dir/$design.sdc
+write_sdc -digits 6 $views_dir/$design.sdc
 file copy -force $build_dir/final/$design.spef $views_dir/$design.spef
 
 # Abstract with one obstruction a layer over the whole block, whose
 # reserved bands the make step opens
 write_abstract_lef -bloat_occupied_layers $views_dir/${design}_closed.lef
+
+# Derates on the clock-to-output arcs and clock tree paths
+# The model writer takes the derates into the setup and hold arcs of the
+# inputs, but leaves them off the clock-to-output arcs and the clock tree
+# paths, so a late clock-to-output arc came out over 50 ps short. Those
+# tables are timed again here, last, because the retiming changes the
+# clock transitions and the output loads of this session.
+derate_model_arcs $model

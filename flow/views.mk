@@ -1,0 +1,95 @@
+# Wasp-SSE hand-off views: constraints by mode and the checks of the views
+
+.PHONY: netlist-check netlist-check-bad lef-check lef-check-bad liberty-check liberty-check-bad clock-insertion pin-table
+
+# The views session derates the timing model's clock-to-output arcs
+$(VIEWS_OUT)/wasp_sse.lef: flow/wasp_sse/model_arcs.tcl
+
+# Constraints of each mode, standing alone
+# The mode's constraints are read in a session of their own on the final
+# layout, as sign-off reads them, and written back without the procedures
+# that they source.
+$(VIEWS_OUT)/wasp_sse_%.sdc: $(FINAL_OUT)/wasp_sse.odb $(FINAL_OUT)/wasp_sse.spef constraints/%.sdc flow/wasp_sse/views_sdc.tcl $(LAYOUT_SCRIPTS)
+	@echo "writing the stand-alone $* constraints of wasp_sse"
+	@mkdir -p $(VIEWS_OUT)
+	$(STAGE_ENV) FLOW_SDC=$(abspath constraints/$*.sdc) VIEWS_MODE=$* $(PNR_RUN) flow/wasp_sse/views_sdc.tcl > $(VIEWS_OUT)/$*_sdc.log 2>&1 || { grep -E 'ERROR|Error' $(VIEWS_OUT)/$*_sdc.log | tail -20; exit 1; }
+	$(PYTHON) scripts/check_log.py $(VIEWS_OUT)/$*_sdc.log
+	@if grep -q 'sdc.tcl' $@; then echo "$@ still sources the sign-off procedures"; exit 1; fi
+
+# Every view, with the constraints by mode and the netlist check
+views: $(VIEWS_OUT)/wasp_sse_func.sdc $(VIEWS_OUT)/wasp_sse_shift.sdc netlist-check
+
+# The netlist view holds no filler, decap or tap cells
+netlist-check: $(VIEWS_OUT)/wasp_sse.lef
+	$(PYTHON) scripts/check_view_netlist.py $(VIEWS_OUT)/wasp_sse.v
+
+# The netlist check must fail on the final netlist, which has fill and taps
+BAD_NETLIST := tests/cases/bad_view_netlist
+netlist-check-bad: $(FINAL_OUT)/wasp_sse.odb
+	@echo "checking that the netlist check fails on $(FINAL_OUT)/wasp_sse.v, as $(BAD_NETLIST) expects"
+	@mkdir -p $(FLOW_BUILD)
+	@if $(PYTHON) scripts/check_view_netlist.py $(FINAL_OUT)/wasp_sse.v > $(FLOW_BUILD)/bad_view_netlist.txt; then echo "the check passed a netlist with fill and taps"; exit 1; fi
+	@missing=0; while IFS= read -r line; do grep -F "$$line" $(FLOW_BUILD)/bad_view_netlist.txt | grep -q "FAIL" || { echo "not reported: $$line"; missing=1; }; done < $(BAD_NETLIST)/expected.txt; test $$missing = 0
+	@echo "the check reports every fault of $(BAD_NETLIST)"
+
+# Abstract against the plan: outline, pins, obstructions, reserved bands
+LEF_CHECK = $(PYTHON) scripts/check_lef.py --plan doc/physical.rst --netlist $(VIEWS_OUT)/wasp_sse.v
+lef-check: $(VIEWS_OUT)/wasp_sse.lef
+	$(LEF_CHECK) --lef $(VIEWS_OUT)/wasp_sse.lef
+
+# The abstract check must fail on a copy of the abstract with faults
+# The faulty copy is made from the built abstract, which is too large to
+# keep in the repository.
+BAD_LEF := tests/cases/bad_lef
+lef-check-bad: $(VIEWS_OUT)/wasp_sse.lef
+	@echo "checking that the abstract check fails on $(BAD_LEF)"
+	@mkdir -p $(FLOW_BUILD)/bad_lef
+	$(PYTHON) $(BAD_LEF)/make_bad.py $(VIEWS_OUT)/wasp_sse.lef $(FLOW_BUILD)/bad_lef/wasp_sse.lef
+	@if $(LEF_CHECK) --lef $(FLOW_BUILD)/bad_lef/wasp_sse.lef > $(FLOW_BUILD)/bad_lef/report.txt; then echo "the check passed a bad abstract"; exit 1; fi
+	@missing=0; while IFS= read -r line; do grep -F "$$line" $(FLOW_BUILD)/bad_lef/report.txt | grep -q "FAIL" || { echo "not reported: $$line"; missing=1; }; done < $(BAD_LEF)/expected.txt; test $$missing = 0
+	@echo "the check reports every fault of $(BAD_LEF)"
+
+# Timing model against the netlist view with its parasitics
+# Each side is a session of its own. The first argument is the output
+# folder, the second the model to check.
+define liberty_check
+	@mkdir -p $(1)
+	$(PYTHON) scripts/check_liberty.py wrapper $(VIEWS_OUT)/wasp_sse.v $(1)/wrapper.v
+	$(STAGE_ENV) LIBERTY_CHECK_SIDE=block LIBERTY_CHECK_DIR=$(abspath $(1)) $(PNR_RUN) scripts/check_liberty.tcl > $(1)/block.log 2>&1 || { grep -E 'ERROR|Error' $(1)/block.log | tail -20; exit 1; }
+	$(PYTHON) scripts/check_log.py $(1)/block.log
+	$(STAGE_ENV) LIBERTY_CHECK_SIDE=model LIBERTY_CHECK_DIR=$(abspath $(1)) LIBERTY_FILE=$(abspath $(2)) $(PNR_RUN) scripts/check_liberty.tcl > $(1)/model.log 2>&1 || { grep -E 'ERROR|Error' $(1)/model.log | tail -20; exit 1; }
+	$(PYTHON) scripts/check_log.py $(1)/model.log
+endef
+
+LIBERTY_OUT := $(FLOW_BUILD)/liberty_check
+liberty-check: $(VIEWS_OUT)/wasp_sse.lef
+	$(call liberty_check,$(LIBERTY_OUT),$(VIEWS_OUT)/wasp_sse_ss_aged.lib)
+	$(PYTHON) scripts/check_liberty.py compare $(LIBERTY_OUT)/block_paths.txt $(LIBERTY_OUT)/model_paths.txt
+
+# The timing model check must fail on a copy of the model with one arc
+# removed
+BAD_LIBERTY := tests/cases/bad_liberty
+LIBERTY_BAD_OUT := $(FLOW_BUILD)/bad_liberty
+liberty-check-bad: $(VIEWS_OUT)/wasp_sse.lef
+	@echo "checking that the timing model check fails on $(BAD_LIBERTY)"
+	@mkdir -p $(LIBERTY_BAD_OUT)
+	$(PYTHON) $(BAD_LIBERTY)/make_bad.py $(VIEWS_OUT)/wasp_sse_ss_aged.lib $(LIBERTY_BAD_OUT)/wasp_sse_ss_aged.lib
+	$(call liberty_check,$(LIBERTY_BAD_OUT),$(LIBERTY_BAD_OUT)/wasp_sse_ss_aged.lib)
+	@if $(PYTHON) scripts/check_liberty.py compare $(LIBERTY_BAD_OUT)/block_paths.txt $(LIBERTY_BAD_OUT)/model_paths.txt > $(LIBERTY_BAD_OUT)/report.txt; then cat $(LIBERTY_BAD_OUT)/report.txt; echo "the check passed a model with an arc missing"; exit 1; fi
+	@missing=0; while IFS= read -r line; do grep -F "$$line" $(LIBERTY_BAD_OUT)/report.txt | grep -q "FAIL" || { echo "not reported: $$line"; missing=1; }; done < $(BAD_LIBERTY)/expected.txt; test $$missing = 0
+	@echo "the check reports every fault of $(BAD_LIBERTY)"
+
+# Clock insertion delay at the clock pins, one session a corner
+CLOCK_INSERTION_OUT := $(FLOW_BUILD)/clock_insertion
+clock-insertion: $(VIEWS_OUT)/wasp_sse.lef
+	@mkdir -p $(CLOCK_INSERTION_OUT)
+	for corner in slow fast; do \
+	  $(STAGE_ENV) FLOW_SDC=$(abspath $(VIEWS_OUT)/constraints.sdc) SIGNOFF_ROLE=$$corner CLOCK_CORNER=$$corner CLOCK_INSERTION_DIR=$(abspath $(CLOCK_INSERTION_OUT)) $(PNR_RUN) scripts/clock_insertion.tcl > $(CLOCK_INSERTION_OUT)/$$corner.log 2>&1 || { grep -E 'ERROR|Error' $(CLOCK_INSERTION_OUT)/$$corner.log | tail -20; exit 1; }; \
+	  $(PYTHON) scripts/check_log.py $(CLOCK_INSERTION_OUT)/$$corner.log || exit 1; \
+	done
+	@cat $(CLOCK_INSERTION_OUT)/slow.txt $(CLOCK_INSERTION_OUT)/fast.txt
+
+# Pin table of the integration notes, from the abstract of a named run
+pin-table: $(VIEWS_OUT)/wasp_sse.lef
+	@test -n "$(VIEWS_RUN)" || { echo "name the run whose abstract this is: make pin-table VIEWS_RUN=NNN"; exit 1; }
+	$(PYTHON) scripts/pin_table.py --lef $(VIEWS_OUT)/wasp_sse.lef --run $(VIEWS_RUN) --output doc/pin_table.inc
