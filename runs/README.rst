@@ -63,3 +63,12 @@ that rest on the SRAMs' typical-only views are estimates.
      - 9,592 (deck)
      -
      - `005 <005_strap_width.rst>`_
+   * - 006
+     - drc, routing, grid, ir, slack, electrical, clocks
+     - +51.6
+     - 0
+     - +3.4
+     - 0
+     - 0 (router), 0 (deck)
+     -
+     - `006 <006_grid_vias_and_feed.rst>`_
