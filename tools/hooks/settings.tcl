@@ -2,7 +2,17 @@
 
 # Bound the skew of each leaf tree, and aim its slew well under the limit
 # of 50 ps, since extraction adds to the estimate
-set cts_tool_args {-max_skew 25 -max_slew 35}
+# The aim of 30 ps leaves the flow's own mending under 35 ps little to
+# split: a split adds a buffer level to one branch of a leaf tree alone.
+set cts_tool_args {-max_skew 25 -max_slew 30}
 
 # Pad only the ends that miss hold, not those that meet it narrowly
 set hold_tool_args {-hold_missed_only}
+
+# Change only the cells of failing paths in setup repair from the clock
+# tree on
+# By default the repair sizes and buffers all cells together, most of them
+# on paths that already meet, which added about 10,000 buffers after the
+# clock tree for 79 failing endpoints. Placement keeps the default, which
+# alone closes its misses of about 300 ps.
+set setup_tool_args {-few_cells}
