@@ -33,11 +33,12 @@ reset-check:
 # Rebuild every result and run the whole sign-off
 # The project's own checks run after sign-off even when one fails, and
 # any failure fails the target.
+SIGNOFF_FLAGS ?= --record
 signoff:
 	$(MAKE) --no-print-directory views final
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
-	for check in flow-check clock-check clock-check-bad feed-check feed-check-bad lef-check lef-check-bad liberty-check liberty-check-bad netlist-check-bad reset-check reset-check-bad scan-shift-bad; do \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	for check in flow-check clock-check clock-skew mode-timing cell-growth clock-check-bad feed-check feed-check-bad lef-check lef-check-bad liberty-check liberty-check-bad netlist-check-bad reset-check reset-check-bad scan-shift-bad; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_BUILD)/final/wasp_sse.v || status=1; \

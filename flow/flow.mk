@@ -24,7 +24,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
 endef
 
-.PHONY: synth floorplan place cts route eco final views flow-final clock-check clock-check-bad feed-check feed-check-bad flow-ci flow-check flow-check-bad flow-equivalence flow-early flow-picture route-picture FORCE
+.PHONY: synth floorplan place cts route eco final views flow-final clock-check clock-check-bad clock-skew mode-timing cell-growth feed-check feed-check-bad flow-ci flow-check flow-check-bad flow-equivalence flow-early flow-picture route-picture FORCE
 FORCE:
 
 # Synthesis
@@ -152,20 +152,27 @@ $(FLOW_BUILD)/$(1)/wasp_sse.spef: $(FLOW_BUILD)/$(1)/wasp_sse.odb flow/wasp_sse/
 	@cat $(FLOW_BUILD)/$(1)/extracted/timing.txt $(FLOW_BUILD)/$(1)/extracted/hold.txt
 endef
 $(eval $(call extraction,route))
-$(eval $(call extraction,eco))
 $(eval $(call extraction,final))
 
-# Timing repair on the extracted routed design
-ECO_OUT := $(FLOW_BUILD)/eco
-ECO_INPUTS := $(ROUTE_OUT)/wasp_sse.odb $(ROUTE_OUT)/wasp_sse.spef flow/wasp_sse/eco.tcl $(LAYOUT_SCRIPTS)
-$(ECO_OUT)/inputs.sha256: $(ROUTE_OUT)/wasp_sse.spef FORCE
-	$(call stamp,$(PNR_VERSION) $(FLOW_THREADS),$(ECO_INPUTS))
+# Timing repair on the extracted routed design, in two rounds
+# Each round repairs on the parasitics extracted from the stage before it,
+# so the second mends what the first round's new wires broke. A round with
+# nothing to mend saves the database as it found it.
+define repair_round
+$(FLOW_BUILD)/$(2)/inputs.sha256: $(FLOW_BUILD)/$(1)/wasp_sse.spef FORCE
+	$$(call stamp,$(PNR_VERSION) $(FLOW_THREADS),$(FLOW_BUILD)/$(1)/wasp_sse.odb $(FLOW_BUILD)/$(1)/wasp_sse.spef flow/wasp_sse/eco.tcl $(LAYOUT_SCRIPTS))
 
-$(ECO_OUT)/wasp_sse.odb: $(ECO_OUT)/inputs.sha256
-	@echo "repairing the routed wasp_sse"
-	$(STAGE_ENV) $(PNR_RUN) flow/wasp_sse/eco.tcl > $(ECO_OUT)/log.txt 2>&1 || { $(call STAGE_FAILS,$(ECO_OUT)); exit 1; }
-	$(PYTHON) scripts/check_log.py $(ECO_OUT)/log.txt
-	@grep -E 'routed design:|repair rounds|router violations' $(ECO_OUT)/log.txt
+$(FLOW_BUILD)/$(2)/wasp_sse.odb: $(FLOW_BUILD)/$(2)/inputs.sha256
+	@echo "repairing the routed wasp_sse from $(1)"
+	$(STAGE_ENV) FLOW_ECO_FROM=$(1) FLOW_ECO_STAGE=$(2) $(PNR_RUN) flow/wasp_sse/eco.tcl > $(FLOW_BUILD)/$(2)/log.txt 2>&1 || { $(call STAGE_FAILS,$(FLOW_BUILD)/$(2)); exit 1; }
+	$(PYTHON) scripts/check_log.py $(FLOW_BUILD)/$(2)/log.txt
+	@grep -E 'routed design:|repair rounds|router violations' $(FLOW_BUILD)/$(2)/log.txt
+endef
+ECO_OUT := $(FLOW_BUILD)/eco2
+$(eval $(call repair_round,route,eco1))
+$(eval $(call repair_round,eco1,eco2))
+$(eval $(call extraction,eco1))
+$(eval $(call extraction,eco2))
 
 eco: $(ECO_OUT)/wasp_sse.spef
 
@@ -216,6 +223,26 @@ clock-check-bad:
 	@if $(PYTHON) scripts/check_clock_layers.py $(BAD_CLOCK)/bad.def > $(FLOW_BUILD)/bad_clock.txt; then echo "the check passed a bad layout"; exit 1; fi
 	@missing=0; while IFS= read -r line; do grep -F "$$line" $(FLOW_BUILD)/bad_clock.txt | grep -q "FAIL" || { echo "not reported: $$line"; missing=1; }; done < $(BAD_CLOCK)/expected.txt; test $$missing = 0
 	@echo "the check reports every fault of $(BAD_CLOCK)"
+
+# Clock skew and insertion delay of the final layout, a session a corner
+clock-skew: $(FINAL_OUT)/wasp_sse.spef
+	for corner in slow fast; do \
+	  $(STAGE_ENV) CLOCK_CORNER=$$corner $(PNR_RUN) scripts/clock_skew.tcl > $(FINAL_OUT)/skew_$$corner.log 2>&1 || { tail -5 $(FINAL_OUT)/skew_$$corner.log; exit 1; }; \
+	  $(PYTHON) scripts/check_log.py $(FINAL_OUT)/skew_$$corner.log || exit 1; \
+	done
+	@cat $(FINAL_OUT)/skew_slow.txt $(FINAL_OUT)/skew_fast.txt
+
+# Cells added from synthesis to the routed design, by cause
+cell-growth: $(FINAL_OUT)/wasp_sse.odb
+	$(PYTHON) scripts/cell_growth.py $(FLOW_BUILD)
+
+# Setup and hold of each mode at each corner on the final layout
+mode-timing: $(FINAL_OUT)/wasp_sse.spef
+	for mode in func shift; do for corner in slow fast; do \
+	  $(STAGE_ENV) FLOW_SDC=$(abspath constraints/$$mode.sdc) TIMING_CORNER=$$corner $(PNR_RUN) scripts/mode_timing.tcl > $(FINAL_OUT)/timing_$${mode}_$$corner.log 2>&1 || { tail -5 $(FINAL_OUT)/timing_$${mode}_$$corner.log; exit 1; }; \
+	  $(PYTHON) scripts/check_log.py $(FINAL_OUT)/timing_$${mode}_$$corner.log || exit 1; \
+	  grep '^timing ' $(FINAL_OUT)/timing_$${mode}_$$corner.log; \
+	done; done
 
 # Feed points of the sign-off configuration against the final straps
 feed-check: $(FINAL_OUT)/wasp_sse.odb

@@ -8,6 +8,7 @@ source $flow_root/wasp_sse/scan.tcl
 source $flow_root/../scripts/clock_report.tcl
 
 load_stage place
+note_growth $build_dir/cts placed
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_dont_use $tree_dont_use_cells
@@ -115,8 +116,25 @@ foreach name $lane_names {
     }
 }
 lappend trunk_nets [clock_net clock_trunk_lanes $splitter $lane_loads]
-lappend trunk_nets [clock_net clock_trunk_west $west [dict values [dict get $half_spines west]]]
-lappend trunk_nets [clock_net clock_trunk_hub $hub [concat [dict values [dict get $half_spines hub_0]] [dict values [dict get $half_spines hub_1]]]]
+
+# Repeaters of the hub and west runs
+# The lane channels sit three buffer levels below the first level (east
+# driver, repeater, splitter), the hub and the west strip one. Two
+# repeaters on each of these runs give every half spine the same depth, so
+# that padding in front of the taps makes up for wire and leaf trees alone
+# and not for whole buffer levels, which scale apart from a chain of small
+# pads between the corners. The hub's repeaters stand beside the first
+# level, the west run's at the west edge of the hub and in the west strip.
+set hub_repeat_1 [place_clock_buffer clock_hub_repeat_1 $trunk_cell [expr {$hub_middle_x - 4.0}] [expr {$middle_y - 0.54}]]
+set hub_repeat_2 [place_clock_buffer clock_hub_repeat_2 $trunk_cell [expr {$hub_middle_x + 4.0}] [expr {$middle_y - 0.54}]]
+lappend trunk_nets [clock_net clock_trunk_hub $hub [list $hub_repeat_1]]
+lappend trunk_nets [clock_net clock_trunk_hub_repeat_1 $hub_repeat_1 [list $hub_repeat_2]]
+lappend trunk_nets [clock_net clock_trunk_hub_repeat_2 $hub_repeat_2 [concat [dict values [dict get $half_spines hub_0]] [dict values [dict get $half_spines hub_1]]]]
+set west_repeat_1 [place_clock_buffer clock_west_repeat_1 $trunk_cell [expr {$hub_x0 + 1.5}] [expr {$middle_y + 0.54}]]
+set west_repeat_2 [place_clock_buffer clock_west_repeat_2 $trunk_cell [dict get $column_x west] [expr {$middle_y + 3.24}]]
+lappend trunk_nets [clock_net clock_trunk_west $west [list $west_repeat_1]]
+lappend trunk_nets [clock_net clock_trunk_west_repeat_1 $west_repeat_1 [list $west_repeat_2]]
+lappend trunk_nets [clock_net clock_trunk_west_repeat_2 $west_repeat_2 [dict values [dict get $half_spines west]]]
 
 # Taps
 # Each register and clock gate joins the spine nearest to it across the
@@ -169,25 +187,28 @@ dict for {spine count} $tap_counts {
             continue
         }
 
-        # Relay for the far taps
-        # Taps over 50 um from the middle hang on a relay 50 um out, so
-        # that no stretch of the spine runs much over 50 um.
+        # Relays
+        # Every tap hangs on a relay, so that all taps sit at the same
+        # depth: one 25 um out for the taps within 50 um of the middle,
+        # and one 72 um out for those beyond, so that no stretch of the
+        # spine runs much over 50 um.
         set sign [expr {$half eq "north" ? 1.0 : -1.0}]
-        set near {}
-        set far {}
+        set reaches {near {} far {}}
         foreach tap $loads {
-            if {abs([lindex [inst_centre $tap] 1] - $middle_y) > $spine_reach} {
-                lappend far $tap
-            } else {
-                lappend near $tap
+            set distance [expr {abs([lindex [inst_centre $tap] 1] - $middle_y)}]
+            dict lappend reaches [expr {$distance > $spine_reach ? "far" : "near"}] $tap
+        }
+        set relays {}
+        foreach reach {near far} offset {25.0 72.0} {
+            set reach_taps [dict get $reaches $reach]
+            if {![llength $reach_taps]} {
+                continue
             }
+            set relay [place_clock_buffer [$driver getName]_relay_$reach $trunk_cell [dict get $spine_x $spine] [expr {$middle_y + $sign * $offset}]]
+            lappend trunk_nets [clock_net [$relay getName]_out $relay $reach_taps]
+            lappend relays $relay
         }
-        if {[llength $far]} {
-            set relay [place_clock_buffer [$driver getName]_relay $trunk_cell [dict get $spine_x $spine] [expr {$middle_y + $sign * $spine_reach}]]
-            lappend trunk_nets [clock_net [$relay getName]_out $relay $far]
-            lappend near $relay
-        }
-        lappend trunk_nets [clock_net [$driver getName]_out $driver $near]
+        lappend trunk_nets [clock_net [$driver getName]_out $driver $relays]
     }
 }
 [$root findITerm A] connect $clock_net
@@ -277,7 +298,7 @@ detailed_placement
 # splits, because extraction adds up to a third to the estimate on the long
 # clock wires of a lane channel. The branches are mended once all trees
 # stand: mending the gated trees before the taps' trees spreads the
-# registers' latencies further.
+# registers' latencies further, as it splits the nets of the clock gates.
 proc mend_branches {roots} {
     for {set pass 1} {$pass <= 3} {incr pass} {
         estimate_parasitics -placement
@@ -332,8 +353,12 @@ hold_trunk clock_ 1
 detailed_placement
 run_hook trunk_nets
 
+# Cells of the tree
+note_growth $build_dir/cts "clock tree"
+
 # Scan chains in the order of the clock leaves
 scan_reorder 10.0
+note_growth $build_dir/cts "scan reorder"
 
 # Constraints again with the tree built
 # The port budgets now count from the mean clock arrival at the registers.
@@ -349,12 +374,18 @@ report_hold_summary $build_dir/cts/before_repair
 # Hold is repaired to a margin of 2 ps for the change from estimated to
 # extracted wires.
 set hold_margin 2
+set violators [limit_violators $test_ports]
+set cells_before [instance_names]
 repair_design_with_test_ports $test_ports
-repair_timing -setup
+note_growth $build_dir/cts "electrical repair"
+note_repair_causes $build_dir/cts $violators $cells_before
+repair_timing -setup {*}$setup_tool_args
+note_growth $build_dir/cts "setup repair"
 set cells_after_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_tool_args
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_after_setup}]
 puts "hold repair added $hold_buffers cells"
+note_growth $build_dir/cts "hold repair"
 detailed_placement
 check_placement -verbose
 global_connect

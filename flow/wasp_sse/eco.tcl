@@ -5,7 +5,9 @@ source [file dirname [info script]]/setup.tcl
 source $flow_root/lib/timing.tcl
 source $flow_root/lib/route.tcl
 
-load_stage route
+set from_stage $::env(FLOW_ECO_FROM)
+set eco_stage $::env(FLOW_ECO_STAGE)
+load_stage $from_stage
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
@@ -15,10 +17,10 @@ set trunk_nets [clock_trunk_nets]
 run_hook trunk_nets
 
 # Timing on the parasitics extracted from the routed design
-read_spef $build_dir/route/$design.spef
-file mkdir $build_dir/eco
-report_timing_summary $build_dir/eco/before
-report_hold_summary $build_dir/eco/before
+read_spef $build_dir/$from_stage/$design.spef
+file mkdir $build_dir/$eco_stage
+report_timing_summary $build_dir/$eco_stage/before
+report_hold_summary $build_dir/$eco_stage/before
 
 # Repair round
 # Setup, hold, slew and load are repaired on the extracted wires, the
@@ -32,9 +34,10 @@ set slew_failures [sta::max_slew_violation_count]
 set_case_analysis 0 [get_ports $test_ports]
 
 # Clock slew to aim at on the extracted wires, under the limit of 50 ps,
-# and a hold margin for the nets that the round changes, which are timed
-# on estimates until the next extraction
+# and margins of slew and hold for the nets that the round changes, which
+# are timed on estimates until the next extraction
 set clock_slew_aim 46.0
+set slew_margin 10
 set hold_margin 3
 puts [format "routed design: setup %.1f ps, hold %.1f ps, %d slew failures" $setup_worst $hold_worst $slew_failures]
 set rounds 0
@@ -42,20 +45,24 @@ if {$setup_worst < 0 || $hold_worst < 0 || $slew_failures > 0} {
     incr rounds
     global_route -start_incremental
     puts "upsized the drivers of [upsize_clock_drivers $clock_slew_aim 0] clock nets"
-    repair_design_with_test_ports $test_ports
-    repair_timing -setup
+    note_growth $build_dir/$eco_stage "routed"
+    repair_design_with_test_ports $test_ports $slew_margin
+    note_growth $build_dir/$eco_stage "electrical repair"
+    repair_timing -setup {*}$setup_tool_args
+    note_growth $build_dir/$eco_stage "setup repair"
     repair_timing -hold -hold_margin $hold_margin {*}$hold_tool_args
+    note_growth $build_dir/$eco_stage "hold repair"
     detailed_placement
     fix_trunk clock_
     check_placement -verbose
     global_route -end_incremental
     global_connect
-    detailed_route -output_drc $build_dir/eco/violations.rpt -verbose 1
-    reroute_trunk_layers $build_dir/eco $build_dir/eco/violations.rpt
-    puts "router violations after the repair round: [count_violations $build_dir/eco/violations.rpt]"
-    check_antennas -report_file $build_dir/eco/antenna.txt
+    detailed_route -output_drc $build_dir/$eco_stage/violations.rpt -verbose 1
+    reroute_trunk_layers $build_dir/$eco_stage $build_dir/$eco_stage/violations.rpt
+    puts "router violations after the repair round: [count_violations $build_dir/$eco_stage/violations.rpt]"
+    check_antennas -report_file $build_dir/$eco_stage/antenna.txt
 }
 puts "repair rounds: $rounds"
 
 # The database is saved with the router's patches, before any extraction
-save_stage eco
+save_stage $eco_stage

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_root/lib/route.tcl
 
-load_stage eco
+load_stage eco2
 
 # Fill every row
 # Plain filler cells alone, because decoupling cells added after routing

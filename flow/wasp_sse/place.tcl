@@ -9,6 +9,10 @@ load_stage floorplan
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
+
+# Clock inverters stay off the data paths
+# Setup repair may otherwise pick one as a large inverter.
+set_dont_use {CKINVDC*}
 set_routing_layers -signal $signal_layers
 
 # Global placement in the columns
@@ -20,8 +24,10 @@ save_stage global
 remove_regions
 
 # Scan chains stitched by location, with a tree on the enable
+note_growth $build_dir/place "first placement"
 scan_stitch 10.0
 scan_enable_tree
+note_growth $build_dir/place "scan chains and enable tree"
 check_constrained $build_dir/place/unconstrained.txt
 
 # Placement again with the chains and the enable tree
@@ -30,12 +36,21 @@ check_constrained $build_dir/place/unconstrained.txt
 global_placement -incremental -density 0.60
 
 # Port buffers, electrical repair and setup repair
+# Sign-off wants a buffer at every port that switches. Each net that the
+# electrical repair buffers is recorded with the limit that it broke.
 buffer_ports
+note_growth $build_dir/place "port buffers"
+estimate_parasitics -placement
+set violators [limit_violators $test_ports]
+set cells_before [instance_names]
 repair_design
+note_growth $build_dir/place "electrical repair"
+note_repair_causes $build_dir/place $violators $cells_before
 detailed_placement
 estimate_parasitics -placement
 report_timing_summary $build_dir/place/before_repair
 repair_timing -setup
+note_growth $build_dir/place "setup repair"
 detailed_placement
 check_placement -verbose
 

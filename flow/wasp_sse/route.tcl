@@ -34,9 +34,20 @@ report_timing_summary $build_dir/route/global
 report_hold_summary $build_dir/route/global
 
 # Repair on the global routes
-repair_design_with_test_ports $test_ports
-repair_timing -setup
+# Design repair keeps 10% of each limit in hand for the router's detours,
+# which the global routes don't show. Without it, nets of weak drivers such
+# as the full adders' sum outputs came out of extraction up to 50% over
+# the slew limit.
+note_growth $build_dir/route "clock tree stage"
+set violators [limit_violators $test_ports]
+set cells_before [instance_names]
+repair_design_with_test_ports $test_ports 10
+note_growth $build_dir/route "electrical repair"
+note_repair_causes $build_dir/route $violators $cells_before
+repair_timing -setup {*}$setup_tool_args
+note_growth $build_dir/route "setup repair"
 repair_timing -hold -hold_margin 0 {*}$hold_tool_args
+note_growth $build_dir/route "hold repair"
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

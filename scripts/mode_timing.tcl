@@ -1,0 +1,35 @@
+# Setup and hold of one mode at one corner
+
+# Mode, corner and stage
+# The session loads one corner alone and gives the constraints of the mode
+# that corner's role, as sign-off does. The stage must have its SPEF.
+set corner slow
+if {[info exists ::env(TIMING_CORNER)]} {
+    set corner $::env(TIMING_CORNER)
+}
+set stage final
+if {[info exists ::env(TIMING_STAGE)]} {
+    set stage $::env(TIMING_STAGE)
+}
+set timing_corners [list $corner]
+set script_dir [file dirname [file normalize [info script]]]
+source $script_dir/../flow/wasp_sse/setup.tcl
+
+load_stage $stage
+set ::env(SIGNOFF_ROLE) $corner
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set spef $build_dir/$stage/$design.spef
+if {![file exists $spef]} {
+    flow_error "no parasitics of $stage: $spef"
+}
+read_spef $spef
+
+# Worst setup and hold paths
+set mode [file rootname [file tail $::env(FLOW_SDC)]]
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "timing %s %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $mode $corner $stage $setup [sta::total_negative_slack -max] $hold]
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $build_dir/$stage/hold_${mode}_$corner.txt
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $build_dir/$stage/setup_${mode}_$corner.txt
