@@ -233,7 +233,7 @@ and no rows lie under a band in the strip.
      - 247.520 to 257.056
      - 149
    * - Total
-     - 83.93 um
+     - 88.19 um
      - 1,378 (33.5%)
 
 Each band is a routing blockage on M7 from the south to the north edge of the
@@ -419,10 +419,21 @@ Trunk
      - BUFx12, BUFx16f
      - Middle of lane channels 1 and 2
      - The half spines and SRAM drivers of the three lane channels, on M6
+   * - Hub and west repeaters
+     - Two BUFx12 on each run
+     - Beside the first level, and at the west edge of the hub and in the
+       west strip
+     - The half spines of the hub and of the west strip, which so stand at
+       the depth of the lane channels' half spines
    * - Half spines
      - BUFx12, one for each half of each spine
      - Middle of the core
-     - The taps of their half on M5, those over 50 um away through a relay
+     - One relay 25 um out for the taps within 50 um of the middle, and one
+       72 um out for those beyond
+   * - Relays
+     - BUFx12
+     - On the spine
+     - The taps of their reach, on M5
    * - Taps
      - 29 BUFx12
      - Along the spines
@@ -451,20 +462,23 @@ split into a buffer for each side of its driver, because extraction adds up
 to a third on the long clock wires of a lane channel. The clock gates may
 take a larger size from the tree stage on, though no step adds one.
 
-The taps differ in the depth of their trunk, which is deepest for the lane
-channels, and of their leaf trees. Chains of BUFx2 in front of the early taps
-bring the mean latency of each tap's registers towards that of the latest
-tap, counted at both corners. Cells and wires scale apart between the
-corners, so the chain length is the mean of what each corner wants. The run
-of the table below takes 207 padding buffers, up to 11 in front of a tap of
-the west strip.
+Every tap stands at the same trunk depth, so the taps differ only in their
+wires and in the depth of their leaf trees. Chains of BUFx2 in front of the
+early taps bring the mean latency of each tap's registers towards that of
+the latest tap, counted at both corners. Cells and wires scale apart between
+the corners, so the chain length is the mean of what each corner wants. The
+layout of run 008 takes 161 padding buffers. Before the hub and west runs had
+their repeaters, those taps stood one and three levels above the lane taps
+and took 228, in chains of up to 13, whose delay drifted from that of the
+lane trunk between the corners (run 007).
 
 SRAM branch
 ~~~~~~~~~~~
 
 Each SRAM clock pin has a BUFx12 beside it. These buffers are driven from
-the level of the half spines, one level above the taps, so the SRAMs are
-clocked ahead of the registers by about the depth of the leaf trees. In a
+the level of the half spines, two levels above the taps, so the SRAMs are
+clocked ahead of the registers by about the depth of the relay and the leaf
+trees. In a
 lane channel the west bank's pin lies at the north end and the east bank's at
 the south end, and each is reached from its own driver. The state banks'
 pins lie on the two edges of the hub, each stack's pair reached from a
@@ -483,14 +497,15 @@ Once the tree stands, each domain's chains are stitched again in the order
 of the tree: by tap, then by leaf net, then by place, each group following
 the serpentine by its centre. The chains keep their ports, lengths and the
 synchronizer rule. Most scan hops then join two flops on one leaf net, whose
-clock paths differ by a few picoseconds. In the run below 823 hops join two
-leaf nets, 28 of them two taps.
+clock paths differ by a few picoseconds. In run 009, 897 hops join two leaf
+nets, 28 of them two taps.
 
 Results
 ~~~~~~~
 
-The figures are from the final layout with extracted parasitics, as the
-flow's own timing reads them, and rest on the SRAMs' typical-only views, so
+The figures are from the final layout of run 009 with extracted
+parasitics, as the flow's own timing reads them in its sessions of both
+corners, and rest on the SRAMs' typical-only views, so
 they are estimates. A latency is the mean of a pin's early and late arrival,
 with the derates of the constraints. Skew is the spread of that latency over
 all registers.
@@ -503,30 +518,30 @@ all registers.
      - FF
    * - Register latency, mean
      - 462 ps
-     - 282 ps
+     - 287 ps
    * - Register skew
-     - 72 ps
+     - 70 ps
      - 44 ps
    * - SRAM clock latency, mean
-     - 347 ps
-     - 214 ps
+     - 357 ps
+     - 220 ps
    * - SRAM clock ahead of the registers
-     - 115 ps
-     - 68 ps
+     - 105 ps
+     - 67 ps
    * - Largest clock pin slew
-     - 35 ps
-     - 35 ps
+     - 31 ps
+     - 31 ps
    * - ``pclk`` register latency and skew
-     - 121 ps, 2 ps
-     - 72 ps, 5 ps
+     - 135 ps, 2 ps
+     - 79 ps, 4 ps
 
-Sign-off's clock check reads a latency of 457 ps and a skew of 69 ps at SS,
-and the stream and scan port registers within 37 ps of the mean, against 50
-ps allowed. Before hold repair at the tree stage, no SRAM input misses hold
-at either corner. The endpoints that miss are below, and repair at both
-corners adds 844 hold buffers. Most of them sit on the stream inputs, whose
-budget allows no hold time, and on short paths between the leaf trees of
-different taps.
+Sign-off's clock check of run 009 reads a latency of 458 ps and a skew of
+66 ps at SS, and the stream and scan port registers within 23 ps of the
+mean, against 50 ps allowed. Before hold repair at the tree stage, no SRAM
+input misses hold at either corner. The endpoints that miss are below, and
+repair at both corners adds 918 hold buffers. Most of them sit on the stream
+inputs, whose budget allows no hold time, and on short paths between the
+leaf trees of different taps.
 
 .. list-table::
    :header-rows: 1
@@ -538,17 +553,17 @@ different taps.
      - 0
      - 0
    * - Scan inputs
-     - 14
-     - 50
+     - 11
+     - 59
    * - Inputs from ports
-     - 35
-     - 78
+     - 41
+     - 84
    * - Other register inputs
-     - 24
-     - 211
+     - 2
+     - 193
    * - Worst hold slack
-     - -75.5 ps
-     - -39.4 ps
+     - -46.7 ps
+     - -34.5 ps
 
 ``make cts`` builds the tree and prints these figures. ``scripts/clock_report.tcl``
 writes them at every routed stage into ``clock.txt`` of the stage's folder.
@@ -559,10 +574,9 @@ Routing
 Signals route on M2 to M7, with M1 for pin access alone, and the M7 bands
 are routing blockages. Clock nets that reach no register or SRAM clock pin
 are held to M5 and M6. Global routing of the block ends without overflow.
-The router's first pass leaves overflow on 14,829 gcell edges, and its
-rounds of rerouting clear it. The tightest place is in the middle of the
-hub, where the trunk's first level stands, at 118% of what detailed routing
-can fill, and 1.3% of the die is above 100%. Detailed routing closes with no
+In run 009 the tightest place is in the hub beside the trunk's first
+level, at 120% of what detailed routing can fill, and 3.4% of the die is
+above 100%. Detailed routing closes with no
 violation, and the antenna check finds none (the kit has no antenna rules).
 The hub at 69% and the lane channels at 64 to 74% utilization after
 placement thus route clean, so the floorplan keeps its columns.
@@ -577,32 +591,33 @@ piece. ``make clock-check`` runs it on the final layout, and
 ``make clock-check-bad`` shows that it fails on ``tests/cases/bad_clock``,
 whose trunk runs 30 um on M3 and 2 um on M4.
 
-The stage ``eco`` then times the routed design on extracted parasitics,
-which a session of its own writes, because extraction drops the router's
-patches from the database in memory. Where setup, hold, slew or load fails,
-it repairs them, with the case analysis of the test ports lifted so that the
-scan enable tree is repaired too, and routes the changed nets. ``final``
+The stages ``eco1`` and ``eco2`` then time the routed design on extracted
+parasitics, which a session of its own writes, because extraction drops the
+router's patches from the database in memory. Where setup, hold, slew or
+load fails, each repairs them, with the case analysis of the test ports
+lifted so that the scan enable tree is repaired too, and routes the changed
+nets. The second round mends what the new wires of the first break. ``final``
 fills every row with filler cells and writes the database and the DEF before
 any extraction.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, at SS with every derate
+   * - Figure of run 009, at SS with every derate
      - Global route
      - Routed, extracted
      - Final, extracted
    * - Setup WNS
-     - -34.4 ps
-     - +37.0 ps
-     - +37.0 ps
+     - -3.6 ps
+     - +14.7 ps
+     - +9.5 ps
    * - Hold WNS at FF
-     - -7.4 ps
-     - -3.4 ps
-     - +2.3 ps
+     - -9.7 ps
+     - -1.9 ps
+     - +3.1 ps
    * - Slew or load failures
      - not counted
-     - 7
+     - 49
      - 0
    * - Router violations
      - not routed
@@ -640,6 +655,18 @@ corner alone.
      - Parasitics of the final layout
    * - ``wasp_sse.sdc``
      - Constraints as the session read them, without the driving cells
+   * - ``wasp_sse_func.sdc``, ``wasp_sse_shift.sdc``
+     - Constraints of each mode, read on the final layout in a session of
+       its own and written back without the port-budget procedures that the
+       constraints source
+
+The timing model writer leaves the derates off the clock-to-output arcs
+and the clock tree paths, which made a late stream output over 50 ps short.
+``flow/wasp_sse/model_arcs.tcl`` times those tables again in the views
+session with the derates. ``make liberty-check`` then compares eight port
+paths through the model with the netlist and its SPEF. For the outputs that
+comparison rests on the same timer that wrote the tables, so it checks the
+tables' interpolation and loads rather than an independent characterization.
 
 Static IR drop
 --------------

@@ -72,3 +72,21 @@ that rest on the SRAMs' typical-only views are estimates.
      - 0 (router), 0 (deck)
      -
      - `006 <006_grid_vias_and_feed.rst>`_
+   * - 007
+     - slack, electrical, clocks, routing
+     - +17.6
+     - 0
+     - +3.4
+     - 0
+     - 0 (router)
+     - 9,574
+     - `007 <007_clock_skew_and_growth.rst>`_
+   * - 008
+     - Whole sign-off, recorded
+     - +17.6
+     - 0
+     - +3.4
+     - 0
+     - 0 (router), 0 (deck)
+     - 9,574
+     - `008 <008_recorded_signoff.rst>`_

@@ -1,0 +1,387 @@
+Wasp-SSE integration notes
+==========================
+
+Wasp-SSE is delivered as one flat ASAP7 hard macro, ``wasp_sse``, of
+263.574 x 189.000 um. It runs its engine on ``clk`` at 1.0 GHz and its APB
+slave on ``pclk`` at 100 MHz, takes its supply on M9 straps, and leaves a
+third of the M7 tracks over it to your routes. The ports and registers are
+specified in the Wasp-SSE interface document, and the layout is derived in the
+Wasp-SSE physical plan. This document tells you how to place, supply, clock,
+reset and test the block in the SoC, and which view to use for each task.
+
+Figures named run 009 were measured on the final layout and its views by the
+make targets given with them. Every timing and power figure rests in part on
+the SRAM views of the PDK, which are typical-only, and is therefore an
+estimate.
+
+Views
+-----
+
+``make views`` writes the views below from the final database into the
+folder ``views`` of the build, and ``make final`` writes the GDS into the
+folder ``final``. Only the slow corner is loaded while the views are written,
+so no view mixes corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Use it for
+   * - ``wasp_sse.gds``
+     - Layout. The SRAM macros are empty cells, because the PDK gives them
+       as abstracts only
+     - Stream-out, DRC and LVS of the SoC, after you merge the layouts of
+       ``fakeram7_2048x39`` and ``fakeram7_256x256``
+   * - ``wasp_sse.lef``
+     - Abstract with the pins, one obstruction on each of M1 to M9, the
+       reserved M7 bands open and the M9 supply pins open
+     - Floorplan, power grid and routing of the SoC
+   * - ``wasp_sse_ss_aged.lib``
+     - Timing model at SS (0.63 V, 100 C) with OCV and the aging derate
+     - Setup timing of the SoC at SS
+   * - ``wasp_sse.v``
+     - Netlist without fillers and taps
+     - Flat timing with the SPEF, gate-level simulation, equivalence
+   * - ``wasp_sse.spef``
+     - Parasitics of the final layout, from the PDK's one set of extraction
+       rules
+     - Flat timing at any corner
+   * - ``wasp_sse_func.sdc``, ``wasp_sse_shift.sdc``
+     - Constraints of each mode at SS, standing alone, with the port drivers
+       and loads of the block's budgets
+     - Timing the block alone from the netlist and the SPEF
+   * - ``wasp_sse.sdc``
+     - Functional constraints at SS without the port drivers, from which the
+       timing model was written
+     - Reproducing the timing model
+
+Use the views at these corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Views
+     - Corner
+   * - Setup across the boundary
+     - ``wasp_sse_ss_aged.lib``
+     - SS, 0.63 V, 100 C, with aging
+   * - Hold across the boundary
+     - ``wasp_sse.v`` and ``wasp_sse.spef`` with the PDK's FF libraries and
+       the SRAM views
+     - FF, 0.77 V, 0 C
+   * - Power and static IR drop
+     - ``wasp_sse.lef`` for the pins, the figures below for the load
+     - TT, 0.70 V, 25 C
+
+No timing model is delivered for FF, so you time hold at FF flat, with the
+block's netlist and its SPEF. Apply the block's derates there: 0.95 early and
+1.05 late on cells and nets, and 0.90 early and 1.10 late on the SRAMs. The
+stand-alone constraints carry the SS values, in which the late cell derate
+includes the aging factor (1.092, and 1.144 on the SRAMs). Each port budget in
+them counts from the register whose clock arrival is nearest the mean at SS.
+
+The timing model counts every arc from the edge at the ``clk`` or ``pclk``
+pin, so its setup and hold arcs contain the block's clock insertion delay.
+The hold arcs of the stream inputs ask for data held 300 to 408 ps after
+the edge at the ``clk`` pin at SS (run 009), which a tree balanced as
+described under Clocks gives. ``make liberty-check`` times four input and
+four output paths through the model and through the netlist with its SPEF,
+and requires them to agree within 1% of the block's own delay or 2 ps. In
+run 009 they agreed within 0.4 ps.
+
+Pins
+----
+
+The stream ports lie on the west edge on M4. The APB ports, ``irq``, ``clk``
+and ``rst_n`` lie on the south edge on M5, under the hub, with ``clk`` and
+``rst_n`` at its middle. The test ports lie on the north edge on M5, over the
+hub. Every pin is a shape at the die edge, so you reach it from outside the
+block. ``make lef-check`` holds the abstract to these sides and layers, and
+to the bands and obstructions below.
+
+.. include:: pin_table.inc
+
+``make pin-table VIEWS_RUN=NNN`` writes these tables again from the abstract
+of run NNN.
+
+Port budgets
+~~~~~~~~~~~~
+
+The delays below are your side's share of each port path. The block meets its
+timing when your logic and wires take no more than the input delay to bring
+data to an input, and need no more than the output delay after an output,
+both counted from the mean clock arrival at the block's registers. The
+budgets assume that each input is driven by ``BUFx4_ASAP7_75t_L`` and each
+output loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, late
+     - Output delay, late
+   * - ``in_valid``, ``in_data``, ``in_stream``, ``out_ready``,
+       ``scan_in[14:0]``
+     - ``clk``
+     - 450 ps
+     -
+   * - ``in_ready``, ``out_valid``, ``out_data``, ``out_stream``,
+       ``scan_out[14:0]``
+     - ``clk``
+     -
+     - 400 ps
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``,
+       ``scan_in[15]``
+     - ``pclk``
+     - 4.5 ns
+     -
+   * - ``prdata``, ``pready``, ``pslverr``, ``irq``, ``scan_out[15]``
+     - ``pclk``
+     -
+     - 4.5 ns
+
+The early delays are 0 for every port. ``rst_n`` and ``presetn`` are
+asynchronous and need no timing from you. In the shift mode every port has
+4.5 ns against its 100 MHz clock.
+
+Reserved M7 bands
+-----------------
+
+Six vertical bands on M7 are left to your routes. Each runs from the south to
+the north edge of the die, and the block puts no shape in it. The
+coordinates are those of the physical plan. ``make lef-check`` found every
+band open in the abstract of run 009.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band over
+     - x from (um)
+     - x to (um)
+     - M7 tracks
+   * - State stack A
+     - 13.920
+     - 29.472
+     - 243
+   * - State stack B
+     - 93.472
+     - 109.024
+     - 243
+   * - W0
+     - 125.280
+     - 134.816
+     - 149
+   * - W1 and W2
+     - 157.920
+     - 176.928
+     - 297
+   * - W3 and W4
+     - 205.408
+     - 224.416
+     - 297
+   * - W5
+     - 247.520
+     - 257.056
+     - 149
+
+The bands hold 1,378 of the 4,118 M7 tracks over the die (33.5%). The
+abstract obstructs M7 everywhere else, M1 to M6 and M8 over the whole block,
+and M9 everywhere but on the supply pins.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, on its M9 straps. Each strap is
+a supply pin and runs from the south to the north edge. The supply table
+above gives their widths and positions in run 009. Feed the straps from your
+grid or bumps above them. M8 is obstructed over the whole block, because the
+block ties its straps together on M8 along its south margin.
+
+The block's static drop is judged with one feed point on each M9 strap every
+50 um along it, at y = 20, 70, 120 and 170 um from the south edge of the
+die, 80 points on each net, so your grid must feed the straps at least that
+densely. The points are listed under ``[power]`` in
+``signoff/wasp_sse.toml``. The
+block's limit is 3% of the supply on each rail, and it is the block's own
+share: the drop of your grid to the straps adds to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Power on the testbench workload, TT
+     - 80.7 mW, of which 66.2 mW in the SRAM models
+     - 009
+   * - Static IR drop at sign-off, fed as assumed above
+     - 1.28% on ``VDD`` (9.0 mV), 1.26% on ``VSS`` (8.8 mV), worst at state
+       bank S0
+     - 009
+
+The SRAM models draw more than the 3 mW a weight bank and 5 mW a state bank
+that the block's power budget gives them, so the drop figure holds for that
+budget too.
+
+Clocks
+------
+
+``clk`` and ``pclk`` are asynchronous to each other, and every crossing
+between them is synchronized inside the block. The block's port budgets
+count from the mean clock arrival at its registers, so balance your tree to
+put the edge at the ``clk`` pin ahead of your own registers of the stream
+interface by the mean latency below, and likewise for ``pclk``.
+
+The figures below are the arrivals of a rising edge from each pin, with an
+ideal edge at the pin, the extracted parasitics of the final layout and the
+derates of the constraints (0.95 early, 1.092 late on cells at SS and 1.05
+at FF, 1.05 late on nets). Each corner was timed in a session of its own
+(``make clock-insertion``, run 009). The SRAM clock pins are clocked early on
+purpose and are listed apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Minimum (ps)
+     - Mean (ps)
+     - Maximum (ps)
+   * - ``clk``
+     - SS
+     - 9,116 registers
+     - 377.0
+     - 454.4
+     - 526.0
+   * - ``clk``
+     - SS
+     - 10 SRAM clock pins
+     - 306.6
+     - 349.3
+     - 402.3
+   * - ``clk``
+     - FF
+     - 9,116 registers
+     - 239.4
+     - 277.3
+     - 320.7
+   * - ``clk``
+     - FF
+     - 10 SRAM clock pins
+     - 193.0
+     - 212.2
+     - 234.4
+   * - ``pclk``
+     - SS
+     - 90 registers
+     - 113.4
+     - 126.1
+     - 139.2
+   * - ``pclk``
+     - FF
+     - 90 registers
+     - 67.0
+     - 73.6
+     - 81.2
+
+The timing model gives the earliest and the latest arrival over registers
+and SRAMs at SS as its clock tree paths, as a function of the transition at
+the pin.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
+are active low and asynchronous at the pins. Each is taken by a two-flop
+synchronizer in each clock domain, so it acts two or three cycles after the
+pin falls and is released two or three cycles after the pin rises. Both
+clocks must run while either reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Ready after release
+   * - ``rst_n``
+     - 4 cycles of ``clk`` and 4 cycles of ``pclk``
+     - ``in_ready`` can rise within 300 cycles of ``clk``. APB accesses to
+       ``clk``-domain registers succeed within 300 cycles of ``clk`` and 4
+       cycles of ``pclk``
+   * - ``presetn``
+     - 4 cycles of ``clk`` and 4 cycles of ``pclk``
+     - The first access may start in the fourth cycle of ``pclk``
+
+At power-up, hold both resets low together for the minimum length with both
+clocks running, then release them. Until the core is ready,
+``in_ready`` stays low and an access to a ``clk``-domain register completes
+at once with ``pslverr``. A reset of one domain alone is allowed at any
+time, and its effect on the other domain is given in the Wasp-SSE interface
+document, section Resets. A core reset keeps the weights.
+
+In test mode the reset synchronizers pass both pins straight through, so the
+tester controls the resets directly. Hold them still while the chains shift.
+
+Scan
+----
+
+The block has 16 scan chains, stitched by the flow after placement. Chains 0
+to 14 hold the ``clk`` domain and chain 15 the ``pclk`` domain, so no chain
+crosses clocks. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
+
+To shift, hold ``test_mode`` and ``scan_en`` at 1 and run both clocks at
+100 MHz. ``scan_en`` also enables every clock gate, so every scan flop shifts
+on each rising edge of its clock. Change ``scan_in`` away from the rising edges of
+its clock, and sample ``scan_out`` before the next rising edge. The block's
+scan shift testbench changes ``scan_in`` on the falling edge of ``clk`` and
+runs ``pclk`` a quarter period after ``clk``. Keep ``test_mode`` and
+``scan_en`` at 0 in normal operation. The block is signed off in the modes
+``func`` and ``shift`` only, so a capture cycle with ``scan_en`` low and
+``test_mode`` high is not timed as a mode of its own.
+
+Every scan flop is an ``SDFH`` cell, which has only an inverted output, so
+each flop inverts the data that it passes on, and buffers on a link can add
+inverters. A bit that you shift in leaves ``scan_out`` after as many shifts
+as its chain is long, inverted where the table says so. Within a chain, the
+flops at every second position from ``scan_in`` hold the complement of the
+shifted bit, unless a link inverter changes the count.
+``python3 scripts/scan_chains.py wasp_sse.v --json chains.json`` lists the
+flops of each chain in shift order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Inverting at ``scan_out``
+   * - 0, 2, 3, 4, 6, 7, 8, 10, 11, 12, 14
+     - ``clk``
+     - 608
+     - no
+   * - 1, 5, 9, 13
+     - ``clk``
+     - 607
+     - yes
+   * - 15
+     - ``pclk``
+     - 90
+     - no
+
+The chains hold 9,206 flops in all (run 009, traced from the netlist view).
+
+Estimates
+---------
+
+The SRAM views of the PDK are typical-only. The block times them at SS and
+FF with their typical delays, derated by 10% either way and by the aging
+factor at SS, and measures their power from their typical model. Every
+timing figure of the block and of the timing model that involves an SRAM,
+and every power and drop figure in this document, is therefore an estimate.
+The layouts of the SRAMs are not in the GDS, so the block's DRC and LVS take
+them as black boxes, and the SoC's own checks are the first to see the
+merged memories.
