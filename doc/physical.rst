@@ -467,7 +467,7 @@ wires and in the depth of their leaf trees. Chains of BUFx2 in front of the
 early taps bring the mean latency of each tap's registers towards that of
 the latest tap, counted at both corners. Cells and wires scale apart between
 the corners, so the chain length is the mean of what each corner wants. The
-layout of run 008 takes 161 padding buffers. Before the hub and west runs had
+layout of run 009 takes 161 padding buffers. Before the hub and west runs had
 their repeaters, those taps stood one and three levels above the lane taps
 and took 228, in chains of up to 13, whose delay drifted from that of the
 lane trunk between the corners (run 007).
@@ -624,7 +624,7 @@ any extraction.
      - 0
      - 0
 
-Signal wire is 546,634 um, 13,158 um of it on the clock trunk.
+Signal wire is 647,157 um in run 009, 14,607 um of it on the clock trunk.
 
 Final layout and views
 ----------------------
@@ -673,8 +673,8 @@ Static IR drop
 
 Sign-off's ``ir`` check measures the static drop at the typical corner with
 the power of the workload, with the grid fed only at the feed points of the
-``[power]`` table. Run 006 read 1.28% on VDD and 1.26% on VSS, both worst at
-state bank S0, against the 3% that each rail may drop. The flow's own
+``[power]`` table. Runs 006 and 009 read 1.28% on VDD and 1.26% on VSS,
+both worst at state bank S0, against the 3% that each rail may drop. The flow's own
 estimate of run 004, fed the same way on the earlier grid, read 3.0% on VDD
 and 4.4% on VSS, worst at the west edge of the hub, which the two pairs over
 the hub then fed from 11 um away.

@@ -128,8 +128,11 @@ netlist, with one cut chain caught. The final netlist has 9.8% SLVT cells.
 Open after this run
 -------------------
 
-- The control mutant that inverts the condition ``mask_stage_valid`` in
-  ``rtl/mask_decode.sv`` (line 127) survives every testbench run, as it did
-  in run 004. It is listed in the README as a weakness of the testbench.
+- The control mutant that inverts the enable of ``mask_frame`` under the
+  condition ``mask_stage_valid`` in ``rtl/mask_decode.sv`` (line 127)
+  survives every testbench run, as it did in run 004. A probe in a mutated
+  copy found that it never differs from the design where the register is
+  read, so it is listed as a known survivor in tb/README.rst rather than
+  given a test that could not exist.
 - Figures that involve the SRAMs rest on their typical-only views and are
   estimates.

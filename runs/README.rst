@@ -90,3 +90,12 @@ that rest on the SRAMs' typical-only views are estimates.
      - 0 (router), 0 (deck)
      - 9,574
      - `008 <008_recorded_signoff.rst>`_
+   * - 009
+     - Release, whole sign-off
+     - +17.6
+     - 0
+     - +3.4
+     - 0
+     - 0 (router), 0 (deck)
+     - 9,574
+     - `009 <009_release.rst>`_
