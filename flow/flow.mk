@@ -24,7 +24,14 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
 endef
 
-.PHONY: synth floorplan place cts route eco final views flow-final clock-check clock-check-bad clock-skew mode-timing cell-growth feed-check feed-check-bad flow-ci flow-check flow-check-bad flow-equivalence flow-early flow-picture route-picture FORCE
+# Fail unless a check's report gives every line of a bad case's expected
+# faults as a failure: report, expected faults, case
+define expect_reported
+	@missing=0; while IFS= read -r line; do grep -F "$$line" $(1) | grep -q "FAIL" || { echo "not reported: $$line"; missing=1; }; done < $(2); test $$missing = 0
+	@echo "the check reports every fault of $(3)"
+endef
+
+.PHONY: synth floorplan place cts route eco final views flow-final clock-check clock-check-bad clock-skew mode-timing cell-growth vt-check vt-check-bad feed-check feed-check-bad flow-ci flow-check flow-check-bad flow-equivalence flow-early flow-picture route-picture FORCE
 FORCE:
 
 # Synthesis
@@ -221,8 +228,7 @@ clock-check-bad:
 	@echo "checking that the clock layer check fails on $(BAD_CLOCK)"
 	@mkdir -p $(FLOW_BUILD)
 	@if $(PYTHON) scripts/check_clock_layers.py $(BAD_CLOCK)/bad.def > $(FLOW_BUILD)/bad_clock.txt; then echo "the check passed a bad layout"; exit 1; fi
-	@missing=0; while IFS= read -r line; do grep -F "$$line" $(FLOW_BUILD)/bad_clock.txt | grep -q "FAIL" || { echo "not reported: $$line"; missing=1; }; done < $(BAD_CLOCK)/expected.txt; test $$missing = 0
-	@echo "the check reports every fault of $(BAD_CLOCK)"
+	$(call expect_reported,$(FLOW_BUILD)/bad_clock.txt,$(BAD_CLOCK)/expected.txt,$(BAD_CLOCK))
 
 # Clock skew and insertion delay of the final layout, a session a corner
 clock-skew: $(FINAL_OUT)/wasp_sse.spef
@@ -231,6 +237,19 @@ clock-skew: $(FINAL_OUT)/wasp_sse.spef
 	  $(PYTHON) scripts/check_log.py $(FINAL_OUT)/skew_$$corner.log || exit 1; \
 	done
 	@cat $(FINAL_OUT)/skew_slow.txt $(FINAL_OUT)/skew_fast.txt
+
+# Vt mix of the final netlist, at most 28% SLVT cells
+SLVT_LIMIT_PCT := 28
+vt-check: $(FINAL_OUT)/wasp_sse.odb
+	$(PYTHON) scripts/netlist_stats.py --max-slvt $(SLVT_LIMIT_PCT) $(FINAL_OUT)/wasp_sse.v
+
+# The Vt mix check must fail on a netlist with too many SLVT cells
+BAD_VT := tests/cases/bad_vt
+vt-check-bad:
+	@echo "checking that the Vt mix check fails on $(BAD_VT)"
+	@mkdir -p $(FLOW_BUILD)
+	@if $(PYTHON) scripts/netlist_stats.py --max-slvt $(SLVT_LIMIT_PCT) $(BAD_VT)/netlist.v > $(FLOW_BUILD)/bad_vt.txt; then echo "the check passed a netlist over the limit"; exit 1; fi
+	$(call expect_reported,$(FLOW_BUILD)/bad_vt.txt,$(BAD_VT)/expected.txt,$(BAD_VT))
 
 # Cells added from synthesis to the routed design, by cause
 cell-growth: $(FINAL_OUT)/wasp_sse.odb
@@ -254,8 +273,7 @@ feed-check-bad:
 	@echo "checking that the feed point check fails on $(BAD_FEED)"
 	@mkdir -p $(FLOW_BUILD)
 	@if $(PYTHON) scripts/feed_points.py $(BAD_FEED)/bad.def --config $(BAD_FEED)/config.toml > $(FLOW_BUILD)/bad_feed.txt; then echo "the check passed moved straps"; exit 1; fi
-	@missing=0; while IFS= read -r line; do grep -F "$$line" $(FLOW_BUILD)/bad_feed.txt | grep -q "FAIL" || { echo "not reported: $$line"; missing=1; }; done < $(BAD_FEED)/expected.txt; test $$missing = 0
-	@echo "the check reports every fault of $(BAD_FEED)"
+	$(call expect_reported,$(FLOW_BUILD)/bad_feed.txt,$(BAD_FEED)/expected.txt,$(BAD_FEED))
 
 # Picture of the routed layout
 route-picture: $(FINAL_OUT)/wasp_sse.odb

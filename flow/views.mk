@@ -29,8 +29,7 @@ netlist-check-bad: $(FINAL_OUT)/wasp_sse.odb
 	@echo "checking that the netlist check fails on $(FINAL_OUT)/wasp_sse.v, as $(BAD_NETLIST) expects"
 	@mkdir -p $(FLOW_BUILD)
 	@if $(PYTHON) scripts/check_view_netlist.py $(FINAL_OUT)/wasp_sse.v > $(FLOW_BUILD)/bad_view_netlist.txt; then echo "the check passed a netlist with fill and taps"; exit 1; fi
-	@missing=0; while IFS= read -r line; do grep -F "$$line" $(FLOW_BUILD)/bad_view_netlist.txt | grep -q "FAIL" || { echo "not reported: $$line"; missing=1; }; done < $(BAD_NETLIST)/expected.txt; test $$missing = 0
-	@echo "the check reports every fault of $(BAD_NETLIST)"
+	$(call expect_reported,$(FLOW_BUILD)/bad_view_netlist.txt,$(BAD_NETLIST)/expected.txt,$(BAD_NETLIST))
 
 # Abstract against the plan: outline, pins, obstructions, reserved bands
 LEF_CHECK = $(PYTHON) scripts/check_lef.py --plan doc/physical.rst --netlist $(VIEWS_OUT)/wasp_sse.v
@@ -46,8 +45,7 @@ lef-check-bad: $(VIEWS_OUT)/wasp_sse.lef
 	@mkdir -p $(FLOW_BUILD)/bad_lef
 	$(PYTHON) $(BAD_LEF)/make_bad.py $(VIEWS_OUT)/wasp_sse.lef $(FLOW_BUILD)/bad_lef/wasp_sse.lef
 	@if $(LEF_CHECK) --lef $(FLOW_BUILD)/bad_lef/wasp_sse.lef > $(FLOW_BUILD)/bad_lef/report.txt; then echo "the check passed a bad abstract"; exit 1; fi
-	@missing=0; while IFS= read -r line; do grep -F "$$line" $(FLOW_BUILD)/bad_lef/report.txt | grep -q "FAIL" || { echo "not reported: $$line"; missing=1; }; done < $(BAD_LEF)/expected.txt; test $$missing = 0
-	@echo "the check reports every fault of $(BAD_LEF)"
+	$(call expect_reported,$(FLOW_BUILD)/bad_lef/report.txt,$(BAD_LEF)/expected.txt,$(BAD_LEF))
 
 # Timing model against the netlist view with its parasitics
 # Each side is a session of its own. The first argument is the output
@@ -76,8 +74,7 @@ liberty-check-bad: $(VIEWS_OUT)/wasp_sse.lef
 	$(PYTHON) $(BAD_LIBERTY)/make_bad.py $(VIEWS_OUT)/wasp_sse_ss_aged.lib $(LIBERTY_BAD_OUT)/wasp_sse_ss_aged.lib
 	$(call liberty_check,$(LIBERTY_BAD_OUT),$(LIBERTY_BAD_OUT)/wasp_sse_ss_aged.lib)
 	@if $(PYTHON) scripts/check_liberty.py compare $(LIBERTY_BAD_OUT)/block_paths.txt $(LIBERTY_BAD_OUT)/model_paths.txt > $(LIBERTY_BAD_OUT)/report.txt; then cat $(LIBERTY_BAD_OUT)/report.txt; echo "the check passed a model with an arc missing"; exit 1; fi
-	@missing=0; while IFS= read -r line; do grep -F "$$line" $(LIBERTY_BAD_OUT)/report.txt | grep -q "FAIL" || { echo "not reported: $$line"; missing=1; }; done < $(BAD_LIBERTY)/expected.txt; test $$missing = 0
-	@echo "the check reports every fault of $(BAD_LIBERTY)"
+	$(call expect_reported,$(LIBERTY_BAD_OUT)/report.txt,$(BAD_LIBERTY)/expected.txt,$(BAD_LIBERTY))
 
 # Clock insertion delay at the clock pins, one session a corner
 CLOCK_INSERTION_OUT := $(FLOW_BUILD)/clock_insertion

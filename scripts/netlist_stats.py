@@ -78,6 +78,7 @@ def main():
     parser = argparse.ArgumentParser(description="cell counts and areas of a netlist")
     parser.add_argument("netlist")
     parser.add_argument("--top", default="wasp_sse")
+    parser.add_argument("--max-slvt", type=float, help="fail above this percentage of SLVT cells")
     args = parser.parse_args()
 
     sizes, classes = read_sizes()
@@ -129,6 +130,15 @@ def main():
     for unit in sorted(units):
         entry = units[unit]
         print(f"{unit:32s} {entry['cells']:7d} {entry['flops']:6d} {entry['area']:9.1f} {entry['scan']:9.1f}")
+
+    # Vt mix against its limit
+    if args.max_slvt is not None:
+        if totals["cells"] == 0:
+            sys.exit(f"FAIL: no standard cell in {args.netlist}")
+        if 100 * slvt > args.max_slvt:
+            print(f"FAIL: SLVT cells are {100 * slvt:.1f}% of the standard cells, over the limit of {args.max_slvt:g}%")
+            sys.exit(1)
+        print(f"pass: SLVT cells are {100 * slvt:.1f}% of the standard cells, within the limit of {args.max_slvt:g}%")
 
 
 if __name__ == "__main__":
