@@ -104,6 +104,7 @@ outside the checkout if you like, since every result goes there.
 | `make lef-check liberty-check` | Hold the abstract to the plan and the timing model to the netlist with its parasitics; each has a `-bad` target that shows it fails on a faulty copy |
 | `make clock-skew mode-timing cell-growth` | Skew and insertion delay at SS and FF, setup and hold of each mode at each corner, and the cells added by cause, on the final layout |
 | `make feed-check` | Holds the feed points of the sign-off configuration to the M9 straps of the final layout |
+| `make vt-check` | Fails when SLVT cells pass 28% of the standard cells of the final netlist; `make vt-check-bad` shows it fails on `tests/cases/bad_vt` |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `python3 scripts/check_clock_layers.py DEF` | Checks that all clock trunk wire of a delivered layout, vias aside, lies on M5 and M6, and exits 1 on any other piece; `make clock-check` runs it on the final DEF |
 
