@@ -9,7 +9,7 @@ specified in the Wasp-SSE interface document, and the layout is derived in the
 Wasp-SSE physical plan. This document tells you how to place, supply, clock,
 reset and test the block in the SoC, and which view to use for each task.
 
-Figures named run 009 were measured on the final layout and its views by the
+Figures named run 010 were measured on the final layout and its views by the
 make targets given with them. Every timing and power figure rests in part on
 the SRAM views of the PDK, which are typical-only, and is therefore an
 estimate.
@@ -85,11 +85,11 @@ them counts from the register whose clock arrival is nearest the mean at SS.
 The timing model counts every arc from the edge at the ``clk`` or ``pclk``
 pin, so its setup and hold arcs contain the block's clock insertion delay.
 The hold arcs of the stream inputs ask for data held 300 to 408 ps after
-the edge at the ``clk`` pin at SS (run 009), which a tree balanced as
+the edge at the ``clk`` pin at SS (run 010), which a tree balanced as
 described under Clocks gives. ``make liberty-check`` times four input and
 four output paths through the model and through the netlist with its SPEF,
 and requires them to agree within 1% of the block's own delay or 2 ps. In
-run 009 they agreed within 0.4 ps.
+run 010 they agreed within 0.4 ps.
 
 Pins
 ----
@@ -153,7 +153,7 @@ Reserved M7 bands
 Six vertical bands on M7 are left to your routes. Each runs from the south to
 the north edge of the die, and the block puts no shape in it. The
 coordinates are those of the physical plan. ``make lef-check`` found every
-band open in the abstract of run 009.
+band open in the abstract of run 010.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +196,7 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``, on its M9 straps. Each strap is
 a supply pin and runs from the south to the north edge. The supply table
-above gives their widths and positions in run 009. Feed the straps from your
+above gives their widths and positions in run 010. Feed the straps from your
 grid or bumps above them. M8 is obstructed over the whole block, because the
 block ties its straps together on M8 along its south margin.
 
@@ -216,11 +216,11 @@ share: the drop of your grid to the straps adds to it.
      - Run
    * - Power on the testbench workload, TT
      - 80.7 mW, of which 66.2 mW in the SRAM models
-     - 009
+     - 010
    * - Static IR drop at sign-off, fed as assumed above
      - 1.28% on ``VDD`` (9.0 mV), 1.26% on ``VSS`` (8.8 mV), worst at state
        bank S0
-     - 009
+     - 010
 
 The SRAM models draw more than the 3 mW a weight bank and 5 mW a state bank
 that the block's power budget gives them, so the drop figure holds for that
@@ -239,7 +239,7 @@ The figures below are the arrivals of a rising edge from each pin, with an
 ideal edge at the pin, the extracted parasitics of the final layout and the
 derates of the constraints (0.95 early, 1.092 late on cells at SS and 1.05
 at FF, 1.05 late on nets). Each corner was timed in a session of its own
-(``make clock-insertion``, run 009). The SRAM clock pins are clocked early on
+(``make clock-insertion``, run 010). The SRAM clock pins are clocked early on
 purpose and are listed apart.
 
 .. list-table::
@@ -372,7 +372,7 @@ flops of each chain in shift order.
      - 90
      - no
 
-The chains hold 9,206 flops in all (run 009, traced from the netlist view).
+The chains hold 9,206 flops in all (run 010, traced from the netlist view).
 
 Estimates
 ---------

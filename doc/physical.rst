@@ -467,7 +467,7 @@ wires and in the depth of their leaf trees. Chains of BUFx2 in front of the
 early taps bring the mean latency of each tap's registers towards that of
 the latest tap, counted at both corners. Cells and wires scale apart between
 the corners, so the chain length is the mean of what each corner wants. The
-layout of run 009 takes 161 padding buffers. Before the hub and west runs had
+layout of run 010 takes 161 padding buffers. Before the hub and west runs had
 their repeaters, those taps stood one and three levels above the lane taps
 and took 228, in chains of up to 13, whose delay drifted from that of the
 lane trunk between the corners (run 007).
@@ -497,13 +497,13 @@ Once the tree stands, each domain's chains are stitched again in the order
 of the tree: by tap, then by leaf net, then by place, each group following
 the serpentine by its centre. The chains keep their ports, lengths and the
 synchronizer rule. Most scan hops then join two flops on one leaf net, whose
-clock paths differ by a few picoseconds. In run 009, 897 hops join two leaf
+clock paths differ by a few picoseconds. In run 010, 897 hops join two leaf
 nets, 28 of them two taps.
 
 Results
 ~~~~~~~
 
-The figures are from the final layout of run 009 with extracted
+The figures are from the final layout of run 010 with extracted
 parasitics, as the flow's own timing reads them in its sessions of both
 corners, and rest on the SRAMs' typical-only views, so
 they are estimates. A latency is the mean of a pin's early and late arrival,
@@ -535,7 +535,7 @@ all registers.
      - 135 ps, 2 ps
      - 79 ps, 4 ps
 
-Sign-off's clock check of run 009 reads a latency of 458 ps and a skew of
+Sign-off's clock check of run 010 reads a latency of 458 ps and a skew of
 66 ps at SS, and the stream and scan port registers within 23 ps of the
 mean, against 50 ps allowed. Before hold repair at the tree stage, no SRAM
 input misses hold at either corner. The endpoints that miss are below, and
@@ -574,7 +574,7 @@ Routing
 Signals route on M2 to M7, with M1 for pin access alone, and the M7 bands
 are routing blockages. Clock nets that reach no register or SRAM clock pin
 are held to M5 and M6. Global routing of the block ends without overflow.
-In run 009 the tightest place is in the hub beside the trunk's first
+In run 010 the tightest place is in the hub beside the trunk's first
 level, at 120% of what detailed routing can fill, and 3.4% of the die is
 above 100%. Detailed routing closes with no
 violation, and the antenna check finds none (the kit has no antenna rules).
@@ -603,7 +603,7 @@ any extraction.
 .. list-table::
    :header-rows: 1
 
-   * - Figure of run 009, at SS with every derate
+   * - Figure of run 010, at SS with every derate
      - Global route
      - Routed, extracted
      - Final, extracted
@@ -624,7 +624,7 @@ any extraction.
      - 0
      - 0
 
-Signal wire is 647,157 um in run 009, 14,607 um of it on the clock trunk.
+Signal wire is 647,157 um in run 010, 14,607 um of it on the clock trunk.
 
 Final layout and views
 ----------------------
@@ -673,7 +673,7 @@ Static IR drop
 
 Sign-off's ``ir`` check measures the static drop at the typical corner with
 the power of the workload, with the grid fed only at the feed points of the
-``[power]`` table. Runs 006 and 009 read 1.28% on VDD and 1.26% on VSS,
+``[power]`` table. Runs 006 and 010 read 1.28% on VDD and 1.26% on VSS,
 both worst at state bank S0, against the 3% that each rail may drop. The flow's own
 estimate of run 004, fed the same way on the earlier grid, read 3.0% on VDD
 and 4.4% on VSS, worst at the west edge of the hub, which the two pairs over

@@ -99,3 +99,12 @@ that rest on the SRAMs' typical-only views are estimates.
      - 0 (router), 0 (deck)
      - 9,574
      - `009 <009_release.rst>`_
+   * - 010
+     - Release, whole sign-off
+     - +17.6
+     - 0
+     - +3.4
+     - 0
+     - 0 (router), 0 (deck)
+     - 9,574
+     - `010 <010_release.rst>`_

@@ -11,40 +11,42 @@ buffer and inter-chunk state. The block is one flat ASAP7 hard macro,
 
 ![Routed layout of wasp_sse](doc/layout.png)
 
-The picture is the routed layout of the release run 009.
+The picture is the routed layout of the release run 010.
 
 ## Release 1.0
 
-Release 1.0 is commit 42f85d5. From a clean checkout of it, with `build/`
+Release 1.0 is commit 3dd1950. From a clean checkout of it, with `build/`
 empty, `make signoff SIGNOFF_FLAGS=--release` rebuilt every result and ran
-the whole sign-off with the release bars, which ended SIGNOFF PASS with 28
-checks passed (run 009), and every project check after it passed. Its
-figures equal those that the whole sign-off of run 008 recorded in
-[runs/signoff.csv](runs/signoff.csv), and continuous integration passed on
-the commit. The block is signed off, and [signoff/pending](signoff/pending)
-is empty. Later commits change documents only.
+the whole sign-off with the release bars, which ended SIGNOFF PASS with 29
+checks passed, the lock among them (run 010), and every project check after
+it passed. Its figures equal those that the whole sign-off of run 008
+recorded in [runs/signoff.csv](runs/signoff.csv), and continuous
+integration passed on the commit. The block is signed off, and
+[signoff/pending](signoff/pending) is empty. An earlier release run on
+commit 42f85d5 (run 009) passed too; the release commit adds the Vt mix
+check to the project's own checks. Later commits change documents only.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS (0.63 V, 100 C), 4% aging as a factor on 5% OCV, 30 ps setup uncertainty | setup slack +17.6 ps | 009 |
-| Hold | met at SS and FF in every mode, 8 ps uncertainty | +3.4 ps at SS, +4.4 ps at FF | 009 |
-| APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | 009 |
-| Scan shift | 100 MHz on 16 chains | setup slack +648 ps; 16 chains shift through in simulation | 009 |
-| Transition | 80 ps data, 50 ps clock at SS | no violation; clock slew 21.6 ps at TT | 009 |
-| Clock skew | port registers within 50 ps of the mean | 23 ps; 65.7 ps over all registers at SS | 009 |
-| Vt mix | SLVT at most 28% of cells | 9.8% of cells | 009 |
-| Throughput | at most 2,048 cycles a frame | 1,784 | 009 |
-| Cells | about 48,000 | 44,533 at synthesis, 64,281 placed and repaired | 009 |
-| Outline | 49,300 to 50,300 um2, width 1.35 to 1.45 x height | 263.574 x 189.000 um, 49,815 um2, 1.395 | 009 |
-| Pins | stream west, APB south, test north | as planned (floorplan and abstract checks) | 009 |
-| Layers | signals M1 to M7, a third of M7 reserved, power on M8 and M9 | no signal above M7, 33.5% of M7 tracks in bands | 009 |
-| Clock trunk | M5 and M6 only | all trunk wire on M5 and M6 | 009 |
-| Static IR drop | at most 3% per rail, fed at one point per M9 strap every 50 um | 1.28% on VDD, 1.26% on VSS | 009 |
-| Power | (workload) | 80.7 mW, 66.2 mW of it in the SRAM models | 009 |
-| DRC, LVS | clean (ASAP7: no class beyond a stock block's) | clean | 009 |
-| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 99.4%; 30 of 30 and 19 of 20 | 009 |
+| Core clock | 1.0 GHz at SS (0.63 V, 100 C), 4% aging as a factor on 5% OCV, 30 ps setup uncertainty | setup slack +17.6 ps | 010 |
+| Hold | met at SS and FF in every mode, 8 ps uncertainty | +3.4 ps at SS, +4.4 ps at FF | 010 |
+| APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | 010 |
+| Scan shift | 100 MHz on 16 chains | setup slack +648 ps; 16 chains shift through in simulation | 010 |
+| Transition | 80 ps data, 50 ps clock at SS | no violation; clock slew 21.6 ps at TT | 010 |
+| Clock skew | port registers within 50 ps of the mean | 23 ps; 65.7 ps over all registers at SS | 010 |
+| Vt mix | SLVT at most 28% of cells | 9.8% of cells | 010 |
+| Throughput | at most 2,048 cycles a frame | 1,784 | 010 |
+| Cells | about 48,000 | 44,533 at synthesis, 64,281 placed and repaired | 010 |
+| Outline | 49,300 to 50,300 um2, width 1.35 to 1.45 x height | 263.574 x 189.000 um, 49,815 um2, 1.395 | 010 |
+| Pins | stream west, APB south, test north | as planned (floorplan and abstract checks) | 010 |
+| Layers | signals M1 to M7, a third of M7 reserved, power on M8 and M9 | no signal above M7, 33.5% of M7 tracks in bands | 010 |
+| Clock trunk | M5 and M6 only | all trunk wire on M5 and M6 | 010 |
+| Static IR drop | at most 3% per rail, fed at one point per M9 strap every 50 um | 1.28% on VDD, 1.26% on VSS | 010 |
+| Power | (workload) | 80.7 mW, 66.2 mW of it in the SRAM models | 010 |
+| DRC, LVS | clean (ASAP7: no class beyond a stock block's) | clean | 010 |
+| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 99.4%; 30 of 30 and 19 of 20 | 010 |
 
 Timing and power figures rest on the SRAMs' typical-only views and are
 estimates. The DRC deck ran on 103 of the die's 513 windows of 10 um, the
