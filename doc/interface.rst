@@ -112,7 +112,7 @@ Ports
      - out
      - 1
      - ``pclk``
-     - Double-error interrupt, level, active high
+     - Error interrupt, level, active high
    * - ``test_mode``
      - in
      - 1
@@ -242,7 +242,8 @@ Registers
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - bit 0 enables ``irq`` on ``STATUS.DOUBLE``
+     - bit 0 enables ``irq`` on ``STATUS.DOUBLE``, bit 1 enables ``irq`` on
+       ``STATUS.SINGLE`` (from release 1.1)
    * - 0x02C
      - ``CLEAR``
      - RW
@@ -293,9 +294,16 @@ Every word that the engine or ``WDATA`` reads is checked. A single error sets
 ``STATUS.SINGLE`` and counts in ``ECC_COUNT[15:0]``. A double error sets
 ``STATUS.DOUBLE`` and counts in ``ECC_COUNT[31:16]``. Both counters saturate at
 0xFFFF. A write of any value to ``ECC_COUNT`` clears both counters and both
-sticky bits. ``irq`` is high while ``STATUS.DOUBLE`` and ``IRQ_ENABLE[0]`` are
+sticky bits, and so drops ``irq``. ``irq`` is high while ``STATUS.DOUBLE`` and
+``IRQ_ENABLE[0]`` are both 1, or ``STATUS.SINGLE`` and ``IRQ_ENABLE[1]`` are
 both 1. It follows them through a synchronizer, two or three cycles of
-``pclk`` later.
+``pclk`` later. The level is one ``clk``-domain register that drives the
+synchronizer directly.
+
+Release 1.0 has only ``IRQ_ENABLE[0]``. Its bit 1 reads 0 and ignores writes,
+so its ``irq`` follows double errors alone. From release 1.1 on, bit 1 is a
+read/write field with reset value 0, so software written for release 1.0
+sees no change. The other bits of ``IRQ_ENABLE`` read 0 in every release.
 
 Stream clear
 ~~~~~~~~~~~~
@@ -337,7 +345,14 @@ Where requests meet
    * - ``FILL`` written again during a fill
      - The fill starts again and ends 2,048 cycles after the last command
    * - Write to ``ECC_COUNT`` in a cycle in which a read finds an error
-     - The counters and sticky bits clear, and keep that cycle's error
+     - The counters and sticky bits clear, and keep that cycle's error. With
+       a single error and ``IRQ_ENABLE[1]`` at 1, ``irq`` stays high without
+       a gap, or rises
+   * - Write to ``IRQ_ENABLE`` in a cycle in which a read finds a single
+       error
+     - Both take effect. ``STATUS.SINGLE`` is set and ``IRQ_ENABLE`` takes the
+       written value, so ``irq`` rises if the write sets bit 1 and stays low
+       if it clears bit 1 (release 1.1)
    * - Write to a read-only register or field
      - Completes without ``pslverr`` and changes nothing
    * - ``WDATA`` access cut off by ``presetn``
@@ -361,7 +376,9 @@ Resets
        in flight to a ``clk``-domain register completes with ``pslverr``
    * - ``presetn`` alone
      - Resets the APB slave, ``irq``'s register and both ends of the APB
-       handshake. Every ``clk``-domain register, the engine and the streams
+       handshake. ``IRQ_ENABLE``, the counters and the sticky bits are kept,
+       so ``irq`` returns two or three ``pclk`` cycles after the release if
+       its condition still holds. Every ``clk``-domain register, the engine and the streams
        keep running, and no access is repeated or made up
    * - Both
      - Every register is reset and the state banks are zero-filled
