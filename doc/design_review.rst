@@ -162,3 +162,102 @@ Findings of the second review
        whole words that one unit has assembled.
      - ``workload`` and ``backpressure``, which feed samples during
        computation.
+
+Findings of the release 1.1 plan review
+---------------------------------------
+
+The plan of the release 1.1 change (Wasp-SSE release 1.1 change) was
+reviewed before its RTL patch, with only the requirements, the
+specification, the interface document and the plan in hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - Removing every fill cell and filling again gives thousands of fill
+       cells new names and places, which the frozen placement and the
+       counts of added and removed cells can take as changes.
+     - High
+     - The ECO stage removes only the fill cells around each new cell, and
+       fills only those gaps again.
+     - Sign-off's frozen check and the goals on cells added and removed, in
+       the ECO's run record.
+   * - E-2
+     - Repair after placement can resize a start cell or legalize new
+       buffers by pushing start cells aside, so start cells move.
+     - High
+     - Start cells are kept from resizing during repair and locked during
+       every legalization, and the stage stops if any start cell moved.
+     - The stage's own check of start cell locations, and the goal
+       ``cells_moved`` of 0.
+   * - E-3
+     - A release 1.0 driver that writes all ones to ``IRQ_ENABLE`` gets
+       interrupts on single errors in release 1.1, so the claim that 1.0
+       software sees no change is false.
+     - Medium
+     - The interface document limits the claim to software that writes 0 to
+       bit 1, and states what software that writes 1 there gets. The field
+       stays in ``IRQ_ENABLE``, as the change asks.
+     - Interface document, section Error reporting.
+   * - E-4
+     - The row for a write of ``IRQ_ENABLE`` meeting a single error said
+       that ``irq`` stays low, which contradicts the rule when a double
+       error is enabled and pending.
+     - Medium
+     - The row now says that both take effect and ``irq`` follows the rule
+       of section Error reporting.
+     - ``weights``, the enable written while single errors arrive.
+   * - E-5
+     - The cycle in which a read finds an error was not tied to any edge at
+       the registers, a condition shorter than a ``pclk`` period may not
+       reach ``irq``, and several errors in one cycle were not defined.
+     - Medium
+     - The interface document defines the cycle as the one at whose end the
+       counters and sticky bits take the error, states that a short
+       condition may or may not reach ``irq``, and that one cycle can count
+       up to six errors of a kind.
+     - ``weights``; the model's error reporting tests.
+   * - E-6
+     - A stored single error is read many times per chunk, so after each
+       clear ``STATUS.SINGLE`` and ``irq`` return within a chunk.
+     - Medium
+     - Documented for the interrupt handler, which clears ``IRQ_ENABLE[1]``
+       before ``ECC_COUNT`` and rewrites the word while stopped. No address
+       capture is added, because the change does not ask for one.
+     - Interface document, section Error reporting. Not tested.
+   * - E-7
+     - A write of ``IRQ_ENABLE`` or ``ECC_COUNT`` cut off by ``presetn`` had
+       no stated outcome.
+     - Low
+     - A row in section Where requests meet states that it takes effect only
+       if it has reached the ``clk`` domain, so software reads it back.
+     - ``reset_apb``.
+   * - E-8
+     - Rerouting neighbours in the ECO stage could break the reserved M7
+       bands or the clock trunk layers.
+     - Low
+     - The stage routes with the flow's layer settings and trunk rules, and
+       the ECO layout gets the clock trunk check and the abstract check.
+     - ``make eco-checks`` (clock layers, abstract bands).
+   * - E-9
+     - The new flop's cone comes from the new netlist but its clock from
+       the neighbour's net, so a different choice of clock gating would
+       leave the cone without its enable.
+     - Low
+     - The stage stops unless the new flop and its neighbour have the same
+       clock root in the new netlist. Equivalence with the new netlist
+       covers the rest.
+     - The stage's clock root check, and sign-off's equivalence check.
+   * - E-10
+     - Tests that keep bit 1 at 0 pass on release 1.0 by design, so not
+       every new test can fail there.
+     - Low
+     - Only the runs that set bit 1 must fail on release 1.0's RTL.
+     - The planted fault that puts release 1.0's register block into the
+       ECO's copy.

@@ -292,18 +292,34 @@ Error reporting
 
 Every word that the engine or ``WDATA`` reads is checked. A single error sets
 ``STATUS.SINGLE`` and counts in ``ECC_COUNT[15:0]``. A double error sets
-``STATUS.DOUBLE`` and counts in ``ECC_COUNT[31:16]``. Both counters saturate at
-0xFFFF. A write of any value to ``ECC_COUNT`` clears both counters and both
-sticky bits, and so drops ``irq``. ``irq`` is high while ``STATUS.DOUBLE`` and
-``IRQ_ENABLE[0]`` are both 1, or ``STATUS.SINGLE`` and ``IRQ_ENABLE[1]`` are
-both 1. It follows them through a synchronizer, two or three cycles of
-``pclk`` later. The level is one ``clk``-domain register that drives the
-synchronizer directly.
+``STATUS.DOUBLE`` and counts in ``ECC_COUNT[31:16]``. The six banks are read
+in the same cycles, so one cycle can count up to six errors of each kind.
+Both counters saturate at 0xFFFF. A write of any value to ``ECC_COUNT`` clears
+both counters and both sticky bits, and so drops ``irq``. ``irq`` is high
+while ``STATUS.DOUBLE`` and ``IRQ_ENABLE[0]`` are both 1, or ``STATUS.SINGLE``
+and ``IRQ_ENABLE[1]`` are both 1. It follows them through a synchronizer, two
+or three cycles of ``pclk`` later. The level is one ``clk``-domain register
+that drives the synchronizer directly, so a condition that holds for less
+than one ``pclk`` period may or may not reach ``irq``.
+
+In the table of section Where requests meet, the cycle in which a read
+finds an error is the ``clk`` cycle at whose end the counters and sticky bits
+take that error. A write of ``ECC_COUNT`` or ``IRQ_ENABLE`` meets the error
+when it takes effect on the same edge.
 
 Release 1.0 has only ``IRQ_ENABLE[0]``. Its bit 1 reads 0 and ignores writes,
 so its ``irq`` follows double errors alone. From release 1.1 on, bit 1 is a
-read/write field with reset value 0, so software written for release 1.0
-sees no change. The other bits of ``IRQ_ENABLE`` read 0 in every release.
+read/write field with reset value 0. Release 1.0 software that writes 0 to
+bit 1 sees no change in release 1.1. Software that writes 1 there, for
+example by writing all ones, gets ``irq`` on single errors too. The other
+bits of ``IRQ_ENABLE`` read 0 in every release.
+
+A word with a stored single error is corrected each time that it is read,
+and the engine reads each word many times per chunk, so ``STATUS.SINGLE``
+sets again within a chunk of each clear. An interrupt handler for single
+errors therefore clears ``IRQ_ENABLE[1]`` before it clears ``ECC_COUNT``, and
+sets it again once the word has been found through ``WDATA`` and
+``WCHECK`` and written again while the engine is stopped.
 
 Stream clear
 ~~~~~~~~~~~~
@@ -350,15 +366,20 @@ Where requests meet
        a gap, or rises
    * - Write to ``IRQ_ENABLE`` in a cycle in which a read finds a single
        error
-     - Both take effect. ``STATUS.SINGLE`` is set and ``IRQ_ENABLE`` takes the
-       written value, so ``irq`` rises if the write sets bit 1 and stays low
-       if it clears bit 1 (release 1.1)
+     - Both take effect. ``STATUS.SINGLE`` is set, ``IRQ_ENABLE`` takes the
+       written value, and ``irq`` then follows the rule of section Error
+       reporting (release 1.1)
    * - Write to a read-only register or field
      - Completes without ``pslverr`` and changes nothing
    * - ``WDATA`` access cut off by ``presetn``
      - A write that has reached the ``clk`` domain takes effect. A read
        still reads and checks the word but leaves ``WCHECK`` and ``ADDR``
        unchanged
+   * - Write to another ``clk``-domain register, such as ``IRQ_ENABLE`` or
+       ``ECC_COUNT``, cut off by ``presetn``
+     - The write takes effect if it has reached the ``clk`` domain, and
+       otherwise has no effect. Software reads the register back after
+       ``presetn`` to tell which
 
 Resets
 ------

@@ -70,21 +70,24 @@ or routes the rest of the block again.
 
 1. Synthesize the patched RTL with the release 1.0 synthesis script and
    constraints.
-2. Load the release 1.0 final database with its extracted parasitics, and
-   remove the filler cells.
+2. Load the release 1.0 final database with its extracted parasitics and
+   the flow's layer settings for signal and clock trunk nets.
 3. Bring in the fan-in cones of the changed registers from the new netlist.
-   Registers pair by name; gates of the new netlist are matched to existing
+   Registers pair by name. Gates of the new netlist are matched to existing
    cells by function, and only logic that has no match is added. Gates that
    no longer drive anything are removed.
 4. Swap the new flop for a scan flop, put its clock pin on the clock net of
    ``u_csr.irq_enable``, and stitch it into the chain right after that
-   register.
-5. Lock every cell of the start database, place the new cells in free sites
-   next to their loads, and unlock again.
-6. Route only the nets whose pins changed, by incremental global and
-   detailed routing, and repair setup, hold, slew and load on the new nets.
-7. Fill the rows, extract the parasitics at both corners, write the DEF,
-   netlist and GDS, and write the hand-off views.
+   register. The stage stops unless both flops have the same clock root in
+   the new netlist, so that the new cone holds the same enable logic.
+5. Remove the fill cells around each new cell, lock every start cell, and
+   place the new cells in the freed sites next to their loads.
+6. Repair setup, hold, slew and load where they fail, with every start cell
+   kept at its size, and legalize the repair cells the same way. The stage
+   stops if any start cell has moved.
+7. Route only the nets whose pins changed, by incremental global and
+   detailed routing, fill the freed gaps, extract the parasitics at both
+   corners, and write the DEF, netlist, GDS and hand-off views.
 
 The new flop sits under the existing clock tree leaf of ``irq_enable``, so
 the tree gains one sink and no buffer. The new chain is one flop longer than
@@ -115,7 +118,8 @@ compares the ECO layout with release 1.0's final database.
    * - ``ports``, ``pins``, ``pin_order``, ``outline``
      - None
    * - ``placement``
-     - Cells of the old cones that the new logic replaces
+     - Cells of the old cones that the new logic replaces, and the fill
+       cells whose sites the new cells take
    * - ``clock_tree``
      - The new flop as a sink of the leaf net of ``irq_enable``
 
