@@ -22,6 +22,7 @@ set port_paths {
     to out_data[0]
     to prdata[0]
     to pready
+    to irq
 }
 
 if {$side eq "block"} {
