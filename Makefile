@@ -12,7 +12,7 @@ include flow/corrected_irq.mk
 .PHONY: test model-test cases reset-check reset-check-bad signoff-ci signoff
 
 # Run the continuous-integration checks
-test: model-test signoff-ci flow-ci reset-check reset-check-bad eco-model-test eco-signoff-ci
+test: model-test signoff-ci flow-ci reset-check reset-check-bad eco-model-test eco-signoff-ci eco-reset-check
 
 # Test the reference model
 model-test:

@@ -222,7 +222,11 @@ specification, the interface document and the plan in hand.
        counters and sticky bits take the error, states that a short
        condition may or may not reach ``irq``, and that one cycle can count
        up to six errors of a kind.
-     - ``weights``; the model's error reporting tests.
+     - In part. ``weights`` writes ``ECC_COUNT`` and ``IRQ_ENABLE`` while
+       errors arrive in nearly every cycle, and the model's tests give the
+       outcome of each meeting. The edge at which a write lands is not seen
+       at the ports, so a design that dropped the error of that cycle would
+       pass too (see tb/README.rst).
    * - E-6
      - A stored single error is read many times per chunk, so after each
        clear ``STATUS.SINGLE`` and ``irq`` return within a chunk.
@@ -237,7 +241,8 @@ specification, the interface document and the plan in hand.
      - Low
      - A row in section Where requests meet states that it takes effect only
        if it has reached the ``clk`` domain, so software reads it back.
-     - ``reset_apb``.
+     - Not tested for these registers. ``reset_in_transfer`` covers the
+       same cut for ``WDATA``.
    * - E-8
      - Rerouting neighbours in the ECO stage could break the reserved M7
        bands or the clock trunk layers.

@@ -9,8 +9,9 @@ specified in the Wasp-SSE interface document, and the layout is derived in the
 Wasp-SSE physical plan. This document tells you how to place, supply, clock,
 reset and test the block in the SoC, and which view to use for each task.
 
-Figures named run 010 were measured on the final layout and its views by the
-make targets given with them. Every timing and power figure rests in part on
+Figures named run 010 were measured on the release 1.0 layout and its views,
+and figures named run 011 on those of release 1.1, by the make targets given
+with them. Every timing and power figure rests in part on
 the SRAM views of the PDK, which are typical-only, and is therefore an
 estimate.
 
@@ -21,6 +22,31 @@ Views
 folder ``views`` of the build, and ``make final`` writes the GDS into the
 folder ``final``. Only the slow corner is loaded while the views are written,
 so no view mixes corners.
+
+Each release has its own set of views, with the same file names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Views
+     - GDS
+     - Made by
+   * - 1.0
+     - ``build/flow/views``
+     - ``build/flow/final/wasp_sse.gds``
+     - ``make views final``
+   * - 1.1
+     - ``build/corrected_irq/views``
+     - ``build/corrected_irq/final/wasp_sse.gds``
+     - ``make eco-views``
+
+Release 1.1 is an ECO on the release 1.0 layout (see Wasp-SSE release 1.1
+change). Its outline, pins, supply straps, reserved bands and clock tree are
+those of release 1.0, so the abstracts of both releases are alike and a
+floorplan made with either serves both. Take the GDS, netlist, SPEF and
+timing model of the release that you integrate, because the cells and wires
+around the new logic differ.
 
 .. list-table::
    :header-rows: 1
@@ -86,10 +112,11 @@ The timing model counts every arc from the edge at the ``clk`` or ``pclk``
 pin, so its setup and hold arcs contain the block's clock insertion delay.
 The hold arcs of the stream inputs ask for data held 300 to 408 ps after
 the edge at the ``clk`` pin at SS (run 010), which a tree balanced as
-described under Clocks gives. ``make liberty-check`` times four input and
-four output paths through the model and through the netlist with its SPEF,
-and requires them to agree within 1% of the block's own delay or 2 ps. In
-run 010 they agreed within 0.4 ps.
+described under Clocks gives. ``make liberty-check`` times four input paths
+and five output paths, ``irq`` among them, through the model and through the
+netlist with its SPEF, and requires them to agree within 1% of the block's
+own delay or 2 ps. In run 010 they agreed within 0.4 ps. The ``irq`` path was
+added to the check for release 1.1 and agrees in both releases.
 
 Pins
 ----
@@ -373,6 +400,11 @@ flops of each chain in shift order.
      - no
 
 The chains hold 9,206 flops in all (run 010, traced from the netlist view).
+
+In release 1.1 the new flop of ``IRQ_ENABLE[1]`` follows the flop of
+``IRQ_ENABLE[0]`` in chain 10, which so holds 609 flops and inverts at
+``scan_out[10]``. The other chains are as in release 1.0, and the chains
+hold 9,207 flops in all (run 011, traced from the netlist view).
 
 Estimates
 ---------

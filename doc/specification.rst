@@ -602,3 +602,7 @@ every testbench run, covers 100% of the lines and 99.4% of the branches, and
 catches all 30 drawn mutants and 19 of the 20 in control logic. From here on
 every RTL change names its reason: a report, a review finding or a failing
 test.
+
+Release 1.1 changes the register block by a patch that the build applies to
+a copy of the sources, as the Wasp-SSE release 1.1 change describes, so
+``rtl/`` stays the RTL of release 1.0.
