@@ -150,3 +150,14 @@ the resynthesized patched RTL and checks it against the RTL, runs the
 testbench on the netlist, and times every mode and corner. The project's own
 checks run on it too: the scan shift through all 16 chains, the four-state
 reset simulation, the clock trunk layers and the hand-off views.
+
+Result
+------
+
+The first whole run of both releases (run 011) signed off release 1.1 with
+12 cells added, 2 removed, none resized or moved, and 36 nets routed again,
+with the frozen checks passing on the three listed changes. The run record
+gives the before-and-after figures and the worst path through the new
+logic. ``make eco-layout`` runs the ECO stage alone, in under a minute, and
+``make eco-views``, ``make eco-checks`` and ``make eco-paths`` write the
+views of release 1.1 and run the project's checks on it.

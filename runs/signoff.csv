@@ -14,3 +14,20 @@ wasp_sse,setup_slack_ns,0.017586
 wasp_sse,synth_cells,44533
 wasp_sse,timed_endpoints,39987
 wasp_sse,wire_length_um,647157
+wasp_sse_corrected_irq,bench_cycles_per_frame,1784
+wasp_sse_corrected_irq,cell_area_um2,9575.58
+wasp_sse_corrected_irq,cells_resized_count,0
+wasp_sse_corrected_irq,core_area_um2,48842.6
+wasp_sse_corrected_irq,die_area_um2,49815.5
+wasp_sse_corrected_irq,die_aspect,1.39457
+wasp_sse_corrected_irq,excepted_endpoints,18974
+wasp_sse_corrected_irq,exceptions,24
+wasp_sse_corrected_irq,hold_slack_ns,0.003395
+wasp_sse_corrected_irq,max_delays_ns,11
+wasp_sse_corrected_irq,nets_rerouted_count,36
+wasp_sse_corrected_irq,period_ns,1
+wasp_sse_corrected_irq,power_mw,80.7075
+wasp_sse_corrected_irq,setup_slack_ns,0.016151
+wasp_sse_corrected_irq,synth_cells,44612
+wasp_sse_corrected_irq,timed_endpoints,39991
+wasp_sse_corrected_irq,wire_length_um,647306

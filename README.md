@@ -11,9 +11,18 @@ buffer and inter-chunk state. The block is one flat ASAP7 hard macro,
 
 ![Routed layout of wasp_sse](doc/layout.png)
 
-The picture is the routed layout of the release run 010.
+The picture is the routed layout of the release run 010. Release 1.1
+differs from it in 12 cells of the register block, which don't show at this
+scale.
 
-## Release 1.0
+## Releases
+
+| Release | Commit | Change | Sign-off |
+|---|---|---|---|
+| 1.0 | 3dd1950 | First release | SIGNOFF PASS, 29 checks (run 010) |
+| 1.1 | see below | `IRQ_ENABLE[1]` raises `irq` on corrected single errors, made as an ECO on the release 1.0 layout | SIGNOFF PASS for both configurations (run 011) |
+
+### Release 1.0
 
 Release 1.0 is commit 3dd1950. From a clean checkout of it, with `build/`
 empty, `make signoff SIGNOFF_FLAGS=--release` rebuilt every result and ran
@@ -24,29 +33,51 @@ recorded in [runs/signoff.csv](runs/signoff.csv), and continuous
 integration passed on the commit. The block is signed off, and
 [signoff/pending](signoff/pending) is empty. An earlier release run on
 commit 42f85d5 (run 009) passed too; the release commit adds the Vt mix
-check to the project's own checks. Later commits change documents only.
+check to the project's own checks.
+
+### Release 1.1
+
+Release 1.1 adds bit 1 of `IRQ_ENABLE`, which raises `irq` on corrected
+single errors in weight words ([doc/interface.rst](doc/interface.rst),
+section Error reporting). It is made as an ECO on release 1.0's final
+database, as [doc/release_1_1.rst](doc/release_1_1.rst) describes. The RTL,
+model and testbench changes are patches in [eco/corrected_irq](eco/corrected_irq),
+which `make` applies to a copy of the sources, so `rtl/`, `tb/` and `model/`
+stay those of release 1.0 and `make` still rebuilds and signs it off. The
+ECO stage copies only the cones of the changed registers into the layout
+and has its own sign-off configuration,
+[signoff/wasp_sse_corrected_irq.toml](signoff/wasp_sse_corrected_irq.toml),
+with the same locked limits, a `[frozen]` table against release 1.0 and its
+own goals.
+
+The recorded run 011 of both releases from a clean checkout gave SIGNOFF
+PASS for each, with every project check passing on both layouts. Release
+1.1 is not yet marked at a commit.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+Release 1.0's figures come from run 010 and release 1.1's from run 011.
+
+| Target | Specification | Release 1.0 (run 010) | Release 1.1 (run 011) |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS (0.63 V, 100 C), 4% aging as a factor on 5% OCV, 30 ps setup uncertainty | setup slack +17.6 ps | 010 |
-| Hold | met at SS and FF in every mode, 8 ps uncertainty | +3.4 ps at SS, +4.4 ps at FF | 010 |
-| APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | 010 |
-| Scan shift | 100 MHz on 16 chains | setup slack +648 ps; 16 chains shift through in simulation | 010 |
-| Transition | 80 ps data, 50 ps clock at SS | no violation; clock slew 21.6 ps at TT | 010 |
-| Clock skew | port registers within 50 ps of the mean | 23 ps; 65.7 ps over all registers at SS | 010 |
-| Vt mix | SLVT at most 28% of cells | 9.8% of cells | 010 |
-| Throughput | at most 2,048 cycles a frame | 1,784 | 010 |
-| Cells | about 48,000 | 44,533 at synthesis, 64,281 placed and repaired | 010 |
-| Outline | 49,300 to 50,300 um2, width 1.35 to 1.45 x height | 263.574 x 189.000 um, 49,815 um2, 1.395 | 010 |
-| Pins | stream west, APB south, test north | as planned (floorplan and abstract checks) | 010 |
-| Layers | signals M1 to M7, a third of M7 reserved, power on M8 and M9 | no signal above M7, 33.5% of M7 tracks in bands | 010 |
-| Clock trunk | M5 and M6 only | all trunk wire on M5 and M6 | 010 |
-| Static IR drop | at most 3% per rail, fed at one point per M9 strap every 50 um | 1.28% on VDD, 1.26% on VSS | 010 |
-| Power | (workload) | 80.7 mW, 66.2 mW of it in the SRAM models | 010 |
-| DRC, LVS | clean (ASAP7: no class beyond a stock block's) | clean | 010 |
-| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 99.4%; 30 of 30 and 19 of 20 | 010 |
+| Core clock | 1.0 GHz at SS (0.63 V, 100 C), 4% aging as a factor on 5% OCV, 30 ps setup uncertainty | setup slack +17.6 ps | +16.2 ps |
+| Hold | met at SS and FF in every mode, 8 ps uncertainty | +3.4 ps at SS, +4.4 ps at FF | +3.4 ps at SS, +4.4 ps at FF |
+| APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | the same |
+| Scan shift | 100 MHz on 16 chains | setup slack +648 ps; 16 chains shift through in simulation | the same, chain 10 one flop longer |
+| Transition | 80 ps data, 50 ps clock at SS | no violation; clock slew 21.6 ps at TT | the same |
+| Clock skew | port registers within 50 ps of the mean | 23 ps; 65.7 ps over all registers at SS | the same |
+| Vt mix | SLVT at most 28% of cells | 9.8% of cells | 9.8% |
+| Throughput | at most 2,048 cycles a frame | 1,784 | 1,784 |
+| Cells | about 48,000 | 44,533 at synthesis, 64,281 placed and repaired | 64,291 placed |
+| ECO | no start cell moved, at most 100 added and 20 removed | | 0 moved, 12 added, 2 removed, 0 resized, 36 nets routed again |
+| Outline | 49,300 to 50,300 um2, width 1.35 to 1.45 x height | 263.574 x 189.000 um, 49,815 um2, 1.395 | the same (frozen) |
+| Pins | stream west, APB south, test north | as planned (floorplan and abstract checks) | the same (frozen) |
+| Layers | signals M1 to M7, a third of M7 reserved, power on M8 and M9 | no signal above M7, 33.5% of M7 tracks in bands | the same |
+| Clock trunk | M5 and M6 only | all trunk wire on M5 and M6 | the same |
+| Static IR drop | at most 3% per rail, fed at one point per M9 strap every 50 um | 1.28% on VDD, 1.26% on VSS | the same |
+| Power | (workload) | 80.7 mW, 66.2 mW of it in the SRAM models | 80.7 mW |
+| DRC, LVS | clean (ASAP7: no class beyond a stock block's) | clean | clean |
+| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 99.4%; 30 of 30 and 19 of 20 | the same, with the new tests |
 
 Timing and power figures rest on the SRAMs' typical-only views and are
 estimates. The DRC deck ran on 103 of the die's 513 windows of 10 um, the
@@ -65,6 +96,17 @@ Known weaknesses, none of which fails a check:
   because repair after the clock tree now changes failing paths only.
 - There is no timing model at FF: the integration notes say how to time hold
   flat from the netlist and SPEF.
+- In release 1.1 the bench cannot see at which edge a write of `ECC_COUNT`
+  lands when it meets an error, so a design that dropped that cycle's error
+  would pass the test of that meeting (see doc/design_review.rst, E-5). A
+  write of `IRQ_ENABLE` or `ECC_COUNT` cut off by `presetn` is not tested
+  (E-7).
+- Release 1.1's setup slack in `func` at SS is 1.4 ps below release 1.0's on
+  the same path, which does not pass through the new logic; the cause was
+  not examined.
+- A word with a stored single error sets `STATUS.SINGLE` again within a
+  chunk of each clear, so the interrupt on single errors relies on the
+  handler sequence that the interface document gives (E-6).
 - The timing model's clock-to-output arcs are timed again with the derates
   after the model is written, because the writer leaves the derates off
   them. The model check compares those arcs with the same timer, so for the
@@ -83,6 +125,7 @@ flat, so no flat-timing script across levels is needed.
 | [doc/physical.rst](doc/physical.rst) | Outline, columns, M7 bands, power grid, clock tree, derived |
 | [doc/integration.rst](doc/integration.rst) | Integration notes: views, pins, supply and feed points, clocks, resets, scan |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings, their fixes and the runs that cover them |
+| [doc/release_1_1.rst](doc/release_1_1.rst) | The release 1.1 change and how the ECO is made and signed off |
 | [tb/README.rst](tb/README.rst) | The testbench runs |
 | [runs/](runs/README.rst) | The run table and the record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | The tools that run each step, with their versions |
@@ -97,11 +140,13 @@ outside the checkout if you like, since every result goes there.
 
 | Command | What it does |
 |---|---|
-| `make test` | The continuous-integration checks: model tests, the testbench with mutants under sign-off, the flow through placement with its checks and equivalence, sign-off's early check, the scan shift and four-state reset simulations |
+| `make test` | The continuous-integration checks: model tests, the testbench with mutants under sign-off, the flow through placement with its checks and equivalence, sign-off's early check, the scan shift and four-state reset simulations, and for release 1.1 the patched model's tests, the source checks of its sign-off configuration and its reset simulation |
 | `make place` | Synthesis, floorplan and placement |
 | `make flow-final` | The layout to GDS, with the hand-off views |
-| `make signoff` | Every result from a clean checkout, then the whole sign-off with `--record` and the project's own checks |
+| `make signoff` | Every result of both releases from a clean checkout, then the whole sign-off of each with `--record` and the project's own checks |
 | `make signoff SIGNOFF_FLAGS=--release` | The same with the release bars, which compare the figures with `runs/signoff.csv` |
+| `make eco-source eco-synth eco-layout` | The patched copy of the sources, its synthesis, and the release 1.1 ECO stage on release 1.0's final database |
+| `make eco-views eco-checks eco-paths` | The views of release 1.1, the project's checks on its layout and views, and the worst paths through the added cells |
 | `make views` | The hand-off views (abstract, timing model at SS, netlist, SPEF, an SDC for each mode) from the final database |
 | `make lef-check liberty-check` | Hold the abstract to the plan and the timing model to the netlist with its parasitics; each has a `-bad` target that shows it fails on a faulty copy |
 | `make clock-skew mode-timing cell-growth` | Skew and insertion delay at SS and FF, setup and hold of each mode at each corner, and the cells added by cause, on the final layout |
