@@ -117,3 +117,12 @@ that rest on the SRAMs' typical-only views are estimates.
      - 0 (router), 0 (deck)
      - 9,576 (1.1), 9,574 (1.0)
      - `011 <011_release_1_1_eco.rst>`_
+   * - 012
+     - Release 1.1 and release 1.0, whole sign-off of both
+     - +16.2 (1.1), +17.6 (1.0)
+     - 0
+     - +3.4
+     - 0
+     - 0 (router), 0 (deck)
+     - 9,576 (1.1), 9,574 (1.0)
+     - `012 <012_release_1_1.rst>`_

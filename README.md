@@ -20,7 +20,7 @@ scale.
 | Release | Commit | Change | Sign-off |
 |---|---|---|---|
 | 1.0 | 3dd1950 | First release | SIGNOFF PASS, 29 checks (run 010) |
-| 1.1 | see below | `IRQ_ENABLE[1]` raises `irq` on corrected single errors, made as an ECO on the release 1.0 layout | SIGNOFF PASS for both configurations (run 011) |
+| 1.1 | 512cf61 | `IRQ_ENABLE[1]` raises `irq` on corrected single errors, made as an ECO on the release 1.0 layout | SIGNOFF PASS for both configurations with the release bars (run 012) |
 
 ### Release 1.0
 
@@ -50,13 +50,17 @@ and has its own sign-off configuration,
 with the same locked limits, a `[frozen]` table against release 1.0 and its
 own goals.
 
-The recorded run 011 of both releases from a clean checkout gave SIGNOFF
-PASS for each, with every project check passing on both layouts. Release
-1.1 is not yet marked at a commit.
+Release 1.1 is commit 512cf61. From a clean checkout of it, with `build/`
+empty, `make signoff SIGNOFF_FLAGS=--release` rebuilt both releases and
+gave SIGNOFF PASS for each configuration, 29 checks for release 1.0 and 31
+for release 1.1 with its frozen checks, goals and planted fault, and every
+project check passed on both layouts (run 012). The figures equal those that
+run 011 recorded, and continuous integration passed on the commit. Later
+commits change documents only.
 
 ## Targets and results
 
-Release 1.0's figures come from run 010 and release 1.1's from run 011.
+Release 1.0's figures come from run 010 and release 1.1's from run 011, which run 012 repeated exactly.
 
 | Target | Specification | Release 1.0 (run 010) | Release 1.1 (run 011) |
 |---|---|---|---|
