@@ -1,6 +1,12 @@
 Release 1.1 change
 ==================
 
+This document describes release 1.1 as built at its commit, 512cf61. From
+release 1.2 on the change is part of the sources, and the ECO's patches,
+make fragment, stage script and configuration named below are no longer on
+the main line; check out 512cf61 to rebuild release 1.1 with them. The ECO
+stage's procedures stay in ``flow/eco/`` for the next ECO.
+
 Release 1.1 raises ``irq`` on corrected weight errors. In release 1.0 a
 single error in a weight word is corrected and counted, but only a double
 error can raise ``irq``, so software that tracks latent faults has to poll

@@ -603,6 +603,9 @@ catches all 30 drawn mutants and 19 of the 20 in control logic. From here on
 every RTL change names its reason: a report, a review finding or a failing
 test.
 
-Release 1.1 changes the register block by a patch that the build applies to
-a copy of the sources, as the Wasp-SSE release 1.1 change describes, so
-``rtl/`` stays the RTL of release 1.0.
+Release 1.1 changed the register block by a patch that the build applied
+to a copy of the sources, as the Wasp-SSE release 1.1 change describes.
+From release 1.2 on that change is part of ``rtl/``, ``tb/`` and ``model/``
+themselves; its reason is release 1.1 (bit 1 of ``IRQ_ENABLE``, see the
+interface document, section Error reporting). Releases 1.0 and 1.1 are
+built from their own commits, which the README names.

@@ -252,6 +252,54 @@ class WeightImage:
 
 # Engine
 
+class ErrorReporting:
+    """Error counters, sticky bits, interrupt enables and interrupt level."""
+
+    COUNT_MAX = 0xFFFF
+    ENABLE_DOUBLE = 0x1
+    ENABLE_SINGLE = 0x2
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.single_count = 0
+        self.double_count = 0
+        self.single = False
+        self.double = False
+        self.irq_enable = 0
+
+    def cycle(self, single_errors=0, double_errors=0, clear=False, irq_enable=None):
+        """Take one cycle's read errors and register writes.
+
+        A clear (a write of ECC_COUNT) in the cycle of an error keeps that
+        error. A write of IRQ_ENABLE takes effect together with the errors
+        of its cycle.
+        """
+        if clear:
+            self.single_count = 0
+            self.double_count = 0
+            self.single = False
+            self.double = False
+        self.single_count = min(self.single_count + single_errors, self.COUNT_MAX)
+        self.double_count = min(self.double_count + double_errors, self.COUNT_MAX)
+        self.single = self.single or single_errors > 0
+        self.double = self.double or double_errors > 0
+        if irq_enable is not None:
+            self.irq_enable = irq_enable & (self.ENABLE_DOUBLE | self.ENABLE_SINGLE)
+
+    def status_bits(self):
+        return (int(self.single) << 3) | (int(self.double) << 2)
+
+    def ecc_count(self):
+        return (self.double_count << 16) | self.single_count
+
+    def irq(self):
+        on_double = self.double and bool(self.irq_enable & self.ENABLE_DOUBLE)
+        on_single = self.single and bool(self.irq_enable & self.ENABLE_SINGLE)
+        return on_double or on_single
+
+
 class StreamState:
 
     def __init__(self, hidden):

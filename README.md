@@ -39,24 +39,26 @@ check to the project's own checks.
 
 Release 1.1 adds bit 1 of `IRQ_ENABLE`, which raises `irq` on corrected
 single errors in weight words ([doc/interface.rst](doc/interface.rst),
-section Error reporting). It is made as an ECO on release 1.0's final
-database, as [doc/release_1_1.rst](doc/release_1_1.rst) describes. The RTL,
-model and testbench changes are patches in [eco/corrected_irq](eco/corrected_irq),
-which `make` applies to a copy of the sources, so `rtl/`, `tb/` and `model/`
-stay those of release 1.0 and `make` still rebuilds and signs it off. The
-ECO stage copies only the cones of the changed registers into the layout
-and has its own sign-off configuration,
-[signoff/wasp_sse_corrected_irq.toml](signoff/wasp_sse_corrected_irq.toml),
-with the same locked limits, a `[frozen]` table against release 1.0 and its
-own goals.
+section Error reporting). It was made as an ECO on release 1.0's final
+database, as [doc/release_1_1.rst](doc/release_1_1.rst) describes, with
+its RTL, model and testbench changes as patches applied to a copy of the
+sources and a sign-off configuration of its own with a `[frozen]` table
+against release 1.0.
 
 Release 1.1 is commit 512cf61. From a clean checkout of it, with `build/`
 empty, `make signoff SIGNOFF_FLAGS=--release` rebuilt both releases and
 gave SIGNOFF PASS for each configuration, 29 checks for release 1.0 and 31
 for release 1.1 with its frozen checks, goals and planted fault, and every
 project check passed on both layouts (run 012). The figures equal those that
-run 011 recorded, and continuous integration passed on the commit. Later
-commits change documents only.
+run 011 recorded, and continuous integration passed on the commit.
+
+### Building an earlier release
+
+Releases 1.0 and 1.1 are built from their own commits: `git checkout 3dd1950`
+or `git checkout 512cf61`, then `make signoff` with `build/` empty. On the
+main line the release 1.1 change is part of `rtl/`, `tb/` and `model/`, and
+the ECO's patches, make fragment and configuration are gone; the ECO
+stage's procedures stay in [flow/eco](flow/eco) for the next ECO.
 
 ## Targets and results
 
@@ -144,13 +146,11 @@ outside the checkout if you like, since every result goes there.
 
 | Command | What it does |
 |---|---|
-| `make test` | The continuous-integration checks: model tests, the testbench with mutants under sign-off, the flow through placement with its checks and equivalence, sign-off's early check, the scan shift and four-state reset simulations, and for release 1.1 the patched model's tests, the source checks of its sign-off configuration and its reset simulation |
+| `make test` | The continuous-integration checks: model tests, the testbench with mutants under sign-off, the flow through placement with its checks and equivalence, sign-off's early check, and the scan shift and four-state reset simulations |
 | `make place` | Synthesis, floorplan and placement |
 | `make flow-final` | The layout to GDS, with the hand-off views |
-| `make signoff` | Every result of both releases from a clean checkout, then the whole sign-off of each with `--record` and the project's own checks |
+| `make signoff` | Every result from a clean checkout, then the whole sign-off with `--record` and the project's own checks |
 | `make signoff SIGNOFF_FLAGS=--release` | The same with the release bars, which compare the figures with `runs/signoff.csv` |
-| `make eco-source eco-synth eco-layout` | The patched copy of the sources, its synthesis, and the release 1.1 ECO stage on release 1.0's final database |
-| `make eco-views eco-checks eco-paths` | The views of release 1.1, the project's checks on its layout and views, and the worst paths through the added cells |
 | `make views` | The hand-off views (abstract, timing model at SS, netlist, SPEF, an SDC for each mode) from the final database |
 | `make lef-check liberty-check` | Hold the abstract to the plan and the timing model to the netlist with its parasitics; each has a `-bad` target that shows it fails on a faulty copy |
 | `make clock-skew mode-timing cell-growth` | Skew and insertion delay at SS and FF, setup and hold of each mode at each corner, and the cells added by cause, on the final layout |
