@@ -65,7 +65,7 @@ floorplan: $(FLOORPLAN_OUT)/wasp_sse.odb
 
 # Global placement, scan stitching, repair and detailed placement
 PLACE_OUT := $(FLOW_BUILD)/place
-PLACE_INPUTS := $(FLOORPLAN_OUT)/wasp_sse.odb $(FUNC_SDC) flow/wasp_sse/setup.tcl flow/wasp_sse/place.tcl flow/wasp_sse/scan.tcl $(FLOW_LIB)
+PLACE_INPUTS := $(FLOORPLAN_OUT)/wasp_sse.odb $(FUNC_SDC) flow/wasp_sse/setup.tcl flow/wasp_sse/place.tcl flow/wasp_sse/spares.tcl flow/wasp_sse/scan.tcl $(FLOW_LIB)
 $(PLACE_OUT)/inputs.sha256: $(FLOORPLAN_OUT)/wasp_sse.odb FORCE
 	$(call stamp,$(PNR_VERSION) $(FLOW_THREADS),$(PLACE_INPUTS))
 

@@ -1,6 +1,6 @@
 # Wasp-SSE hand-off views: constraints by mode and the checks of the views
 
-.PHONY: netlist-check netlist-check-bad lef-check lef-check-bad liberty-check liberty-check-bad clock-insertion pin-table
+.PHONY: netlist-check netlist-check-bad lef-check lef-check-bad liberty-check liberty-check-bad clock-insertion pin-table spare-check spare-check-bad
 
 # The views session derates the timing model's clock-to-output arcs
 $(VIEWS_OUT)/wasp_sse.lef: flow/wasp_sse/model_arcs.tcl
@@ -16,8 +16,29 @@ $(VIEWS_OUT)/wasp_sse_%.sdc: $(FINAL_OUT)/wasp_sse.odb $(FINAL_OUT)/wasp_sse.spe
 	$(PYTHON) scripts/check_log.py $(VIEWS_OUT)/$*_sdc.log
 	@if grep -q 'sdc.tcl' $@; then echo "$@ still sources the sign-off procedures"; exit 1; fi
 
-# Every view, with the constraints by mode and the netlist check
-views: $(VIEWS_OUT)/wasp_sse_func.sdc $(VIEWS_OUT)/wasp_sse_shift.sdc netlist-check
+# Spare list: name, master, cluster and place of every spare cell, written
+# only when the spare check passes
+$(VIEWS_OUT)/wasp_sse_spares.csv: $(FINAL_OUT)/wasp_sse.odb scripts/check_spares.py
+	@mkdir -p $(VIEWS_OUT)
+	$(PYTHON) scripts/check_spares.py $(FINAL_OUT)/wasp_sse.def --list $@.new > $(VIEWS_OUT)/spares.log || { cat $(VIEWS_OUT)/spares.log | tail -20; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -1 $(VIEWS_OUT)/spares.log
+
+# Every view, with the constraints by mode, the spare list and the netlist
+# check
+views: $(VIEWS_OUT)/wasp_sse_func.sdc $(VIEWS_OUT)/wasp_sse_shift.sdc $(VIEWS_OUT)/wasp_sse_spares.csv netlist-check
+
+# Spares of the final layout: fixed, inputs tied, outputs open
+spare-check: $(FINAL_OUT)/wasp_sse.odb
+	$(PYTHON) scripts/check_spares.py $(FINAL_OUT)/wasp_sse.def
+
+# The spare check must fail on a layout whose spares break each rule
+BAD_SPARES := tests/cases/bad_spares
+spare-check-bad:
+	@echo "checking that the spare check fails on $(BAD_SPARES)"
+	@mkdir -p $(FLOW_BUILD)
+	@if $(PYTHON) scripts/check_spares.py $(BAD_SPARES)/bad.def > $(FLOW_BUILD)/bad_spares.txt; then echo "the check passed bad spares"; exit 1; fi
+	$(call expect_reported,$(FLOW_BUILD)/bad_spares.txt,$(BAD_SPARES)/expected.txt,$(BAD_SPARES))
 
 # The netlist view holds no filler, decap or tap cells
 netlist-check: $(VIEWS_OUT)/wasp_sse.lef

@@ -493,7 +493,8 @@ def check_chains(report, design, cells):
     def reaches_port(net, port):
         return any(inst == "PIN" and pin == port for current in through_buffers(net) for inst, pin in nets.get(current, []))
 
-    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDF")}
+    # Spare flops stay off the chains; the spare check holds them
+    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDF") and not name.startswith("spare_")}
     seen = set()
     problems = []
     for chain, domain in CHAINS.items():

@@ -258,7 +258,8 @@ def trace_chains(instances, declarations, assigns, count):
     for entry in chains:
         for name in entry["flops"]:
             on_chains[name] = on_chains.get(name, 0) + 1
-    scan_flops = [instance.name for instance in instances.values() if SCAN_FLOP.match(instance.cell)]
+    # Spare flops stay off the chains; the spare check holds them
+    scan_flops = [instance.name for instance in instances.values() if SCAN_FLOP.match(instance.cell) and not instance.name.startswith("spare_")]
     missing = [name for name in scan_flops if name not in on_chains]
     repeated = [name for name, times in on_chains.items() if times > 1]
     if missing:

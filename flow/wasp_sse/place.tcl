@@ -4,6 +4,8 @@ source [file dirname [info script]]/setup.tcl
 source $flow_root/wasp_sse/scan.tcl
 source $flow_root/lib/timing.tcl
 source $flow_root/lib/floorplan.tcl
+source $flow_root/lib/clock.tcl
+source $flow_root/wasp_sse/spares.tcl
 
 load_stage floorplan
 read_sdc $::env(FLOW_SDC)
@@ -35,6 +37,12 @@ check_constrained $build_dir/place/unconstrained.txt
 # buffers than a timing-driven placement.
 global_placement -incremental -density 0.60
 
+# Spare cells
+# The clusters go in before repair, are legalized with the first detailed
+# placement and stay fixed from then on.
+add_spares $build_dir/place/spares.txt
+note_growth $build_dir/place "spare cells"
+
 # Port buffers, electrical repair and setup repair
 # Sign-off wants a buffer at every port that switches. Each net that the
 # electrical repair buffers is recorded with the limit that it broke.
@@ -47,6 +55,7 @@ repair_design
 note_growth $build_dir/place "electrical repair"
 note_repair_causes $build_dir/place $violators $cells_before
 detailed_placement
+puts "fixed [fix_spares] spare cells"
 estimate_parasitics -placement
 report_timing_summary $build_dir/place/before_repair
 repair_timing -setup

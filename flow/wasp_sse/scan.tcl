@@ -355,7 +355,7 @@ proc chain_flops {} {
     set next {}
     foreach inst [[ord::get_db_block] getInsts] {
         set input [$inst findITerm SI]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        if {$input eq "NULL" || [$input getNet] eq "NULL" || [string match spare_* [$inst getName]]} {
             continue
         }
         set source [scan_source $input]
@@ -393,7 +393,7 @@ proc remove_dangling_buffers {} {
     while {$found} {
         set found 0
         foreach inst [[ord::get_db_block] getInsts] {
-            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isFixed]} {
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isFixed] || [string match spare_* [$inst getName]]} {
                 continue
             }
             set net [[$inst findITerm Y] getNet]
