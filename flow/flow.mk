@@ -11,8 +11,9 @@ export FLOW_HOME FLOW_THREADS
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/func.sdc
+FOOTPRINT := signoff/start/release_1_1_footprint.def
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
-STAGE_ENV = FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_SDC=$(abspath $(FUNC_SDC)) FLOW_HOOKS=$(abspath $(PNR_HOOKS))
+STAGE_ENV = FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_SDC=$(abspath $(FUNC_SDC)) FLOW_HOOKS=$(abspath $(PNR_HOOKS)) FLOW_FOOTPRINT=$(abspath $(FOOTPRINT))
 
 # Stage stamps
 # A stage runs again only when the content of its inputs changes. Each
@@ -52,7 +53,7 @@ synth: $(SYNTH_OUT)/wasp_sse.v
 
 # Floorplan, scan swap, taps and power grid
 FLOORPLAN_OUT := $(FLOW_BUILD)/floorplan
-FLOORPLAN_INPUTS := $(SYNTH_OUT)/wasp_sse.v $(FUNC_SDC) flow/wasp_sse/setup.tcl flow/wasp_sse/floorplan.tcl flow/wasp_sse/pdn.tcl flow/wasp_sse/scan.tcl $(FLOW_LIB)
+FLOORPLAN_INPUTS := $(SYNTH_OUT)/wasp_sse.v $(FUNC_SDC) $(FOOTPRINT) flow/wasp_sse/setup.tcl flow/wasp_sse/floorplan.tcl flow/wasp_sse/pdn.tcl flow/wasp_sse/scan.tcl $(FLOW_LIB)
 $(FLOORPLAN_OUT)/inputs.sha256: $(SYNTH_OUT)/wasp_sse.v FORCE
 	$(call stamp,$(PNR_VERSION) $(FLOW_THREADS),$(FLOORPLAN_INPUTS))
 

@@ -225,3 +225,49 @@ proc remove_regions {} {
     }
     puts "removed the placement regions"
 }
+
+# Place every signal pin as a footprint DEF gives it: layer, shape, place
+# and status
+# The supply pins come from the power grid and are left to it.
+proc place_pins_from_def {file} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> body]} {
+        flow_error "no PINS section in $file"
+    }
+    set placed {}
+    foreach statement [regexp -all -inline -- {-\s+\S+[^;]*;} $body] {
+        set name [lindex $statement 1]
+        if {[regexp {\+ USE (POWER|GROUND)} $statement]} {
+            continue
+        }
+        if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $statement -> layer_name x0 y0 x1 y1] ||
+            ![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $statement -> status x y orient]} {
+            flow_error "pin $name in $file has no layer shape or place"
+        }
+        if {$orient ne "N" || [regexp -all {\+ LAYER} $statement] != 1} {
+            flow_error "pin $name in $file is not a single shape in orientation N"
+        }
+        set bterm [$block findBTerm $name]
+        set layer [$tech findLayer $layer_name]
+        if {$bterm eq "NULL" || $layer eq "NULL"} {
+            flow_error "pin $name or its layer $layer_name in $file is not in the design"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+        $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+        dict set placed $name 1
+    }
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+            flow_error "pin [$bterm getName] is not in $file"
+        }
+    }
+    return [dict size $placed]
+}

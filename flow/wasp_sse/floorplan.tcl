@@ -212,16 +212,12 @@ make_region hub [column_boxes hub $west_x1 [band_edge w0 west]] {
 join_neighbours {^u_stream_in/} 24
 
 # Ports
-# Stream ports on the west edge, APB, interrupt, clock and core reset on
-# the south edge under the hub, test ports on the north edge over the hub.
-lassign [dict get $column_box hub] hub_x0 hub_x1
-set hub_middle [expr {($hub_x0 + $hub_x1) / 2.0}]
-set_io_pin_constraint -pin_names [get_ports {in_* out_*}] -region left:*
-set_io_pin_constraint -pin_names [get_ports {pclk presetn psel penable pwrite paddr[*] pwdata[*] prdata[*] pready pslverr irq}] -region bottom:[format %.3f-%.3f $hub_x0 $hub_x1]
-set_io_pin_constraint -pin_names [get_ports {test_mode scan_en scan_in[*] scan_out[*]}] -region top:[format %.3f-%.3f $hub_x0 $hub_x1]
-place_pin -pin_name clk -layer M5 -location [list [format %.3f [expr {$hub_middle - 0.48}]] 0] -force_to_die_boundary
-place_pin -pin_name rst_n -layer M5 -location [list [format %.3f [expr {$hub_middle + 0.48}]] 0] -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# Every signal pin keeps the place, layer and shape that it has in release
+# 1.1, so that the SoC's floorplan does not change. Release 1.1 placed the
+# stream ports on the west edge, APB, interrupt, clock and core reset on
+# the south edge under the hub, and the test ports on the north edge over
+# the hub.
+puts "placed [place_pins_from_def $::env(FLOW_FOOTPRINT)] pins from $::env(FLOW_FOOTPRINT)"
 
 # Power grid
 source $flow_root/wasp_sse/pdn.tcl
