@@ -417,3 +417,90 @@ proc fix_trunk {prefix} {
         }
     }
 }
+
+# Take out the tree builder's root buffer behind a clock net that drives
+# that buffer alone, and return 1 if it did
+proc bypass_root_buffer {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        return 0
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match clkbuf_0_* [$buffer getName]]} {
+        return 0
+    }
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    return 1
+}
+
+# Padding of each tap that brings its mean latency at SS to that of the
+# latest tap without padding, as a list of tap names and counts
+# A pad's delay at SS is a step in ps.
+proc trim_taps {step} {
+    set means {}
+    set floor 0.0
+    foreach tap [trunk_taps] {
+        set mean [mean_latency [clock_sinks [[$tap findITerm Y] getNet]] clk slow]
+        set count [padding_count $tap]
+        dict set means $tap [list $mean $count]
+        set floor [expr {max($floor, $mean - $count * $step)}]
+    }
+    set changes {}
+    dict for {tap entry} $means {
+        lassign $entry mean count
+        set wanted [expr {max(0, $count + int(round(($floor - $mean) / $step)))}]
+        puts [format "tap %-24s %7.1f ps with %d pads, %d wanted" [$tap getName] $mean $count $wanted]
+        if {$wanted != $count} {
+            lappend changes [$tap getName] $wanted
+        }
+    }
+    puts [format "tap trim: floor %.1f ps, %d taps change" $floor [expr {[llength $changes] / 2}]]
+    return $changes
+}
+
+# Padding of each SRAM buffer that sets its SRAM a lead in ps ahead of the
+# mean register latency at FF, once the taps' padding changes by a list of
+# tap names and counts, as a list of buffer names and counts
+# A pad's delay at FF is a step in ps. Counts round towards the larger lead.
+proc trim_srams {tap_changes step lead} {
+    set total 0
+    set sum 0.0
+    set shift 0.0
+    set new_counts [dict create {*}$tap_changes]
+    foreach tap [trunk_taps] {
+        set sinks [clock_sinks [[$tap findITerm Y] getNet]]
+        set mean [mean_latency $sinks clk fast]
+        set count [llength $sinks]
+        set total [expr {$total + $count}]
+        set sum [expr {$sum + $mean * $count}]
+        if {[dict exists $new_counts [$tap getName]]} {
+            set shift [expr {$shift + ([dict get $new_counts [$tap getName]] - [padding_count $tap]) * $step * $count}]
+        }
+    }
+    set target [expr {($sum + $shift) / $total - $lead}]
+    set changes {}
+    dict for {buffer iterm} [trunk_sram_buffers] {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set latency [clock_pin_latency $pin clk fast]
+        set count [padding_count $buffer]
+        set wanted [expr {max(0, $count + int(floor(($target - $latency) / $step)))}]
+        puts [format "SRAM %-40s %7.1f ps with %d pads, %d wanted for %.1f ps" [$buffer getName] $latency $count $wanted $target]
+        if {$wanted != $count} {
+            lappend changes [$buffer getName] $wanted
+        }
+    }
+    return $changes
+}

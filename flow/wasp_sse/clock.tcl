@@ -294,15 +294,14 @@ detailed_placement
 
 # Long branches
 # Where a branch of the trunk or of a leaf tree would pass 35 ps of slew on
-# the placement's estimate, its driver grows, or a leaf tree's branch
-# splits, because extraction adds up to a third to the estimate on the long
-# clock wires of a lane channel. The branches are mended once all trees
-# stand: mending the gated trees before the taps' trees spreads the
-# registers' latencies further, as it splits the nets of the clock gates.
+# the placement's estimate, its driver grows, because extraction adds up
+# to a third to the estimate on the long clock wires of a lane channel.
+# No branch is split: a split adds a level under some registers of a tap
+# and not under the others.
 proc mend_branches {roots} {
     for {set pass 1} {$pass <= 3} {incr pass} {
         estimate_parasitics -placement
-        set mended [upsize_clock_drivers 35.0 1 $roots]
+        set mended [upsize_clock_drivers 35.0 0 $roots]
         puts "pass $pass: mended $mended slow branches of the leaf trees"
         if {!$mended} {
             break
@@ -320,15 +319,26 @@ proc mend_branches {roots} {
 # spacing: only the trunk above the taps carries the rule of its own.
 set gated_roots {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         lappend gated_roots [[[$inst findITerm GCLK] getNet] getName]
     }
 }
-set tree_options [list -root_buf $trunk_cell -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_size 24 -sink_clustering_max_diameter 20 -distance_between_buffers 50 -apply_ndr none {*}$cts_tool_args]
+set tree_options [list -root_buf $trunk_cell -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_size 32 -sink_clustering_max_diameter 25 -distance_between_buffers 50 -apply_ndr none {*}$cts_tool_args]
 clock_tree_synthesis -clk_nets $gated_roots {*}$tree_options
 set leaf_roots [lmap net $tap_nets {$net getName}]
 lappend leaf_roots [[[$block findBTerm pclk] getNet] getName]
 clock_tree_synthesis -clk_nets $leaf_roots {*}$tree_options
+
+# Root buffers of the leaf trees taken out
+# The tree builder puts a buffer of its own at the root of each tree, in
+# series with the tap or clock gate a few micrometres away. Each tap and
+# clock gate drives the first branch level itself, one level less on every
+# register's path. The taps are balanced after this.
+set bypassed 0
+foreach name [concat $gated_roots $leaf_roots] {
+    incr bypassed [bypass_root_buffer [$block findNet $name]]
+}
+puts "took out $bypassed root buffers of the leaf trees"
 mend_branches {}
 detailed_placement
 fix_trunk clock_

@@ -4,6 +4,8 @@ set timing_corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 source $flow_root/lib/timing.tcl
 source $flow_root/lib/route.tcl
+source $flow_root/lib/clock.tcl
+source $flow_root/../scripts/clock_report.tcl
 
 set from_stage $::env(FLOW_ECO_FROM)
 set eco_stage $::env(FLOW_ECO_STAGE)
@@ -41,9 +43,32 @@ set slew_margin 10
 set hold_margin 3
 puts [format "routed design: setup %.1f ps, hold %.1f ps, %d slew failures" $setup_worst $hold_worst $slew_failures]
 set rounds 0
-if {$setup_worst < 0 || $hold_worst < 0 || $slew_failures > 0} {
+
+# Tap trim on the extracted wires
+# The taps were padded on the placement's estimates, which leave their
+# means tens of picoseconds apart at SS once extracted. The first round
+# moves each tap's padding towards the latest tap that has none, counted
+# at SS, where the latency and skew are judged. A BUFx2 pad takes about
+# 19 ps there. The SRAM buffers' padding then follows, so that each SRAM
+# stays 60 ps ahead of the registers at FF, where a pad takes about
+# 11.5 ps.
+set trimmed {}
+if {$eco_stage eq "eco1"} {
+    set trimmed [trim_taps 19.0]
+    lappend trimmed {*}[trim_srams $trimmed 11.5 $sram_lead]
+}
+if {$setup_worst < 0 || $hold_worst < 0 || $slew_failures > 0 || [llength $trimmed]} {
     incr rounds
     global_route -start_incremental
+    hold_trunk clock_ 0
+    foreach {tap count} $trimmed {
+        set_padding [[ord::get_db_block] findInst $tap] $count $clock_pad_cell
+    }
+    hold_trunk clock_ 1
+    if {[llength $trimmed]} {
+        set trunk_nets [clock_trunk_nets]
+        run_hook trunk_nets
+    }
     puts "upsized the drivers of [upsize_clock_drivers $clock_slew_aim 0] clock nets"
     note_growth $build_dir/$eco_stage "routed"
     repair_design_with_test_ports $test_ports $slew_margin
