@@ -446,29 +446,91 @@ proc bypass_root_buffer {net} {
     return 1
 }
 
-# Padding of each tap that brings its mean latency at SS to that of the
-# latest tap without padding, as a list of tap names and counts
-# A pad's delay at SS is a step in ps.
-proc trim_taps {step} {
-    set means {}
-    set floor 0.0
+# Arrival of the clock at a pin of an instance at one corner, in ps
+proc pin_arrival {inst pin_name corner} {
+    clock_pin_latency [get_pins "[$inst getName]/$pin_name"] clk $corner
+}
+
+# Input pin that heads a tap's padding chain, or the tap's own input
+proc chain_head {tap} {
+    set pad [[ord::get_db_block] findInst [$tap getName]_pad_1]
+    expr {$pad eq "NULL" ? [$tap findITerm A] : [$pad findITerm A]}
+}
+
+# Driver of the net on a pin, or an empty string
+proc net_driver {iterm} {
+    foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+            return [$candidate getInst]
+        }
+    }
+    return ""
+}
+
+# Hang a tap's padding chain on the net that feeds its relay, and remove
+# the relay if it drives nothing else
+proc promote_tap {tap} {
+    set head [chain_head $tap]
+    set relay [net_driver $head]
+    set relay_name [$relay getName]
+    set feed [[$relay findITerm A] getNet]
+    $head disconnect
+    $head connect $feed
+    set relay_net [[$relay findITerm Y] getNet]
+    if {[llength [$relay_net getITerms]] == 1} {
+        [$relay findITerm A] disconnect
+        odb::dbInst_destroy $relay
+        odb::dbNet_destroy $relay_net
+    }
+    return $relay_name
+}
+
+# Taps to hang a trunk level higher, and the padding of each tap that
+# brings its mean latency at SS to the latest tap's without padding, as a
+# dict of the two lists
+# A tap's latency without padding is its mean less the measured delay of
+# its chain. While the latest of them stands more than a margin in ps after
+# the next and hangs on a relay, it leaves the relay, which saves about the
+# relay's own delay. A pad's delay at SS is the tap's measured one, or a
+# step in ps where the tap has none.
+proc trim_taps {step margin} {
+    set taps {}
     foreach tap [trunk_taps] {
         set mean [mean_latency [clock_sinks [[$tap findITerm Y] getNet]] clk slow]
         set count [padding_count $tap]
-        dict set means $tap [list $mean $count]
-        set floor [expr {max($floor, $mean - $count * $step)}]
+        set chain [expr {$count ? [pin_arrival $tap A slow] - [pin_arrival [[ord::get_db_block] findInst [$tap getName]_pad_1] A slow] : 0.0}]
+        set pad [expr {$count ? $chain / $count : $step}]
+        dict set taps $tap [list $mean $count [expr {$mean - $chain}] $pad]
     }
+
+    set promoted {}
+    for {set round 0} {$round < 3} {incr round} {
+        set order [lsort -real -decreasing -index 1 [lmap {tap entry} $taps {list $tap [lindex $entry 2]}]]
+        lassign [lindex $order 0] latest bare
+        set next [lindex $order 1 1]
+        set relay [net_driver [chain_head $latest]]
+        if {$bare - $next <= $margin || $relay eq "" || ![string match *_relay_* [$relay getName]] || $latest in $promoted} {
+            break
+        }
+        set saving [expr {[pin_arrival $relay Y slow] - [pin_arrival $relay A slow]}]
+        lassign [dict get $taps $latest] mean count bare pad
+        dict set taps $latest [list [expr {$mean - $saving}] $count [expr {$bare - $saving}] $pad]
+        lappend promoted $latest
+        puts [format "tap %s: %.1f ps without padding against %.1f ps, leaves %s (%.1f ps)" [$latest getName] $bare $next [$relay getName] $saving]
+    }
+
+    set floor [tcl::mathfunc::max {*}[lmap {tap entry} $taps {lindex $entry 2}]]
     set changes {}
-    dict for {tap entry} $means {
-        lassign $entry mean count
-        set wanted [expr {max(0, $count + int(round(($floor - $mean) / $step)))}]
-        puts [format "tap %-24s %7.1f ps with %d pads, %d wanted" [$tap getName] $mean $count $wanted]
+    dict for {tap entry} $taps {
+        lassign $entry mean count bare pad
+        set wanted [expr {max(0, int(round(($floor - $bare) / $pad)))}]
+        puts [format "tap %-24s %7.1f ps with %d pads, %7.1f ps without, %d wanted" [$tap getName] $mean $count $bare $wanted]
         if {$wanted != $count} {
             lappend changes [$tap getName] $wanted
         }
     }
-    puts [format "tap trim: floor %.1f ps, %d taps change" $floor [expr {[llength $changes] / 2}]]
-    return $changes
+    puts [format "tap trim: floor %.1f ps, %d taps leave their relay, %d change padding" $floor [llength $promoted] [expr {[llength $changes] / 2}]]
+    return [dict create promoted [lmap tap $promoted {$tap getName}] padding $changes]
 }
 
 # Padding of each SRAM buffer that sets its SRAM a lead in ps ahead of the
@@ -503,4 +565,29 @@ proc trim_srams {tap_changes step lead} {
         }
     }
     return $changes
+}
+
+# Hang the latest tap a trunk level higher while it stands more than a
+# margin in ps after the next latest at SS on the placement's estimates,
+# and return the taps moved
+# A leaf tree that balances a deep gated branch can come out a level deeper
+# than the others, and every other tap would then be padded to it.
+proc promote_late_taps {taps margin update} {
+    set moved {}
+    for {set round 0} {$round < 3} {incr round} {
+        {*}$update
+        set latencies {}
+        foreach tap $taps {
+            lappend latencies [list $tap [mean_latency [clock_sinks [[$tap findITerm Y] getNet]] clk slow]]
+        }
+        set latencies [lsort -real -decreasing -index 1 $latencies]
+        lassign [lindex $latencies 0] latest latest_latency
+        set relay [net_driver [$latest findITerm A]]
+        if {$latest_latency - [lindex $latencies 1 1] <= $margin || $relay eq "" || ![string match *_relay_* [$relay getName]]} {
+            break
+        }
+        puts [format "tap %s: %.1f ps against %.1f ps, leaves %s" [$latest getName] $latest_latency [lindex $latencies 1 1] [promote_tap $latest]]
+        lappend moved [$latest getName]
+    }
+    return $moved
 }

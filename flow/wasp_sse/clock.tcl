@@ -107,15 +107,25 @@ set lane_loads {}
 foreach spine $lane_names {
     lappend lane_loads [dict get $half_spines $spine north] [dict get $half_spines $spine south]
 }
+lappend trunk_nets [clock_net clock_trunk_lanes $splitter $lane_loads]
+
+# SRAM splitter of the lane channels
+# The lanes' SRAM drivers hang on a splitter of their own beside the
+# spines' splitter, at the same depth. With them on one net the splitter
+# drove 12 loads over 100 um at 45 ps of slew, the slowest stage of the
+# lane trunk.
+set sram_splitter [place_clock_buffer clock_lane_sram_split $splitter_cell [dict get $column_x lane_2] [expr {$middle_y - 2.16}]]
+[$sram_splitter findITerm A] connect [[$east_repeater findITerm Y] getNet]
 set lane_srams {}
+set sram_loads {}
 foreach name $lane_names {
     foreach half {north south} offset {3.24 -3.24} {
         set sram_driver [place_clock_buffer clock_${name}_sram_$half $trunk_cell [dict get $column_x $name] [expr {$middle_y + $offset}]]
         dict set lane_srams $name $half $sram_driver
-        lappend lane_loads $sram_driver
+        lappend sram_loads $sram_driver
     }
 }
-lappend trunk_nets [clock_net clock_trunk_lanes $splitter $lane_loads]
+lappend trunk_nets [clock_net clock_trunk_lane_srams $sram_splitter $sram_loads]
 
 # Repeaters of the hub and west runs
 # The lane channels sit three buffer levels below the first level (east
@@ -353,6 +363,17 @@ dict for {buffer iterm} $sram_buffers {
 # The taps differ in the depth of their trunk and of their leaf trees.
 # Buffers in front of the early taps bring the mean latency of each tap's
 # registers towards that of the latest tap, at both corners.
+# A tap whose leaf tree came out a level deeper than all others first
+# leaves its relay, so that the others are not padded to it.
+set trunk_net_names [lmap net $trunk_nets {$net getName}]
+promote_late_taps $taps 15.0 {estimate_parasitics -placement}
+set trunk_nets {}
+foreach name $trunk_net_names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        lappend trunk_nets $net
+    }
+}
 set tap_sinks [balance_taps $taps $clock_pad_cell {estimate_parasitics -placement} $build_dir/cts]
 
 # SRAM clock ahead of the registers

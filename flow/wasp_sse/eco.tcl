@@ -41,6 +41,12 @@ set_case_analysis 0 [get_ports $test_ports]
 set clock_slew_aim 46.0
 set slew_margin 10
 set hold_margin 3
+
+# Setup margin of the rounds
+# Sign-off asks for 16 ps of setup slack in func at SS, and the nets that a
+# round changes are timed on estimates until the next extraction, so the
+# rounds repair setup to 20 ps.
+set setup_margin 20
 puts [format "routed design: setup %.1f ps, hold %.1f ps, %d slew failures" $setup_worst $hold_worst $slew_failures]
 set rounds 0
 
@@ -52,20 +58,26 @@ set rounds 0
 # 19 ps there. The SRAM buffers' padding then follows, so that each SRAM
 # stays 60 ps ahead of the registers at FF, where a pad takes about
 # 11.5 ps.
+set promoted {}
 set trimmed {}
 if {$eco_stage eq "eco1"} {
-    set trimmed [trim_taps 19.0]
+    set trim [trim_taps 19.0 10.0]
+    set promoted [dict get $trim promoted]
+    set trimmed [dict get $trim padding]
     lappend trimmed {*}[trim_srams $trimmed 11.5 $sram_lead]
 }
-if {$setup_worst < 0 || $hold_worst < 0 || $slew_failures > 0 || [llength $trimmed]} {
+if {$setup_worst < $setup_margin || $hold_worst < 0 || $slew_failures > 0 || [llength $trimmed] || [llength $promoted]} {
     incr rounds
     global_route -start_incremental
     hold_trunk clock_ 0
+    foreach tap $promoted {
+        promote_tap [[ord::get_db_block] findInst $tap]
+    }
     foreach {tap count} $trimmed {
         set_padding [[ord::get_db_block] findInst $tap] $count $clock_pad_cell
     }
     hold_trunk clock_ 1
-    if {[llength $trimmed]} {
+    if {[llength $trimmed] || [llength $promoted]} {
         set trunk_nets [clock_trunk_nets]
         run_hook trunk_nets
     }
@@ -73,7 +85,7 @@ if {$setup_worst < 0 || $hold_worst < 0 || $slew_failures > 0 || [llength $trimm
     note_growth $build_dir/$eco_stage "routed"
     repair_design_with_test_ports $test_ports $slew_margin
     note_growth $build_dir/$eco_stage "electrical repair"
-    repair_timing -setup {*}$setup_tool_args
+    repair_timing -setup -setup_margin $setup_margin {*}$setup_tool_args
     note_growth $build_dir/$eco_stage "setup repair"
     repair_timing -hold -hold_margin $hold_margin {*}$hold_tool_args
     note_growth $build_dir/$eco_stage "hold repair"
