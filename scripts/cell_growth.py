@@ -13,6 +13,7 @@ STAGES = ("place", "cts", "route", "eco1", "eco2")
 # Causes of the steps that the stage scripts note, by step name
 STEP_CAUSES = {
     "scan chains and enable tree": "scan enable tree and scan outputs",
+    "spare cells": "spare cells",
     "port buffers": "port buffers",
     "electrical repair": "electrical repair",
     "setup repair": "setup repair",
@@ -29,6 +30,7 @@ REPAIR_CAUSES = ("capacitance", "slew", "fanout", "margin")
 # by the move that made them, and the flow names its own.
 NAME_CAUSES = [
     (re.compile(r"^scan_(enable|out)_buffer"), "scan enable tree and scan outputs"),
+    (re.compile(r"^spare_"), "spare cells"),
     (re.compile(r"^(input|output)\d+$"), "port buffers"),
     (re.compile(r"^load_slew"), "electrical repair"),
     (re.compile(r"^(rebuffer|remap|split|clone|wire|gain)"), "setup repair"),
@@ -140,7 +142,7 @@ def read_components(path):
 
 def name_cause(name, master):
     """Cause of a new instance by its name, or by its master for tie cells."""
-    if master.startswith("TIE"):
+    if master.startswith("TIE") and not name.startswith("spare_"):
         return "tie cells"
     leaf = name.split("/")[-1]
     for pattern, cause in NAME_CAUSES:
