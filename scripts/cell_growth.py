@@ -19,6 +19,7 @@ STEP_CAUSES = {
     "setup repair": "setup repair",
     "hold repair": "hold repair",
     "clock tree": "clock tree",
+    "tap trim": "clock tree",
     "scan reorder": "scan reorder",
 }
 

@@ -69,6 +69,7 @@ if {$eco_stage eq "eco1"} {
 if {$setup_worst < $setup_margin || $hold_worst < 0 || $slew_failures > 0 || [llength $trimmed] || [llength $promoted]} {
     incr rounds
     global_route -start_incremental
+    note_growth $build_dir/$eco_stage "routed"
     hold_trunk clock_ 0
     foreach tap $promoted {
         promote_tap [[ord::get_db_block] findInst $tap]
@@ -82,7 +83,7 @@ if {$setup_worst < $setup_margin || $hold_worst < 0 || $slew_failures > 0 || [ll
         run_hook trunk_nets
     }
     puts "upsized the drivers of [upsize_clock_drivers $clock_slew_aim 0] clock nets"
-    note_growth $build_dir/$eco_stage "routed"
+    note_growth $build_dir/$eco_stage "tap trim"
     repair_design_with_test_ports $test_ports $slew_margin
     note_growth $build_dir/$eco_stage "electrical repair"
     repair_timing -setup -setup_margin $setup_margin {*}$setup_tool_args
