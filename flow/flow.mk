@@ -32,7 +32,7 @@ define expect_reported
 	@echo "the check reports every fault of $(3)"
 endef
 
-.PHONY: synth floorplan place cts route eco final views flow-final clock-check clock-check-bad clock-skew mode-timing cell-growth vt-check vt-check-bad feed-check feed-check-bad flow-ci flow-check flow-check-bad flow-equivalence flow-early flow-picture route-picture FORCE
+.PHONY: synth floorplan place cts route eco final views flow-final clock-check clock-check-bad clock-skew mode-timing cell-growth vt-check vt-check-bad feed-check feed-check-bad flow-ci flow-check flow-check-bad flow-equivalence flow-early flow-picture route-picture spare-picture FORCE
 FORCE:
 
 # Synthesis
@@ -275,6 +275,12 @@ feed-check-bad:
 	@mkdir -p $(FLOW_BUILD)
 	@if $(PYTHON) scripts/feed_points.py $(BAD_FEED)/bad.def --config $(BAD_FEED)/config.toml > $(FLOW_BUILD)/bad_feed.txt; then echo "the check passed moved straps"; exit 1; fi
 	$(call expect_reported,$(FLOW_BUILD)/bad_feed.txt,$(BAD_FEED)/expected.txt,$(BAD_FEED))
+
+# Picture of the spare clusters over the final placement
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+spare-picture: $(FINAL_OUT)/wasp_sse.odb
+	$(PYTHON_KLAYOUT) scripts/spare_picture.py $(FINAL_OUT)/wasp_sse.def --output $(FINAL_OUT)/spares.png
+	cp $(FINAL_OUT)/spares.png doc/spares.png
 
 # Picture of the routed layout
 route-picture: $(FINAL_OUT)/wasp_sse.odb
