@@ -249,7 +249,8 @@ specification, the interface document and the plan in hand.
      - Low
      - The stage routes with the flow's layer settings and trunk rules, and
        the ECO layout gets the clock trunk check and the abstract check.
-     - ``make eco-checks`` (clock layers, abstract bands).
+     - ``make eco-checks`` (clock layers, abstract bands), at commit
+       512cf61.
    * - E-9
      - The new flop's cone comes from the new netlist but its clock from
        the neighbour's net, so a different choice of clock gating would
@@ -266,3 +267,127 @@ specification, the interface document and the plan in hand.
      - Only the runs that set bit 1 must fail on release 1.0's RTL.
      - The planted fault that puts release 1.0's register block into the
        ECO's copy.
+
+Findings of the release 1.2 plan review
+---------------------------------------
+
+The plan of release 1.2 (Release 1.2 revision) was reviewed before the
+flow changed, with only the requirements, the specification, the physical
+plan and the revision's plan in hand. The review hunted faults in the
+spares' readiness for metal-only changes, in the clock tree and in the
+frozen footprint.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - Two ties of 12 inputs cannot carry a cluster's 38 to 45 inputs, and
+       cutting one pin off a shared tie net in metal can open the other
+       spares on it.
+     - High
+     - Every spare logic cell has a tie cell of its own beside it.
+     - The spare check fails on a tie net that reaches more than one cell
+       (``make spare-check``, and ``make spare-check-bad`` on
+       ``tests/cases/bad_spares``).
+   * - R2-2
+     - Release 1.1's change (AO32, OA33, AND3, AND4, four inverters) does
+       not fit one cluster, and with only TIELO a gate used with fewer
+       inputs has no constant 1.
+     - High
+     - Every cluster holds AND3, AND4, AO32, OA33 and six inverters as
+       well, and a TIEHI whose output is left open. All spares are LVT.
+       The AO22 multiplexer feeds no clock or asynchronous pin.
+     - The spare check fails on a cluster that lacks a kind of the mix.
+       No metal-only change was rehearsed on the layout.
+   * - R2-3
+     - 79% of the registers are gated, so "the nearest leaf net" of a
+       spare flop is most often a gated one, and a stub to it is several
+       femtofarads.
+     - High
+     - The spare flops join the free clock of their domain (``pclk`` for
+       the APB slave's cluster) as sinks of the tree, with data, scan input
+       and scan enable tied. A change only rewires their data and output.
+     - The spare check fails on a spare flop whose clock is not a free
+       clock net. The flops are counted in the clock figures.
+   * - R2-4
+     - A used spare clock gate needs the reset in its enable, ``scan_en``
+       on its test enable, and adds its delay to the registers behind it.
+     - Medium
+     - The physical plan, section Spare cells, gives the procedure and
+       prefers the AO22 multiplexer as a data-path enable.
+     - Not tested; no spare clock gate has been used.
+   * - R2-5
+     - Putting a used spare flop on a chain needs its scan enable, a hop
+       of its own domain, and a new chain length and polarity.
+     - Medium
+     - The physical plan gives the procedure; the scan shift simulation
+       takes the chains from the netlist.
+     - Not tested; no spare flop has been used.
+   * - R2-6
+     - Control clusters lie in the hub, the most crowded region, and were
+       to be fixed before legalization.
+     - Medium
+     - Clusters are fixed after the first legalization. The layers that a
+       metal-only change may alter are M1 and up.
+     - In part. The run record shows the clusters over the placement and
+       the router's result; routing room at each cluster was not measured.
+   * - R2-7
+     - The check missed tie fanout, the mix and the clock, the hand-off
+       list missed what a change is planned from, and the spares could trip
+       other checks.
+     - Medium
+     - The check covers ties, mix, clock and loads, the list gives
+       orientation and status, and the scan and floorplan checks skip the
+       spares by name.
+     - ``make spare-check`` and ``spare-check-bad``, and the whole sign-off
+       of the run record. No metal-only change was rehearsed.
+   * - R2-8
+     - Only about 27 ps of the 58 ps needed to reach 400 ps was shown, and
+       removing depth-matching repeaters trades latency against skew and
+       the port registers.
+     - High
+     - The repeaters stay. The latency comes from the removed root
+       buffers, larger leaf buffers and clusters, a late tap leaving its
+       relay, and a trim of the taps' padding on the extracted wires. Each
+       step is measured in the run record.
+     - The goals on ``clock_latency_ns`` and ``clock_skew_ns``, the port
+       skew of sign-off's clocks check, and ``make clock-skew``, in run 013.
+   * - R2-9
+     - With the registers earlier and the SRAM branch unchanged, the SRAM
+       lead at FF falls below 60 ps, and padding can only add delay.
+     - High
+     - The trim round also sets the SRAM buffers' padding for 60 ps at FF
+       from the new register latency, taking pads off where needed.
+     - ``make clock-skew`` (SRAM lead at FF) and hold at FF of the SRAM
+       inputs in sign-off.
+   * - R2-10
+     - Edits after balancing move the figures that balancing and hold
+       repair fixed, slew may pass the limit with no split allowed, and a
+       trim after hold repair can undo hold fixes.
+     - Medium
+     - Root buffers are taken out before the taps are balanced. The trim
+       runs in the first repair round, before its hold repair, and the
+       second round repairs again on new extraction.
+     - Sign-off's clock slew, and hold at SS and FF.
+   * - R2-11
+     - A lower latency moves the port timing that the SoC sees, which the
+       block's own sign-off hides.
+     - Medium
+     - The integration notes give the new insertion delay as a change of
+       the hand-off, and the timing model carries it.
+     - ``make clock-insertion`` and the liberty check, in the run record.
+   * - R2-12
+     - The pins were held only by the check, and the pin placer orders
+       pins by the netlist, so they move.
+     - High
+     - The floorplan takes every signal pin, with layer, shape and status,
+       from the start file. The feed points stay those of the configuration
+       and ``make feed-check`` holds the straps to them.
+     - Sign-off's frozen check (ports, pins, pin order, outline), which
+       found 166 moved pins before this fix, and ``make feed-check``.

@@ -9,11 +9,11 @@ specified in the Wasp-SSE interface document, and the layout is derived in the
 Wasp-SSE physical plan. This document tells you how to place, supply, clock,
 reset and test the block in the SoC, and which view to use for each task.
 
-Figures named run 010 were measured on the release 1.0 layout and its views,
-and figures named run 011 on those of release 1.1, by the make targets given
-with them. Every timing and power figure rests in part on
-the SRAM views of the PDK, which are typical-only, and is therefore an
-estimate.
+Figures named run 013 were measured on the release 1.2 layout and its
+views, by the make targets given with them; figures of releases 1.0 and 1.1
+are named by their runs 010 and 011. Every timing and power figure rests in
+part on the SRAM views of the PDK, which are typical-only, and is therefore
+an estimate.
 
 Views
 -----
@@ -23,30 +23,18 @@ folder ``views`` of the build, and ``make final`` writes the GDS into the
 folder ``final``. Only the slow corner is loaded while the views are written,
 so no view mixes corners.
 
-Each release has its own set of views, with the same file names.
+``make views final`` builds the views of the release at the checked-out
+commit: release 1.2 on the main line, and releases 1.0 and 1.1 from their
+own commits (see the README).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Release
-     - Views
-     - GDS
-     - Made by
-   * - 1.0
-     - ``build/flow/views``
-     - ``build/flow/final/wasp_sse.gds``
-     - ``make views final``
-   * - 1.1
-     - ``build/corrected_irq/views``
-     - ``build/corrected_irq/final/wasp_sse.gds``
-     - ``make eco-views``
-
-Release 1.1 is an ECO on the release 1.0 layout (see Wasp-SSE release 1.1
-change). Its outline, pins, supply straps, reserved bands and clock tree are
-those of release 1.0, so the abstracts of both releases are alike and a
-floorplan made with either serves both. Take the GDS, netlist, SPEF and
-timing model of the release that you integrate, because the cells and wires
-around the new logic differ.
+Release 1.2 is a new base layout on release 1.1's footprint. Its outline,
+pins (name, layer, shape and place), supply straps and reserved bands are
+those of release 1.1, held by sign-off's frozen check and the floorplan's
+pin source, so a floorplan made for release 1.1 serves it unchanged. Its
+placement, clock tree and routing are new: take its GDS, netlist, SPEF and
+timing model, and balance your clock for its lower insertion delay (see
+Clocks). It also carries spare cells for metal-only changes, listed in
+``wasp_sse_spares.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +69,11 @@ around the new logic differ.
      - Functional constraints at SS without the port drivers, from which the
        timing model was written
      - Reproducing the timing model
+   * - ``wasp_sse_spares.csv``
+     - Every spare cell: name, master, cluster, place, orientation and
+       status (release 1.2 on)
+     - Planning a metal-only change (see the physical plan, section Spare
+       cells)
 
 Use the views at these corners:
 
@@ -262,12 +255,20 @@ count from the mean clock arrival at its registers, so balance your tree to
 put the edge at the ``clk`` pin ahead of your own registers of the stream
 interface by the mean latency below, and likewise for ``pclk``.
 
-The figures below are the arrivals of a rising edge from each pin, with an
-ideal edge at the pin, the extracted parasitics of the final layout and the
-derates of the constraints (0.95 early, 1.092 late on cells at SS and 1.05
-at FF, 1.05 late on nets). Each corner was timed in a session of its own
-(``make clock-insertion``, run 010). The SRAM clock pins are clocked early on
-purpose and are listed apart.
+The figures below are the arrivals of a rising edge from each pin of
+release 1.2, with an ideal edge at the pin, the extracted parasitics of the
+final layout and the derates of the constraints (0.95 early, 1.092 late on
+cells at SS and 1.05 at FF, 1.05 late on nets), and for comparison release
+1.1's (identical to release 1.0's). Each corner was timed in a session of
+its own (``make clock-insertion``, runs 013 and 010). The SRAM clock pins
+are clocked early on purpose and are listed apart. The registers of release
+1.2 include its 68 spare flops (66 on ``clk``, 2 on ``pclk``).
+
+Release 1.2's mean register latency of ``clk`` is 59 ps lower at SS and
+34 ps lower at FF than release 1.1's, so a tree balanced for release 1.1
+puts the edge at the block's registers that much early against your own:
+rebalance it for the figures below, or the stream inputs lose that much
+setup and the stream outputs that much hold at your registers.
 
 .. list-table::
    :header-rows: 1
@@ -278,42 +279,49 @@ purpose and are listed apart.
      - Minimum (ps)
      - Mean (ps)
      - Maximum (ps)
+     - Mean, release 1.1 (ps)
    * - ``clk``
      - SS
-     - 9,116 registers
-     - 377.0
+     - 9,183 registers
+     - 341.8
+     - 395.0
+     - 456.4
      - 454.4
-     - 526.0
    * - ``clk``
      - SS
      - 10 SRAM clock pins
-     - 306.6
+     - 251.4
+     - 286.2
+     - 320.2
      - 349.3
-     - 402.3
    * - ``clk``
      - FF
-     - 9,116 registers
-     - 239.4
+     - 9,183 registers
+     - 214.1
+     - 243.0
+     - 282.0
      - 277.3
-     - 320.7
    * - ``clk``
      - FF
      - 10 SRAM clock pins
-     - 193.0
+     - 161.9
+     - 178.0
+     - 194.8
      - 212.2
-     - 234.4
    * - ``pclk``
      - SS
-     - 90 registers
-     - 113.4
+     - 92 registers
+     - 59.0
+     - 72.2
+     - 84.2
      - 126.1
-     - 139.2
    * - ``pclk``
      - FF
-     - 90 registers
-     - 67.0
+     - 92 registers
+     - 35.8
+     - 42.8
+     - 48.6
      - 73.6
-     - 81.2
 
 The timing model gives the earliest and the latest arrival over registers
 and SRAMs at SS as its clock tree paths, as a function of the transition at
@@ -379,6 +387,8 @@ shifted bit, unless a link inverter changes the count.
 ``python3 scripts/scan_chains.py wasp_sse.v --json chains.json`` lists the
 flops of each chain in shift order.
 
+The chains of release 1.2 (run 013, traced from the final netlist):
+
 .. list-table::
    :header-rows: 1
 
@@ -386,25 +396,27 @@ flops of each chain in shift order.
      - Clock
      - Flops each
      - Inverting at ``scan_out``
-   * - 0, 2, 3, 4, 6, 7, 8, 10, 11, 12, 14
+   * - 0, 1, 3, 4, 6, 8, 9, 10, 11, 13, 14
      - ``clk``
      - 608
      - no
-   * - 1, 5, 9, 13
+   * - 5
+     - ``clk``
+     - 608
+     - yes
+   * - 2, 7, 12
      - ``clk``
      - 607
      - yes
    * - 15
      - ``pclk``
      - 90
-     - no
+     - yes
 
-The chains hold 9,206 flops in all (run 010, traced from the netlist view).
-
-In release 1.1 the new flop of ``IRQ_ENABLE[1]`` follows the flop of
-``IRQ_ENABLE[0]`` in chain 10, which so holds 609 flops and inverts at
-``scan_out[10]``. The other chains are as in release 1.0, and the chains
-hold 9,207 flops in all (run 011, traced from the netlist view).
+The chains hold 9,207 flops in all. The 68 spare flops are on no chain.
+Releases 1.0 and 1.1 had other orders and inversions (runs 010 and 011):
+take the table of the release that you test, or list the chains from its
+netlist with ``scripts/scan_chains.py``.
 
 Estimates
 ---------

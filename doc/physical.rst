@@ -381,6 +381,88 @@ Repair grows every column, most of all lane channel 1:
    * - West strip
      - 13.6%
 
+Spare cells
+-----------
+
+From release 1.2 the block carries clusters of spare cells, so that a late
+change can be made in the metal layers alone (M1 and up). The place stage
+(``flow/wasp_sse/spares.tcl``) adds them after the second global placement,
+before repair, and fixes them after the first legalization, so that the
+clock tree, repair, the scan reorder and fill leave them where they stand.
+Every name begins with ``spare_``, followed by the cluster and the cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Each cluster
+     - Reason
+   * - ``SDFHx1``
+     - 1, and 2 in a control cluster
+     - A new register, of the block's own scan flop
+   * - ``INVx1``
+     - 6
+     - Inversions, and the select of the multiplexer; release 1.1 used four
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - Any two-input function
+   * - ``AND3x1``, ``AND4x1``, ``AO21x1``, ``OA21x2``, ``AO32x1``, ``OA33x2``
+     - 1 each
+     - Enables, clears and decodes in front of a register; release 1.1's
+       change used each of them
+   * - ``AO22x1``
+     - 2
+     - One as a 2:1 multiplexer with an inverter on its select (the cell
+       library holds no multiplexer), one as an AND-OR of two terms
+   * - ``OA22x2``, ``XOR2x1``
+     - 1 each
+     - An OR-AND of two terms, and a parity, compare or toggle bit
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - A slew or hold fix, or a long new net
+   * - ``ICGx1``
+     - 1 in a control cluster
+     - A new enable on a group of registers
+   * - ``TIELOx1``
+     - 1 for each cell above
+     - The inputs of that cell
+   * - ``TIEHIx1``
+     - 1
+     - A constant 1 for a change; its output is open
+
+Control clusters stand at the centres of groups of the control units'
+cells, one for about 300 cells and at most four a unit: the register block,
+the APB slave and bridge, the sequencer, the framer, the stream input, the
+mask and decode unit, the memory initializer and the state port. Three
+plain clusters stand in each lane channel (at a fifth, half and four
+fifths of the core's height), and the rest on a 30 um grid over the other
+rows where no cluster lies within 15 um. The layout of run 013 holds 44
+clusters, listed with the other figures in that run's record.
+
+Each logic cell has its own tie, so a metal-only change that cuts one
+cell's inputs opens no other spare. The spare flops take their clock from
+the free clock of their domain (``clk``, and ``pclk`` for the APB slave's
+cluster) as sinks of the tree, so a change rewires only their data and
+output and finds them balanced. Their data, scan input and scan enable are
+tied low, they are on no scan chain, and every output is open.
+
+A change that uses a spare flop leaves it off the chains unless it also
+cuts its scan input and scan enable from the tie, joins the scan enable to
+the nearest ``scan_enable_buffer_`` net, and cuts one hop of a chain of the
+same clock near it to run through the flop. The flop's inverting output
+then changes the polarity and length of that chain, which the scan shift
+simulation takes from the netlist. A change that uses the spare clock gate
+must give its enable the domain's reset (an ``AO21`` with the reset on one
+input), its test enable ``scan_en``, and its clock pin the free clock; the
+registers behind it are then one gate delay later (about 44 ps at SS), so
+a data-path enable through the multiplexer is the first choice.
+
+``make views`` writes the spare list (``wasp_sse_spares.csv``: name,
+master, cluster, place, orientation and status) after
+``scripts/check_spares.py`` has found every spare fixed, every input on a
+tie of its own cell (or, for a flop's clock, on a free clock net), every
+cluster holding the whole mix, and no output with a load.
+
 Clock tree
 ----------
 
@@ -415,10 +497,11 @@ Trunk
      - Middle of the hub
      - The east run, the west run, the hub's half spines and the hub's SRAM
        branch
-   * - East repeater and splitter
-     - BUFx12, BUFx16f
+   * - East repeater and splitters
+     - BUFx12, two BUFx16f
      - Middle of lane channels 1 and 2
-     - The half spines and SRAM drivers of the three lane channels, on M6
+     - The half spines of the three lane channels, and apart their SRAM
+       drivers, on M6
    * - Hub and west repeaters
      - Two BUFx12 on each run
      - Beside the first level, and at the west edge of the hub and in the
@@ -456,21 +539,37 @@ Leaf trees
 The tree builder first builds a tree on the output of each of the 118 clock
 gates, then one on each tap's net, so that the taps' trees count the delay
 behind each clock gate and balance the gated registers against the free
-ones. The tree builder leaves the trunk as it stands. Where a branch passes
-35 ps of slew on the placement's estimate, its driver grows or the branch is
-split into a buffer for each side of its driver, because extraction adds up
-to a third on the long clock wires of a lane channel. The clock gates may
-take a larger size from the tree stage on, though no step adds one.
+ones. The tree builder leaves the trunk as it stands. From release 1.2 the
+leaf trees are built of BUFx8 and BUFx12, with clusters of up to 32 sinks
+over at most 25 um, and the tree builder's own root buffer behind each tap
+and each clock gate is taken out, since it stood in series with the tap or
+gate a few micrometres away. Together these took about 55 ps off every
+register's latency (runs 012 and 013). Where a branch passes 35 ps of slew
+on the placement's estimate, its driver grows, because extraction adds up to
+a third on the long clock wires of a lane channel. No branch is split, since
+a split adds a level under part of a tap's registers and not under the
+rest. The clock gates may take a larger size from the tree stage on, though
+no step adds one.
 
 Every tap stands at the same trunk depth, so the taps differ only in their
-wires and in the depth of their leaf trees. Chains of BUFx2 in front of the
-early taps bring the mean latency of each tap's registers towards that of
-the latest tap, counted at both corners. Cells and wires scale apart between
-the corners, so the chain length is the mean of what each corner wants. The
-layout of run 010 takes 161 padding buffers. Before the hub and west runs had
-their repeaters, those taps stood one and three levels above the lane taps
-and took 228, in chains of up to 13, whose delay drifted from that of the
-lane trunk between the corners (run 007).
+wires and in the depth of their leaf trees. A leaf tree that balances a deep
+gated branch (such as a weight bank decoder's load gate, whose 39 registers
+span 145 um of a lane channel) can come out a level deeper than all others.
+Such a tap, more than 15 ps later than the next, leaves its relay and hangs
+on the half spine. Chains of BUFx2 in front of the early taps then bring the
+mean latency of each tap's registers towards that of the latest tap,
+counted at both corners. Cells and wires scale apart between the corners,
+so the chain length is the mean of what each corner wants.
+
+The placement's estimates leave the taps' means up to 40 ps apart at SS
+once the wires are extracted. The first repair round on the routed design
+therefore measures each tap's mean latency and the delay of its chain at SS
+on the extracted wires, and sets every chain so that the tap comes to the
+latest tap without padding. A tap that stands more than 10 ps after all
+others would leave its relay there too. The SRAM buffers' chains follow, so
+that every SRAM stays 60 ps ahead of the new register latency at FF. The
+round then repairs hold and setup and routes the changed nets again, and the
+second round repairs on a new extraction.
 
 SRAM branch
 ~~~~~~~~~~~
@@ -478,7 +577,9 @@ SRAM branch
 Each SRAM clock pin has a BUFx12 beside it. These buffers are driven from
 the level of the half spines, two levels above the taps, so the SRAMs are
 clocked ahead of the registers by about the depth of the relay and the leaf
-trees. In a
+trees. The lane channels' SRAM drivers hang on a splitter of their own
+beside the spines' splitter, because on one net the splitter drove 12 loads
+over 100 um at 45 ps of slew. In a
 lane channel the west bank's pin lies at the north end and the east bank's at
 the south end, and each is reached from its own driver. The state banks'
 pins lie on the two edges of the hub, each stack's pair reached from a
@@ -503,12 +604,12 @@ nets, 28 of them two taps.
 Results
 ~~~~~~~
 
-The figures are from the final layout of run 010 with extracted
-parasitics, as the flow's own timing reads them in its sessions of both
-corners, and rest on the SRAMs' typical-only views, so
-they are estimates. A latency is the mean of a pin's early and late arrival,
-with the derates of the constraints. Skew is the spread of that latency over
-all registers.
+The figures are from the final layout of run 013 (release 1.2) with
+extracted parasitics, as the flow's own timing reads them in its sessions of
+both corners, and rest on the SRAMs' typical-only views, so they are
+estimates. A latency is the mean of a pin's early and late arrival, with the
+derates of the constraints. Skew is the spread of that latency over all
+registers. Release 1.1's figures (run 012) are given for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -516,32 +617,39 @@ all registers.
    * - Figure
      - SS
      - FF
+     - Release 1.1, SS and FF
    * - Register latency, mean
-     - 462 ps
-     - 287 ps
+     - 403 ps
+     - 251 ps
+     - 462 ps, 287 ps
    * - Register skew
-     - 70 ps
      - 44 ps
+     - 33 ps
+     - 70 ps, 44 ps
    * - SRAM clock latency, mean
-     - 357 ps
-     - 220 ps
+     - 294 ps
+     - 185 ps
+     - 357 ps, 220 ps
    * - SRAM clock ahead of the registers
-     - 105 ps
-     - 67 ps
+     - 109 ps
+     - 66 ps
+     - 105 ps, 67 ps
    * - Largest clock pin slew
      - 31 ps
      - 31 ps
+     - 31 ps, 31 ps
    * - ``pclk`` register latency and skew
-     - 135 ps, 2 ps
-     - 79 ps, 4 ps
+     - 83 ps, 12 ps
+     - 49 ps, 7 ps
+     - 135 ps and 2 ps, 79 ps and 4 ps
 
-Sign-off's clock check of run 010 reads a latency of 458 ps and a skew of
-66 ps at SS, and the stream and scan port registers within 23 ps of the
+Sign-off's clock check of run 013 reads a latency of 398.6 ps and a skew of
+43.3 ps at SS, and the stream and scan port registers within 11.8 ps of the
 mean, against 50 ps allowed. Before hold repair at the tree stage, no SRAM
 input misses hold at either corner. The endpoints that miss are below, and
-repair at both corners adds 918 hold buffers. Most of them sit on the stream
-inputs, whose budget allows no hold time, and on short paths between the
-leaf trees of different taps.
+repair at both corners adds 369 hold buffers (918 in release 1.1). The
+inputs from ports, whose budget allows no hold time, are 37 of the 42
+endpoints at SS and 39 of the 118 at FF.
 
 .. list-table::
    :header-rows: 1
@@ -553,17 +661,17 @@ leaf trees of different taps.
      - 0
      - 0
    * - Scan inputs
-     - 11
-     - 59
+     - 4
+     - 21
    * - Inputs from ports
-     - 41
-     - 84
+     - 37
+     - 39
    * - Other register inputs
-     - 2
-     - 193
+     - 1
+     - 58
    * - Worst hold slack
-     - -46.7 ps
-     - -34.5 ps
+     - -48.5 ps
+     - -35.8 ps
 
 ``make cts`` builds the tree and prints these figures. ``scripts/clock_report.tcl``
 writes them at every routed stage into ``clock.txt`` of the stage's folder.

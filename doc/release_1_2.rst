@@ -4,187 +4,90 @@ Release 1.2 revision
 Release 1.2 is a new base layout of the same block on release 1.1's
 footprint. It takes release 1.1's change into the sources, adds a designed
 set of spare cells so that later changes can be made in the metal layers
-alone, and shortens the clock tree, whose register latency and skew are the
-largest figures that the SoC's clock balancing and the block's timing
-margins carry. Ports, pins, pin order and outline stay those of release
+alone, and shortens the clock tree, whose register latency and skew were
+the largest figures that the SoC's clock balancing and the block's timing
+margins carried. Ports, pins, pin order and outline stay those of release
 1.1, so the SoC's floorplan does not change.
 
-This section is the plan of the revision, written before the flow changed.
-The result follows in the run record named in the README.
+The plan below was reviewed before the flow changed. The review's twelve
+findings (R2-1 to R2-12) and the changes that they brought are in the
+design review document, section Findings of the release 1.2 plan review;
+this document gives the plan as carried out.
 
 Sources
 -------
 
 The IRQ_ENABLE bit 1 change of release 1.1 stands in ``rtl/csr.sv``, the
-testbench and the model, as the specification's section RTL freeze says.
-Sign-off's rtl and equiv checks prove the new layout against this RTL and
-its synthesis. The ECO stage's procedures stay in ``flow/eco/`` for the next
-change.
+testbench and the model, as the specification's section RTL freeze says,
+and the testbench equals the locked copy. Sign-off's rtl and equiv checks
+prove the new layout against this RTL and its synthesis. The ECO stage's
+procedures stay in ``flow/eco/`` for the next change. Releases 1.0 and 1.1
+are built from their own commits.
 
 Spare cells
 -----------
 
-Mix
-~~~
+The mix follows what release 1.1's change needed (one scan flop, four
+inverters, AO21, AO32, OA21, OA33, AND3, AND4 and a buffer) and what
+control fixes need: gates in front of a register, inversions, a 2:1
+select, a parity or compare bit, a new register or a new enable. The
+physical plan, section Spare cells, gives the mix with the reason for each
+cell, the places of the clusters, and how a metal-only change uses a spare
+flop or the spare clock gate.
 
-The mix follows what release 1.1's change needed and what control fixes
-need. Release 1.1 took one scan flop, four inverters, an AND-OR and an
-OR-AND gate of each of two sizes, a three- and a four-input AND and a
-buffer. A control fix usually needs a gate or two of AND-OR logic in front
-of a register, an inverter, a 2:1 select, a parity or compare bit, and
-sometimes a new register or a new enable.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cell
-     - In each cluster
-     - Reason
-   * - ``SDFHx1``
-     - 1, and 2 in a control cluster
-     - A new or split register, of the block's own scan flop
-   * - ``INVx1``
-     - 4
-     - Inversions, and the select of the 2:1 multiplexer
-   * - ``NAND2x1``, ``NOR2x1``
-     - 2 each
-     - Any two-input function, and wider ANDs and ORs in pairs
-   * - ``AO21x1``, ``OA21x2``
-     - 1 each
-     - An enable or a clear in front of a register
-   * - ``AO22x1``
-     - 2
-     - One as a 2:1 multiplexer with an inverter on its select (the kit's
-       cells hold no multiplexer), one as an AND-OR of two terms
-   * - ``OA22x2``
-     - 1
-     - An OR-AND of two terms
-   * - ``XOR2x1``
-     - 1
-     - A parity, compare or toggle bit
-   * - ``BUFx2``, ``BUFx4``
-     - 1 each
-     - A slew or hold fix, or a long new net
-   * - ``ICGx1``
-     - 1 in a control cluster
-     - A new enable on a group of registers
-   * - ``TIELOx1``
-     - 2
-     - The tie of the cluster's inputs, at most 12 inputs each
-
-A cluster holds 18 logic cells and two ties (about 2.0 um2), a control
-cluster 20 and two ties (about 2.6 um2).
-
-Places
-~~~~~~
-
-Clusters are placed after the second global placement, before repair, at
-points that the stage computes from the placed design:
-
-- control clusters at the centres of groups of the control units' cells:
-  the register block and the APB slave and bridge, the sequencer, the
-  framer, the stream input, the mask and decode unit, the memory
-  initializer and the state port, one cluster for about every 250 of their
-  cells;
-- plain clusters on a grid of about 30 um over the rows of the hub, the
-  west strip and the south strip, where no control cluster lies within
-  15 um, and three in each lane channel (north, middle and south).
-
-About 60 clusters give about 140 um2, 1.5% of the standard-cell area of
-release 1.1 (9,576 um2), inside the 1 to 2% aimed at.
-
-Ties, clock and scan
-~~~~~~~~~~~~~~~~~~~~
-
-Every input of a spare, the flops' clock, data, scan input and scan enable
-and the clock gate's clock, enable and test enable among them, is tied to a
-``TIELOx1`` of its cluster, and every output is left open. The spare flops
-are therefore not on the clock tree and not on a scan chain. This was
-chosen over joining them to the nearest leaf net and a chain because:
-
-- the clock targets of this release rest on the tree's balance, and 60 to
-  90 flops on leaf nets would load and shift those leaves, draw clock power
-  and take part in the balancing for nothing;
-- the scan chains keep their plan (lengths, order, the synchronizer rule),
-  and no chain runs through a flop whose data is constant.
-
-A metal-only ECO brings a spare flop into use by cutting its clock pin from
-the tie net and joining it to the nearest leaf net of the clock tree (each
-cluster lies among registers, so a leaf net passes within a few micrometres),
-and its data pin to the new logic. Its scan pins stay tied, so the flop is
-not scanned unless the ECO also cuts one scan hop near it and routes it
-through the flop's scan input and output; the ECO's record says which.
-The added load on a leaf net (one clock pin, about 0.6 fF) moves that
-leaf's latency by well under a picosecond.
-
-Kept by every stage
-~~~~~~~~~~~~~~~~~~~
-
-Names begin with ``spare_``. The cells are placed FIXED and marked
-dont-touch, as are their tie nets, before the clock tree, so that repair,
-the scan reorder, the removal of dangling buffers, the ECO sweep and fill
-leave them. The scan procedures skip them by name.
-
-Hand-off view and check
-~~~~~~~~~~~~~~~~~~~~~~~
-
-``make views`` writes the spare list (name, master, cluster, location).
-A project check fails unless every spare is placed and fixed, every input
-is on a tie net, and no output has a load; it is shown to fail on a bad
-copy.
+- Each cluster holds 23 logic cells (25 in a control cluster, with a second
+  flop and a clock gate), each with a ``TIELOx1`` of its own beside it, and
+  one ``TIEHIx1`` whose output is open. A cut of one cell's inputs then
+  opens no other spare (R2-1), and a change finds a constant 1 (R2-2).
+- Control clusters stand at the centres of groups of the control units'
+  cells, one for about 300 cells; three plain clusters stand in each lane
+  channel, and the rest on a 30 um grid over the other rows.
+- The spare flops join the free clock of their domain as sinks of the
+  tree, because 79% of the registers are gated and the nearest leaf net is
+  most often a gated one (R2-3). Their data, scan input and scan enable are
+  tied, and they are on no scan chain, so the chains keep their plan.
+- The cells are placed after the second global placement, fixed after the
+  first legalization and marked dont-touch (the flops only fixed, since the
+  tree builder must connect them), and the scan procedures, the floorplan
+  check and the chain tracer skip them by name.
+- ``make views`` writes the spare list, and ``scripts/check_spares.py``
+  (``make spare-check``) fails a layout unless every spare is fixed, every
+  input is on a tie of its own cell or a flop's clock on a free clock net,
+  every cluster holds the whole mix, and no output has a load.
+  ``make spare-check-bad`` shows it fail on ``tests/cases/bad_spares``.
 
 Clock tree
 ----------
 
-Where the latency and skew come from
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+In release 1.1 (run 012) a register's clock path at SS was built of eight
+trunk levels of about 30 ps (root, climb repeater, first level, two
+repeaters or the east repeater and the splitter, half spine, relay, tap),
+up to nine BUFx2 pads in front of the early taps, and a leaf tree of 167 to
+200 ps. Behind every tap and every clock gate the tree builder had put a
+root buffer of its own, in series a few micrometres away; the leaf trees
+used BUFx4 stages of 30 to 37 ps; and slew mending after balancing had
+split some branches, adding a level under part of a tap. The taps' means
+lay 40 ps apart at SS once extracted, because the padding was set on the
+placement's estimates.
 
-In release 1.1 (run 012) the register latency at SS is 458 ps and the skew
-65.7 ps. A register's clock path at SS (``scripts/clock_skew.tcl`` and a
-walk of the drivers on the final layout) is built of:
+The trunk's levels stay: the lane taps lie up to 350 um of wire from the
+clock pin, and the hub and west repeaters match their depth. The changes:
 
-- the trunk to the tap's input, 250 to 383 ps: eight buffer levels of about
-  30 ps on every path (root, climb repeater, first level, two repeaters or
-  the east repeater and the splitter, half spine, relay, tap), plus up to
-  nine BUFx2 pads of about 20 ps each in front of the early taps;
-- the leaf tree, 167 to 200 ps: the tree builder's own root buffer right
-  behind each tap, a second buffer in series with the tap about 13 um from
-  it (about 27 ps); branch levels; the cluster buffers; and for most
-  registers a clock gate with a tree of its own (7,226 of the 9,116
-  registers are gated);
-- one more level on some branches, added by the flow's slew mending after
-  the trees were balanced (for example ``clknet_0_clock_lane_3_tap_4_out_north``),
-  which adds about 30 ps to those registers alone.
-
-The skew has two parts of similar size: the spread of the taps' mean
-latencies (40 ps), of which the pads' step of about 20 ps is part, and the
-spread under single taps (up to 39 ps), from the mending splits and from
-gated against free branches.
-
-The lane taps are far from the clock pin (up to about 350 um of wire), so
-their trunk is near what its wire needs at about 50 um a stage; the hub and
-west runs have two repeaters each only to stand at the lane trunk's depth.
-
-Changes
-~~~~~~~
-
-- The tree builder's root buffer behind each tap is taken out once the
-  leaf trees stand, so each tap drives its first branch level: one level
-  less on every register path.
-- Slew mending sizes drivers up and splits no branch after balancing; a
-  branch that still passes the limit is reported, and the leaf trees aim at
-  a lower slew instead, so that no register gets a level that its tap's
-  neighbours lack.
-- With the lane leaf trees shallower, the hub and west runs lose the
-  repeaters that only matched depth, where the balance allows.
-- The taps are balanced in finer steps: besides the BUFx2 pads, the tap
-  buffer's size (BUFx6f to BUFx16f) trims the tap's delay in steps of a few
-  picoseconds.
-- After routing, a scripted round on the extracted design compares the taps'
-  mean latencies and trims the tap sizes again.
-- The SRAM branch keeps its structure. Padding sets each SRAM 60 ps ahead of
-  the mean register latency at FF, as before, so the SRAMs' 50 ps input hold
-  stays covered at FF and the early clock costs the same setup as before.
+- the tree builder's root buffers behind the taps and the clock gates are
+  taken out, and the leaf trees are built of BUFx8 and BUFx12 with clusters
+  of up to 32 sinks over 25 um;
+- slew mending sizes drivers up and splits no branch;
+- a tap whose leaf tree balances a deep gated branch and stands more than
+  15 ps after all others leaves its relay before the taps are padded;
+- the lane channels' SRAM drivers hang on a splitter of their own, which
+  halves the load of the spines' splitter;
+- the first repair round on the routed design measures every tap's mean
+  latency and the delay of its padding on the extracted wires at SS, and
+  sets every chain so that the tap comes to the latest tap without padding;
+  the SRAM buffers' chains then follow, so that every SRAM stays 60 ps
+  ahead of the registers at FF (R2-9);
+- the routed repair rounds aim at 20 ps of setup slack, for the goal of
+  16 ps.
 
 Targets: register latency at SS at most 400 ps and skew at SS at most 45 ps,
 as sign-off goals on ``clock_latency_ns`` and ``clock_skew_ns`` and measured
@@ -195,20 +98,43 @@ SS at least +16 ps and hold at least +3 ps at SS and FF in every mode.
 Footprint
 ---------
 
-Ports, pins, pin order and outline stay release 1.1's. The floorplan
-scripts are unchanged, and sign-off's ``[frozen]`` check holds the new
-layout (keep = ports, pins, pin order, outline) against a start file in the
-repository: release 1.1's final DEF cut to its die area, rows and pins by
-``scripts/footprint_start.py``. The file says that it is generated, by which
-script and from which commit. Placement, clock tree and layers are not
-frozen.
+Ports, pins, pin order and outline stay release 1.1's. The pin placer had
+ordered the pins by the netlist, and on the new RTL it moved 166 of them
+(a first frozen check showed it), so the floorplan now takes every signal
+pin, with its layer, shape, place and status, from
+``signoff/start/release_1_1_footprint.def``. That file was cut from release
+1.1's final DEF (commit 512cf61) by ``scripts/footprint_start.py``, and
+says so. It holds the die area, rows and pins, and the ten SRAM macros,
+because sign-off stops on a start with no cell. Sign-off's ``[frozen]``
+table (keep = ports, pins, pin order, outline) compares the new layout with
+it. Placement, clock tree and layers are not frozen. The supply straps come
+from the unchanged grid script, and ``make feed-check`` holds them to the
+feed points of the configuration, which are release 1.1's.
 
-Verification
-------------
+Result
+------
 
-The whole bench, coverage and mutants at the locked bars, the gate-level
-bench, the scan shift through all 16 chains, the four-state reset check and
-every project check run on the new layout, with the spare check and its
-failing copy. The run record gives the spare set, the clock latency and
-skew at SS and FF before and after with the cause of each change, the worst
-paths, and a before-and-after table against release 1.1.
+Run 013 recorded the layout and run 014 signed it off with the release
+bars; both records give the figures. In short, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 012)
+     - Release 1.2 (run 013)
+   * - Register clock latency, skew
+     - 458.0 ps, 65.7 ps
+     - 398.6 ps, 43.3 ps
+   * - Setup slack in ``func``
+     - +16.2 ps
+     - +23.5 ps
+   * - Hold slack at SS, at FF
+     - +3.4 ps, +4.4 ps
+     - +13.5 ps, +5.0 ps
+   * - Spare cells
+     - none
+     - 2,164 in 44 clusters, 167.9 um2
+   * - Cell area
+     - 9,575.6 um2
+     - 9,877.6 um2

@@ -126,3 +126,12 @@ that rest on the SRAMs' typical-only views are estimates.
      - 0 (router), 0 (deck)
      - 9,576 (1.1), 9,574 (1.0)
      - `012 <012_release_1_1.rst>`_
+   * - 013
+     - Release 1.2, whole sign-off, recorded
+     - +23.5
+     - 0
+     - +5.0
+     - 0
+     - 0 (router), 0 (deck)
+     - 9,878
+     - `013 <013_release_1_2_record.rst>`_

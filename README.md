@@ -11,9 +11,7 @@ buffer and inter-chunk state. The block is one flat ASAP7 hard macro,
 
 ![Routed layout of wasp_sse](doc/layout.png)
 
-The picture is the routed layout of the release run 010. Release 1.1
-differs from it in 12 cells of the register block, which don't show at this
-scale.
+The picture is the routed layout of release 1.2, from its recorded run 013.
 
 ## Releases
 
@@ -21,6 +19,32 @@ scale.
 |---|---|---|---|
 | 1.0 | 3dd1950 | First release | SIGNOFF PASS, 29 checks (run 010) |
 | 1.1 | 512cf61 | `IRQ_ENABLE[1]` raises `irq` on corrected single errors, made as an ECO on the release 1.0 layout | SIGNOFF PASS for both configurations with the release bars (run 012) |
+| 1.2 | 987708a | New base layout on release 1.1's footprint: the 1.1 change in the sources, 2,164 spare cells, a shorter clock tree | SIGNOFF PASS with the release bars (run 014) |
+
+### Release 1.2
+
+Release 1.2 is a new base layout of the same block, as
+[doc/release_1_2.rst](doc/release_1_2.rst) describes. The IRQ_ENABLE bit 1
+change of release 1.1 stands in `rtl/`, `tb/` and `model/`, and the
+testbench equals the locked copy. 44 clusters of spare cells (1.7% of the
+cell area, [doc/physical.rst](doc/physical.rst), section Spare cells) let a
+later change be made in the metal layers alone, and `make views` lists them
+in `wasp_sse_spares.csv`. The clock tree is shorter: the register latency
+at SS fell from 458 ps to 398.6 ps and the skew from 65.7 ps to 43.3 ps,
+with no timing margin given away. Ports, pins, pin order and outline are
+release 1.1's: the floorplan takes every signal pin from
+[signoff/start/release_1_1_footprint.def](signoff/start/release_1_1_footprint.def),
+which `scripts/footprint_start.py` cut from release 1.1's final DEF, and
+sign-off's frozen check compares them with it. That file keeps the ten
+SRAM macros as well as the die area, rows and pins, because sign-off stops
+on a start that holds no cell ("start.v holds no cell"); the frozen check
+does not compare them.
+
+Release 1.2 is commit 987708a. From a clean checkout of it, with
+`build/` empty, `make signoff SIGNOFF_FLAGS=--release` rebuilt every result
+and gave SIGNOFF PASS with the release bars, the figures equal to those
+that run 013 recorded, and every project check passed (run 014).
+Continuous integration passed on the commit.
 
 ### Release 1.0
 
@@ -29,7 +53,8 @@ empty, `make signoff SIGNOFF_FLAGS=--release` rebuilt every result and ran
 the whole sign-off with the release bars, which ended SIGNOFF PASS with 29
 checks passed, the lock among them (run 010), and every project check after
 it passed. Its figures equal those that the whole sign-off of run 008
-recorded in [runs/signoff.csv](runs/signoff.csv), and continuous
+recorded in [runs/signoff.csv](runs/signoff.csv) (which holds release
+1.2's figures from run 013 on), and continuous
 integration passed on the commit. The block is signed off, and
 [signoff/pending](signoff/pending) is empty. An earlier release run on
 commit 42f85d5 (run 009) passed too; the release commit adds the Vt mix
@@ -62,28 +87,32 @@ stage's procedures stay in [flow/eco](flow/eco) for the next ECO.
 
 ## Targets and results
 
-Release 1.0's figures come from run 010 and release 1.1's from run 011, which run 012 repeated exactly.
+Release 1.0's figures come from run 010, release 1.1's from run 011 (which
+run 012 repeated exactly), and release 1.2's from run 013 (which run 014
+repeated).
 
-| Target | Specification | Release 1.0 (run 010) | Release 1.1 (run 011) |
-|---|---|---|---|
-| Core clock | 1.0 GHz at SS (0.63 V, 100 C), 4% aging as a factor on 5% OCV, 30 ps setup uncertainty | setup slack +17.6 ps | +16.2 ps |
-| Hold | met at SS and FF in every mode, 8 ps uncertainty | +3.4 ps at SS, +4.4 ps at FF | +3.4 ps at SS, +4.4 ps at FF |
-| APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | the same |
-| Scan shift | 100 MHz on 16 chains | setup slack +648 ps; 16 chains shift through in simulation | the same, chain 10 one flop longer |
-| Transition | 80 ps data, 50 ps clock at SS | no violation; clock slew 21.6 ps at TT | the same |
-| Clock skew | port registers within 50 ps of the mean | 23 ps; 65.7 ps over all registers at SS | the same |
-| Vt mix | SLVT at most 28% of cells | 9.8% of cells | 9.8% |
-| Throughput | at most 2,048 cycles a frame | 1,784 | 1,784 |
-| Cells | about 48,000 | 44,533 at synthesis, 64,281 placed and repaired | 64,291 placed |
-| ECO | no start cell moved, at most 100 added and 20 removed | | 0 moved, 12 added, 2 removed, 0 resized, 36 nets routed again |
-| Outline | 49,300 to 50,300 um2, width 1.35 to 1.45 x height | 263.574 x 189.000 um, 49,815 um2, 1.395 | the same (frozen) |
-| Pins | stream west, APB south, test north | as planned (floorplan and abstract checks) | the same (frozen) |
-| Layers | signals M1 to M7, a third of M7 reserved, power on M8 and M9 | no signal above M7, 33.5% of M7 tracks in bands | the same |
-| Clock trunk | M5 and M6 only | all trunk wire on M5 and M6 | the same |
-| Static IR drop | at most 3% per rail, fed at one point per M9 strap every 50 um | 1.28% on VDD, 1.26% on VSS | the same |
-| Power | (workload) | 80.7 mW, 66.2 mW of it in the SRAM models | 80.7 mW |
-| DRC, LVS | clean (ASAP7: no class beyond a stock block's) | clean | clean |
-| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 99.4%; 30 of 30 and 19 of 20 | the same, with the new tests |
+| Target | Specification | Release 1.0 (run 010) | Release 1.1 (run 011) | Release 1.2 (run 013) |
+|---|---|---|---|---|
+| Core clock | 1.0 GHz at SS (0.63 V, 100 C), 4% aging as a factor on 5% OCV, 30 ps setup uncertainty | setup slack +17.6 ps | +16.2 ps | +23.5 ps (goal: at least +16 ps) |
+| Hold | met at SS and FF in every mode, 8 ps uncertainty | +3.4 ps at SS, +4.4 ps at FF | +3.4 ps at SS, +4.4 ps at FF | +13.5 ps at SS, +5.0 ps at FF (goal: at least +3 ps) |
+| APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | the same | the same |
+| Scan shift | 100 MHz on 16 chains | setup slack +648 ps; 16 chains shift through in simulation | the same, chain 10 one flop longer | +652 ps; 16 chains shift through |
+| Transition | 80 ps data, 50 ps clock at SS | no violation; clock slew 21.6 ps at TT | the same | no violation; 21.9 ps |
+| Clock latency | register latency at SS at most 400 ps (release 1.2) | 458.0 ps | the same | 398.6 ps |
+| Clock skew | port registers within 50 ps of the mean; all registers at most 45 ps at SS (release 1.2) | 23 ps; 65.7 ps over all registers at SS | the same | 11.8 ps; 43.3 ps |
+| Vt mix | SLVT at most 28% of cells | 9.8% of cells | 9.8% | 11.0% |
+| Throughput | at most 2,048 cycles a frame | 1,784 | 1,784 | 1,784 |
+| Cells | about 48,000 | 44,533 at synthesis, 64,281 placed and repaired | 64,291 placed | 44,612 at synthesis, 72,714 placed, 2,164 of them spares |
+| Spare cells | 1% to 2% of the cell area, in clusters (release 1.2) | none | none | 44 clusters, 167.9 um2, 1.7% |
+| ECO | no start cell moved, at most 100 added and 20 removed | | 0 moved, 12 added, 2 removed, 0 resized, 36 nets routed again | (new base layout) |
+| Outline | 49,300 to 50,300 um2, width 1.35 to 1.45 x height | 263.574 x 189.000 um, 49,815 um2, 1.395 | the same (frozen) | the same (frozen) |
+| Pins | stream west, APB south, test north | as planned (floorplan and abstract checks) | the same (frozen) | release 1.1's (frozen) |
+| Layers | signals M1 to M7, a third of M7 reserved, power on M8 and M9 | no signal above M7, 33.5% of M7 tracks in bands | the same | the same |
+| Clock trunk | M5 and M6 only | all trunk wire on M5 and M6 | the same | the same |
+| Static IR drop | at most 3% per rail, fed at one point per M9 strap every 50 um | 1.28% on VDD, 1.26% on VSS | the same | the same |
+| Power | (workload) | 80.7 mW, 66.2 mW of it in the SRAM models | 80.7 mW | 80.0 mW |
+| DRC, LVS | clean (ASAP7: no class beyond a stock block's) | clean | clean | clean |
+| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 99.4%; 30 of 30 and 19 of 20 | the same, with the new tests | the same |
 
 Timing and power figures rest on the SRAMs' typical-only views and are
 estimates. The DRC deck ran on 103 of the die's 513 windows of 10 um, the
@@ -96,19 +125,23 @@ Known weaknesses, none of which fails a check:
   only with the last result group of a mask step, when the mutant holds the
   same frame as the design, so no test at the ports can see it
   (see [tb/README.rst](tb/README.rst), section Mutants).
-- The register clock skew at SS (65.7 ps) is above the 45.6 ps of run 003,
-  because the spread under single taps is left (see run 007).
-- Setup slack in `func` at SS is 17.6 ps, less than the 51.6 ps of run 006,
-  because repair after the clock tree now changes failing paths only.
+- Release 1.2's register clock latency meets its goal of 400 ps by
+  1.4 ps only (run 013); a change of the tree or the placement can take it
+  over again.
+- No metal-only change has been made on release 1.2's spares, so the
+  procedure in the physical plan (section Spare cells) and the routing room
+  at each cluster are not proved (doc/design_review.rst, R2-2 to R2-7).
+- Setup slack in `func` at SS is 23.5 ps, less than the 51.6 ps of run 006,
+  because repair after the clock tree changes failing paths only.
 - There is no timing model at FF: the integration notes say how to time hold
   flat from the netlist and SPEF.
-- In release 1.1 the bench cannot see at which edge a write of `ECC_COUNT`
+- From release 1.1 on the bench cannot see at which edge a write of `ECC_COUNT`
   lands when it meets an error, so a design that dropped that cycle's error
   would pass the test of that meeting (see doc/design_review.rst, E-5). A
   write of `IRQ_ENABLE` or `ECC_COUNT` cut off by `presetn` is not tested
   (E-7).
-- Release 1.1's setup slack in `func` at SS is 1.4 ps below release 1.0's on
-  the same path, which does not pass through the new logic; the cause was
+- Release 1.1's setup slack in `func` at SS was 1.4 ps below release 1.0's
+  on the same path, which does not pass through the new logic; the cause was
   not examined.
 - A word with a stored single error sets `STATUS.SINGLE` again within a
   chunk of each clear, so the interrupt on single errors relies on the
@@ -132,6 +165,7 @@ flat, so no flat-timing script across levels is needed.
 | [doc/integration.rst](doc/integration.rst) | Integration notes: views, pins, supply and feed points, clocks, resets, scan |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings, their fixes and the runs that cover them |
 | [doc/release_1_1.rst](doc/release_1_1.rst) | The release 1.1 change and how the ECO is made and signed off |
+| [doc/release_1_2.rst](doc/release_1_2.rst) | The release 1.2 revision: sources, spare cells, clock tree, footprint |
 | [tb/README.rst](tb/README.rst) | The testbench runs |
 | [runs/](runs/README.rst) | The run table and the record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | The tools that run each step, with their versions |
@@ -151,7 +185,8 @@ outside the checkout if you like, since every result goes there.
 | `make flow-final` | The layout to GDS, with the hand-off views |
 | `make signoff` | Every result from a clean checkout, then the whole sign-off with `--record` and the project's own checks |
 | `make signoff SIGNOFF_FLAGS=--release` | The same with the release bars, which compare the figures with `runs/signoff.csv` |
-| `make views` | The hand-off views (abstract, timing model at SS, netlist, SPEF, an SDC for each mode) from the final database |
+| `make views` | The hand-off views (abstract, timing model at SS, netlist, SPEF, an SDC for each mode, the spare list) from the final database |
+| `make spare-check spare-picture` | Holds the spare cells of the final layout to their rules (`spare-check-bad` shows it fails on `tests/cases/bad_spares`), and draws them over the placement into `doc/spares.png` |
 | `make lef-check liberty-check` | Hold the abstract to the plan and the timing model to the netlist with its parasitics; each has a `-bad` target that shows it fails on a faulty copy |
 | `make clock-skew mode-timing cell-growth` | Skew and insertion delay at SS and FF, setup and hold of each mode at each corner, and the cells added by cause, on the final layout |
 | `make feed-check` | Holds the feed points of the sign-off configuration to the M9 straps of the final layout |
