@@ -135,3 +135,12 @@ that rest on the SRAMs' typical-only views are estimates.
      - 0 (router), 0 (deck)
      - 9,878
      - `013 <013_release_1_2_record.rst>`_
+   * - 014
+     - Release 1.2, whole sign-off with the release bars
+     - +23.5
+     - 0
+     - +5.0
+     - 0
+     - 0 (router), 0 (deck)
+     - 9,878
+     - `014 <014_release_1_2.rst>`_

@@ -42,9 +42,11 @@ does not compare them.
 
 Release 1.2 is commit 987708a. From a clean checkout of it, with
 `build/` empty, `make signoff SIGNOFF_FLAGS=--release` rebuilt every result
-and gave SIGNOFF PASS with the release bars, the figures equal to those
-that run 013 recorded, and every project check passed (run 014).
-Continuous integration passed on the commit.
+and gave SIGNOFF PASS with the release bars (30 checks, the frozen
+footprint, the goals and the record among them), the figures and the final
+DEF equal to those of run 013, and every project check passed (run 014, 31
+minutes). Continuous integration passed on the commit. Later commits change
+documents only.
 
 ### Release 1.0
 
