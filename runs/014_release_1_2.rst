@@ -1,7 +1,7 @@
 Run 014: release 1.2, release sign-off
 ======================================
 
-Commit 987708a was checked out clean beside no other build, with
+Commit 987708a was checked out clean, with
 ``build/`` empty, and ``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS="--release -j 10"``
 rebuilt every result and ran the whole sign-off with the release bars, then
 every project check. It took 31 minutes.
