@@ -150,7 +150,8 @@ proc sweep_dead_cells {candidates} {
         set name [lindex $todo 0]
         set todo [lrange $todo 1 end]
         set inst [$block findInst $name]
-        if {$inst eq "NULL" || [is_flop [[$inst getMaster] getName]]} {
+        # Spare cells have open outputs on purpose and stay
+        if {$inst eq "NULL" || [is_flop [[$inst getMaster] getName]] || [string match spare_* $name]} {
             continue
         }
         set outputs 0
