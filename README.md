@@ -46,7 +46,8 @@ and gave SIGNOFF PASS with the release bars (30 checks, the frozen
 footprint, the goals and the record among them), the figures and the final
 DEF equal to those of run 013, and every project check passed (run 014, 31
 minutes). Continuous integration passed on the commit. Later commits change
-documents only.
+documents, and the ECO procedures in `flow/eco/`, which no make target of
+the release runs, so that the ECO sweep keeps the spare cells.
 
 ### Release 1.0
 
