@@ -198,10 +198,10 @@ Registers
      - bit 0 ``RUN``, bit 1 ``FILL`` (write 1 to start, reads 0)
    * - 0x008
      - ``STATUS``
-     - RO
+     - RO, bits 3:2 W1C (from release 1.3)
      - 0x1
      - bit 0 ``STOPPED``, bit 1 ``FILL_BUSY``, bit 2 ``DOUBLE``,
-       bit 3 ``SINGLE``
+       bit 3 ``SINGLE``. Releases 1.0 to 1.2 ignore every write
    * - 0x00C
      - ``SHIFT``
      - RW
@@ -302,10 +302,16 @@ or three cycles of ``pclk`` later. The level is one ``clk``-domain register
 that drives the synchronizer directly, so a condition that holds for less
 than one ``pclk`` period may or may not reach ``irq``.
 
+From release 1.3 on, you can also clear each sticky bit alone by writing 1 to
+it in ``STATUS``. Bit 2 clears ``STATUS.DOUBLE`` and bit 3 clears
+``STATUS.SINGLE``. A bit written with 0 keeps its value, bits 0 and 1 ignore
+writes, and neither counter changes. ``irq`` follows the sticky bits by the
+rule above, so it falls once no enabled bit is left at 1.
+
 In the table of section Where requests meet, the cycle in which a read
 finds an error is the ``clk`` cycle at whose end the counters and sticky bits
-take that error. A write of ``ECC_COUNT`` or ``IRQ_ENABLE`` meets the error
-when it takes effect on the same edge.
+take that error. A write of ``ECC_COUNT``, ``STATUS`` or ``IRQ_ENABLE`` meets
+the error when it takes effect on the same edge.
 
 Release 1.0 has only ``IRQ_ENABLE[0]``. Its bit 1 reads 0 and ignores writes,
 so its ``irq`` follows double errors alone. From release 1.1 on, bit 1 is a
@@ -314,12 +320,57 @@ bit 1 sees no change in release 1.1. Software that writes 1 there, for
 example by writing all ones, gets ``irq`` on single errors too. The other
 bits of ``IRQ_ENABLE`` read 0 in every release.
 
-A word with a stored single error is corrected each time that it is read,
-and the engine reads each word many times per chunk, so ``STATUS.SINGLE``
-sets again within a chunk of each clear. An interrupt handler for single
-errors therefore clears ``IRQ_ENABLE[1]`` before it clears ``ECC_COUNT``, and
-sets it again once the word has been found through ``WDATA`` and
-``WCHECK`` and written again while the engine is stopped.
+Releases 1.0 to 1.2 ignore every write of ``STATUS``. Software that never
+writes ``STATUS``, or writes 0 to bits 2 and 3, sees no change in release 1.3.
+Software that writes 1 there now clears those sticky bits. That includes
+writing all ones, and writing back a value read from ``STATUS``, as a
+read-modify-write of another field or a save and restore of the registers
+does, which clears exactly the errors that were pending.
+
+A word with a stored error is read many times per chunk, so its sticky bit
+sets again within a chunk of each clear. A single error is corrected each
+time, and you mask it while the word is found and written again. A double
+error is not corrected, so you stop the engine first. From release 1.3 on,
+an interrupt handler for single errors runs these steps:
+
+#. Read ``STATUS``. If ``STATUS.DOUBLE`` is 1, handle the double error as
+   well.
+#. Write ``IRQ_ENABLE`` with bit 1 at 0 and bit 0 unchanged.
+#. Write 0x8 to ``STATUS``, which clears ``STATUS.SINGLE`` alone.
+
+Later, while the engine is stopped, you find the word through ``WDATA`` and
+``WCHECK`` and write it again. The reads of that search set
+``STATUS.SINGLE`` again, so you write 0x8 to ``STATUS`` once more before you
+set ``IRQ_ENABLE[1]`` again.
+
+For a double error you run these steps:
+
+#. Read ``STATUS``, which shows ``STATUS.DOUBLE`` at 1, and ``ECC_COUNT``
+   if you keep the number of errors.
+#. Write ``CTRL.RUN`` to 0 and wait until ``STATUS.STOPPED`` is 1.
+#. Find the word through ``WDATA`` and ``WCHECK`` (bit 9) and write it again
+   from your own copy of the weights.
+#. Write 0x4 to ``STATUS``, which clears ``STATUS.DOUBLE`` alone. The clear
+   comes after the search because its reads set the bit again.
+#. Write ``CTRL.RUN`` to 1.
+
+Neither sequence touches ``ECC_COUNT`` or the other sticky bit, so an error
+of the other kind that is taken meanwhile keeps its bit, its count and its
+``irq``.
+
+In releases 1.0 to 1.2 the only clear is a write of ``ECC_COUNT``, which
+clears both counters and both sticky bits. A double error taken after the
+handler has read ``STATUS`` and before its write of ``ECC_COUNT`` takes
+effect is then lost. ``STATUS.DOUBLE`` and its count clear, and ``irq`` falls
+even with ``IRQ_ENABLE[0]`` at 1. The write crosses from ``pclk`` to ``clk``,
+so this window lasts tens of nanoseconds. In every release you must
+therefore write ``ECC_COUNT`` only while ``STATUS.STOPPED`` is 1 and after
+your last ``WDATA`` read has completed, because no word is read then, and
+read ``STATUS`` and ``ECC_COUNT`` just before that write. Software for
+releases 1.1 and 1.2 clears ``IRQ_ENABLE[1]`` in its handler for single
+errors and leaves ``ECC_COUNT`` alone. It writes ``ECC_COUNT`` once the word
+has been written again while the engine is stopped, and then sets
+``IRQ_ENABLE[1]`` again.
 
 Stream clear
 ~~~~~~~~~~~~
@@ -369,6 +420,15 @@ Where requests meet
      - Both take effect. ``STATUS.SINGLE`` is set, ``IRQ_ENABLE`` takes the
        written value, and ``irq`` then follows the rule of section Error
        reporting (release 1.1)
+   * - Write of 1 to ``STATUS`` bit 2 or 3 in a cycle in which a read finds
+       an error of the same kind
+     - The bit stays set, or sets, and the error counts. With the bit's
+       enable at 1, ``irq`` stays high without a gap, or rises (release 1.3)
+   * - Write of 1 to ``STATUS`` bit 2 or 3 in a cycle in which a read finds
+       an error of the other kind
+     - Both take effect. The written bit clears, the other bit sets and its
+       error counts, and ``irq`` then follows the rule of section Error
+       reporting (release 1.3)
    * - Write to a read-only register or field
      - Completes without ``pslverr`` and changes nothing
    * - ``WDATA`` access cut off by ``presetn``
@@ -380,6 +440,11 @@ Where requests meet
      - The write takes effect if it has reached the ``clk`` domain, and
        otherwise has no effect. Software reads the register back after
        ``presetn`` to tell which
+   * - Write of 1 to ``STATUS`` bit 2 or 3 cut off by ``presetn``
+     - The clear takes effect if the write has reached the ``clk`` domain,
+       and otherwise has no effect. Software reads ``STATUS`` back after
+       ``presetn`` and handles a bit that reads 1 as a pending error
+       (release 1.3)
 
 Resets
 ------

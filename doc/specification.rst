@@ -448,7 +448,10 @@ The six weight banks are ``fakeram7_2048x39`` macros. They are written only
 over APB while the engine is stopped, through an auto-incrementing address
 register, and read one word per bank per cycle during a frame. A single error
 is corrected. A double error sets a sticky status bit, is counted and can
-raise ``irq``. A core reset alone keeps their contents.
+raise ``irq``. A core reset alone keeps their contents. From release 1.3 on,
+software clears each sticky bit of ``STATUS`` alone by writing 1 to it, and
+the counters keep their values. The interface document, section Error
+reporting, gives the register and the handler sequences.
 
 State banks
 ~~~~~~~~~~~
@@ -609,3 +612,13 @@ From release 1.2 on that change is part of ``rtl/``, ``tb/`` and ``model/``
 themselves; its reason is release 1.1 (bit 1 of ``IRQ_ENABLE``, see the
 interface document, section Error reporting). Releases 1.0 and 1.1 are
 built from their own commits, which the README names.
+
+Release 1.3 makes bits 2 and 3 of ``STATUS`` write-1-to-clear in the register
+block. Its reason is that a write of ``ECC_COUNT`` clears both sticky bits, so
+a single-error handler that writes it can lose a double error taken between
+its read of ``STATUS`` and that write (see the interface document, section
+Error reporting). Release 1.3 is a metal-only change on release 1.2's spare
+cells. ``rtl/``, ``tb/`` and ``model/`` stay those of release 1.2, and the
+RTL, model and testbench changes are patches in ``eco/status_clear/``,
+applied to a copy of the sources as the Wasp-SSE release 1.3 revision
+describes.
