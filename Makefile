@@ -7,6 +7,7 @@ CONFIG := signoff/wasp_sse.toml
 include flow/flow.mk
 include flow/scan.mk
 include flow/views.mk
+include flow/status_clear.mk
 
 .PHONY: test model-test cases reset-check reset-check-bad signoff-ci signoff
 

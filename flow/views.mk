@@ -16,11 +16,14 @@ $(VIEWS_OUT)/wasp_sse_%.sdc: $(FINAL_OUT)/wasp_sse.odb $(FINAL_OUT)/wasp_sse.spe
 	$(PYTHON) scripts/check_log.py $(VIEWS_OUT)/$*_sdc.log
 	@if grep -q 'sdc.tcl' $@; then echo "$@ still sources the sign-off procedures"; exit 1; fi
 
-# Spare list: name, master, cluster and place of every spare cell, written
-# only when the spare check passes
-$(VIEWS_OUT)/wasp_sse_spares.csv: $(FINAL_OUT)/wasp_sse.odb scripts/check_spares.py
+# Spare list: name, master, cluster, place and new function of every spare
+# cell, written only when the spare check passes. A metal-only change names
+# the spares that it uses in SPARE_USED.
+SPARE_USED ?=
+SPARE_OPTIONS = $(if $(SPARE_USED),--used $(SPARE_USED))
+$(VIEWS_OUT)/wasp_sse_spares.csv: $(FINAL_OUT)/wasp_sse.odb scripts/check_spares.py $(SPARE_USED)
 	@mkdir -p $(VIEWS_OUT)
-	$(PYTHON) scripts/check_spares.py $(FINAL_OUT)/wasp_sse.def --list $@.new > $(VIEWS_OUT)/spares.log || { cat $(VIEWS_OUT)/spares.log | tail -20; rm -f $@.new; exit 1; }
+	$(PYTHON) scripts/check_spares.py $(FINAL_OUT)/wasp_sse.def $(SPARE_OPTIONS) --list $@.new > $(VIEWS_OUT)/spares.log || { cat $(VIEWS_OUT)/spares.log | tail -20; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@tail -1 $(VIEWS_OUT)/spares.log
 
@@ -30,15 +33,19 @@ views: $(VIEWS_OUT)/wasp_sse_func.sdc $(VIEWS_OUT)/wasp_sse_shift.sdc $(VIEWS_OU
 
 # Spares of the final layout: fixed, inputs tied, outputs open
 spare-check: $(FINAL_OUT)/wasp_sse.odb
-	$(PYTHON) scripts/check_spares.py $(FINAL_OUT)/wasp_sse.def
+	$(PYTHON) scripts/check_spares.py $(FINAL_OUT)/wasp_sse.def $(SPARE_OPTIONS)
 
-# The spare check must fail on a layout whose spares break each rule
+# The spare check must fail on a layout whose spares break each rule, and
+# on one that uses spares against the list of used spares
 BAD_SPARES := tests/cases/bad_spares
 spare-check-bad:
 	@echo "checking that the spare check fails on $(BAD_SPARES)"
 	@mkdir -p $(FLOW_BUILD)
 	@if $(PYTHON) scripts/check_spares.py $(BAD_SPARES)/bad.def > $(FLOW_BUILD)/bad_spares.txt; then echo "the check passed bad spares"; exit 1; fi
 	$(call expect_reported,$(FLOW_BUILD)/bad_spares.txt,$(BAD_SPARES)/expected.txt,$(BAD_SPARES))
+	@echo "checking that the spare check fails on $(BAD_SPARES)_used"
+	@if $(PYTHON) scripts/check_spares.py $(BAD_SPARES)_used/bad.def --used $(BAD_SPARES)_used/used.csv > $(FLOW_BUILD)/bad_spares_used.txt; then echo "the check passed badly used spares"; exit 1; fi
+	$(call expect_reported,$(FLOW_BUILD)/bad_spares_used.txt,$(BAD_SPARES)_used/expected.txt,$(BAD_SPARES)_used)
 
 # The netlist view holds no filler, decap or tap cells
 netlist-check: $(VIEWS_OUT)/wasp_sse.lef

@@ -110,8 +110,42 @@ def clock_source(net, nets, components, macros, net_of_pin):
     return None, "the walk found no port"
 
 
-def check(components, nets, clock_nets, macros):
+def read_used(path):
+    """Used spares of a metal-only change, with their new functions."""
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle))
+    if not rows or "instance" not in rows[0] or "function" not in rows[0]:
+        raise SystemExit(f"{path}: no instance and function columns")
+    return {row["instance"]: row["function"] for row in rows}
+
+
+def check_used(name, component, pins, nets, net_of_pin, components):
+    """Failures of a used spare: every input on a signal, its output
+    loaded, and its own tie cell with an open output."""
+    failures = []
+    for pin in sorted(pins["INPUT"]):
+        net = net_of_pin.get((name, pin))
+        if net is None:
+            failures.append(f"{name}/{pin}: used spare with an open input")
+            continue
+        ties = [inst for inst, other in nets[net] if inst in components and components[inst]["master"].startswith(TIE_MASTERS)]
+        if ties:
+            failures.append(f"{name}/{pin}: used spare with an input still on tie {ties[0]}")
+    for pin in sorted(pins["OUTPUT"]):
+        net = net_of_pin.get((name, pin))
+        if net is None or len(nets[net]) < 2:
+            failures.append(f"{name}/{pin}: used spare with no load")
+    tie = name + "_tie"
+    if tie in components:
+        for (inst, pin), net in net_of_pin.items():
+            if inst == tie and len(nets[net]) > 1:
+                failures.append(f"{tie}/{pin}: tie of a used spare still drives {net}")
+    return failures
+
+
+def check(components, nets, clock_nets, macros, used=None):
     """Failures of the spare rules, and the spare cells in order."""
+    used = used or {}
     failures = []
     spares = sorted(name for name in components if name.startswith(SPARE_PREFIX))
     if not spares:
@@ -133,6 +167,11 @@ def check(components, nets, clock_nets, macros):
             failures.append(f"{name}: {component['status'].lower()}, not fixed")
         pins = macros[master]["pins"]
         is_tie = master.startswith(TIE_MASTERS)
+        if name in used:
+            failures.extend(check_used(name, component, pins, nets, net_of_pin, components))
+            continue
+        if is_tie and name.endswith("_tie") and name[:-len("_tie")] in used:
+            continue
         for pin in sorted(pins["INPUT"]):
             net = net_of_pin.get((name, pin))
             if net is None:
@@ -159,6 +198,8 @@ def check(components, nets, clock_nets, macros):
             if net is not None and len(nets[net]) > 1:
                 loads = [f"{inst}/{other}" for inst, other in nets[net] if (inst, other) != (name, pin)]
                 failures.append(f"{name}/{pin}: output drives {', '.join(loads[:3])}")
+    for name in sorted(set(used) - set(spares)):
+        failures.append(f"{name}: on the list of used spares, but no spare in the layout")
     for cluster in sorted({cluster_of(name) for name in spares}):
         kinds = {components[name]["master"].split("x")[0] for name in spares if cluster_of(name) == cluster}
         missing = [kind for kind in CLUSTER_MIX if not any(found.startswith(kind) for found in kinds)]
@@ -172,6 +213,7 @@ def main():
     parser.add_argument("def_file", help="the layout's DEF")
     parser.add_argument("--lef", action="append", help="cell LEF (default: the platform's)")
     parser.add_argument("--list", help="write the spare list (CSV) here")
+    parser.add_argument("--used", help="spares that a metal-only change uses (CSV with instance and function)")
     args = parser.parse_args()
 
     lefs = args.lef or sorted(glob.glob(DEFAULT_LEFS))
@@ -180,7 +222,10 @@ def main():
     macros = read_pins(lefs)
     print(f"spare check: reading {args.def_file}")
     components, nets, clock_nets = read_def(args.def_file)
-    failures, spares = check(components, nets, clock_nets, macros)
+    used = read_used(args.used) if args.used else {}
+    if used:
+        print(f"spare check: {len(used)} spares in use, from {args.used}")
+    failures, spares = check(components, nets, clock_nets, macros, used)
 
     clusters = collections.Counter(cluster_of(name) for name in spares)
     masters = collections.Counter(components[name]["master"] for name in spares)
@@ -192,10 +237,10 @@ def main():
     if args.list:
         with open(args.list, "w", newline="") as handle:
             writer = csv.writer(handle)
-            writer.writerow(["name", "master", "cluster", "x_um", "y_um", "orientation", "status"])
+            writer.writerow(["name", "master", "cluster", "x_um", "y_um", "orientation", "status", "function"])
             for name in spares:
                 component = components[name]
-                writer.writerow([name, component["master"], cluster_of(name), f"{component['x']:.3f}", f"{component['y']:.3f}", component["orient"], component["status"]])
+                writer.writerow([name, component["master"], cluster_of(name), f"{component['x']:.3f}", f"{component['y']:.3f}", component["orient"], component["status"], used.get(name, "")])
         print(f"spare check: wrote the list to {args.list}")
 
     for failure in failures:
@@ -203,7 +248,9 @@ def main():
     if failures:
         print(f"spare check: {len(failures)} failures")
         return 1
-    print("spare check: every spare is fixed, every input is on a tie of its own or a free clock, every cluster holds the mix and no output has a load")
+    print("spare check: every spare is fixed, every unused input is on a tie of its own or a free clock, every cluster holds the mix and no unused output has a load")
+    if used:
+        print("spare check: every used spare is on the list, with every input on a signal, its output loaded and its tie open")
     return 0
 
 

@@ -1,8 +1,9 @@
-# Worst paths through the cells that an ECO added
+# Worst paths through the cells that an ECO added or took from the spares
 
 # Corner and stage
 # One corner a session, as in the mode timing script. The cells come from
-# the changes.txt that the ECO stage wrote beside its database.
+# the changes.txt that the ECO stage wrote beside its database, as added
+# cells or used spares.
 set corner slow
 if {[info exists ::env(TIMING_CORNER)]} {
     set corner $::env(TIMING_CORNER)
@@ -22,10 +23,10 @@ read_spef $build_dir/final/$design.spef
 set channel [open $build_dir/final/changes.txt]
 set pins {}
 foreach line [split [read $channel] \n] {
-    if {[regexp {^added (\S+) (\S+)$} $line -> name master]} {
+    if {[regexp {^(?:added|used) (\S+) (\S+)$} $line -> name master]} {
         set inst [[ord::get_db_block] findInst $name]
         if {$inst eq "NULL"} {
-            flow_error "added cell $name is not in the final database"
+            flow_error "cell $name is not in the final database"
         }
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -40,7 +41,7 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 if {![llength $pins]} {
-    flow_error "no added cell in changes.txt"
+    flow_error "no added or used cell in changes.txt"
 }
 
 # Worst setup and hold through any of them
