@@ -15,7 +15,7 @@ ECO_FINAL := $(ECO_BUILD)/final
 ECO_STAGE_ENV = FLOW_BUILD=$(abspath $(ECO_BUILD)) FLOW_SDC=$(abspath $(FUNC_SDC)) FLOW_HOOKS=$(abspath $(PNR_HOOKS))
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) SPARE_USED=$(ECO_PATCH_OUT)/assignment.csv -o $(ECO_FINAL)/wasp_sse.odb -o $(ECO_FINAL)/wasp_sse.spef -o $(ECO_FINAL)/wasp_sse.gds
 
-.PHONY: eco-source eco-model-test eco-synth eco-assign eco-layout eco-final eco-views eco-reset-check eco-scan-shift eco-feed-check eco-paths eco-record eco-checks eco-signoff-ci
+.PHONY: eco-source eco-model-test eco-synth eco-assign eco-layout eco-final eco-views eco-reset-check eco-scan-shift eco-feed-check eco-paths eco-record eco-drc eco-drc-bad eco-drc-sample eco-picture eco-checks eco-signoff-ci
 
 # Patched copy of the RTL, testbench and model
 $(ECO_SOURCE)/inputs.sha256: FORCE
@@ -33,7 +33,7 @@ eco-source: $(ECO_SOURCE)/design.json
 # Tests of the patched model
 eco-model-test: $(ECO_SOURCE)/design.json
 	@echo "model: pytest on the patched copy"
-	cd $(ECO_SOURCE) && $(abspath $(PYTHON)) -m pytest -q -p no:cacheprovider model/tests
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_SOURCE)/model/tests
 
 # Synthesis of the patched RTL, with release 1.2's script and constraints
 # Sign-off proves the layout of the change against this netlist.
@@ -121,13 +121,36 @@ eco-paths: eco-final
 eco-record: eco-final
 	$(PYTHON) scripts/layout_delta.py $(FINAL_OUT)/wasp_sse.def $(ECO_FINAL)/wasp_sse.def --nets $(ECO_PATCH_OUT)/nets.txt --output $(ECO_FINAL)/delta.txt
 
+# The flow's DRC deck over every window that the changed wires cross, in
+# release 1.2 and in release 1.3, and on a planted fault
+eco-drc: eco-final
+	$(PYTHON_KLAYOUT) scripts/change_drc.py $(FINAL_OUT)/wasp_sse.gds $(ECO_FINAL)/wasp_sse.gds --def $(ECO_FINAL)/wasp_sse.def --nets $(ECO_PATCH_OUT)/nets.txt --work $(ECO_BUILD)/drc --jobs 3 > $(ECO_FINAL)/change_drc.txt 2>&1 || { tail -20 $(ECO_FINAL)/change_drc.txt; exit 1; }
+	@grep -E 'window|^change drc' $(ECO_FINAL)/change_drc.txt
+
+eco-drc-bad: eco-final
+	@echo "checking that the change's DRC fails on a planted M2 piece"
+	@if $(PYTHON_KLAYOUT) scripts/change_drc.py $(FINAL_OUT)/wasp_sse.gds $(ECO_FINAL)/wasp_sse.gds --def $(ECO_FINAL)/wasp_sse.def --nets $(ECO_PATCH_OUT)/nets.txt --work $(ECO_BUILD)/drc_bad --plant > $(ECO_FINAL)/change_drc_bad.txt 2>&1; then echo "the check passed a planted fault"; exit 1; fi
+	@grep -q "^FAIL: new marker M2" $(ECO_FINAL)/change_drc_bad.txt || { tail -5 $(ECO_FINAL)/change_drc_bad.txt; exit 1; }
+	@echo "the change's DRC fails as it should on the planted M2 piece"
+
+# Changed wires in the windows of sign-off's DRC sample, after sign-off
+ECO_SIGNOFF_DRC := build/signoff/wasp_sse_status_clear/drc
+eco-drc-sample: eco-final
+	$(PYTHON_KLAYOUT) scripts/drc_sample.py $(ECO_FINAL)/wasp_sse.def --nets $(ECO_PATCH_OUT)/nets.txt --windows $(ECO_SIGNOFF_DRC) --output $(ECO_FINAL)/drc_sample.txt
+
+# Picture of the used spares and the changed wires over the register block
+ECO_WINDOW := 78,0,138,20
+eco-picture: eco-final
+	$(PYTHON_KLAYOUT) scripts/change_picture.py $(ECO_FINAL)/wasp_sse.def --used $(ECO_PATCH_OUT)/assignment.csv --nets $(ECO_PATCH_OUT)/nets.txt --window $(ECO_WINDOW) --output $(ECO_FINAL)/change.png
+	cp $(ECO_FINAL)/change.png doc/status_clear.png
+
 # The project's own checks on the changed layout and its views
 eco-checks: eco-views
 	status=0; \
 	for check in clock-check clock-skew mode-timing vt-check lef-check liberty-check spare-check; do \
 	  $(ECO_MAKE) $$check || status=1; \
 	done; \
-	for check in eco-feed-check eco-reset-check eco-scan-shift eco-paths eco-record; do \
+	for check in eco-feed-check eco-reset-check eco-scan-shift eco-paths eco-record eco-drc eco-drc-bad eco-drc-sample; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
