@@ -224,16 +224,20 @@ specification, the interface document and the plan in hand.
        up to six errors of a kind.
      - In part. ``weights`` writes ``ECC_COUNT`` and ``IRQ_ENABLE`` while
        errors arrive in nearly every cycle, and the model's tests give the
-       outcome of each meeting. The edge at which a write lands is not seen
-       at the ports, so a design that dropped the error of that cycle would
-       pass too (see tb/README.rst).
+       outcome of each meeting. Up to release 1.2 the edge at which a write
+       lands is not seen at the ports. Release 1.3's bench finds it by a
+       sweep (R3-4), which rests on every register write landing the same
+       number of cycles after its ``pclk`` edge.
    * - E-6
      - A stored single error is read many times per chunk, so after each
        clear ``STATUS.SINGLE`` and ``irq`` return within a chunk.
      - Medium
      - Documented for the interrupt handler, which clears ``IRQ_ENABLE[1]``
-       before ``ECC_COUNT`` and rewrites the word while stopped. No address
-       capture is added, because the change does not ask for one.
+       before it clears the error and rewrites the word while stopped. In
+       releases 1.1 and 1.2 the clear is a write of ``ECC_COUNT``, which
+       can lose a double error (fixed by release 1.3's write-1-to-clear of
+       ``STATUS``). No address capture is added, because the change does
+       not ask for one.
      - Interface document, section Error reporting. Not tested.
    * - E-7
      - A write of ``IRQ_ENABLE`` or ``ECC_COUNT`` cut off by ``presetn`` had
@@ -241,8 +245,10 @@ specification, the interface document and the plan in hand.
      - Low
      - A row in section Where requests meet states that it takes effect only
        if it has reached the ``clk`` domain, so software reads it back.
-     - Not tested for these registers. ``reset_in_transfer`` covers the
-       same cut for ``WDATA``.
+     - Up to release 1.2, not tested for these registers
+       (``reset_in_transfer`` covers the same cut for ``WDATA``). Release
+       1.3's ``reset_in_transfer`` cuts writes of ``STATUS``,
+       ``IRQ_ENABLE`` and ``ECC_COUNT`` at each of 64 cycles.
    * - E-8
      - Rerouting neighbours in the ECO stage could break the reserved M7
        bands or the clock trunk layers.
@@ -391,3 +397,111 @@ frozen footprint.
        and ``make feed-check`` holds the straps to them.
      - Sign-off's frozen check (ports, pins, pin order, outline), which
        found 166 moved pins before this fix, and ``make feed-check``.
+
+Findings of the release 1.3 plan review
+---------------------------------------
+
+The plan of release 1.3 (Release 1.3 revision) was reviewed before the flow
+changed, with the requirements, the specification, the interface document,
+the physical plan and the revision's plan in hand, and with release 1.2's
+final netlist and DEF to read. The review hunted faults in the change's
+meeting cases and compatibility, in the mapping onto spares and in the
+routing of the changed nets. It found the RTL change correct in the cases
+that it checked: an error on the clear's edge keeps its bit, the other
+kind is independent, a write of ``STATUS`` cannot meet a write of
+``ECC_COUNT`` because the core takes one request at a time, and a count at
+0xFFFF stays there when the gate opens for a clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The write strobe, the reset-or-clear term and write data bit 2 that
+       the plan would reuse have wires on M5 and M6. A net that gains a pin
+       is routed again in full, so reusing them breaks the freeze of V4 and
+       above.
+     - High
+     - The patch description reuses only nets wired on M1 to M4: the
+       inverted write strobe, the inverted ``STATUS`` decode, the buffered
+       data bits, the error flags, the gates' enables and the sticky bits'
+       next states. The assignment script stops if any net of the change
+       has wiring on V4 or above.
+     - ``scripts/assign_spares.py``, sign-off's frozen check (every layer
+       from V4 up, 0 changes) and ``make eco-record``.
+   * - R3-2
+     - Cutting every input of a used spare from its tie can leave inputs
+       open, which equivalence and a two-state simulation read as 0, and no
+       check looks for an open pin.
+     - High
+     - Every input of each used cell joins a signal, and no spare is used
+       with fewer inputs than it has. The spare check fails a used spare
+       with an open input, an input left on a tie, an unloaded output, or a
+       tie that still drives.
+     - ``make spare-check`` with the list of used spares, and
+       ``make spare-check-bad`` on ``tests/cases/bad_spares_used``.
+   * - R3-3
+     - The write decode and the clock gates stand about 30 um apart, and an
+       x1 spare on that wire would pass the 80 ps slew limit, with no
+       resizing allowed.
+     - Medium
+     - Three spare buffers (one BUFx4, two BUFx2) carry the decode and the
+       two data bits across. The assignment charges wire four times on a
+       reused net and twice behind an x1 cell, so the buffers take the long
+       wires and the logic stands by the gates.
+     - Sign-off's electrical check and the path report of the new logic at
+       SS and FF (``make eco-paths``).
+   * - R3-4
+     - A clear and an error on the same edge cannot be seen at the ports,
+       so the plan could not claim to close E-5 or to catch a clear that
+       wins over an error on its edge.
+     - High
+     - The bench sweeps the landing edge of a write across a planted error
+       from the same start after a core reset, finds the last offset at
+       which a ``STATUS`` clear keeps the error, and requires that an
+       ``ECC_COUNT`` write keeps it there and loses it one cycle later.
+     - ``weights``, and the planted faults ``clear_wins_same_edge`` and
+       ``ecc_clear_drops_error``. It rests on every register write landing
+       the same number of cycles after its ``pclk`` edge, and a design in
+       which both clears drop the error of their edge passes (README).
+   * - R3-5
+     - Sign-off's DRC checks 103 of 513 windows, which likely miss most of
+       the changed wires.
+     - Medium
+     - The flow's DRC deck runs over every window that the changed wires
+       cross, in release 1.2 and in release 1.3, and the record says which
+       changed wires lie in sign-off's sample.
+     - ``make eco-drc`` (fails on a planted M2 piece, ``make
+       eco-drc-bad``) and ``make eco-drc-sample``.
+   * - R3-6
+     - The set of rerouted nets was not defined, the claim "only M2 to M4"
+       left out M1 and V1, and the patch is bound to names that synthesis
+       made.
+     - Medium
+     - The change stage writes its list of nets, and the record fails on a
+       net that changed but is not on the list. Each reused net is taken
+       only if the cell that the description names drives it. The record
+       names M1 to M4 and V1 to V3 as the altered masks.
+     - ``make eco-record`` and ``scripts/assign_spares.py``; sign-off's
+       equiv and rtl checks prove the function.
+   * - R3-7
+     - The failing case fails on release 1.2 only because its ``STATUS``
+       ignores the write, and the planted faults missed decode faults of a
+       hand mapping.
+     - Low
+     - The revision states what the failing case shows. Three more faults
+       are planted: a read of ``STATUS`` clears, a write of any register
+       clears, and bits 2 and 3 swapped.
+     - The faults of sign-off's release 1.3 configuration, each seen to
+       fail the bench.
+   * - R3-8
+     - A read-modify-write or a save and restore of ``STATUS`` by older
+       software now clears exactly the pending reports.
+     - Low
+     - The interface document and the integration notes name these cases.
+     - Interface document, section Error reporting.

@@ -23,9 +23,10 @@ folder ``views`` of the build, and ``make final`` writes the GDS into the
 folder ``final``. Only the slow corner is loaded while the views are written,
 so no view mixes corners.
 
-``make views final`` builds the views of the release at the checked-out
-commit: release 1.2 on the main line, and releases 1.0 and 1.1 from their
-own commits (see the README).
+``make views final`` builds the views of release 1.2 at the checked-out
+commit, and ``make eco-views`` those of release 1.3 into the folders
+``status_clear/views`` and ``status_clear/final`` of the build. Releases
+1.0 and 1.1 are built from their own commits (see the README).
 
 Release 1.2 is a new base layout on release 1.1's footprint. Its outline,
 pins (name, layer, shape and place), supply straps and reserved bands are
@@ -35,6 +36,27 @@ placement, clock tree and routing are new: take its GDS, netlist, SPEF and
 timing model, and balance your clock for its lower insertion delay (see
 Clocks). It also carries spare cells for metal-only changes, listed in
 ``wasp_sse_spares.csv``.
+
+Release 1.3 is release 1.2 changed in the metal layers alone. Software sees
+one change: bits 2 (``DOUBLE``) and 3 (``SINGLE``) of ``STATUS`` are
+write-1-to-clear, where releases 1.0 to 1.2 ignore every write of
+``STATUS``. A driver that writes ``STATUS`` with those bits at 1, by
+writing all ones, by writing back a value that it read, or by a save and
+restore of the registers, now clears the pending error reports. Use the
+handler sequences of the interface document (section Error reporting) for
+release 1.3, which never write ``ECC_COUNT`` while the engine runs.
+
+For the SoC, release 1.3 alters the masks M1, V1, M2, V2, M3, V3 and M4
+over the register block, where ten spare cells take the change and 32
+nets differ from release 1.2. Every other mask, from V4 up, is release
+1.2's, held by sign-off's frozen check. The cells and their places, the
+fill, the outline, the pins and the clock tree are release 1.2's, so the
+abstract has the same pins, shapes and obstructions (the file lists the
+supply pins first) and the floorplan and power grid made for release 1.2
+serve it unchanged. Take release 1.3's GDS, netlist, SPEF, timing model and
+spare list, in which each used spare carries its new function. The arcs of
+the timing model differ from release 1.2's by 0.01 ps at most, except the
+clock-to-output of ``scan_out[10]``, which is 0.6 ps longer.
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +92,9 @@ Clocks). It also carries spare cells for metal-only changes, listed in
        timing model was written
      - Reproducing the timing model
    * - ``wasp_sse_spares.csv``
-     - Every spare cell: name, master, cluster, place, orientation and
-       status (release 1.2 on)
+     - Every spare cell: name, master, cluster, place, orientation, status
+       and, for a spare that a change uses, its new function (release 1.2
+       on)
      - Planning a metal-only change (see the physical plan, section Spare
        cells)
 

@@ -458,10 +458,33 @@ registers behind it are then one gate delay later (about 44 ps at SS), so
 a data-path enable through the multiplexer is the first choice.
 
 ``make views`` writes the spare list (``wasp_sse_spares.csv``: name,
-master, cluster, place, orientation and status) after
+master, cluster, place, orientation, status and new function) after
 ``scripts/check_spares.py`` has found every spare fixed, every input on a
 tie of its own cell (or, for a flop's clock, on a free clock net), every
-cluster holding the whole mix, and no output with a load.
+cluster holding the whole mix, and no output with a load. A spare that a
+metal-only change uses must instead be on the change's list, with every
+input on a signal, its output loaded and its tie cell's output left alone
+on its net.
+
+Release 1.3 made the first metal-only change on these spares (the Wasp-SSE
+release 1.3 revision). Its procedure serves the next change:
+
+#. Map the changed logic by hand onto kinds of the mix, in a patch
+   description that names the reused nets with the cell that drives each.
+   Reuse only nets wired on M1 to M4, because a net that gains a pin is
+   routed again in full.
+#. Let ``scripts/assign_spares.py`` take the spares, with buffers of the
+   mix on wires of more than about 20 um, and read its report.
+#. Make the edits and route in a scratch session from the DEF, in which
+   every other net is special with its own shapes, on M2 to M4 alone, and
+   splice the routed nets into the patched DEF (``scripts/splice_nets.py``).
+#. Sign off with ``[frozen]`` keeping the base layers and every layer from
+   V4 up, and run the change's DRC over the windows that its wires cross.
+
+Ten cells in the register block's clusters routed in 5 seconds with no
+violation, 32 nets differ from release 1.2, and the flow's DRC deck found no
+new marker of a rule that release 1.2 keeps in the 11 windows that the
+wires cross.
 
 Clock tree
 ----------

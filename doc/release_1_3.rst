@@ -4,12 +4,15 @@ Release 1.3 revision
 Release 1.3 makes bits 2 (``DOUBLE``) and 3 (``SINGLE``) of ``STATUS``
 write-1-to-clear, so that an interrupt handler can clear one kind of error
 without losing a report of the other. The change is made in the metal
-layers alone, on release 1.2's base layers, with release 1.2's spare cells.
-Ports, pins, outline, cells, fill, the clock tree and every layer from V4 up
-stay those of release 1.2.
+layers alone, on release 1.2's base layers, with ten of release 1.2's spare
+cells. Ports, pins, outline, cells, fill, the clock tree and every layer
+from V4 up stay those of release 1.2, so the SoC's floorplan and the
+block's abstract do not change.
 
-This document is the plan for the change. It was written before the flow
-changed and is kept as carried out.
+The plan below was reviewed before the flow changed. The review's eight
+findings (R3-1 to R3-8) and the changes that they brought are in the design
+review document, section Findings of the release 1.3 plan review; this
+document gives the plan as carried out.
 
 The defect
 ----------
@@ -35,7 +38,8 @@ The new access
   set, as a write of ``ECC_COUNT`` keeps the errors of its own cycle.
 - ``ECC_COUNT``'s write, the reset values and every other register are
   unchanged. Releases 1.0 to 1.2 ignore writes to ``STATUS``, so software
-  that writes ``STATUS`` with bit 2 or 3 set now clears those bits.
+  that writes ``STATUS`` with bit 2 or 3 set, including a write-back of a
+  value that it read, now clears those bits.
 
 The interface document gives the handler sequences for both kinds and the
 rows of section Where requests meet. The specification and the model follow
@@ -63,20 +67,28 @@ and with no error in that cycle the count loads its own value.
 Failing case
 ------------
 
-The reason for an RTL change under the freeze is a bench test in which a
-double error lands inside the handler's window. It fails on release 1.2's
-RTL and passes with the change. The sign-off configuration of release 1.3
-plants release 1.2's ``rtl/csr.sv`` into the patched copy as a fault that
-must fail the bench.
+The reason for an RTL change under the freeze is a bench test in the
+``weights`` run. The handler for single errors reads ``STATUS``, clears
+``IRQ_ENABLE[1]``, a double error arrives, and the handler then clears
+``STATUS.SINGLE``. ``STATUS.DOUBLE``, the double count and ``irq`` must
+survive. On release 1.2's RTL the test fails because ``STATUS`` ignores
+the write (``DOUBLE kept by the handler's clear: 0x008 reads 0x0000000d,
+expected 0x00000005``), and the double error is lost there by the handler
+of release 1.2 (the model's tests show both sequences). With the change it
+passes. The sign-off configuration of release 1.3 plants release 1.2's
+``rtl/csr.sv`` into the patched copy as a fault that must fail the bench.
 
-The tests added by ``tb.patch`` clear each bit alone and both bits, write
-0 and bits 0 and 1, check that counters and the other bit stay, meet a
-clear with an error of either kind on the same edge, run the failing case,
-follow ``irq`` down and up again, and cut a clear off with ``presetn``. The
-same patch closes two gaps of the design review: the edge at which a write
-of ``ECC_COUNT`` takes effect when it meets an error (E-5), and writes of
-``IRQ_ENABLE`` and ``ECC_COUNT`` cut off by ``presetn`` (E-7). The bench
-keeps its twelve runs.
+The tests of ``tb.patch`` clear each bit alone and both bits, write 0,
+bits 0 and 1 and the bits above 3, check that the counters and the other
+bit stay, follow ``irq`` down and up again, and cut writes of ``STATUS``,
+``IRQ_ENABLE`` and ``ECC_COUNT`` with ``presetn`` at each of 64 cycles
+(E-7). A sweep of the landing edge of a write across a planted error finds
+the offset at which a ``STATUS`` clear meets the error, and an
+``ECC_COUNT`` write there must keep the error and lose it one cycle later
+(E-5). The sweep rests on every register write landing the same number of
+cycles after its ``pclk`` edge, which the interface document does not
+state, and a design in which both clears drop the error of their edge
+passes it. The bench keeps its twelve runs.
 
 Mapping onto spares
 -------------------
@@ -84,30 +96,133 @@ Mapping onto spares
 The patched RTL is synthesized with release 1.2's script. The changed logic
 is the next state of the two sticky bits, the enables of the two counters'
 clock gates and the ``STATUS`` write decode. It is mapped by hand onto the
-kinds of cell in the spare mix, reusing nets that the layout already has
-(the write strobe, address decodes and write-data bits), and written as a
-patch description in ``eco/status_clear/``. Sign-off's equiv check proves
-the patched layout against the synthesized patched RTL, and its rtl check
-against the patched RTL.
+kinds of cell in the spare mix in ``eco/status_clear/spare_patch.txt``,
+which reuses eleven nets of the layout, each wired on M1 to M4 alone and
+each taken only if the cell that the file names drives it (R3-1, R3-6):
 
-A committed script assigns each patch cell to a free spare of its kind,
-nearest to the pins that it joins, and reports each choice with its
-distance. A used spare's inputs are cut from its tie, and the tie cell
-stays with its output open. No flop and no clock gate of the spares is
-used, so the scan chains, the spare flops and the clock tree stay as they
-are.
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - Inputs
+   * - ``status_write``
+     - NOR2x1
+     - inverted write strobe, inverted ``STATUS`` address decode
+   * - ``status_write_long``, ``write_data_3_long``, ``write_data_2_long``
+     - BUFx4, BUFx2, BUFx2
+     - the decode and write data bits 3 and 2, across the 30 um between
+       the decode and the clock gates (R3-3)
+   * - ``single_enable``
+     - AO21x1
+     - decode and bit 3, or the gate's old enable
+   * - ``single_clear_unmet``
+     - AND4x1
+     - decode, bit 3, and no single error flag
+   * - ``single_next``
+     - NOR2x1
+     - the sticky bit's old next state (inverted), or a clear that meets no
+       error
+   * - ``double_enable``
+     - AO21x1
+     - decode and bit 2, or the gate's old enable
+   * - ``double_clear_n``
+     - NAND2x1
+     - decode and bit 2
+   * - ``double_next``
+     - OA21x2
+     - no clear or a double error, and the old next state
+
+The enables of ``u_single_gate`` and ``u_double_gate`` and the data pins of
+the two sticky registers move to the new nets. Every input of a used cell
+joins a signal (R3-2). Sign-off's equiv check proves the patched layout
+against the synthesized patched RTL, and its rtl check against the patched
+RTL.
+
+``scripts/assign_spares.py`` takes a free spare of each kind so that the
+spans of the nets that the cells join are least, with wire charged four
+times on a reused net and twice behind an x1 cell, and reports each choice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Cluster
+     - Function
+     - Nearest pin (um)
+     - Farthest pin (um)
+   * - ``spare_csr0_nor1``
+     - csr0
+     - ``status_write``
+     - 1.7
+     - 7.9
+   * - ``spare_csr0_buf1``
+     - csr0
+     - ``status_write_long``
+     - 1.7
+     - 33.4
+   * - ``spare_bridge0_buf0``
+     - bridge0
+     - ``write_data_3_long``
+     - 11.2
+     - 27.5
+   * - ``spare_csr0_buf0``
+     - csr0
+     - ``write_data_2_long``
+     - 1.7
+     - 29.8
+   * - ``spare_grid1_ao21``
+     - grid1
+     - ``single_enable``
+     - 7.6
+     - 29.4
+   * - ``spare_csr1_and4``
+     - csr1
+     - ``single_clear_unmet``
+     - 1.1
+     - 31.8
+   * - ``spare_csr1_nor1``
+     - csr1
+     - ``single_next``
+     - 1.1
+     - 6.0
+   * - ``spare_csr1_ao21``
+     - csr1
+     - ``double_enable``
+     - 1.4
+     - 33.1
+   * - ``spare_csr1_nand0``
+     - csr1
+     - ``double_clear_n``
+     - 1.4
+     - 33.4
+   * - ``spare_csr1_oa21``
+     - csr1
+     - ``double_next``
+     - 1.4
+     - 7.6
+
+Each used spare's inputs leave its tie. The tie cell stays, its output
+alone on its net, with no load and no wire. No flop and no clock gate of
+the spares is used, so the scan chains, the spare flops and the clock tree
+stay as they are.
 
 Routing
 -------
 
-No cell is added, removed, moved or resized, and the fill is unchanged. Only
-the nets that the change touches are routed. In a scratch session read from
-release 1.2's final DEF, every other net is made special with its shapes
-as special wires, so that the router keeps it. The changed nets are routed
-on M2 to M4 with the vias between them, and their wiring is spliced into
-the patched DEF. V4 and every layer above it are untouched, so the clock
-trunks on M5 and M6, the M7 reservation and the power grid keep their
-masks. The record lists the masks that the change alters.
+No cell is added, removed, moved or resized, and the fill is unchanged.
+The change stage (``flow/wasp_sse/status_clear.tcl``) reads release 1.2's
+final DEF, makes the edits, and writes the patched DEF with every other net
+on its wires. In the same scratch session every other net is then made
+special, its wiring copied shape by shape, because the router loads the
+wires of the design but may move them to make way. The 22 nets with two
+pins or more that the change touches (ten new, twelve that gain or lose a
+pin) are routed on M2 to M4, with no violation, and
+``scripts/splice_nets.py`` puts their wiring into the patched DEF. The ten
+tie nets keep one pin and lose their wires, so 32 nets differ from release
+1.2. V4 and every layer above it are untouched, so the clock trunks on M5
+and M6, the M7 reservation and the power grid keep their masks. The masks
+that the change alters are M1 (via landings), V1, M2, V2, M3, V3 and M4.
 
 Sign-off
 --------
@@ -119,28 +234,31 @@ with:
   ``ports``, ``pins``, ``pin_order``, ``outline``, ``clock_tree``, and
   layers = V4 and every layer above it;
 - goals: ``cells_added``, ``cells_removed``, ``cells_moved`` and
-  ``cells_resized`` each 0, ``nets_rerouted`` at most 50 and each one a net
-  of the change, setup slack in ``func`` at SS at least 16 ps, hold slack at
-  least 3 ps, clock latency at most 400 ps and skew at most 45 ps;
-- faults that each must fail: release 1.2's ``csr.sv``, a clear that also
-  clears the other bit, a clear that wins over an error on the same edge,
-  and a clear that also clears the count.
+  ``cells_resized`` each 0, ``nets_rerouted`` at most 50, setup slack in
+  ``func`` at SS at least 16 ps, hold slack at least 3 ps, clock latency at
+  most 400 ps and skew at most 45 ps;
+- faults that each must fail the bench: release 1.2's ``csr.sv``, a clear
+  that also clears the other bit, a clear that wins over an error on the
+  same edge, a clear that also clears the count, an ``ECC_COUNT`` write
+  that drops the error of its edge, a read of ``STATUS`` that clears, a
+  write of any register that clears, and bits 2 and 3 swapped.
 
-The paths through the new logic (the write decode into the clock gates'
-enables and the sticky bits) are reported at SS and FF, one corner a
-session. The spares are LVT and nothing can be resized, so a failing path
-is mended by choosing other spares or other existing nets. Sign-off's DRC
-deck samples windows of the die, and the record says which of the changed
-wires lie in them.
+``make eco-record`` compares the layout with release 1.2 and fails on a net
+that changed but is not on the change's list. ``make eco-paths`` reports
+the paths through the used spares at SS and FF, one corner a session.
+Sign-off's DRC deck samples windows of the die, so ``make eco-drc`` runs
+the flow's deck over every window that the changed wires cross, in both
+releases, and ``make eco-drc-sample`` says which changed wires lie in
+sign-off's sample.
 
 Views and checks
 ----------------
 
-``make views`` builds release 1.3's GDS, LEF, Liberty, netlist, SPEF, SDCs
-and spare list. The spare list marks each used spare with its new function,
-and the spare check holds unused spares to their rules and used ones to the
-list; it must fail on a copy that uses a spare which the list does not
-mark. The whole bench, coverage, mutants, the gate-level bench, the scan
-shift through all 16 chains, the four-state reset check and every project
-check run on the ECO layout. ``make signoff`` builds and signs off release
-1.2 and then release 1.3.
+``make views`` on the change's build folder gives release 1.3's GDS, LEF,
+Liberty, netlist, SPEF, SDCs and spare list, in which each used spare
+carries its new function. The spare check holds unused spares to their
+rules and used ones to the list of the change, and fails on
+``tests/cases/bad_spares_used``. The whole bench, coverage, mutants, the
+gate-level bench, the scan shift through all 16 chains, the four-state reset
+check and every project check run on the changed layout. ``make signoff``
+builds and signs off release 1.2 and then release 1.3.
