@@ -53,6 +53,7 @@ eco-synth: $(ECO_SYNTH)/wasp_sse.v
 # Spare assignment on release 1.2's final layout
 $(ECO_PATCH_OUT)/assignment.csv: eco/status_clear/spare_patch.txt $(FINAL_OUT)/wasp_sse.odb $(VIEWS_OUT)/wasp_sse_spares.csv scripts/assign_spares.py scripts/check_spares.py
 	@echo "assigning the patch cells to spare cells"
+	@mkdir -p $(ECO_PATCH_OUT)
 	$(PYTHON) scripts/assign_spares.py eco/status_clear/spare_patch.txt $(FINAL_OUT)/wasp_sse.def --spares $(VIEWS_OUT)/wasp_sse_spares.csv --output $(ECO_PATCH_OUT) > $(ECO_PATCH_OUT).log 2>&1 || { cat $(ECO_PATCH_OUT).log; exit 1; }
 	@cat $(ECO_PATCH_OUT).log
 
