@@ -31,3 +31,18 @@ wasp_sse_corrected_irq,setup_slack_ns,0.016151
 wasp_sse_corrected_irq,synth_cells,44612
 wasp_sse_corrected_irq,timed_endpoints,39991
 wasp_sse_corrected_irq,wire_length_um,647306
+wasp_sse_status_clear,bench_cycles_per_frame,1784
+wasp_sse_status_clear,cell_area_um2,9877.56
+wasp_sse_status_clear,core_area_um2,48842.6
+wasp_sse_status_clear,die_area_um2,49815.5
+wasp_sse_status_clear,die_aspect,1.39457
+wasp_sse_status_clear,excepted_endpoints,18976
+wasp_sse_status_clear,exceptions,24
+wasp_sse_status_clear,hold_slack_ns,0.00494
+wasp_sse_status_clear,max_delays_ns,11
+wasp_sse_status_clear,period_ns,1
+wasp_sse_status_clear,power_mw,80.041
+wasp_sse_status_clear,setup_slack_ns,0.023504
+wasp_sse_status_clear,synth_cells,44694
+wasp_sse_status_clear,timed_endpoints,39992
+wasp_sse_status_clear,wire_length_um,593130
