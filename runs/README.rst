@@ -144,3 +144,13 @@ that rest on the SRAMs' typical-only views are estimates.
      - 0 (router), 0 (deck)
      - 9,878
      - `014 <014_release_1_2.rst>`_
+   * - 015
+     - Release 1.3 by a metal-only change on release 1.2, whole sign-off of
+       both, recorded
+     - +23.5
+     - 0
+     - +4.9
+     - 0
+     - 0 (router), 0 (deck)
+     - 9,878
+     - `015 <015_release_1_3_record.rst>`_
