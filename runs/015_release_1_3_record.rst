@@ -152,7 +152,35 @@ DRC
 
 Sign-off's DRC deck ran on 103 of the die's 513 windows and passed.
 ``make eco-drc-sample`` finds 109 of the 254 changed wire pieces in those
-windows. ``make eco-drc`` ran the flow's deck over the 11 windows that the
+windows:
+
+.. code-block:: text
+
+   net net27097: 19 pieces, 26.9 um, 8 pieces (21.1 um) in the sample
+   net status_clear_double_clear_n: 5 pieces, 1.7 um, 5 pieces (1.7 um) in the sample
+   net status_clear_double_enable: 7 pieces, 5.3 um, 7 pieces (5.3 um) in the sample
+   net status_clear_double_next: 4 pieces, 3.6 um, 4 pieces (3.6 um) in the sample
+   net status_clear_single_clear_unmet: 4 pieces, 1.5 um, 4 pieces (1.5 um) in the sample
+   net status_clear_single_enable: 8 pieces, 8.9 um, 1 pieces (3.3 um) in the sample
+   net status_clear_single_next: 6 pieces, 6.2 um, 6 pieces (6.2 um) in the sample
+   net status_clear_status_write: 3 pieces, 2.0 um, 0 pieces (0.0 um) in the sample
+   net status_clear_status_write_long: 29 pieces, 42.4 um, 11 pieces (23.5 um) in the sample
+   net status_clear_write_data_2_long: 16 pieces, 32.7 um, 12 pieces (31.3 um) in the sample
+   net status_clear_write_data_3_long: 14 pieces, 33.8 um, 8 pieces (30.2 um) in the sample
+   net u_apb_bridge/_0069_: 25 pieces, 11.6 um, 0 pieces (0.0 um) in the sample
+   net u_csr/_0018_: 10 pieces, 5.3 um, 0 pieces (0.0 um) in the sample
+   net u_csr/_0025_: 18 pieces, 12.3 um, 9 pieces (8.6 um) in the sample
+   net u_csr/_0028_: 12 pieces, 9.0 um, 12 pieces (9.0 um) in the sample
+   net u_csr/_0100_: 25 pieces, 14.0 um, 0 pieces (0.0 um) in the sample
+   net u_csr/_0103_: 19 pieces, 20.8 um, 0 pieces (0.0 um) in the sample
+   net u_csr/_0276_: 10 pieces, 6.4 um, 6 pieces (4.2 um) in the sample
+   net u_csr/_0277_: 4 pieces, 1.9 um, 4 pieces (1.9 um) in the sample
+   net u_csr/_0656_: 5 pieces, 3.4 um, 5 pieces (3.4 um) in the sample
+   net u_csr/u_double_gate/_01_: 6 pieces, 4.8 um, 6 pieces (4.8 um) in the sample
+   net u_csr/u_single_gate/_02_: 5 pieces, 7.6 um, 1 pieces (0.7 um) in the sample
+
+The pieces are counted from the DEF's path points, so a wire with bends
+counts a piece a segment. ``make eco-drc`` ran the flow's deck over the 11 windows that the
 changed wires cross, in release 1.2 and in release 1.3: away from the
 windows' edges the change adds six markers of M4.S.5 (parallel run length
 on adjacent tracks), a rule that release 1.2 breaks 304 times in the same
