@@ -154,3 +154,12 @@ that rest on the SRAMs' typical-only views are estimates.
      - 0 (router), 0 (deck)
      - 9,878
      - `015 <015_release_1_3_record.rst>`_
+   * - 016
+     - Release 1.3 and release 1.2, whole sign-off with the release bars
+     - +23.5
+     - 0
+     - +4.9
+     - 0
+     - 0 (router), 0 (deck)
+     - 9,878
+     - `016 <016_release_1_3.rst>`_

@@ -12,6 +12,8 @@ buffer and inter-chunk state. The block is one flat ASAP7 hard macro,
 ![Routed layout of wasp_sse](doc/layout.png)
 
 The picture is the routed layout of release 1.2, from its recorded run 013.
+Release 1.3 changes only the wires of [doc/status_clear.png](doc/status_clear.png)
+over the register block (run 015).
 
 ## Releases
 
@@ -20,6 +22,41 @@ The picture is the routed layout of release 1.2, from its recorded run 013.
 | 1.0 | 3dd1950 | First release | SIGNOFF PASS, 29 checks (run 010) |
 | 1.1 | 512cf61 | `IRQ_ENABLE[1]` raises `irq` on corrected single errors, made as an ECO on the release 1.0 layout | SIGNOFF PASS for both configurations with the release bars (run 012) |
 | 1.2 | 987708a | New base layout on release 1.1's footprint: the 1.1 change in the sources, 2,164 spare cells, a shorter clock tree | SIGNOFF PASS with the release bars (run 014) |
+| 1.3 | af0e1ec | `STATUS` bits 2 and 3 write-1-to-clear, made in the metal layers alone on ten of release 1.2's spare cells | SIGNOFF PASS for releases 1.2 and 1.3 with the release bars (run 016) |
+
+### Release 1.3
+
+Release 1.3 makes bits 2 (`DOUBLE`) and 3 (`SINGLE`) of `STATUS`
+write-1-to-clear, so that a handler for one kind of error no longer clears
+the other ([doc/interface.rst](doc/interface.rst), section Error
+reporting). In releases 1.0 to 1.2 the only clear is a write of
+`ECC_COUNT`, which clears both sticky bits and both counts, so a double
+error that arrives while a single-error handler runs can be lost. The
+change is made as [doc/release_1_3.rst](doc/release_1_3.rst) describes: the
+RTL, model and testbench changes are patches in
+[eco/status_clear](eco/status_clear) applied to a copy of the sources, and
+`rtl/`, `tb/` and `model/` stay release 1.2's. The changed logic is mapped
+onto ten spare cells of release 1.2, and only the 22 nets that it touches
+are routed, on M2 to M4, with every other wire held as it was. Sign-off's
+configuration [signoff/wasp_sse_status_clear.toml](signoff/wasp_sse_status_clear.toml)
+freezes the base layers, the clock tree, the footprint and every layer from
+V4 up against release 1.2's final DEF: 0 cells added, removed, moved or
+resized, and 32 nets differ, the tie nets of the used spares among them.
+Eight planted faults, release 1.2's register block among them, each fail
+the bench.
+
+Release 1.3 is commit af0e1ec. From a clean checkout of it, with `build/`
+empty, `make signoff SIGNOFF_FLAGS=--release` rebuilt release 1.2, made the
+change on it, and gave SIGNOFF PASS with the release bars for both
+configurations (30 checks for release 1.2 and 31 for release 1.3, with
+its frozen layers, goals, eight planted faults and record), and every
+project check passed (run 016, 68 minutes). The final DEFs and figures
+equal those of run 015. Later commits change documents only.
+
+`signoff` counts a cell none of whose pins is on a net as removed. The tie
+cell of each used spare therefore keeps its output on its own net, with no
+load and no wire, which is electrically the open output that the change
+asks for.
 
 ### Release 1.2
 
@@ -45,9 +82,9 @@ Release 1.2 is commit 987708a. From a clean checkout of it, with
 and gave SIGNOFF PASS with the release bars (30 checks, the frozen
 footprint, the goals and the record among them), the figures and the final
 DEF equal to those of run 013, and every project check passed (run 014, 31
-minutes). Continuous integration passed on the commit. Later commits change
-documents, and the ECO procedures in `flow/eco/`, which no make target of
-the release runs, so that the ECO sweep keeps the spare cells.
+minutes). Continuous integration passed on the commit. On the main line
+the flow still builds release 1.2's layout, on which `make signoff` then
+makes and signs off release 1.3.
 
 ### Release 1.0
 
@@ -86,36 +123,38 @@ Releases 1.0 and 1.1 are built from their own commits: `git checkout 3dd1950`
 or `git checkout 512cf61`, then `make signoff` with `build/` empty. On the
 main line the release 1.1 change is part of `rtl/`, `tb/` and `model/`, and
 the ECO's patches, make fragment and configuration are gone; the ECO
-stage's procedures stay in [flow/eco](flow/eco) for the next ECO.
+stage's procedures stay in [flow/eco](flow/eco). Release 1.2 is built on
+the main line by `make views final`, as the base of release 1.3, and
+signed off by `make signoff` beside it.
 
 ## Targets and results
 
 Release 1.0's figures come from run 010, release 1.1's from run 011 (which
-run 012 repeated exactly), and release 1.2's from run 013 (which run 014
-repeated).
+run 012 repeated exactly), release 1.2's from run 013 (which run 014
+repeated), and release 1.3's from run 015 (which run 016 repeated).
 
-| Target | Specification | Release 1.0 (run 010) | Release 1.1 (run 011) | Release 1.2 (run 013) |
-|---|---|---|---|---|
-| Core clock | 1.0 GHz at SS (0.63 V, 100 C), 4% aging as a factor on 5% OCV, 30 ps setup uncertainty | setup slack +17.6 ps | +16.2 ps | +23.5 ps (goal: at least +16 ps) |
-| Hold | met at SS and FF in every mode, 8 ps uncertainty | +3.4 ps at SS, +4.4 ps at FF | +3.4 ps at SS, +4.4 ps at FF | +13.5 ps at SS, +5.0 ps at FF (goal: at least +3 ps) |
-| APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | the same | the same |
-| Scan shift | 100 MHz on 16 chains | setup slack +648 ps; 16 chains shift through in simulation | the same, chain 10 one flop longer | +652 ps; 16 chains shift through |
-| Transition | 80 ps data, 50 ps clock at SS | no violation; clock slew 21.6 ps at TT | the same | no violation; 21.9 ps |
-| Clock latency | register latency at SS at most 400 ps (release 1.2) | 458.0 ps | the same | 398.6 ps |
-| Clock skew | port registers within 50 ps of the mean; all registers at most 45 ps at SS (release 1.2) | 23 ps; 65.7 ps over all registers at SS | the same | 11.8 ps; 43.3 ps |
-| Vt mix | SLVT at most 28% of cells | 9.8% of cells | 9.8% | 11.0% |
-| Throughput | at most 2,048 cycles a frame | 1,784 | 1,784 | 1,784 |
-| Cells | about 48,000 | 44,533 at synthesis, 64,281 placed and repaired | 64,291 placed | 44,612 at synthesis, 72,714 placed, 2,164 of them spares |
-| Spare cells | 1% to 2% of the cell area, in clusters (release 1.2) | none | none | 44 clusters, 167.9 um2, 1.7% |
-| ECO | no start cell moved, at most 100 added and 20 removed | | 0 moved, 12 added, 2 removed, 0 resized, 36 nets routed again | (new base layout) |
-| Outline | 49,300 to 50,300 um2, width 1.35 to 1.45 x height | 263.574 x 189.000 um, 49,815 um2, 1.395 | the same (frozen) | the same (frozen) |
-| Pins | stream west, APB south, test north | as planned (floorplan and abstract checks) | the same (frozen) | release 1.1's (frozen) |
-| Layers | signals M1 to M7, a third of M7 reserved, power on M8 and M9 | no signal above M7, 33.5% of M7 tracks in bands | the same | the same |
-| Clock trunk | M5 and M6 only | all trunk wire on M5 and M6 | the same | the same |
-| Static IR drop | at most 3% per rail, fed at one point per M9 strap every 50 um | 1.28% on VDD, 1.26% on VSS | the same | the same |
-| Power | (workload) | 80.7 mW, 66.2 mW of it in the SRAM models | 80.7 mW | 80.0 mW |
-| DRC, LVS | clean (ASAP7: no class beyond a stock block's) | clean | clean | clean |
-| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 99.4%; 30 of 30 and 19 of 20 | the same, with the new tests | the same |
+| Target | Specification | Release 1.0 (run 010) | Release 1.1 (run 011) | Release 1.2 (run 013) | Release 1.3 (run 015) |
+|---|---|---|---|---|---|
+| Core clock | 1.0 GHz at SS (0.63 V, 100 C), 4% aging as a factor on 5% OCV, 30 ps setup uncertainty | setup slack +17.6 ps | +16.2 ps | +23.5 ps (goal: at least +16 ps) | +23.5 ps |
+| Hold | met at SS and FF in every mode, 8 ps uncertainty | +3.4 ps at SS, +4.4 ps at FF | +3.4 ps at SS, +4.4 ps at FF | +13.5 ps at SS, +5.0 ps at FF (goal: at least +3 ps) | +13.5 ps at SS, +4.9 ps at FF |
+| APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | the same | the same | the same |
+| Scan shift | 100 MHz on 16 chains | setup slack +648 ps; 16 chains shift through in simulation | the same, chain 10 one flop longer | +652 ps; 16 chains shift through | +651 ps; 16 chains shift through the changed netlist |
+| Transition | 80 ps data, 50 ps clock at SS | no violation; clock slew 21.6 ps at TT | the same | no violation; 21.9 ps | no violation |
+| Clock latency | register latency at SS at most 400 ps (release 1.2) | 458.0 ps | the same | 398.6 ps | 398.6 ps (clock tree frozen) |
+| Clock skew | port registers within 50 ps of the mean; all registers at most 45 ps at SS (release 1.2) | 23 ps; 65.7 ps over all registers at SS | the same | 11.8 ps; 43.3 ps | 11.8 ps; 43.3 ps |
+| Vt mix | SLVT at most 28% of cells | 9.8% of cells | 9.8% | 11.0% | 11.0% |
+| Throughput | at most 2,048 cycles a frame | 1,784 | 1,784 | 1,784 | 1,784 |
+| Cells | about 48,000 | 44,533 at synthesis, 64,281 placed and repaired | 64,291 placed | 44,612 at synthesis, 72,714 placed, 2,164 of them spares | the same cells (frozen), 10 spares in use |
+| Spare cells | 1% to 2% of the cell area, in clusters (release 1.2) | none | none | 44 clusters, 167.9 um2, 1.7% | 2,154 free, 10 used |
+| ECO | no start cell moved, at most 100 added and 20 removed (1.1); no cell added, removed, moved or resized, at most 50 nets (1.3) | | 0 moved, 12 added, 2 removed, 0 resized, 36 nets routed again | (new base layout) | 0 moved, 0 added, 0 removed, 0 resized, 32 nets changed (goal: at most 50) |
+| Outline | 49,300 to 50,300 um2, width 1.35 to 1.45 x height | 263.574 x 189.000 um, 49,815 um2, 1.395 | the same (frozen) | the same (frozen) | the same (frozen) |
+| Pins | stream west, APB south, test north | as planned (floorplan and abstract checks) | the same (frozen) | release 1.1's (frozen) | the same (frozen) |
+| Layers | signals M1 to M7, a third of M7 reserved, power on M8 and M9 | no signal above M7, 33.5% of M7 tracks in bands | the same | the same | M1 to M4 and V1 to V3 changed, V4 to Pad frozen |
+| Clock trunk | M5 and M6 only | all trunk wire on M5 and M6 | the same | the same | the same |
+| Static IR drop | at most 3% per rail, fed at one point per M9 strap every 50 um | 1.28% on VDD, 1.26% on VSS | the same | the same | the same |
+| Power | (workload) | 80.7 mW, 66.2 mW of it in the SRAM models | 80.7 mW | 80.0 mW | 80.0 mW |
+| DRC, LVS | clean (ASAP7: no class beyond a stock block's) | clean | clean | clean | clean; no new marker of a kept rule in the 11 windows of the change |
+| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 99.4%; 30 of 30 and 19 of 20 | the same, with the new tests | the same | 100% and 99.4%; 30 of 30 and 19 of 20, with the new tests |
 
 Timing and power figures rest on the SRAMs' typical-only views and are
 estimates. The DRC deck ran on 103 of the die's 513 windows of 10 um, the
@@ -129,26 +168,43 @@ Known weaknesses, none of which fails a check:
   same frame as the design, so no test at the ports can see it
   (see [tb/README.rst](tb/README.rst), section Mutants).
 - Release 1.2's register clock latency meets its goal of 400 ps by
-  1.4 ps only (run 013); a change of the tree or the placement can take it
-  over again.
-- No metal-only change has been made on release 1.2's spares, so the
-  procedure in the physical plan (section Spare cells) and the routing room
-  at each cluster are not proved (doc/design_review.rst, R2-2 to R2-7).
+  1.4 ps only (runs 013 and 015); a change of the tree or the placement can
+  take it over again.
+- Release 1.3 used ten logic spares in four clusters near the register
+  block (csr0, csr1, bridge0, grid1), which proves the procedure of the
+  physical plan (section Spare cells) for logic cells there. No spare flop
+  or spare clock gate has been used, and the routing room at the other 40
+  clusters is not shown (doc/design_review.rst, R2-2 to R2-7).
+- Release 1.3's change adds six markers of M4.S.5 (parallel run length on
+  adjacent tracks) in the windows that its wires cross, a rule that release
+  1.2 breaks 304 times in the same windows and that sign-off does not judge
+  (run 015). Sign-off's own DRC sample holds 109 of the 254 changed wire
+  pieces.
+- The patch description of release 1.3 names nets that synthesis made,
+  such as `u_csr/_0018_`. It checks the cell that drives each and stops on
+  a mismatch, so a change of release 1.2's sources or flow that renames
+  them stops the change instead of misconnecting it.
 - Setup slack in `func` at SS is 23.5 ps, less than the 51.6 ps of run 006,
   because repair after the clock tree changes failing paths only.
 - There is no timing model at FF: the integration notes say how to time hold
   flat from the netlist and SPEF.
-- From release 1.1 on the bench cannot see at which edge a write of `ECC_COUNT`
-  lands when it meets an error, so a design that dropped that cycle's error
-  would pass the test of that meeting (see doc/design_review.rst, E-5). A
-  write of `IRQ_ENABLE` or `ECC_COUNT` cut off by `presetn` is not tested
-  (E-7).
+- The benches of releases 1.1 and 1.2 cannot see at which edge a write of
+  `ECC_COUNT` lands when it meets an error, and do not cut writes of
+  `IRQ_ENABLE` or `ECC_COUNT` with `presetn` (doc/design_review.rst, E-5
+  and E-7). Release 1.3's bench does both. Its check of the landing edge
+  sweeps a write across a planted error and rests on every register write
+  landing the same number of cycles after its `pclk` edge, which the
+  interface document does not state, and a design in which both the
+  `STATUS` and the `ECC_COUNT` clear dropped the error of their own edge
+  would still pass it.
 - Release 1.1's setup slack in `func` at SS was 1.4 ps below release 1.0's
   on the same path, which does not pass through the new logic; the cause was
   not examined.
 - A word with a stored single error sets `STATUS.SINGLE` again within a
   chunk of each clear, so the interrupt on single errors relies on the
-  handler sequence that the interface document gives (E-6).
+  handler sequence that the interface document gives (E-6). Software of
+  releases 1.0 to 1.2 must write `ECC_COUNT` only while the engine is
+  stopped, or it can lose a double error; release 1.3 removes the need.
 - The timing model's clock-to-output arcs are timed again with the derates
   after the model is written, because the writer leaves the derates off
   them. The model check compares those arcs with the same timer, so for the
@@ -169,6 +225,7 @@ flat, so no flat-timing script across levels is needed.
 | [doc/design_review.rst](doc/design_review.rst) | Review findings, their fixes and the runs that cover them |
 | [doc/release_1_1.rst](doc/release_1_1.rst) | The release 1.1 change and how the ECO is made and signed off |
 | [doc/release_1_2.rst](doc/release_1_2.rst) | The release 1.2 revision: sources, spare cells, clock tree, footprint |
+| [doc/release_1_3.rst](doc/release_1_3.rst) | The release 1.3 revision: the `STATUS` clear, its mapping onto spare cells, the routing and sign-off of the metal-only change |
 | [tb/README.rst](tb/README.rst) | The testbench runs |
 | [runs/](runs/README.rst) | The run table and the record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | The tools that run each step, with their versions |
@@ -183,10 +240,10 @@ outside the checkout if you like, since every result goes there.
 
 | Command | What it does |
 |---|---|
-| `make test` | The continuous-integration checks: model tests, the testbench with mutants under sign-off, the flow through placement with its checks and equivalence, sign-off's early check, and the scan shift and four-state reset simulations |
+| `make test` | The continuous-integration checks: model tests, the testbench with mutants under sign-off, the flow through placement with its checks and equivalence, sign-off's early check, and the scan shift and four-state reset simulations, then the model tests, testbench, coverage, mutants and reset check of release 1.3's patched copy |
 | `make place` | Synthesis, floorplan and placement |
 | `make flow-final` | The layout to GDS, with the hand-off views |
-| `make signoff` | Every result from a clean checkout, then the whole sign-off with `--record` and the project's own checks |
+| `make signoff` | Every result of releases 1.2 and 1.3 from a clean checkout, then the whole sign-off of both with `--record` and the project's own checks |
 | `make signoff SIGNOFF_FLAGS=--release` | The same with the release bars, which compare the figures with `runs/signoff.csv` |
 | `make views` | The hand-off views (abstract, timing model at SS, netlist, SPEF, an SDC for each mode, the spare list) from the final database |
 | `make spare-check spare-picture` | Holds the spare cells of the final layout to their rules (`spare-check-bad` shows it fails on `tests/cases/bad_spares`), and draws them over the placement into `doc/spares.png` |
@@ -194,6 +251,8 @@ outside the checkout if you like, since every result goes there.
 | `make clock-skew mode-timing cell-growth` | Skew and insertion delay at SS and FF, setup and hold of each mode at each corner, and the cells added by cause, on the final layout |
 | `make feed-check` | Holds the feed points of the sign-off configuration to the M9 straps of the final layout |
 | `make vt-check` | Fails when SLVT cells pass 28% of the standard cells of the final netlist; `make vt-check-bad` shows it fails on `tests/cases/bad_vt` |
+| `make eco-final eco-views` | Release 1.3: the patched copy of the sources, the spare assignment, the change and routing of its nets on release 1.2's layout, its GDS, parasitics and views |
+| `make eco-checks` | The project's checks on release 1.3's layout, with the change's record against release 1.2 (`eco-record`), its paths (`eco-paths`), its DRC over the windows of its wires (`eco-drc`, failing on a planted piece in `eco-drc-bad`) and the changed wires in sign-off's DRC sample (`eco-drc-sample`, after sign-off) |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `python3 scripts/check_clock_layers.py DEF` | Checks that all clock trunk wire of a delivered layout, vias aside, lies on M5 and M6, and exits 1 on any other piece; `make clock-check` runs it on the final DEF |
 
