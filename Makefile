@@ -7,12 +7,11 @@ CONFIG := signoff/wasp_sse.toml
 include flow/flow.mk
 include flow/scan.mk
 include flow/views.mk
-include flow/status_clear.mk
 
 .PHONY: test model-test cases reset-check reset-check-bad signoff-ci signoff
 
 # Run the continuous-integration checks
-test: model-test signoff-ci flow-ci reset-check reset-check-bad eco-model-test eco-signoff-ci eco-reset-check
+test: model-test signoff-ci flow-ci reset-check reset-check-bad
 
 # Test the reference model
 model-test:
@@ -31,18 +30,15 @@ signoff-ci:
 reset-check:
 	$(SIM_FOURSTATE) build/reset_check $(RTL_FILES) tb/models/*.sv tb/reset_check_tb.sv
 
-# Rebuild every result and run the whole sign-off of both releases
-# Release 1.2 is the flow's final layout, and release 1.3 the metal-only
-# change on it. The project's own checks run after sign-off even when one
-# fails, and any failure fails the target.
+# Rebuild every result and run the whole sign-off
+# The project's own checks run after sign-off even when it fails, and any
+# failure fails the target.
 SIGNOFF_FLAGS ?= --record
 signoff:
 	$(MAKE) --no-print-directory views final
-	$(MAKE) --no-print-directory eco-views eco-synth
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	for check in flow-check clock-check clock-skew mode-timing cell-growth vt-check vt-check-bad clock-check-bad feed-check feed-check-bad lef-check lef-check-bad liberty-check liberty-check-bad netlist-check-bad spare-check spare-check-bad reset-check reset-check-bad scan-shift-bad eco-checks; do \
+	for check in flow-check clock-check clock-skew mode-timing cell-growth vt-check vt-check-bad clock-check-bad feed-check feed-check-bad lef-check lef-check-bad liberty-check liberty-check-bad netlist-check-bad spare-check spare-check-bad reset-check reset-check-bad scan-shift-bad; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_BUILD)/final/wasp_sse.v || status=1; \

@@ -258,6 +258,8 @@ class ErrorReporting:
     COUNT_MAX = 0xFFFF
     ENABLE_DOUBLE = 0x1
     ENABLE_SINGLE = 0x2
+    STATUS_DOUBLE = 0x4
+    STATUS_SINGLE = 0x8
 
     def __init__(self):
         self.reset()
@@ -269,18 +271,25 @@ class ErrorReporting:
         self.double = False
         self.irq_enable = 0
 
-    def cycle(self, single_errors=0, double_errors=0, clear=False, irq_enable=None):
+    def cycle(self, single_errors=0, double_errors=0, clear=False, irq_enable=None, status_write=None):
         """Take one cycle's read errors and register writes.
 
         A clear (a write of ECC_COUNT) in the cycle of an error keeps that
-        error. A write of IRQ_ENABLE takes effect together with the errors
-        of its cycle.
+        error. A write of STATUS (release 1.3) clears each sticky bit written
+        with 1, leaves the counters and keeps an error of its own cycle in
+        the same way. A write of IRQ_ENABLE takes effect together with the
+        errors of its cycle.
         """
         if clear:
             self.single_count = 0
             self.double_count = 0
             self.single = False
             self.double = False
+        if status_write is not None:
+            if status_write & self.STATUS_DOUBLE:
+                self.double = False
+            if status_write & self.STATUS_SINGLE:
+                self.single = False
         self.single_count = min(self.single_count + single_errors, self.COUNT_MAX)
         self.double_count = min(self.double_count + double_errors, self.COUNT_MAX)
         self.single = self.single or single_errors > 0
