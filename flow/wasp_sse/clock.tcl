@@ -3,6 +3,7 @@
 set timing_corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 source $flow_root/lib/timing.tcl
+source $flow_root/lib/analysis.tcl
 source $flow_root/lib/route.tcl
 source $flow_root/wasp_sse/scan.tcl
 source $flow_root/../scripts/clock_report.tcl
@@ -407,16 +408,24 @@ report_hold_summary $build_dir/cts/before_repair
 set hold_margin 2
 set violators [limit_violators $test_ports]
 set cells_before [instance_names]
+start_records $build_dir/cts
+note_endpoints $build_dir/cts/endpoints.tsv "clock tree"
+set masters_before [instance_masters]
 repair_design_with_test_ports $test_ports
 note_growth $build_dir/cts "electrical repair"
 note_repair_causes $build_dir/cts $violators $cells_before
+note_cells $build_dir/cts/cells.tsv "electrical repair" $masters_before $violators
+set masters_before [instance_masters]
 repair_timing -setup {*}$setup_tool_args
 note_growth $build_dir/cts "setup repair"
+note_cells $build_dir/cts/cells.tsv "setup repair" $masters_before
+set masters_before [instance_masters]
 set cells_after_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_tool_args
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_after_setup}]
 puts "hold repair added $hold_buffers cells"
 note_growth $build_dir/cts "hold repair"
+note_cells $build_dir/cts/cells.tsv "hold repair" $masters_before
 detailed_placement
 check_placement -verbose
 global_connect

@@ -3,6 +3,7 @@
 set timing_corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 source $flow_root/lib/timing.tcl
+source $flow_root/lib/analysis.tcl
 source $flow_root/lib/route.tcl
 source $flow_root/lib/clock.tcl
 source $flow_root/../scripts/clock_report.tcl
@@ -23,6 +24,8 @@ read_spef $build_dir/$from_stage/$design.spef
 file mkdir $build_dir/$eco_stage
 report_timing_summary $build_dir/$eco_stage/before
 report_hold_summary $build_dir/$eco_stage/before
+start_records $build_dir/$eco_stage
+note_endpoints $build_dir/$eco_stage/endpoints.tsv "routed"
 
 # Repair round
 # Setup, hold, slew and load are repaired on the extracted wires, the
@@ -84,12 +87,18 @@ if {$setup_worst < $setup_margin || $hold_worst < 0 || $slew_failures > 0 || [ll
     }
     puts "upsized the drivers of [upsize_clock_drivers $clock_slew_aim 0] clock nets"
     note_growth $build_dir/$eco_stage "tap trim"
+    set masters_before [instance_masters]
     repair_design_with_test_ports $test_ports $slew_margin
     note_growth $build_dir/$eco_stage "electrical repair"
+    note_cells $build_dir/$eco_stage/cells.tsv "electrical repair" $masters_before
+    set masters_before [instance_masters]
     repair_timing -setup -setup_margin $setup_margin {*}$setup_tool_args
     note_growth $build_dir/$eco_stage "setup repair"
+    note_cells $build_dir/$eco_stage/cells.tsv "setup repair" $masters_before
+    set masters_before [instance_masters]
     repair_timing -hold -hold_margin $hold_margin {*}$hold_tool_args
     note_growth $build_dir/$eco_stage "hold repair"
+    note_cells $build_dir/$eco_stage/cells.tsv "hold repair" $masters_before
     detailed_placement
     fix_trunk clock_
     check_placement -verbose

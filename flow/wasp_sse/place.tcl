@@ -3,6 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_root/wasp_sse/scan.tcl
 source $flow_root/lib/timing.tcl
+source $flow_root/lib/analysis.tcl
 source $flow_root/lib/floorplan.tcl
 source $flow_root/lib/clock.tcl
 source $flow_root/wasp_sse/spares.tcl
@@ -51,15 +52,23 @@ note_growth $build_dir/place "port buffers"
 estimate_parasitics -placement
 set violators [limit_violators $test_ports]
 set cells_before [instance_names]
+start_records $build_dir/place
+note_nets $build_dir/place/nets.tsv
+note_endpoints $build_dir/place/endpoints.tsv "first placement"
+set masters_before [instance_masters]
 repair_design
 note_growth $build_dir/place "electrical repair"
 note_repair_causes $build_dir/place $violators $cells_before
+note_cells $build_dir/place/cells.tsv "electrical repair" $masters_before $violators
 detailed_placement
 puts "fixed [fix_spares] spare cells"
 estimate_parasitics -placement
 report_timing_summary $build_dir/place/before_repair
+note_endpoints $build_dir/place/endpoints.tsv "electrical repair"
+set masters_before [instance_masters]
 repair_timing -setup
 note_growth $build_dir/place "setup repair"
+note_cells $build_dir/place/cells.tsv "setup repair" $masters_before
 detailed_placement
 check_placement -verbose
 
