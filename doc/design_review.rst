@@ -433,7 +433,7 @@ kind is independent, a write of ``STATUS`` cannot meet a write of
        next states. The assignment script stops if any net of the change
        has wiring on V4 or above.
      - ``scripts/assign_spares.py``, sign-off's frozen check (every layer
-       from V4 up, 0 changes) and ``make eco-record``.
+       from V4 up, 0 changes) and ``make eco-record``, at commit af0e1ec.
    * - R3-2
      - Cutting every input of a used spare from its tie can leave inputs
        open, which equivalence and a two-state simulation read as 0, and no
@@ -455,7 +455,7 @@ kind is independent, a write of ``STATUS`` cannot meet a write of
        reused net and twice behind an x1 cell, so the buffers take the long
        wires and the logic stands by the gates.
      - Sign-off's electrical check and the path report of the new logic at
-       SS and FF (``make eco-paths``).
+       SS and FF (``make eco-paths``), at commit af0e1ec.
    * - R3-4
      - A clear and an error on the same edge cannot be seen at the ports,
        so the plan could not claim to close E-5 or to catch a clear that
@@ -477,7 +477,7 @@ kind is independent, a write of ``STATUS`` cannot meet a write of
        cross, in release 1.2 and in release 1.3, and the record says which
        changed wires lie in sign-off's sample.
      - ``make eco-drc`` (fails on a planted M2 piece, ``make
-       eco-drc-bad``) and ``make eco-drc-sample``.
+       eco-drc-bad``) and ``make eco-drc-sample``, at commit af0e1ec.
    * - R3-6
      - The set of rerouted nets was not defined, the claim "only M2 to M4"
        left out M1 and V1, and the patch is bound to names that synthesis
@@ -487,8 +487,9 @@ kind is independent, a write of ``STATUS`` cannot meet a write of
        net that changed but is not on the list. Each reused net is taken
        only if the cell that the description names drives it. The record
        names M1 to M4 and V1 to V3 as the altered masks.
-     - ``make eco-record`` and ``scripts/assign_spares.py``; sign-off's
-       equiv and rtl checks prove the function.
+     - ``make eco-record`` (at commit af0e1ec) and
+       ``scripts/assign_spares.py``; sign-off's equiv and rtl checks prove
+       the function.
    * - R3-7
      - The failing case fails on release 1.2 only because its ``STATUS``
        ignores the write, and the planted faults missed decode faults of a
@@ -498,7 +499,8 @@ kind is independent, a write of ``STATUS`` cannot meet a write of
        are planted: a read of ``STATUS`` clears, a write of any register
        clears, and bits 2 and 3 swapped.
      - The faults of sign-off's release 1.3 configuration, each seen to
-       fail the bench.
+       fail the bench. On the main line they are the ``status_`` faults of
+       ``signoff/wasp_sse.toml``.
    * - R3-8
      - A read-modify-write or a save and restore of ``STATUS`` by older
        software now clears exactly the pending reports.

@@ -23,10 +23,11 @@ folder ``views`` of the build, and ``make final`` writes the GDS into the
 folder ``final``. Only the slow corner is loaded while the views are written,
 so no view mixes corners.
 
-``make views final`` builds the views of release 1.2 at the checked-out
-commit, and ``make eco-views`` those of release 1.3 into the folders
-``status_clear/views`` and ``status_clear/final`` of the build. Releases
-1.0 and 1.1 are built from their own commits (see the README).
+``make views final`` builds the views of the layout at the checked-out
+commit. Every release is built from its own commit (see the README). At
+release 1.3's commit, af0e1ec, ``make eco-views`` writes the views of
+release 1.3 into the folders ``status_clear/views`` and
+``status_clear/final`` of the build, beside those of release 1.2.
 
 Release 1.2 is a new base layout on release 1.1's footprint. Its outline,
 pins (name, layer, shape and place), supply straps and reserved bands are

@@ -476,8 +476,10 @@ release 1.3 revision). Its procedure serves the next change:
 #. Let ``scripts/assign_spares.py`` take the spares, with buffers of the
    mix on wires of more than about 20 um, and read its report.
 #. Make the edits and route in a scratch session from the DEF, in which
-   every other net is special with its own shapes, on M2 to M4 alone, and
-   splice the routed nets into the patched DEF (``scripts/splice_nets.py``).
+   every other net is special with its own shapes, on M2 to M4 alone
+   (``flow/eco/metal_route.tcl``). Splice the routed nets into the patched
+   DEF (``scripts/splice_nets.py``), then check it and write the final
+   database (``flow/eco/metal_final.tcl``).
 #. Sign off with ``[frozen]`` keeping the base layers and every layer from
    V4 up, and run the change's DRC over the windows that its wires cross.
 
@@ -485,6 +487,10 @@ Ten cells in the register block's clusters routed in 5 seconds with no
 violation, 32 nets differ from release 1.2, and the flow's DRC deck found no
 new marker of a rule that release 1.2 keeps in the 11 windows that the
 wires cross.
+
+The make fragment that drove these steps for release 1.3, with its patch
+description, is in release 1.3's commit, af0e1ec. No make target of the
+main line runs these steps.
 
 Clock tree
 ----------

@@ -262,3 +262,15 @@ rules and used ones to the list of the change, and fails on
 gate-level bench, the scan shift through all 16 chains, the four-state reset
 check and every project check run on the changed layout. ``make signoff``
 builds and signs off release 1.2 and then release 1.3.
+
+After release 1.3
+-----------------
+
+This document describes release 1.3 as built at its commit, af0e1ec, where
+``make signoff`` with ``build/`` empty builds release 1.2, makes the change
+on it and signs off both. From release 1.4 on the change is part of
+``rtl/``, ``tb/`` and ``model/``, and the patches, spare mapping, make
+fragment and configuration named above are no longer on the main line. The
+change stage is kept as ``flow/eco/metal_route.tcl`` and
+``flow/eco/metal_final.tcl``, and the eight faults are faults of the main
+configuration.

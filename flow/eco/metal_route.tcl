@@ -1,6 +1,6 @@
-# Wasp-SSE release 1.3: STATUS write-1-to-clear on spare cells
+# Metal-only change on spare cells: route the changed nets with every other wire held (release 1.3, built from its own commit)
 
-source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../wasp_sse/setup.tcl
 source $flow_root/lib/route.tcl
 
 # Release 1.2's final DEF and the spare assignment

@@ -32,18 +32,16 @@ the other ([doc/interface.rst](doc/interface.rst), section Error
 reporting). In releases 1.0 to 1.2 the only clear is a write of
 `ECC_COUNT`, which clears both sticky bits and both counts, so a double
 error that arrives while a single-error handler runs can be lost. The
-change is made as [doc/release_1_3.rst](doc/release_1_3.rst) describes: the
-RTL, model and testbench changes are patches in
-[eco/status_clear](eco/status_clear) applied to a copy of the sources, and
-`rtl/`, `tb/` and `model/` stay release 1.2's. The changed logic is mapped
-onto ten spare cells of release 1.2, and only the 22 nets that it touches
-are routed, on M2 to M4, with every other wire held as it was. Sign-off's
-configuration [signoff/wasp_sse_status_clear.toml](signoff/wasp_sse_status_clear.toml)
-freezes the base layers, the clock tree, the footprint and every layer from
-V4 up against release 1.2's final DEF: 0 cells added, removed, moved or
-resized, and 32 nets differ, the tie nets of the used spares among them.
-Eight planted faults, release 1.2's register block among them, each fail
-the bench.
+change was made as [doc/release_1_3.rst](doc/release_1_3.rst) describes:
+the RTL, model and testbench changes were patches applied to a copy of the
+sources, and `rtl/`, `tb/` and `model/` stayed release 1.2's. The changed
+logic was mapped onto ten spare cells of release 1.2, and only the 22 nets
+that it touches were routed, on M2 to M4, with every other wire held as it
+was. The release's own sign-off configuration froze the base layers, the
+clock tree, the footprint and every layer from V4 up against release 1.2's
+final DEF: 0 cells added, removed, moved or resized, and 32 nets differ,
+the tie nets of the used spares among them. Eight planted faults, release
+1.2's register block among them, each failed the bench.
 
 Release 1.3 is commit af0e1ec. From a clean checkout of it, with `build/`
 empty, `make signoff SIGNOFF_FLAGS=--release` rebuilt release 1.2, made the
@@ -51,7 +49,7 @@ change on it, and gave SIGNOFF PASS with the release bars for both
 configurations (30 checks for release 1.2 and 31 for release 1.3, with
 its frozen layers, goals, eight planted faults and record), and every
 project check passed (run 016, 68 minutes). The final DEFs and figures
-equal those of run 015. Later commits change documents only.
+equal those of run 015.
 
 `signoff` counts a cell none of whose pins is on a net as removed. The tie
 cell of each used spare therefore keeps its output on its own net, with no
@@ -82,9 +80,7 @@ Release 1.2 is commit 987708a. From a clean checkout of it, with
 and gave SIGNOFF PASS with the release bars (30 checks, the frozen
 footprint, the goals and the record among them), the figures and the final
 DEF equal to those of run 013, and every project check passed (run 014, 31
-minutes). Continuous integration passed on the commit. On the main line
-the flow still builds release 1.2's layout, on which `make signoff` then
-makes and signs off release 1.3.
+minutes). Continuous integration passed on the commit.
 
 ### Release 1.0
 
@@ -119,13 +115,25 @@ run 011 recorded, and continuous integration passed on the commit.
 
 ### Building an earlier release
 
-Releases 1.0 and 1.1 are built from their own commits: `git checkout 3dd1950`
-or `git checkout 512cf61`, then `make signoff` with `build/` empty. On the
-main line the release 1.1 change is part of `rtl/`, `tb/` and `model/`, and
-the ECO's patches, make fragment and configuration are gone; the ECO
-stage's procedures stay in [flow/eco](flow/eco). Release 1.2 is built on
-the main line by `make views final`, as the base of release 1.3, and
-signed off by `make signoff` beside it.
+Every release is built from its own commit: `git checkout` 3dd1950 (1.0),
+512cf61 (1.1), 987708a (1.2) or af0e1ec (1.3), then `make signoff` with
+`build/` empty. At af0e1ec this builds release 1.2, makes the change on it
+and signs off both.
+
+Since commit 55ac24b the main line holds release 1.3's function. The
+changes of releases 1.1 and 1.3 are part of `rtl/`, `tb/` and `model/`, and
+the testbench equals the locked copy. The patches, make fragments and
+sign-off configurations of both changes are gone. The eight planted faults
+of release 1.3 are faults of
+[signoff/wasp_sse.toml](signoff/wasp_sse.toml), in
+`tests/faults/status_*.patch`. The procedures of release 1.1's ECO stage
+and of release 1.3's metal-only routing (`metal_route.tcl`,
+`metal_final.tcl`) stay in [flow/eco](flow/eco), and the scripts of the
+change in `scripts/`, for the next change. On the main line `make signoff`
+builds the layout of the sources and signs off that one configuration. This
+layout will be release 1.4, a new base layout with area and power recovery
+on release 1.3's function and release 1.1's footprint, which has not been
+built yet.
 
 ## Targets and results
 
@@ -240,10 +248,10 @@ outside the checkout if you like, since every result goes there.
 
 | Command | What it does |
 |---|---|
-| `make test` | The continuous-integration checks: model tests, the testbench with mutants under sign-off, the flow through placement with its checks and equivalence, sign-off's early check, and the scan shift and four-state reset simulations, then the model tests, testbench, coverage, mutants and reset check of release 1.3's patched copy |
+| `make test` | The continuous-integration checks: model tests, the testbench with mutants under sign-off, the flow through placement with its checks and equivalence, sign-off's early check, and the scan shift and four-state reset simulations |
 | `make place` | Synthesis, floorplan and placement |
 | `make flow-final` | The layout to GDS, with the hand-off views |
-| `make signoff` | Every result of releases 1.2 and 1.3 from a clean checkout, then the whole sign-off of both with `--record` and the project's own checks |
+| `make signoff` | Every result from a clean checkout, then the whole sign-off of `signoff/wasp_sse.toml` with `--record` and the project's own checks |
 | `make signoff SIGNOFF_FLAGS=--release` | The same with the release bars, which compare the figures with `runs/signoff.csv` |
 | `make views` | The hand-off views (abstract, timing model at SS, netlist, SPEF, an SDC for each mode, the spare list) from the final database |
 | `make spare-check spare-picture` | Holds the spare cells of the final layout to their rules (`spare-check-bad` shows it fails on `tests/cases/bad_spares`), and draws them over the placement into `doc/spares.png` |
@@ -251,8 +259,6 @@ outside the checkout if you like, since every result goes there.
 | `make clock-skew mode-timing cell-growth` | Skew and insertion delay at SS and FF, setup and hold of each mode at each corner, and the cells added by cause, on the final layout |
 | `make feed-check` | Holds the feed points of the sign-off configuration to the M9 straps of the final layout |
 | `make vt-check` | Fails when SLVT cells pass 28% of the standard cells of the final netlist; `make vt-check-bad` shows it fails on `tests/cases/bad_vt` |
-| `make eco-final eco-views` | Release 1.3: the patched copy of the sources, the spare assignment, the change and routing of its nets on release 1.2's layout, its GDS, parasitics and views |
-| `make eco-checks` | The project's checks on release 1.3's layout, with the change's record against release 1.2 (`eco-record`), its paths (`eco-paths`), its DRC over the windows of its wires (`eco-drc`, failing on a planted piece in `eco-drc-bad`) and the changed wires in sign-off's DRC sample (`eco-drc-sample`, after sign-off) |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `python3 scripts/check_clock_layers.py DEF` | Checks that all clock trunk wire of a delivered layout, vias aside, lies on M5 and M6, and exits 1 on any other piece; `make clock-check` runs it on the final DEF |
 
