@@ -5,6 +5,7 @@ module gate_unit #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         test_enable,
   input  logic         in_valid,
   input  logic [2:0]   in_kind,
   input  logic [127:0] in_values,
@@ -98,6 +99,46 @@ module gate_unit #(
   logic [15:0]  tag4;
   logic [127:0] result4;
 
+  // Clock gates of the stage registers
+  // Each stage's data registers load only with an item, which the stage
+  // before marks valid; the valid bits themselves run on the free clock.
+  logic stage1_clk;
+  logic stage2_clk;
+  logic stage3_clk;
+  logic stage4_clk;
+
+  clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (stage1_clk)
+  );
+
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (valid1),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (stage2_clk)
+  );
+
+  clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (valid2),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (stage3_clk)
+  );
+
+  clock_gate u_stage4_gate (
+    .clk         (clk),
+    .enable      (valid3),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (stage4_clk)
+  );
+
   // Activate or narrow the inputs (stage 1)
   logic [127:0] activated;
   logic [63:0]  relu_bytes;
@@ -150,12 +191,18 @@ module gate_unit #(
   always_ff @(posedge clk) begin
     if (reset) begin
       valid1 <= 1'b0;
+    end else begin
+      valid1 <= in_valid;
+    end
+  end
+
+  always_ff @(posedge stage1_clk) begin
+    if (reset) begin
       kind1 <= '0;
       tag1 <= '0;
       values1 <= '0;
       cell1 <= '0;
     end else begin
-      valid1 <= in_valid;
       kind1 <= in_kind;
       tag1 <= in_tag;
       values1 <= values1_next;
@@ -186,7 +233,7 @@ module gate_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage2_clk) begin
     for (int unit = 0; unit < 2; unit++) begin
       if (reset) begin
         forget_term2[unit] <= '0;
@@ -215,7 +262,7 @@ module gate_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage3_clk) begin
     for (int unit = 0; unit < 2; unit++) begin
       if (reset) begin
         cell3[unit] <= '0;
@@ -232,23 +279,35 @@ module gate_unit #(
   // Carry the other kinds and the control alongside
   always_ff @(posedge clk) begin
     if (reset) begin
-      values2 <= '0;
-      values3 <= '0;
-      kind2 <= '0;
-      kind3 <= '0;
-      tag2 <= '0;
-      tag3 <= '0;
       valid2 <= 1'b0;
       valid3 <= 1'b0;
     end else begin
-      values2 <= values1;
-      values3 <= values2;
-      kind2 <= kind1;
-      kind3 <= kind2;
-      tag2 <= tag1;
-      tag3 <= tag2;
       valid2 <= valid1;
       valid3 <= valid2;
+    end
+  end
+
+  always_ff @(posedge stage2_clk) begin
+    if (reset) begin
+      values2 <= '0;
+      kind2 <= '0;
+      tag2 <= '0;
+    end else begin
+      values2 <= values1;
+      kind2 <= kind1;
+      tag2 <= tag1;
+    end
+  end
+
+  always_ff @(posedge stage3_clk) begin
+    if (reset) begin
+      values3 <= '0;
+      kind3 <= '0;
+      tag3 <= '0;
+    end else begin
+      values3 <= values2;
+      kind3 <= kind2;
+      tag3 <= tag2;
     end
   end
 
@@ -276,11 +335,17 @@ module gate_unit #(
   always_ff @(posedge clk) begin
     if (reset) begin
       valid4 <= 1'b0;
+    end else begin
+      valid4 <= valid3;
+    end
+  end
+
+  always_ff @(posedge stage4_clk) begin
+    if (reset) begin
       kind4 <= '0;
       tag4 <= '0;
       result4 <= '0;
     end else begin
-      valid4 <= valid3;
       kind4 <= kind3;
       tag4 <= tag3;
       if (kind3 == KIND_LSTM) begin

@@ -8,7 +8,7 @@ module mac_lane (
   input  logic [7:0]  activation,
   input  logic        product_enable,
   input  logic        accumulate_enable,
-  input  logic        accumulate_start,
+  input  logic        first,
   input  logic        shadow_load,
   output logic [15:0] result
 );
@@ -20,6 +20,7 @@ module mac_lane (
   logic signed [31:0] accumulator;
   logic signed [31:0] accumulator_base;
   logic               accumulator_fits;
+  logic               accumulate_start;
   logic               product_clk;
   logic               accumulate_clk;
   logic               shadow_clk;
@@ -41,6 +42,17 @@ module mac_lane (
       product <= '0;
     end else begin
       product <= weight_value * activation_value;
+    end
+  end
+
+  // Start a new sum on the first column
+  // Each lane registers the channel's first flag for its accumulate stage
+  // itself, so that the flag drives only this lane's adder.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      accumulate_start <= 1'b0;
+    end else begin
+      accumulate_start <= first;
     end
   end
 

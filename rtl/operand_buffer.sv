@@ -18,7 +18,7 @@ module operand_buffer
   output logic [CHANNELS-1:0][7:0]      channel_activation,
   output logic [CHANNELS-1:0]           channel_product_enable,
   output logic [CHANNELS-1:0]           channel_accumulate_enable,
-  output logic [CHANNELS-1:0]           channel_accumulate_start,
+  output logic [CHANNELS-1:0]           channel_first,
   output logic [CHANNELS-1:0]           channel_shadow_load,
   input  logic [LANES-1:0][15:0]        lane_result,
 
@@ -83,7 +83,6 @@ module operand_buffer
   logic                             broadcast_valid;
   logic                             broadcast_first;
   logic                             broadcast_last;
-  logic [CHANNELS-1:0]              channel_first;
   logic [CHANNELS-1:0]              channel_last;
   logic [CHANNELS-1:0]              channel_last_accumulate;
 
@@ -180,7 +179,6 @@ module operand_buffer
       channel_first <= '0;
       channel_last <= '0;
       channel_accumulate_enable <= '0;
-      channel_accumulate_start <= '0;
       channel_last_accumulate <= '0;
       channel_shadow_load <= '0;
     end else begin
@@ -191,7 +189,6 @@ module operand_buffer
         channel_last[channel] <= broadcast_last;
       end
       channel_accumulate_enable <= channel_product_enable;
-      channel_accumulate_start <= channel_first;
       channel_last_accumulate <= channel_last;
       channel_shadow_load <= channel_last_accumulate;
     end

@@ -100,7 +100,7 @@ module wasp_sse
   logic [CHANNELS-1:0][7:0] channel_activation;
   logic [CHANNELS-1:0]      channel_product_enable;
   logic [CHANNELS-1:0]      channel_accumulate_enable;
-  logic [CHANNELS-1:0]      channel_accumulate_start;
+  logic [CHANNELS-1:0]      channel_first;
   logic [CHANNELS-1:0]      channel_shadow_load;
   logic [LANES-1:0][15:0]   lane_result;
 
@@ -370,7 +370,7 @@ module wasp_sse
         .activation        (channel_activation[CHANNEL]),
         .product_enable    (channel_product_enable[CHANNEL]),
         .accumulate_enable (channel_accumulate_enable[CHANNEL]),
-        .accumulate_start  (channel_accumulate_start[CHANNEL]),
+        .first             (channel_first[CHANNEL]),
         .shadow_load       (channel_shadow_load[CHANNEL]),
         .result            (lane_result[LANE])
       );
@@ -488,7 +488,7 @@ module wasp_sse
     .channel_activation        (channel_activation),
     .channel_product_enable    (channel_product_enable),
     .channel_accumulate_enable (channel_accumulate_enable),
-    .channel_accumulate_start  (channel_accumulate_start),
+    .channel_first             (channel_first),
     .channel_shadow_load       (channel_shadow_load),
     .lane_result               (lane_result),
     .drain_valid               (drain_valid),
@@ -526,6 +526,7 @@ module wasp_sse
   ) u_gate_unit (
     .clk         (clk),
     .reset       (core_reset),
+    .test_enable (scan_en),
     .in_valid    (gate_valid),
     .in_kind     (gate_kind),
     .in_values   (gate_values),
