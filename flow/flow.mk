@@ -32,22 +32,51 @@ define expect_reported
 	@echo "the check reports every fault of $(3)"
 endef
 
-.PHONY: synth floorplan place cts route eco final views flow-final clock-check clock-check-bad clock-skew mode-timing cell-growth vt-check vt-check-bad feed-check feed-check-bad flow-ci flow-check flow-check-bad flow-equivalence flow-early flow-picture route-picture spare-picture FORCE
+.PHONY: synth floorplan place cts route eco final views flow-final growth-analysis power-analysis clock-check clock-check-bad clock-skew mode-timing cell-growth vt-check vt-check-bad feed-check feed-check-bad flow-ci flow-check flow-check-bad flow-equivalence flow-early flow-picture route-picture spare-picture FORCE
 FORCE:
 
-# Synthesis
+# Synthesis in two passes
+# The first pass synthesizes without a floorplan, and its netlist is
+# floorplanned. The second pass synthesizes again on that floorplan, whose
+# die, pins, macros and unit regions give the wires that layout will see,
+# so that drivers are sized and trees built for them. Registers keep their
+# RTL names in both passes, so the regions find them.
 SYNTH_OUT := $(FLOW_BUILD)/synth
+PLAN_OUT := $(FLOW_BUILD)/plan
+SYNTH_PLAN_OUT := $(PLAN_OUT)/synth
+FLOORPLAN_PLAN_OUT := $(PLAN_OUT)/floorplan
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
-$(SYNTH_OUT)/inputs.sha256: FORCE
+PLAN_STAGE_ENV = FLOW_BUILD=$(abspath $(PLAN_OUT)) FLOW_SDC=$(abspath $(FUNC_SDC)) FLOW_HOOKS=$(abspath $(PNR_HOOKS)) FLOW_FOOTPRINT=$(abspath $(FOOTPRINT))
+
+# synthesis pass: output folder, floorplan DEF or nothing
+define synthesize
+	@echo "synthesizing wasp_sse$(if $(2), on the floorplan of the first pass)"
+	@rm -rf $(1)/stages
+	SYNTH_FLOORPLAN=$(if $(2),$(abspath $(2))) $(SYNTH_RUN) $(1) $(FUNC_SDC) $(FLOW_THREADS) $(RTL_FILES) > $(1)/log.txt 2>&1 || { tail -20 $(1)/log.txt; exit 1; }
+	@if grep -E '$(SYNTH_LOG_FAILS)' $(1)/log.txt; then echo "synthesis could not apply every constraint"; rm -f $@; exit 1; fi
+	$(PYTHON) scripts/netlist_stats.py $@ > $(1)/stats.txt
+	@cat $(1)/stats.txt
+endef
+
+$(SYNTH_PLAN_OUT)/inputs.sha256: FORCE
 	$(call stamp,$(SYNTH_VERSION) $(FLOW_THREADS),$(SYNTH_INPUTS))
 
+$(SYNTH_PLAN_OUT)/wasp_sse.v: $(SYNTH_PLAN_OUT)/inputs.sha256
+	$(call synthesize,$(SYNTH_PLAN_OUT),)
+
+$(FLOORPLAN_PLAN_OUT)/inputs.sha256: $(SYNTH_PLAN_OUT)/wasp_sse.v FORCE
+	$(call stamp,$(PNR_VERSION) $(FLOW_THREADS),$(SYNTH_PLAN_OUT)/wasp_sse.v $(FUNC_SDC) $(FOOTPRINT) flow/wasp_sse/setup.tcl flow/wasp_sse/floorplan.tcl flow/wasp_sse/pdn.tcl flow/wasp_sse/scan.tcl $(FLOW_LIB))
+
+$(FLOORPLAN_PLAN_OUT)/wasp_sse.def: $(FLOORPLAN_PLAN_OUT)/inputs.sha256
+	@echo "floorplanning the first pass of wasp_sse"
+	$(PLAN_STAGE_ENV) FLOW_NETLIST=$(abspath $(SYNTH_PLAN_OUT)/wasp_sse.v) $(PNR_RUN) flow/wasp_sse/floorplan.tcl > $(FLOORPLAN_PLAN_OUT)/log.txt 2>&1 || { grep -E 'FLOW-ERROR|ERROR|Error' $(FLOORPLAN_PLAN_OUT)/log.txt | tail -20; exit 1; }
+	$(PYTHON) scripts/check_log.py $(FLOORPLAN_PLAN_OUT)/log.txt
+
+$(SYNTH_OUT)/inputs.sha256: $(FLOORPLAN_PLAN_OUT)/wasp_sse.def FORCE
+	$(call stamp,$(SYNTH_VERSION) $(FLOW_THREADS),$(SYNTH_INPUTS) $(FLOORPLAN_PLAN_OUT)/wasp_sse.def)
+
 $(SYNTH_OUT)/wasp_sse.v: $(SYNTH_OUT)/inputs.sha256
-	@echo "synthesizing wasp_sse"
-	@rm -rf $(SYNTH_OUT)/stages
-	$(SYNTH_RUN) $(SYNTH_OUT) $(FUNC_SDC) $(FLOW_THREADS) $(RTL_FILES) > $(SYNTH_OUT)/log.txt 2>&1 || { tail -20 $(SYNTH_OUT)/log.txt; exit 1; }
-	@if grep -E '$(SYNTH_LOG_FAILS)' $(SYNTH_OUT)/log.txt; then echo "synthesis could not apply every constraint"; rm -f $@; exit 1; fi
-	$(PYTHON) scripts/netlist_stats.py $@ > $(SYNTH_OUT)/stats.txt
-	@cat $(SYNTH_OUT)/stats.txt
+	$(call synthesize,$(SYNTH_OUT),$(FLOORPLAN_PLAN_OUT)/wasp_sse.def)
 
 synth: $(SYNTH_OUT)/wasp_sse.v
 
@@ -239,10 +268,14 @@ clock-skew: $(FINAL_OUT)/wasp_sse.spef
 	done
 	@cat $(FINAL_OUT)/skew_slow.txt $(FINAL_OUT)/skew_fast.txt
 
-# Vt mix of the final netlist, at most 28% SLVT cells
+# Vt mix of the final netlist: at most 28% SLVT cells (the
+# specification's limit), and from release 1.4 no more than release 1.2's
+# 11.0%
 SLVT_LIMIT_PCT := 28
+SLVT_GOAL_PCT := 11.0
 vt-check: $(FINAL_OUT)/wasp_sse.odb
 	$(PYTHON) scripts/netlist_stats.py --max-slvt $(SLVT_LIMIT_PCT) $(FINAL_OUT)/wasp_sse.v
+	$(PYTHON) scripts/netlist_stats.py --max-slvt $(SLVT_GOAL_PCT) $(FINAL_OUT)/wasp_sse.v
 
 # The Vt mix check must fail on a netlist with too many SLVT cells
 BAD_VT := tests/cases/bad_vt
@@ -255,6 +288,19 @@ vt-check-bad:
 # Cells added from synthesis to the routed design, by cause
 cell-growth: $(FINAL_OUT)/wasp_sse.odb
 	$(PYTHON) scripts/cell_growth.py $(FLOW_BUILD)
+
+# Growth of the layout by repair step and net class, from the records of
+# the layout stages
+growth-analysis: $(FINAL_OUT)/wasp_sse.odb
+	$(PYTHON) scripts/growth_analysis.py $(FLOW_BUILD) --output $(FINAL_OUT)/growth_analysis.txt
+
+# Power by kind of cell and by unit, from sign-off's power of the final
+# layout, with the clock gate of each register
+SIGNOFF_POWER ?= build/signoff/wasp_sse
+power-analysis: $(FINAL_OUT)/wasp_sse.odb
+	$(STAGE_ENV) $(PNR_RUN) scripts/clock_gating.tcl > $(FINAL_OUT)/clock_gating.log 2>&1 || { tail -5 $(FINAL_OUT)/clock_gating.log; exit 1; }
+	$(PYTHON) scripts/check_log.py $(FINAL_OUT)/clock_gating.log
+	$(PYTHON) scripts/power_analysis.py $(SIGNOFF_POWER) $(FINAL_OUT)/clock_gating.tsv --output $(FINAL_OUT)/power_analysis.txt
 
 # Setup and hold of each mode at each corner on the final layout
 mode-timing: $(FINAL_OUT)/wasp_sse.spef

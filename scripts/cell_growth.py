@@ -12,6 +12,7 @@ STAGES = ("place", "cts", "route", "eco1", "eco2")
 
 # Causes of the steps that the stage scripts note, by step name
 STEP_CAUSES = {
+    "buffer trees by location": "buffer trees of synthesis rebuilt by location",
     "scan chains and enable tree": "scan enable tree and scan outputs",
     "spare cells": "spare cells",
     "port buffers": "port buffers",

@@ -37,6 +37,7 @@ WEIGHT = re.compile(r"u_(weight_bank|secded_decoder)$")
 STATE = re.compile(r"u_state_(bank|port)$")
 RESET = re.compile(r"^u_reset_sync")
 PORT_BUFFER = re.compile(r"^(input|output)\d+$")
+RESET_PORTS = ("rst_n", "test_mode")
 CONTROL_FANOUT = 16
 
 
@@ -47,17 +48,25 @@ def read_tsv(path):
 
 def reset_nets(by_name):
     """Nets of the core reset: those that the reset synchronizers drive,
-    and those of the top level's gates and buffers that these feed (the
-    test-mode bypass and the trees that synthesis built)."""
+    and those of the top level's cells that take only these and ports (the
+    test-mode bypass, and the buffers and inverters that synthesis put on
+    the reset). A gate that also takes another signal, such as a lane's
+    enable, ends the reset there."""
     found = {name for name, row in by_name.items() if RESET.match(row["driver_unit"])}
-    for _ in range(16):
+    found |= {
+        name
+        for name, row in by_name.items()
+        if name in RESET_PORTS or (PORT_BUFFER.match(row["driver"]) and row["driver_inputs"] in RESET_PORTS)
+    }
+    for _ in range(64):
         more = {
             name
             for name, row in by_name.items()
             if name not in found
             and row["driver_unit"] == "top"
             and not row["driver_master"].startswith(("SDF", "DFF"))
-            and any(net in found for net in row["driver_inputs"].split(","))
+            and row["driver_inputs"] != "-"
+            and all(net in found for net in row["driver_inputs"].split(","))
         }
         if not more:
             break

@@ -1,9 +1,12 @@
 # Timing reports
 
-# Options of the tools' own for setup repair, unless the settings hook gave
-# them
+# Options of the tools' own for setup repair after the clock tree and at
+# placement, unless the settings hook gave them
 if {![info exists setup_tool_args]} {
     set setup_tool_args {}
+}
+if {![info exists place_setup_tool_args]} {
+    set place_setup_tool_args {}
 }
 
 # Unit of an instance: its first level of hierarchy, or top

@@ -31,10 +31,14 @@ set middle_y [expr {($core_y0 + $core_y1) / 2.0}]
 # which leaves room for what extraction adds under the limit of 50 ps, so
 # no trunk net runs much over 100 um of wire from its driver. The SRAM
 # clock pin loads its buffer with 25 fF.
-set root_cell BUFx16f_ASAP7_75t_L
-set trunk_cell BUFx12_ASAP7_75t_L
-set splitter_cell BUFx16f_ASAP7_75t_L
-set sram_cell BUFx12_ASAP7_75t_L
+# The trunk is SLVT: the gated trees of the gate unit span the hub's height
+# and came out 8 ps later than the latest tap of release 1.2, which took the
+# mean register latency to 425 ps at the tree stage with an LVT trunk. The
+# SLVT trunk is about 50 ps faster for some 90 cells.
+set root_cell BUFx16f_ASAP7_75t_SL
+set trunk_cell BUFx12_ASAP7_75t_SL
+set splitter_cell BUFx16f_ASAP7_75t_SL
+set sram_cell BUFx12_ASAP7_75t_SL
 
 # Logic columns from west to east
 # They are the gaps between the macro columns: the west strip, the hub and

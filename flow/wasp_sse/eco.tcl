@@ -46,10 +46,10 @@ set slew_margin 10
 set hold_margin 3
 
 # Setup margin of the rounds
-# Sign-off asks for 16 ps of setup slack in func at SS, and the nets that a
+# Sign-off asks for 20 ps of setup slack in func at SS, and the nets that a
 # round changes are timed on estimates until the next extraction, so the
-# rounds repair setup to 20 ps.
-set setup_margin 20
+# rounds repair setup to 25 ps.
+set setup_margin 25
 puts [format "routed design: setup %.1f ps, hold %.1f ps, %d slew failures" $setup_worst $hold_worst $slew_failures]
 set rounds 0
 

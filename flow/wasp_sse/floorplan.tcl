@@ -196,7 +196,7 @@ proc channel_copies {channel} {
         lappend bits [expr {8 * $channel + $bit}]
     }
     return [list \
-        "^u_operand_buffer/channel_(product_enable|first|last|accumulate_enable|accumulate_start|last_accumulate|shadow_load)\\\\?\\\[$channel\\\\?\\\]" \
+        "^u_operand_buffer/channel_(product_enable|first|last|accumulate_enable|last_accumulate|shadow_load)\\\\?\\\[$channel\\\\?\\\]" \
         "^u_operand_buffer/channel_activation\\\\?\\\[([join $bits |])\\\\?\\\]"]
 }
 make_region lane_1 [column_boxes lane_1 [band_edge w0 east] [band_edge w1_w2 west]] \

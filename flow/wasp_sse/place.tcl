@@ -7,8 +7,10 @@ source $flow_root/lib/analysis.tcl
 source $flow_root/lib/floorplan.tcl
 source $flow_root/lib/clock.tcl
 source $flow_root/wasp_sse/spares.tcl
+source $flow_root/lib/trees.tcl
 
 load_stage floorplan
+start_records $build_dir/place
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
@@ -25,9 +27,22 @@ set_routing_layers -signal $signal_layers
 global_placement -density 0.60
 save_stage global
 remove_regions
+note_growth $build_dir/place "first placement"
+
+# Buffer trees of synthesis rebuilt by location
+# Synthesis buffers the core reset, the broadcasts and the control nets by
+# their logic, so that one buffer serves loads in every column. Each tree
+# of buffers and inverters with 64 loads or more, spread over 100 um of
+# half-perimeter or more, is built again from its loads' places. Smaller
+# trees stay as synthesis sized them: rebuilt, the 32 adder inputs that
+# each lane's start flag drives gained two cell levels and failed by
+# 286 ps.
+set masters_before [instance_masters]
+rebuild_buffer_trees 64 100.0 16 BUFx4_ASAP7_75t_L INVx4_ASAP7_75t_L tree
+note_growth $build_dir/place "buffer trees by location"
+note_cells $build_dir/place/cells.tsv "buffer trees" $masters_before
 
 # Scan chains stitched by location, with a tree on the enable
-note_growth $build_dir/place "first placement"
 scan_stitch 10.0
 scan_enable_tree
 note_growth $build_dir/place "scan chains and enable tree"
@@ -52,7 +67,6 @@ note_growth $build_dir/place "port buffers"
 estimate_parasitics -placement
 set violators [limit_violators $test_ports]
 set cells_before [instance_names]
-start_records $build_dir/place
 note_nets $build_dir/place/nets.tsv
 note_endpoints $build_dir/place/endpoints.tsv "first placement"
 set masters_before [instance_masters]
@@ -66,7 +80,7 @@ estimate_parasitics -placement
 report_timing_summary $build_dir/place/before_repair
 note_endpoints $build_dir/place/endpoints.tsv "electrical repair"
 set masters_before [instance_masters]
-repair_timing -setup
+repair_timing -setup {*}$place_setup_tool_args
 note_growth $build_dir/place "setup repair"
 note_cells $build_dir/place/cells.tsv "setup repair" $masters_before
 detailed_placement

@@ -270,8 +270,8 @@ proc stitch_chain {chain flops} {
     puts "stitched scan chain $chain: [llength $flops] flops, from [[lindex $flops 0] getName] to [$last getName]"
 }
 
-# Buffer tree on scan_en, built by location, with at most a given fanout
-# at each level
+# Buffer tree on scan_en, built by location level by level (build_level of
+# flow/lib/trees.tcl), with at most a given fanout at each level
 proc scan_enable_tree {} {
     global scan_enable_buffer scan_enable_fanout
     set block [ord::get_db_block]
@@ -286,35 +286,8 @@ proc scan_enable_tree {} {
     set level 0
     while {[llength $sinks] > $scan_enable_fanout} {
         incr level
-        set placed {}
-        foreach iterm $sinks {
-            lassign [[$iterm getInst] getLocation] x y
-            lappend placed [list {*}[serpentine_key [to_um $x] [to_um $y] 20.0] $iterm $x $y]
-        }
-        set placed [lsort -index 0 -integer [lsort -index 1 -real $placed]]
-        set next {}
-        for {set first 0} {$first < [llength $placed]} {incr first $scan_enable_fanout} {
-            set group [lrange $placed $first [expr {$first + $scan_enable_fanout - 1}]]
-            set index [llength $next]
-            set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
-            set buffer [odb::dbInst_create $block $master "scan_enable_buffer_${level}_$index"]
-            set sum_x 0
-            set sum_y 0
-            foreach entry $group {
-                set iterm [lindex $entry 2]
-                $iterm disconnect
-                $iterm connect $net
-                set sum_x [expr {$sum_x + [lindex $entry 3]}]
-                set sum_y [expr {$sum_y + [lindex $entry 4]}]
-            }
-            [$buffer findITerm Y] connect $net
-            [$buffer findITerm A] connect $root
-            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-            $buffer setPlacementStatus PLACED
-            lappend next [$buffer findITerm A]
-        }
-        set sinks $next
-        puts "scan enable tree level $level: [llength $next] buffers"
+        set sinks [build_level $root $sinks $master $scan_enable_fanout scan_enable_$level scan_enable_buffer_$level 20.0]
+        puts "scan enable tree level $level: [llength $sinks] buffers"
     }
 }
 

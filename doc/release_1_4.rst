@@ -1,0 +1,121 @@
+Release 1.4 revision
+====================
+
+Release 1.4 is a new base layout of release 1.3's function on release
+1.1's footprint, with the same 44 spare clusters. It takes back the area
+and power that release 1.2's layout spent on repair, at the causes that
+the growth and power analysis below finds. The function at the ports, the
+register map, the footprint and the abstract do not change.
+
+Analysis of release 1.2's layout
+--------------------------------
+
+The layout stages record what each repair step treats
+(``flow/lib/analysis.tcl``): the nets before repair, every cell that a
+step adds or resizes with the net that it serves, and the failing setup
+endpoints at each step. ``scripts/growth_analysis.py`` groups the cells by
+the class of the net at the root of its buffer tree, and
+``scripts/power_analysis.py`` splits sign-off's power of each instance by
+kind and unit, with the enable activity of each clock gate on the workload
+(``make growth-analysis power-analysis``). The run record of release 1.4
+holds the full tables; the rows that the fixes answer are these.
+
+Growth (release 1.2, run 013's layout rebuilt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Cells
+     - Finding
+   * - G1 setup repair at placement
+     - +19,132 added, about 6,200 removed, +387 um2 resized
+     - After the electrical repair 1,028 endpoints fail (WNS -441 ps).
+       The repair rebuffers every net near them, mostly with inverters
+       (16,285 ``rebuffer`` cells), 8,804 on nets inside a unit.
+   * - G2 core reset fan-out
+     - 2,145 (1,135 slew, 225 capacitance, 772 setup)
+     - Synthesis builds the reset's tree of 286 nets by logic: one buffer
+       serves registers in several columns. At the first placement 6,440
+       endpoints fail from ``u_reset_sync_core/stage2`` (-1,274 ps), and
+       559 still fail after the electrical repair.
+   * - G3 lane start flag
+     - in G1
+     - ``channel_accumulate_start`` of each of the three lane channels
+       drives 256 adder inputs in two columns: 291 of the 1,028 failing
+       endpoints after the electrical repair.
+   * - G4 slew repair on the state-bank buses
+     - 2,342 slew, 138 margin
+     - The 256-bit read and write words between the state SRAMs and the
+       state port cross the macro columns.
+   * - G5 control fan-out and buses between columns
+     - 4,295 and 3,844
+     - Trees of synthesis again, and nets between units.
+
+Power (sign-off's figures, 80.04 mW, of which 66.2 mW in the SRAM models):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - mW
+     - Finding
+   * - P1 clock tree buffers
+     - 6.60
+     - 1,327 buffers; the leaves of the lane columns are ``BUFx12f`` in
+       SLVT.
+   * - P2 registers on the free clock
+     - 2.34
+     - 1,938 registers, 801 of them the data registers of ``u_gate_unit``,
+       whose valid bits are set in 4.2% of the workload's cycles.
+   * - P3 registers behind clock gates
+     - 1.79
+     - 5,649 registers behind 58 gates with an enable duty under 5% take
+       0.12 mW; 1,620 behind 60 gates with a duty over 75% take 1.67 mW.
+   * - P4 repair cells
+     - 0.81
+     - 18,935 setup and slew repair cells.
+   * - P5 leakage
+     - 0.22
+     - SLVT: 8,014 cells, 0.12 mW; LVT: 64,700 cells, 0.09 mW.
+
+Fixes
+-----
+
+Each fix names the rows that it answers, and is judged at placement
+against release 1.2's figures there before the layout is routed.
+
+F1, rows G2, G5: buffer trees by location (flow). After the first
+placement every buffer tree of synthesis that serves 32 loads or more is
+taken apart and built again from its loads' places, as the scan enable
+tree is (``flow/lib/trees.tcl``): loads in serpentine order by stripes of
+20 um, 16 to a ``BUFx4``, buffers at the middle of their groups, level by
+level. Buffers only: the logic and its equivalence do not change.
+
+F2, rows G1, G3: lane start flag (RTL). Each ``mac_lane`` registers the
+channel's first flag itself, with the clock, reset and input of the channel
+copy that it replaces, so that the flag drives 32 adder inputs in its own
+lane. The register is one per lane (24 for 3), on the free clock.
+
+F3, rows P2, P1: gate unit clock gates (RTL). The data registers of each
+stage of ``u_gate_unit`` sit behind a ``clock_gate`` that the stage
+before's valid bit opens (``in_valid``, ``valid1`` to ``valid3``); the
+valid bits stay on the free clock. Reset opens the gates, as in every
+``clock_gate``, and ``scan_en`` opens them in shift. A stage's data change
+only with an item, so the outputs at every valid item are those of release
+1.3; between items they hold, and every reader of ``result_*`` qualifies it
+with ``result_valid``.
+
+Every RTL change passes the locked testbench, coverage and mutants at the
+locked bars, gate-level simulation and equivalence, and keeps 1,784 cycles
+a frame.
+
+Targets
+-------
+
+Goals in ``signoff/wasp_sse.toml``: ``placed_cells`` at most 61,000,
+``cell_area_um2`` at most 9,300, ``power_mw`` at most 79.0,
+``setup_slack_func_SS_ns`` at least 0.020, ``hold_slack_ns`` at least
+0.003, ``clock_latency_ns`` at most 0.400, ``clock_skew_ns`` at most 0.045,
+and an SLVT share no higher than release 1.2's 11.0%. The footprint stays
+frozen against release 1.1's, and everything release 1.2 met holds.

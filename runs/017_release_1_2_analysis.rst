@@ -1,0 +1,101 @@
+Run 017: growth and power analysis of release 1.2's layout
+==========================================================
+
+Release 1.2's layout (commit 81ca416, the flow of run 013) was rebuilt in a
+clean clone at ``FLOW_THREADS=8``, with the records of
+``flow/lib/analysis.tcl`` added to the stages. The records only report:
+the layout came out with run 013's figures (72,714 placed cells, 9,877.6
+um2, setup +23.1 ps on the flow's own extraction). Sign-off's power
+(``--only power``) gave 80.04 mW, as in runs 013 and 014. The tables come
+from ``scripts/growth_analysis.py`` and ``scripts/power_analysis.py``
+(``make growth-analysis power-analysis``) and are the "before" of release
+1.4.
+
+Growth by repair step
+---------------------
+
+.. code-block:: text
+
+   placement: electrical repair (slew)           9146 cells   805.9 um2
+   placement: electrical repair (capacitance)     297 cells    30.0 um2
+   placement: electrical repair (no limit)        783 cells    58.9 um2
+   placement: setup repair                      19132 added, 1453.1 um2; about 6,200
+                                                electrical repair cells removed;
+                                                387.5 um2 in resizing (net +12,874)
+   clock tree stage: tree, scan reorder         +1111 cells  339.1 um2
+   clock tree stage: repair                      +381 cells   33.9 um2
+   global and extracted routes: repair           +138 cells    9.6 um2
+
+Setup repair at placement inserted 18,286 buffers and inverters (16,285
+``rebuffer`` cells stand at the end), rebuilt 1,677 cones of logic (2,847
+``remap`` cells) and resized 60,569 cells, 30,441 of them to another
+threshold voltage. The tool's own
+message says it: before detailed routing all cells are sized together,
+most of them on paths that meet.
+
+Growth by net class (all repair steps)
+--------------------------------------
+
+The class is that of the net at the root of each cell's buffer or inverter
+tree.
+
+.. code-block:: text
+
+   class                    cells  area um2  nets
+   activation broadcast       472      41.3   127
+   weight buses              1773     169.9   716
+   state-bank buses          5461     564.1  3703
+   core reset fan-out        1492     145.5   179
+   control fan-out           4311     422.0  1944
+   scan enable                451     103.9   624
+   port paths                 131      12.5   209
+   between columns           4384     405.5  4056
+   within a unit            11578     931.9 38749
+
+Failing setup endpoints at placement
+------------------------------------
+
+.. code-block:: text
+
+   startpoint                                  first placement   after electrical repair
+   u_reset_sync_core/stage2 (core reset)             6440                 559
+   u_operand_buffer/channel_accumulate_start          180                 291
+   u_operand_buffer/channel_activation                 49                  95
+   u_gate_unit/values1                                 21                  52
+   others                                              68                  31
+   all (WNS)                                   6758 (-1274.3 ps)     1028 (-441.2 ps)
+
+Every endpoint first fails at the first placement; none first fails after
+the clock tree. The core reset's tree of synthesis (AND2x6, an INVx4 and
+buffers) serves registers of every column from each buffer.
+
+Power by kind (sign-off's figures, 80.04 mW in all)
+---------------------------------------------------
+
+.. code-block:: text
+
+   kind                              cells  internal switching leakage  total mW
+   SRAM macros (Liberty part)           10    26.901     0.020   1.289    28.209
+   clock tree buffers                 1327     4.153     2.404   0.048     6.604
+   registers on the free clock        1938     2.314     0.025   0.005     2.344
+   registers behind a gate            7269     1.712     0.053   0.021     1.785
+   setup and slew repair cells       25230     0.392     0.852   0.079     1.323
+   logic of synthesis                33483     0.522     0.590   0.056     1.167
+   clock gates                         118     0.249     0.264   0.001     0.514
+   spares, hold cells, ties, ports    3349     0.087     0.002   0.005     0.093
+
+Sign-off adds 38.0 mW of ``power.macro_mw`` to the macros' Liberty power
+(66.2 mW in all). Of the 118 clock gates, 58 with 5,649 registers are open
+in under 5% of the workload's cycles (0.12 mW for those registers) and 60
+with 1,620 registers in over 75% (1.67 mW). The 1,938 registers on the
+free clock take 2.34 mW; 801 of them are the data registers of
+``u_gate_unit``, whose valid bits are set in 4.2% of the cycles. Leakage
+outside the SRAMs is 0.21 mW: 0.12 mW in 8,014 SLVT cells, 0.09 mW in
+64,700 LVT cells.
+
+What it decided
+---------------
+
+The fixes of release 1.4 (doc/release_1_4.rst) and their order: the core
+reset and other long trees of synthesis, the lane start flag, the repair
+mode at placement, and the gate unit's free-running registers.
