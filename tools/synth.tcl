@@ -41,6 +41,14 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 # of the cells.
 set_layout_estimate -figures {leak_price 0.12}
 
+# Floorplan of the first pass, where the flow gives one
+# Its die, pins, macros and unit regions give the wires that layout will
+# see: the rough placement is made in it, drivers are sized for the wires
+# and trees part their loads by place.
+if {[info exists ::env(SYNTH_FLOORPLAN)] && $::env(SYNTH_FLOORPLAN) ne ""} {
+    read_def $::env(SYNTH_FLOORPLAN)
+}
+
 # Design
 read_rtl -top wasp_sse {*}$rtl_files
 

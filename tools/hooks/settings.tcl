@@ -13,6 +13,12 @@ set hold_tool_args {-hold_missed_only}
 # tree on
 # By default the repair sizes and buffers all cells together, most of them
 # on paths that already meet, which added about 10,000 buffers after the
-# clock tree for 79 failing endpoints. Placement keeps the default, which
-# alone closes its misses of about 300 ps.
+# clock tree for 79 failing endpoints.
 set setup_tool_args {-few_cells}
+
+# Placement keeps the default repair, which alone closes its misses, but
+# rebuilds no cones of logic and swaps no cell to another threshold
+# voltage: there, the rebuilt cones took 3,200 cells for 168 failing
+# endpoints, where sizing and buffering alone close the same misses with
+# 122, and the swaps took SLVT from 6% of the cells to 13%.
+set place_setup_tool_args {-skip_remap -skip_vt_swap}
