@@ -38,7 +38,7 @@ signoff:
 	$(MAKE) --no-print-directory views final
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	for check in flow-check clock-check clock-skew mode-timing cell-growth vt-check vt-check-bad clock-check-bad feed-check feed-check-bad lef-check lef-check-bad liberty-check liberty-check-bad netlist-check-bad spare-check spare-check-bad reset-check reset-check-bad scan-shift-bad; do \
+	for check in flow-check clock-check clock-skew mode-timing cell-growth vt-check vt-check-bad clock-check-bad feed-check feed-check-bad lef-check lef-check-bad liberty-check liberty-check-bad netlist-check-bad spare-check spare-check-bad reset-check reset-check-bad scan-shift-bad growth-analysis power-analysis; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_BUILD)/final/wasp_sse.v || status=1; \

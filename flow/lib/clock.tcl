@@ -199,8 +199,13 @@ proc slice_loads {loads count} {
 
 # Mean latency of clock pins at one corner, from odb instance terminals
 proc mean_latency {iterms clock_name corner} {
-    set sum 0.0
-    set count 0
+    set figures [latency_figures $iterms $clock_name $corner]
+    expr {[llength $figures] ? [lindex $figures 0] : ""}
+}
+
+# Mean, least and most latency in ps of a list of clock pins at a corner
+proc latency_figures {iterms clock_name corner} {
+    set values {}
     foreach iterm $iterms {
         set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         if {![llength $pin]} {
@@ -208,11 +213,13 @@ proc mean_latency {iterms clock_name corner} {
         }
         set latency [clock_pin_latency $pin $clock_name $corner]
         if {$latency ne ""} {
-            set sum [expr {$sum + $latency}]
-            incr count
+            lappend values $latency
         }
     }
-    expr {$count ? $sum / $count : ""}
+    if {![llength $values]} {
+        return {}
+    }
+    list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 
 # Padding buffers in front of a trunk buffer, set to a given count
@@ -486,21 +493,27 @@ proc promote_tap {tap} {
 }
 
 # Taps to hang a trunk level higher, and the padding of each tap that
-# brings its mean latency at SS to the latest tap's without padding, as a
-# dict of the two lists
-# A tap's latency without padding is its mean less the measured delay of
-# its chain. While the latest of them stands more than a margin in ps after
-# the next and hangs on a relay, it leaves the relay, which saves about the
-# relay's own delay. A pad's delay at SS is the tap's measured one, or a
-# step in ps where the tap has none.
+# brings the registers of all taps into the narrowest band of latency at
+# SS, as a dict of the two lists
+# A tap's latencies without padding are its figures less the measured
+# delay of its chain. While the latest mean without padding stands more
+# than a margin in ps after the next and hangs on a relay, the tap leaves
+# the relay, which saves about the relay's own delay. A pad's delay at SS
+# is the tap's measured one, or a step in ps where the tap has none. The
+# padding then sets the band: for each start of the band that a tap's
+# earliest register can take, every tap gets the fewest pads that put its
+# earliest register in the band, and the start that gives the least spread
+# from the earliest to the latest register wins, the lower on a tie. A tap
+# whose gated branches run deep thus keeps its latest register in the band,
+# not only its mean.
 proc trim_taps {step margin} {
     set taps {}
     foreach tap [trunk_taps] {
-        set mean [mean_latency [clock_sinks [[$tap findITerm Y] getNet]] clk slow]
+        lassign [latency_figures [clock_sinks [[$tap findITerm Y] getNet]] clk slow] mean least most
         set count [padding_count $tap]
         set chain [expr {$count ? [pin_arrival $tap A slow] - [pin_arrival [[ord::get_db_block] findInst [$tap getName]_pad_1] A slow] : 0.0}]
         set pad [expr {$count ? $chain / $count : $step}]
-        dict set taps $tap [list $mean $count [expr {$mean - $chain}] $pad]
+        dict set taps $tap [list $mean $count [expr {$mean - $chain}] $pad [expr {$least - $chain}] [expr {$most - $chain}]]
     }
 
     set promoted {}
@@ -513,23 +526,48 @@ proc trim_taps {step margin} {
             break
         }
         set saving [expr {[pin_arrival $relay Y slow] - [pin_arrival $relay A slow]}]
-        lassign [dict get $taps $latest] mean count bare pad
-        dict set taps $latest [list [expr {$mean - $saving}] $count [expr {$bare - $saving}] $pad]
+        lassign [dict get $taps $latest] mean count bare pad least most
+        dict set taps $latest [list [expr {$mean - $saving}] $count [expr {$bare - $saving}] $pad [expr {$least - $saving}] [expr {$most - $saving}]]
         lappend promoted $latest
         puts [format "tap %s: %.1f ps without padding against %.1f ps, leaves %s (%.1f ps)" [$latest getName] $bare $next [$relay getName] $saving]
     }
 
-    set floor [tcl::mathfunc::max {*}[lmap {tap entry} $taps {lindex $entry 2}]]
+    # Narrowest band
+    set starts {}
+    dict for {tap entry} $taps {
+        lassign $entry mean count bare pad least most
+        for {set pads 0} {$pads <= 12} {incr pads} {
+            lappend starts [expr {$least + $pads * $pad}]
+        }
+    }
+    set best {}
+    foreach start [lsort -real -unique $starts] {
+        set low {}
+        set high {}
+        set counts {}
+        dict for {tap entry} $taps {
+            lassign $entry mean count bare pad least most
+            set pads [expr {max(0, int(ceil(($start - $least) / $pad - 1e-6)))}]
+            lappend low [expr {$least + $pads * $pad}]
+            lappend high [expr {$most + $pads * $pad}]
+            dict set counts $tap $pads
+        }
+        set band [expr {[tcl::mathfunc::max {*}$high] - [tcl::mathfunc::min {*}$low]}]
+        if {![llength $best] || $band < [lindex $best 0] - 1e-6} {
+            set best [list $band $start $counts]
+        }
+    }
+    lassign $best band start counts
     set changes {}
     dict for {tap entry} $taps {
-        lassign $entry mean count bare pad
-        set wanted [expr {max(0, int(round(($floor - $bare) / $pad)))}]
-        puts [format "tap %-24s %7.1f ps with %d pads, %7.1f ps without, %d wanted" [$tap getName] $mean $count $bare $wanted]
+        lassign $entry mean count bare pad least most
+        set wanted [dict get $counts $tap]
+        puts [format "tap %-24s %7.1f ps with %d pads, %7.1f ps without (%.1f to %.1f), %d wanted" [$tap getName] $mean $count $bare $least $most $wanted]
         if {$wanted != $count} {
             lappend changes [$tap getName] $wanted
         }
     }
-    puts [format "tap trim: floor %.1f ps, %d taps leave their relay, %d change padding" $floor [llength $promoted] [expr {[llength $changes] / 2}]]
+    puts [format "tap trim: band of %.1f ps from %.1f ps, %d taps leave their relay, %d change padding" $band $start [llength $promoted] [expr {[llength $changes] / 2}]]
     return [dict create promoted [lmap tap $promoted {$tap getName}] padding $changes]
 }
 
