@@ -507,3 +507,233 @@ kind is independent, a write of ``STATUS`` cannot meet a write of
      - Low
      - The interface document and the integration notes name these cases.
      - Interface document, section Error reporting.
+
+Findings of the release 1.4 plan review
+---------------------------------------
+
+The plan of release 1.4 (Release 1.4 revision) was reviewed before the
+flow changes went in, with the requirements, the specification, the
+physical plan, the growth and power analysis of release 1.2's layout (run
+017) and the revision's plan in hand, and with the records of release
+1.2's rebuilt layout to read. The review hunted faults in the fixes:
+timing given away in a corner or mode, hold at FF after area recovery,
+clock gating that changes function or scan, replication that breaks
+equivalence or the spare set, and slew at the new trees. It found the
+clock gating of the gate unit correct in the cases that it checked. Each
+stage loads on the valid bit of the stage before, so the outputs at every
+valid item equal release 1.3's. Gated registers reset on the same edges
+as free ones, an unknown state at power-up clears once the reset reaches
+the enable, and ``scan_en`` opens the gates in shift. No buffer tree feeds
+a macro, the trees stop at clock pins, synthesis keeps the replicated
+start flags, and lint of the RTL is clean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - Row G1 blamed the +19,132 setup repair cells at placement on the
+       1,028 endpoints that fail after electrical repair, and F2 claimed G1
+       for 291 of them. The repair also spends cells where nothing fails,
+       such as 391 on the scan enable tree, which func never times, 112 in
+       ``u_apb_bridge``, which has no failing endpoint, and 193 in
+       ``u_csr`` for 2 endpoints. G1 follows the repair mode, so fewer
+       failing endpoints need not shrink it.
+     - High
+     - Setup repair at placement keeps the default mode but rebuilds no
+       cones of logic and swaps no cell to another threshold voltage. Row
+       G1 of the analysis now names the repair mode as its cause.
+     - Run 018, experiments I and J, and the growth table of run 019
+       (setup repair at placement +122 to +150 cells, against +19,132 in
+       release 1.2).
+   * - R4-2
+     - Release 1.2 has 72,714 placed cells, so the goal of 61,000 needs
+       11,714 fewer (16%). Generous bounds give about 4,950 fewer (F2
+       3,650, F1 1,300, F3 and power recovery none), which leaves about
+       67,760. The goal of 9,300 um2 needs 578 um2 less, against +1,267.8
+       um2 of setup repair at placement that no fix removes.
+     - High
+     - The repair mode of R4-1 and synthesis on the first pass's
+       floorplan. The revision gives the budget of each fix.
+     - Sign-off's goal on ``placed_cells``, runs 019 and 020. In run 018,
+       experiment I reached 60,765 cells and experiment K 60,781.
+   * - R4-3
+     - A replay of F1's tree builder on release 1.2's first global
+       placement leaves the upper levels long. The inverted core reset
+       (3,157 loads) gets a 614 um root net driven by an ``INVx4``, and 83
+       of the 1,163 new nets pass 90 um, 22 of them root nets, where a
+       ``BUFx4`` with 16 loads reaches the 80 ps slew limit at about 95 um.
+       Over 103 trees F1 adds 1,060 ``BUFx4`` for 490 removed.
+     - High
+     - Accepted as a cause of part of the repair. Electrical repair
+       buffers the long upper nets. The reset class had 1,071 slew and
+       capacitance cells at placement in release 1.2.
+     - The growth analysis by class in run 019, and sign-off's slack and
+       electrical checks.
+   * - R4-4
+     - F1 follows buffers only. Of release 1.2's 226 trees of synthesis
+       with 32 loads or more, 17 are buffer-only, 105 are mixed and split
+       at every inverter, and 104 are inverter-only (4,457 loads) and left
+       alone. F1 reaches 694 of the control fan-out's repair cells but not
+       2,679, and none of the 3,342 between columns, so G5 stays mostly
+       unanswered.
+     - High
+     - The tree builder follows buffers and inverters with their
+       polarity and puts the inverters at the first level. It rebuilds
+       only trees of 64 loads or more that span 100 um or more, because
+       at 32 loads the lane start flag trees gained two levels and lost
+       286 ps, and setup repair added 9,846 cells (run 018, experiment G).
+     - Run 018, experiments G and H (62,911 cells), and run 019.
+   * - R4-5
+     - The growth analysis took every gate with a reset net on any input
+       as part of the reset, so 101 of the 286 reset nets carry other
+       signals, such as the lanes' product and shadow gate enables and bit
+       6 of the write word of all six weight banks. 434 of the 1,591 core
+       reset cells serve these nets, so G2 overstated what F1 can answer.
+     - High
+     - The reset class follows only cells whose every input is a reset,
+       ``rst_n`` or ``test_mode``. It holds 179 nets and 1,492 cells in
+       release 1.2.
+     - The growth table of run 017.
+   * - R4-6
+     - The power analysis did not count electrical repair's ``load_slew``
+       cells (10,225 at placement and 296 at the tree stage in release 1.2)
+       as repair, so they fell into the synthesis logic row. P4's 18,935
+       cells are the setup repair alone, and F1's tree buffers would also
+       count as synthesis logic, so P4 cannot show what F1 changes.
+     - High
+     - The power analysis counts ``load_slew`` cells as repair and gives
+       F1's ``tree_`` buffers a class of their own.
+     - The power tables of runs 017 and 019.
+   * - R4-7
+     - Placement notes the rebuild before the first placement, and the
+       growth record takes a stage's first note as its baseline, so the
+       rebuild is never a step. Its +570 cells fall between the
+       synthesized netlist and the first step with no cause, and the
+       growth analysis counts F1's 1,060 buffers as synthesis cells.
+     - High
+     - The first placement is noted before the rebuild, which is a step of
+       its own in the growth record, and its cells are in the placement's
+       cell list.
+     - ``make cell-growth`` and ``make growth-analysis`` in run 019.
+   * - R4-8
+     - Each stage of ``u_gate_unit`` spans 31 to 37 um by 171 to 178 um of
+       the hub, and its new clock gate joins one hub tap as a single load
+       of 145 to 239 registers. Release 1.2 signed off 1.4 ps under the
+       latency goal (398.6 ps) and 1.7 ps under the skew goal (43.3 ps), so
+       a hub tap later than 409 ps, or far registers about 2 ps past the
+       latest one, breaks them.
+     - Medium
+     - The risk came true, with a mean latency of 425 ps at the tree stage
+       (run 018, experiment E). An SLVT trunk takes off about 50 ps
+       (experiment F), and the tap padding is trimmed to the narrowest band
+       of register latency, which brought skew from 42.4 ps to 36.6 ps on
+       experiment J's layout (experiment K).
+     - Sign-off's clocks check and the goals on ``clock_latency_ns`` and
+       ``clock_skew_ns``, runs 019 and 020, and ``make clock-skew``.
+   * - R4-9
+     - The enable of each new gate is captured at the gate's clock pin,
+       earlier than its registers by the gate's delay (about 44 ps at SS)
+       and at least one branch level. Reset-to-enable paths already fail
+       at placement in release 1.2 (97 enable endpoints from the core
+       reset synchronizer, and -60.1 ps at the state port's assembly gate
+       after electrical repair), and F1 gives the enables the full depth
+       of the reset tree.
+     - Medium
+     - No change.
+     - Sign-off's slack, with the clock-gating checks at the enables, in
+       every mode and corner, run 019.
+   * - R4-10
+     - About 340 register-to-register copies with no logic, and 128 more
+       through a 2:1 select, now launch and capture on different gated
+       subtrees about 170 um tall, and nothing bounds the skew between
+       them. F2 turns one start flag copy per channel into 8 copies across
+       a lane channel, on other taps of the spine.
+     - Medium
+     - The flow's hold repair.
+     - Sign-off's goal on ``hold_slack_ns`` (at least 0.003) in func and
+       shift at SS and FF, run 019.
+   * - R4-11
+     - The goal asks for 1.04 mW less out of 13.84 mW outside the SRAMs,
+       with no arithmetic in the plan. At best F3 saves about 0.92 mW in
+       797 data registers and 0.13 mW in about 25 leaf buffers, less 0.02
+       mW for 4 gates and 0.03 mW for F2's 21 flops, which lands within
+       0.05 mW of 79.0 mW. F3 also claimed P1, whose lane-channel leaves it
+       does not touch.
+     - Medium
+     - No change.
+     - Sign-off's goal on ``power_mw``, and ``make power-analysis`` (duty
+       and registers of the gate unit's gates), run 019. In run 018,
+       experiment D gave 78.52 mW.
+   * - R4-12
+     - In release 1.2, placement's electrical repair added 10,222 LVT
+       cells and 4 SLVT. If F1 removes G2's slew and capacitance cells and
+       nothing else changes, the 8,014 SLVT cells become 11.23% of 71,354,
+       above the goal of 11.0%. At 61,000 cells the goal allows 6,710 SLVT
+       cells, so 1,304 must go, and no fix named that.
+     - High
+     - The fault showed in run 018, experiment I (13.7%). Setup repair at
+       placement swaps no cell to another threshold voltage (R4-1), which
+       gave 9.0% in experiment J.
+     - ``make vt-check`` with the goal of 11.0%, run 019.
+   * - R4-13
+     - The repair after routing aimed setup at 20 ps, which now equals the
+       goal and leaves no room for the error between estimate and
+       extraction (release 1.2 signed off at +23.5 ps). Power recovery
+       speeds up sibling branches, and with func loaded alone the scan
+       hops of shift are not timed again (21 scan-input hold misses at FF
+       before repair in release 1.2). A leaf slew aim above about 37 ps
+       predicts more than the 50 ps limit on lane-channel leaves.
+     - Medium
+     - No power recovery is kept. At placement it took 287 cells and 23.7
+       um2 but cost 19.5 ps of WNS (run 018). The routed repair rounds aim
+       at 25 ps, and the leaf slew aim stays at 30 ps.
+     - Sign-off's slack and electrical checks, run 019.
+   * - R4-14
+     - A store trigger loads ``store_set`` and ``store_block`` from
+       ``result_cell_set`` and ``result_block`` while ``result_valid`` may
+       be low. In release 1.4 they hold the last valid item's tag, where in
+       release 1.3 they followed ``gate_tag``. Mask stores read neither, so
+       the ports see no change, but the plan's claim that every reader
+       qualifies ``result_*`` was false.
+     - Low
+     - The text of F3 names these reads and why the ports see no change.
+     - The locked testbench's 16 runs and equivalence of the layout with
+       the RTL. No assertion was added, because the testbench is locked.
+   * - R4-15
+     - The rebuild destroys buffers parent first and deletes only a
+       destroyed buffer's own output net when it is empty. A parent's net
+       still holds its children's pins at that moment and stays, which
+       leaves 45 nets with no pins in release 1.2.
+     - Low
+     - The rebuild deletes the nets left without pins once every tree cell
+       is gone.
+     - Sign-off's routing and structure checks, run 019.
+   * - R4-16
+     - The floorplan's region pattern for the channel copies still named
+       ``accumulate_start``, which breaks nothing because a region need
+       only hold some cells. The 44 spare clusters are a result of
+       placement, since the control clusters follow the units' centres,
+       and the plan stated them as an input.
+     - Low
+     - ``accumulate_start`` is taken out of the pattern.
+     - ``make spare-check`` (44 clusters), run 019.
+   * - R4-17
+     - Func holds ``scan_en`` at 0 and shift holds it at 1, so no mode
+       times its change from shift to capture at the 122 clock gates' scan
+       enable pins or at the scan flops. This was so in release 1.2, and F3
+       adds four gates that depend on it.
+     - Low
+     - Stands as in release 1.2. The tester holds ``scan_en`` settled
+       before capture, as the integration notes state (section Scan).
+     - Not covered by a check.
+   * - R4-18
+     - No failing case. The cases that held are those named above.
+     - Low
+     - None.
+     - Nothing added.

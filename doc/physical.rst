@@ -342,10 +342,23 @@ levels deep (583, 37 and 3 buffers), so the port itself drives three.
 Placement
 ---------
 
+The netlist comes from the second of two synthesis passes: the first pass's
+netlist is floorplanned, and the second pass reads that floorplan's die,
+pins, macros and unit regions, so that its drivers are sized and its trees
+built for the wires that the floorplan gives (release 1.4).
+
 The units are held in their columns for the first global placement, which
-is driven by wire length alone. The regions are then removed, the chains are
-stitched, and the placement is run again from there, before port buffers,
-electrical repair, detailed placement and setup repair. The figures below are
+is driven by wire length alone. The regions are then removed. Every tree
+of buffers and inverters of synthesis with 64 loads or more over 100 um is
+then built again by location (``flow/lib/trees.tcl``): the loads in
+serpentine order by stripes of 20 um, 16 to a cell, inverters at the first
+level for the loads of the other polarity and BUFx4 above, each cell in the
+middle of its group. The core reset's tree had served registers of every
+column from each buffer. The chains are stitched, and the placement is run
+again from there, before port buffers, electrical repair, detailed
+placement and setup repair. Setup repair at placement sizes and buffers
+only: from release 1.4 it rebuilds no cones of logic and swaps no
+threshold voltage, which took 3,200 cells and SLVT to 13.7% in run 018. The figures below are
 at the slow corner with the derates of the constraints and ideal clocks, and
 rest on the typical-only SRAM views, so they are estimates.
 
@@ -551,6 +564,12 @@ Trunk
      - Along the spines
      - The leaf trees
 
+From release 1.4 every trunk cell of the table is the SLVT one. The gate
+unit's four clock gates each drive 145 to 239 registers over the hub's
+height, and their trees came out 6 to 7 levels deep; with an LVT trunk the
+mean register latency at the tree stage was 425 ps (run 018). The SLVT
+trunk is about 50 ps faster, for some 90 cells.
+
 The hub has two spines, at a quarter and three quarters of its width, with
 six taps each. Each lane channel has one spine of five taps and the west
 strip one of two. Every register and clock gate joins the spine nearest to
@@ -565,8 +584,8 @@ its slew under 40 ps on the placement's estimate.
 Leaf trees
 ~~~~~~~~~~
 
-The tree builder first builds a tree on the output of each of the 118 clock
-gates, then one on each tap's net, so that the taps' trees count the delay
+The tree builder first builds a tree on the output of each of the 122 clock
+gates (118 until release 1.3), then one on each tap's net, so that the taps' trees count the delay
 behind each clock gate and balance the gated registers against the free
 ones. The tree builder leaves the trunk as it stands. From release 1.2 the
 leaf trees are built of BUFx8 and BUFx12, with clusters of up to 32 sinks
@@ -592,10 +611,17 @@ so the chain length is the mean of what each corner wants.
 
 The placement's estimates leave the taps' means up to 40 ps apart at SS
 once the wires are extracted. The first repair round on the routed design
-therefore measures each tap's mean latency and the delay of its chain at SS
-on the extracted wires, and sets every chain so that the tap comes to the
-latest tap without padding. A tap that stands more than 10 ps after all
-others would leave its relay there too. The SRAM buffers' chains follow, so
+therefore measures each tap's mean, earliest and latest register latency
+and the delay of its chain at SS on the extracted wires. From release 1.4 it
+sets the chains for the narrowest band from the earliest to the latest
+register of all taps: for each start of the band that a tap's earliest
+register can take, every tap gets the fewest pads that put its earliest
+register in the band, and the start with the least spread wins. Until
+release 1.3 each chain brought its tap's mean to the latest tap's without
+padding; with the gate unit's deep gated branches on one hub tap that left
+42.4 ps of skew where the band gives 36.6 ps on the same layout (run 018). A
+tap that stands more than 10 ps after all others would leave its relay
+there too. The SRAM buffers' chains follow, so
 that every SRAM stays 60 ps ahead of the new register latency at FF. The
 round then repairs hold and setup and routes the changed nets again, and the
 second round repairs on a new extraction.

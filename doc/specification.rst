@@ -617,8 +617,24 @@ Release 1.3 makes bits 2 and 3 of ``STATUS`` write-1-to-clear in the register
 block. Its reason is that a write of ``ECC_COUNT`` clears both sticky bits, so
 a single-error handler that writes it can lose a double error taken between
 its read of ``STATUS`` and that write (see the interface document, section
-Error reporting). Release 1.3 is a metal-only change on release 1.2's spare
-cells. ``rtl/``, ``tb/`` and ``model/`` stay those of release 1.2, and the
-RTL, model and testbench changes are patches in ``eco/status_clear/``,
-applied to a copy of the sources as the Wasp-SSE release 1.3 revision
-describes.
+Error reporting). Release 1.3 was a metal-only change on release 1.2's
+spare cells, its RTL, model and testbench changes patches applied to a copy
+of the sources, as the Wasp-SSE release 1.3 revision describes. From release
+1.4 on the change is part of ``rtl/``, ``tb/`` and ``model/``; release 1.3 is
+built from its own commit.
+
+Release 1.4 changes two units for area and power, with no change at the
+ports, each from a row of the growth and power analysis of release 1.2's
+layout (Wasp-SSE release 1.4 revision, section Analysis of release 1.2's
+layout):
+
+- Each lane registers its channel's first flag itself for its accumulate
+  stage, with the clock, reset and input of the channel copy in the operand
+  buffer that it replaces, so that the flag drives only the lane's own
+  adder. The channel copy drove 256 adder inputs in two columns.
+- The data registers of each of the gate unit's four stages sit behind a
+  clock gate that the stage before's valid bit opens; the valid bits stay
+  on the free clock. The stage registers then change only with an item,
+  and hold between items; every result that the gate unit hands on at a
+  valid item is unchanged. On the workload the valid bits are set in 4.2%
+  of the cycles.
