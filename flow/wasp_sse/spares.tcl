@@ -52,6 +52,7 @@ set spare_cells_per_cluster 300
 set spare_unit_clusters 4
 set spare_grid_pitch 30.0
 set spare_grid_clear 15.0
+set spare_cluster_count 44
 
 # Centres of the standard cells of a unit, in microns
 proc unit_points {prefix} {
@@ -126,7 +127,7 @@ proc free_for_spares {x y margin} {
 # Cluster places: control clusters at the centres of the control units,
 # then a grid over the rest of the rows, and three in each lane channel
 proc spare_clusters {} {
-    global spare_units spare_cells_per_cluster spare_unit_clusters spare_grid_pitch spare_grid_clear
+    global spare_units spare_cells_per_cluster spare_unit_clusters spare_grid_pitch spare_grid_clear spare_cluster_count
     set clusters {}
     foreach {prefix label domain} $spare_units {
         set points [unit_points $prefix]
@@ -155,25 +156,50 @@ proc spare_clusters {} {
         incr lane_index
     }
 
-    set index 0
+    # Grid points on free rows, each with its distance to the nearest
+    # control or lane cluster
+    set points {}
     for {set y [expr {[to_um [$core yMin]] + $spare_grid_pitch / 2.0}]} {$y < [to_um [$core yMax]]} {set y [expr {$y + $spare_grid_pitch}]} {
         for {set x [expr {[to_um [$core xMin]] + $spare_grid_pitch / 2.0}]} {$x < [to_um [$core xMax]]} {set x [expr {$x + $spare_grid_pitch}]} {
             if {![free_for_spares $x $y 1.5]} {
                 continue
             }
-            set near 0
+            set nearest ""
             foreach cluster $clusters {
                 lassign $cluster name kind cx cy domain
-                if {abs($cx - $x) + abs($cy - $y) < $spare_grid_clear} {
-                    set near 1
-                    break
+                set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
                 }
             }
-            if {!$near} {
-                lappend clusters [list grid$index plain $x $y clk]
-                incr index
-            }
+            lappend points [list $x $y $nearest]
         }
+    }
+
+    # The grid fills the plan's count of clusters
+    # The control clusters follow their units' cells, so the grid points
+    # that they come near change from layout to layout: dropping those within
+    # the clearance gave 11 grid clusters in release 1.2 and 10 in a first
+    # layout of release 1.4. The grid takes the free points farthest from
+    # the other clusters, as many as the count asks, and stops the flow if
+    # the rows have too few. A point nearer than the clearance to another
+    # cluster is noted; the legalizer sets the two clusters side by side.
+    set wanted [expr {$spare_cluster_count - [llength $clusters]}]
+    set chosen [lrange [lsort -real -decreasing -index 2 [lsort -real -index 0 [lsort -real -index 1 $points]]] 0 [expr {$wanted - 1}]]
+    if {[llength $chosen] < $wanted} {
+        flow_error "only [llength $chosen] free grid points for $wanted grid clusters"
+    }
+    foreach point $chosen {
+        lassign $point x y nearest
+        if {$nearest < $spare_grid_clear} {
+            puts [format "grid cluster at %.1f %.1f stands %.1f um from the nearest cluster" $x $y $nearest]
+        }
+    }
+    set index 0
+    foreach point [lsort -real -index 0 [lsort -real -index 1 $chosen]] {
+        lassign $point x y
+        lappend clusters [list grid$index plain $x $y clk]
+        incr index
     }
     return $clusters
 }
