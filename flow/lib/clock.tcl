@@ -533,11 +533,19 @@ proc trim_taps {step margin} {
     }
 
     # Narrowest band
+    # The band starts no later than the earliest register of the tap that
+    # stands latest without padding, so that one tap at least keeps no pad:
+    # a later start pads every tap, and the whole tree's latency rises for a
+    # band that is hardly narrower (run 020: 95 ps later for 1 ps less).
+    set latest_start [tcl::mathfunc::max {*}[lmap {tap entry} $taps {lindex $entry 4}]]
     set starts {}
     dict for {tap entry} $taps {
         lassign $entry mean count bare pad least most
         for {set pads 0} {$pads <= 12} {incr pads} {
-            lappend starts [expr {$least + $pads * $pad}]
+            set start [expr {$least + $pads * $pad}]
+            if {$start <= $latest_start + 1e-6} {
+                lappend starts $start
+            }
         }
     }
     set best {}
