@@ -163,3 +163,42 @@ that rest on the SRAMs' typical-only views are estimates.
      - 0 (router), 0 (deck)
      - 9,878
      - `016 <016_release_1_3.rst>`_
+   * - 017
+     - Release 1.2's layout rebuilt with the growth records; sign-off's
+       power
+     - +23.1 (flow)
+     - 0
+     - +3.3 (flow)
+     - 0
+     -
+     - 9,878
+     - `017 <017_release_1_2_analysis.rst>`_
+   * - 018
+     - Release 1.4 attempts A to K, to the final layout, at 7 threads
+     - -79.5 to +28.4 (flow)
+     -
+     - +3.1 to +3.3 (flow)
+     - 0
+     -
+     - 9,029 to 9,922
+     - `018 <018_release_1_4_attempts.rst>`_
+   * - 019
+     - Release 1.4, whole sign-off, recorded; 43 spare clusters found
+       afterwards
+     - +24.8
+     - 0
+     - +4.1
+     - 0
+     - 0 (router), 0 (deck)
+     - 9,072
+     - `019 <019_release_1_4_record.rst>`_
+   * - 020
+     - Release 1.4 with 44 spare clusters, stopped after the flow: the tap
+       trim padded every tap
+     - +25.4, -25.2 (flow)
+     - 0
+     - +2.8, +3.2 (flow)
+     - 0
+     -
+     - 9,123, 9,143
+     - `020 <020_release_1_4_band.rst>`_

@@ -17,7 +17,7 @@ set hold_tool_args {-hold_missed_only}
 # either: once the failing paths met, its finishing step resized 10,734
 # cells, 6,049 of them to SLVT, which took SLVT from 7% of the cells to 15%
 # (release 1.4, run 021).
-set setup_tool_args {-few_cells -skip_vt_swap}
+set setup_tool_args {-few_cells -skip_last_gasp}
 
 # Placement keeps the default repair, which alone closes its misses, but
 # rebuilds no cones of logic and swaps no cell to another threshold
