@@ -13,10 +13,11 @@ set hold_tool_args {-hold_missed_only}
 # tree on
 # By default the repair sizes and buffers all cells together, most of them
 # on paths that already meet, which added about 10,000 buffers after the
-# clock tree for 79 failing endpoints. It swaps no threshold voltage
-# either: once the failing paths met, its finishing step resized 10,734
-# cells, 6,049 of them to SLVT, which took SLVT from 7% of the cells to 15%
-# (release 1.4, run 021).
+# clock tree for 79 failing endpoints. Its finishing step is left out:
+# once the failing paths met, that step resized 10,734 cells, 6,049 of them
+# to SLVT, which took SLVT from 7% of the cells to 15% (release 1.4, run
+# 021). Barring the swaps in every step instead left setup 70 ps short on
+# the routed design (run 022).
 set setup_tool_args {-few_cells -skip_last_gasp}
 
 # Placement keeps the default repair, which alone closes its misses, but
