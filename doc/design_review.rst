@@ -548,7 +548,7 @@ start flags, and lint of the RTL is clean.
      - Setup repair at placement keeps the default mode but rebuilds no
        cones of logic and swaps no cell to another threshold voltage. Row
        G1 of the analysis now names the repair mode as its cause.
-     - Run 018, experiments I and J, and the growth table of run 019
+     - Run 018, experiments I and J, and the growth tables of runs 019 and 022
        (setup repair at placement +122 to +150 cells, against +19,132 in
        release 1.2).
    * - R4-2
@@ -560,7 +560,7 @@ start flags, and lint of the RTL is clean.
      - High
      - The repair mode of R4-1 and synthesis on the first pass's
        floorplan. The revision gives the budget of each fix.
-     - Sign-off's goal on ``placed_cells``, runs 019 and 020. In run 018,
+     - Sign-off's goal on ``placed_cells``, runs 019 and 022. In run 018,
        experiment I reached 60,765 cells and experiment K 60,781.
    * - R4-3
      - A replay of F1's tree builder on release 1.2's first global
@@ -573,7 +573,7 @@ start flags, and lint of the RTL is clean.
      - Accepted as a cause of part of the repair. Electrical repair
        buffers the long upper nets. The reset class had 1,071 slew and
        capacitance cells at placement in release 1.2.
-     - The growth analysis by class in run 019, and sign-off's slack and
+     - The growth analysis by class in runs 019 and 022, and sign-off's slack and
        electrical checks.
    * - R4-4
      - F1 follows buffers only. Of release 1.2's 226 trees of synthesis
@@ -588,7 +588,7 @@ start flags, and lint of the RTL is clean.
        only trees of 64 loads or more that span 100 um or more, because
        at 32 loads the lane start flag trees gained two levels and lost
        286 ps, and setup repair added 9,846 cells (run 018, experiment G).
-     - Run 018, experiments G and H (62,911 cells), and run 019.
+     - Run 018, experiments G and H (62,911 cells), and runs 019 and 022.
    * - R4-5
      - The growth analysis took every gate with a reset net on any input
        as part of the reset, so 101 of the 286 reset nets carry other
@@ -609,7 +609,7 @@ start flags, and lint of the RTL is clean.
      - High
      - The power analysis counts ``load_slew`` cells as repair and gives
        F1's ``tree_`` buffers a class of their own.
-     - The power tables of runs 017 and 019.
+     - The power tables of runs 017, 019 and 022.
    * - R4-7
      - Placement notes the rebuild before the first placement, and the
        growth record takes a stage's first note as its baseline, so the
@@ -620,7 +620,7 @@ start flags, and lint of the RTL is clean.
      - The first placement is noted before the rebuild, which is a step of
        its own in the growth record, and its cells are in the placement's
        cell list.
-     - ``make cell-growth`` and ``make growth-analysis`` in run 019.
+     - ``make cell-growth`` and ``make growth-analysis`` in runs 019 and 022.
    * - R4-8
      - Each stage of ``u_gate_unit`` spans 31 to 37 um by 171 to 178 um of
        the hub, and its new clock gate joins one hub tap as a single load
@@ -635,7 +635,9 @@ start flags, and lint of the RTL is clean.
        of register latency, which brought skew from 42.4 ps to 36.6 ps on
        experiment J's layout (experiment K).
      - Sign-off's clocks check and the goals on ``clock_latency_ns`` and
-       ``clock_skew_ns``, runs 019 and 020, and ``make clock-skew``.
+       ``clock_skew_ns``, runs 019 and 022, and ``make clock-skew``. Run
+       020 showed that the band needs a bound on its start (physical plan,
+       section Leaf trees).
    * - R4-9
      - The enable of each new gate is captured at the gate's clock pin,
        earlier than its registers by the gate's delay (about 44 ps at SS)
@@ -647,7 +649,7 @@ start flags, and lint of the RTL is clean.
      - Medium
      - No change.
      - Sign-off's slack, with the clock-gating checks at the enables, in
-       every mode and corner, run 019.
+       every mode and corner, runs 019 and 022.
    * - R4-10
      - About 340 register-to-register copies with no logic, and 128 more
        through a 2:1 select, now launch and capture on different gated
@@ -657,7 +659,7 @@ start flags, and lint of the RTL is clean.
      - Medium
      - The flow's hold repair.
      - Sign-off's goal on ``hold_slack_ns`` (at least 0.003) in func and
-       shift at SS and FF, run 019.
+       shift at SS and FF, runs 019 and 022.
    * - R4-11
      - The goal asks for 1.04 mW less out of 13.84 mW outside the SRAMs,
        with no arithmetic in the plan. At best F3 saves about 0.92 mW in
@@ -668,7 +670,7 @@ start flags, and lint of the RTL is clean.
      - Medium
      - No change.
      - Sign-off's goal on ``power_mw``, and ``make power-analysis`` (duty
-       and registers of the gate unit's gates), run 019. In run 018,
+       and registers of the gate unit's gates), runs 019 and 022. In run 018,
        experiment D gave 78.52 mW.
    * - R4-12
      - In release 1.2, placement's electrical repair added 10,222 LVT
@@ -679,8 +681,10 @@ start flags, and lint of the RTL is clean.
      - High
      - The fault showed in run 018, experiment I (13.7%). Setup repair at
        placement swaps no cell to another threshold voltage (R4-1), which
-       gave 9.0% in experiment J.
-     - ``make vt-check`` with the goal of 11.0%, run 019.
+       gave 9.0% in experiment J. It showed again in run 021 (15.2%), from
+       the finishing step of the repair after the clock tree, which that
+       repair now leaves out.
+     - ``make vt-check`` with the goal of 11.0%, runs 019 and 022.
    * - R4-13
      - The repair after routing aimed setup at 20 ps, which now equals the
        goal and leaves no room for the error between estimate and
@@ -693,7 +697,7 @@ start flags, and lint of the RTL is clean.
      - No power recovery is kept. At placement it took 287 cells and 23.7
        um2 but cost 19.5 ps of WNS (run 018). The routed repair rounds aim
        at 25 ps, and the leaf slew aim stays at 30 ps.
-     - Sign-off's slack and electrical checks, run 019.
+     - Sign-off's slack and electrical checks, runs 019 and 022.
    * - R4-14
      - A store trigger loads ``store_set`` and ``store_block`` from
        ``result_cell_set`` and ``result_block`` while ``result_valid`` may
@@ -713,7 +717,7 @@ start flags, and lint of the RTL is clean.
      - Low
      - The rebuild deletes the nets left without pins once every tree cell
        is gone.
-     - Sign-off's routing and structure checks, run 019.
+     - Sign-off's routing and structure checks, runs 019 and 022.
    * - R4-16
      - The floorplan's region pattern for the channel copies still named
        ``accumulate_start``, which breaks nothing because a region need
@@ -721,8 +725,12 @@ start flags, and lint of the RTL is clean.
        placement, since the control clusters follow the units' centres,
        and the plan stated them as an input.
      - Low
-     - ``accumulate_start`` is taken out of the pattern.
-     - ``make spare-check`` (44 clusters), run 019.
+     - ``accumulate_start`` is taken out of the pattern. The finding on
+       the spare clusters came true: run 019's layout had 43. The grid now
+       fills the plan's count of 44, and the spare check counts the
+       clusters.
+     - ``make spare-check`` and ``spare-check-bad``, runs 022 and 023;
+       the check fails on run 019's DEF.
    * - R4-17
      - Func holds ``scan_en`` at 0 and shift holds it at 1, so no mode
        times its change from shift to capture at the 122 clock gates' scan

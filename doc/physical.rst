@@ -449,8 +449,15 @@ the APB slave and bridge, the sequencer, the framer, the stream input, the
 mask and decode unit, the memory initializer and the state port. Three
 plain clusters stand in each lane channel (at a fifth, half and four
 fifths of the core's height), and the rest on a 30 um grid over the other
-rows where no cluster lies within 15 um. The layout of run 013 holds 44
-clusters, listed with the other figures in that run's record.
+rows. The plan has 44 clusters: 24 control clusters, 9 in the lane
+channels and 11 on the grid. The control clusters follow their units'
+cells, so the grid points near them change from layout to layout; until
+release 1.3 the grid dropped every point within 15 um of another cluster,
+which gave 11 grid clusters in release 1.2 (run 013) and 10 in a layout of
+release 1.4 (run 019). From release 1.4 the grid takes the free points
+farthest from the other clusters, as many as the count of 44 asks, and the
+spare check fails on any other count of clusters or of clusters with a
+clock gate.
 
 Each logic cell has its own tie, so a metal-only change that cuts one
 cell's inputs opens no other spare. The spare flops take their clock from
@@ -616,7 +623,11 @@ and the delay of its chain at SS on the extracted wires. From release 1.4 it
 sets the chains for the narrowest band from the earliest to the latest
 register of all taps: for each start of the band that a tap's earliest
 register can take, every tap gets the fewest pads that put its earliest
-register in the band, and the start with the least spread wins. Until
+register in the band, and the start with the least spread wins. The band
+starts no later than the earliest register of the tap that stands latest
+without padding, so one tap at least keeps no pad: unbounded, the search
+once found a band 1 ps narrower 95 ps later, padded every tap and took the
+mean latency from 380 to 475 ps (run 020). Until
 release 1.3 each chain brought its tap's mean to the latest tap's without
 padding; with the gate unit's deep gated branches on one hub tap that left
 42.4 ps of skew where the band gives 36.6 ps on the same layout (run 018). A
