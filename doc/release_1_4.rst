@@ -155,3 +155,51 @@ Goals in ``signoff/wasp_sse.toml``: ``placed_cells`` at most 61,000,
 and an SLVT share no higher than release 1.2's 11.0% (``make vt-check``).
 The footprint stays frozen against release 1.1's, and everything release
 1.2 met holds.
+
+Results
+-------
+
+Run 022 (the record, commit 2f1925b) and run 023 (the release) give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 013)
+     - Release 1.4 (run 022)
+   * - Placed cells, spares included
+     - 72,714
+     - 60,854 (goal: at most 61,000)
+   * - Cell area
+     - 9,877.6 um2
+     - 9,061.4 um2 (goal: at most 9,300)
+   * - Cells added by repair (electrical and setup)
+     - 23,526
+     - 10,381
+   * - Power on the workload
+     - 80.0 mW
+     - 78.01 mW (goal: at most 79.0)
+   * - SLVT share
+     - 11.0%
+     - 8.9%
+   * - Setup in func at SS
+     - +23.5 ps
+     - +25.4 ps (goal: at least +20)
+   * - Hold at SS, at FF
+     - +13.5 ps, +5.0 ps
+     - +6.4 ps, +3.6 ps (goal: at least +3)
+   * - Register latency, skew at SS
+     - 398.6 ps, 43.3 ps
+     - 368.8 ps, 40.1 ps
+
+The budget of the fixes, in cells at the end of placement (run 018, at 7
+threads): release 1.2 ended placement with 70,687 cells; the RTL changes
+took it to 61,052, the trees by location and synthesis on the floorplan to
+59,715 (59,369 with the trees of inverters at 64 loads), and the repair
+mode at placement to 56,907. The clock tree, hold repair and the routed
+rounds then add about 4,000.
+
+Every RTL change passed the locked testbench, coverage (100% of lines,
+99.4% of branches), mutants (30 of 30, and 19 of 20 in control logic, the
+survivor being release 1.2's), gate-level simulation and equivalence in
+runs 019 and 022, and the frame takes 1,784 cycles.

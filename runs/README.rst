@@ -202,3 +202,22 @@ that rest on the SRAMs' typical-only views are estimates.
      -
      - 9,123, 9,143
      - `020 <020_release_1_4_band.rst>`_
+   * - 021
+     - Release 1.4 with the band mended, whole sign-off stopped: SLVT at
+       15.2% from the finishing step of the repair after the tree
+     - +28.1, +29.5 (flow)
+     - 0
+     - +3.0, +3.1 (flow)
+     - 0
+     -
+     - 9,056, 9,037
+     - `021 <021_release_1_4_vt.rst>`_
+   * - 022
+     - Release 1.4, whole sign-off, recorded
+     - +25.4
+     - 0
+     - +3.6
+     - 0
+     - 0 (router), 0 (deck)
+     - 9,061
+     - `022 <022_release_1_4_record.rst>`_

@@ -1,19 +1,19 @@
 name,figure,value
 wasp_sse,bench_cycles_per_frame,1784
-wasp_sse,cell_area_um2,9072.45
+wasp_sse,cell_area_um2,9061.43
 wasp_sse,core_area_um2,48842.6
 wasp_sse,die_area_um2,49815.5
 wasp_sse,die_aspect,1.39457
 wasp_sse,excepted_endpoints,19028
 wasp_sse,exceptions,24
-wasp_sse,hold_slack_ns,0.004122
+wasp_sse,hold_slack_ns,0.00356
 wasp_sse,max_delays_ns,11
 wasp_sse,period_ns,1
-wasp_sse,power_mw,78.0679
-wasp_sse,setup_slack_ns,0.024779
+wasp_sse,power_mw,78.0056
+wasp_sse,setup_slack_ns,0.025368
 wasp_sse,synth_cells,45297
 wasp_sse,timed_endpoints,40085
-wasp_sse,wire_length_um,555176
+wasp_sse,wire_length_um,557827
 wasp_sse_corrected_irq,bench_cycles_per_frame,1784
 wasp_sse_corrected_irq,cell_area_um2,9575.58
 wasp_sse_corrected_irq,cells_resized_count,0

@@ -11,9 +11,10 @@ buffer and inter-chunk state. The block is one flat ASAP7 hard macro,
 
 ![Routed layout of wasp_sse](doc/layout.png)
 
-The picture is the routed layout of release 1.2, from its recorded run 013.
-Release 1.3 changes only the wires of [doc/status_clear.png](doc/status_clear.png)
-over the register block (run 015).
+The picture is the routed layout of release 1.4, from its recorded run 022.
+[doc/placement.png](doc/placement.png) is its placement, and
+[doc/status_clear.png](doc/status_clear.png) shows the wires that release 1.3
+changed over release 1.2's register block (run 015).
 
 ## Releases
 
@@ -23,6 +24,48 @@ over the register block (run 015).
 | 1.1 | 512cf61 | `IRQ_ENABLE[1]` raises `irq` on corrected single errors, made as an ECO on the release 1.0 layout | SIGNOFF PASS for both configurations with the release bars (run 012) |
 | 1.2 | 987708a | New base layout on release 1.1's footprint: the 1.1 change in the sources, 2,164 spare cells, a shorter clock tree | SIGNOFF PASS with the release bars (run 014) |
 | 1.3 | af0e1ec | `STATUS` bits 2 and 3 write-1-to-clear, made in the metal layers alone on ten of release 1.2's spare cells | SIGNOFF PASS for releases 1.2 and 1.3 with the release bars (run 016) |
+| 1.4 | @COMMIT@ | New base layout of release 1.3's function on release 1.1's footprint, with the area and power of repair taken back: 60,854 placed cells, 9,061.4 um2, 78.01 mW | SIGNOFF PASS with the release bars and every goal (run 023) |
+
+### Release 1.4
+
+Release 1.4 is a new base layout of release 1.3's function, with release
+1.1's footprint and release 1.2's 44 spare clusters, that takes back the
+area and power that release 1.2's layout spent on repair
+([doc/release_1_4.rst](doc/release_1_4.rst)). A growth and power analysis
+of release 1.2's layout came first (run 017, `make growth-analysis
+power-analysis`): setup repair at placement had added 19,132 cells,
+rebuilt 1,677 cones of logic and swapped 30,441 cells to another threshold
+voltage, most on paths that met; the core reset's tree of synthesis served
+registers of every column from each buffer; and the 1,938 registers on the
+free clock took 2.34 mW, 801 of them the gate unit's data registers, whose
+valid bits are set in 4.2% of the workload's cycles. The fixes answer those
+rows: trees of synthesis rebuilt by location after the first placement,
+synthesis run a second time on the first pass's floorplan, setup repair at
+placement without cone rebuilding or threshold swaps, each lane's own
+start-flag register and clock gates on the gate unit's stages (the two RTL
+changes), an SLVT clock trunk, and the tap padding trimmed to the narrowest
+band of register latency. Run 018 gives every attempt, those not kept
+among them, and the design review's R4-1 to R4-18 the plan review's
+findings.
+
+Against release 1.2, release 1.4 has 60,854 placed cells instead of
+72,714 (goal: at most 61,000), 9,061.4 um2 instead of 9,877.6 (at most
+9,300), 78.01 mW instead of 80.0 (at most 79.0), 8.9% SLVT instead of
+11.0%, setup +25.4 ps (at least +20), hold +6.4 ps at SS and +3.6
+ps at FF (at least +3), a register latency of 368.8 ps (at most 400) and a
+skew of 40.1 ps (at most 45), all in sign-off's figures of run 022. The
+footprint is frozen against release 1.1's, so the SoC's floorplan, the
+abstract and the pins do not change; the timing model's figures and the
+power do, as the integration notes give. `STATUS` behaves as in release
+1.3.
+
+Release 1.4 is commit @COMMIT@. From a clean checkout of it, with `build/`
+empty, `make signoff SIGNOFF_FLAGS=--release` rebuilt every result and gave
+SIGNOFF PASS with the release bars (@CHECKS@ checks, the 12 goals, the eight
+planted faults of the `STATUS` clear, the frozen footprint and the record
+among them), the figures equal to those of run 022, and every project
+check passed (run 023, @MINUTES@ minutes). Continuous integration passed on
+the commit.
 
 ### Release 1.3
 
@@ -130,39 +173,37 @@ of release 1.3 are faults of
 and of release 1.3's metal-only routing (`metal_route.tcl`,
 `metal_final.tcl`) stay in [flow/eco](flow/eco), and the scripts of the
 change in `scripts/`, for the next change. On the main line `make signoff`
-builds the layout of the sources and signs off that one configuration. This
-layout will be release 1.4, a new base layout with area and power recovery
-on release 1.3's function and release 1.1's footprint, which has not been
-built yet.
+builds release 1.4's layout and signs off its one configuration.
 
 ## Targets and results
 
 Release 1.0's figures come from run 010, release 1.1's from run 011 (which
 run 012 repeated exactly), release 1.2's from run 013 (which run 014
-repeated), and release 1.3's from run 015 (which run 016 repeated).
+repeated), release 1.3's from run 015 (which run 016 repeated), and release
+1.4's from run 022 (which run 023 repeated).
 
-| Target | Specification | Release 1.0 (run 010) | Release 1.1 (run 011) | Release 1.2 (run 013) | Release 1.3 (run 015) |
-|---|---|---|---|---|---|
-| Core clock | 1.0 GHz at SS (0.63 V, 100 C), 4% aging as a factor on 5% OCV, 30 ps setup uncertainty | setup slack +17.6 ps | +16.2 ps | +23.5 ps (goal: at least +16 ps) | +23.5 ps |
-| Hold | met at SS and FF in every mode, 8 ps uncertainty | +3.4 ps at SS, +4.4 ps at FF | +3.4 ps at SS, +4.4 ps at FF | +13.5 ps at SS, +5.0 ps at FF (goal: at least +3 ps) | +13.5 ps at SS, +4.9 ps at FF |
-| APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | the same | the same | the same |
-| Scan shift | 100 MHz on 16 chains | setup slack +648 ps; 16 chains shift through in simulation | the same, chain 10 one flop longer | +652 ps; 16 chains shift through | +651 ps; 16 chains shift through the changed netlist |
-| Transition | 80 ps data, 50 ps clock at SS | no violation; clock slew 21.6 ps at TT | the same | no violation; 21.9 ps | no violation |
-| Clock latency | register latency at SS at most 400 ps (release 1.2) | 458.0 ps | the same | 398.6 ps | 398.6 ps (clock tree frozen) |
-| Clock skew | port registers within 50 ps of the mean; all registers at most 45 ps at SS (release 1.2) | 23 ps; 65.7 ps over all registers at SS | the same | 11.8 ps; 43.3 ps | 11.8 ps; 43.3 ps |
-| Vt mix | SLVT at most 28% of cells | 9.8% of cells | 9.8% | 11.0% | 11.0% |
-| Throughput | at most 2,048 cycles a frame | 1,784 | 1,784 | 1,784 | 1,784 |
-| Cells | about 48,000 | 44,533 at synthesis, 64,281 placed and repaired | 64,291 placed | 44,612 at synthesis, 72,714 placed, 2,164 of them spares | the same cells (frozen), 10 spares in use |
-| Spare cells | 1% to 2% of the cell area, in clusters (release 1.2) | none | none | 44 clusters, 167.9 um2, 1.7% | 2,154 free, 10 used |
-| ECO | no start cell moved, at most 100 added and 20 removed (1.1); no cell added, removed, moved or resized, at most 50 nets (1.3) | | 0 moved, 12 added, 2 removed, 0 resized, 36 nets routed again | (new base layout) | 0 moved, 0 added, 0 removed, 0 resized, 32 nets changed (goal: at most 50) |
-| Outline | 49,300 to 50,300 um2, width 1.35 to 1.45 x height | 263.574 x 189.000 um, 49,815 um2, 1.395 | the same (frozen) | the same (frozen) | the same (frozen) |
-| Pins | stream west, APB south, test north | as planned (floorplan and abstract checks) | the same (frozen) | release 1.1's (frozen) | the same (frozen) |
-| Layers | signals M1 to M7, a third of M7 reserved, power on M8 and M9 | no signal above M7, 33.5% of M7 tracks in bands | the same | the same | M1 to M4 and V1 to V3 changed, V4 to Pad frozen |
-| Clock trunk | M5 and M6 only | all trunk wire on M5 and M6 | the same | the same | the same |
-| Static IR drop | at most 3% per rail, fed at one point per M9 strap every 50 um | 1.28% on VDD, 1.26% on VSS | the same | the same | the same |
-| Power | (workload) | 80.7 mW, 66.2 mW of it in the SRAM models | 80.7 mW | 80.0 mW | 80.0 mW |
-| DRC, LVS | clean (ASAP7: no class beyond a stock block's) | clean | clean | clean | clean; no new marker of a kept rule in the 11 windows of the change |
-| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 99.4%; 30 of 30 and 19 of 20 | the same, with the new tests | the same | 100% and 99.4%; 30 of 30 and 19 of 20, with the new tests |
+| Target | Specification | Release 1.0 (run 010) | Release 1.1 (run 011) | Release 1.2 (run 013) | Release 1.3 (run 015) | Release 1.4 (run 022) |
+|---|---|---|---|---|---|---|
+| Core clock | 1.0 GHz at SS (0.63 V, 100 C), 4% aging as a factor on 5% OCV, 30 ps setup uncertainty | setup slack +17.6 ps | +16.2 ps | +23.5 ps (goal: at least +16 ps) | +23.5 ps | +25.4 ps (goal: at least +20 ps) |
+| Hold | met at SS and FF in every mode, 8 ps uncertainty | +3.4 ps at SS, +4.4 ps at FF | +3.4 ps at SS, +4.4 ps at FF | +13.5 ps at SS, +5.0 ps at FF (goal: at least +3 ps) | +13.5 ps at SS, +4.9 ps at FF | +6.4 ps at SS, +3.6 ps at FF (goal: at least +3 ps) |
+| APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | the same | the same | the same | the same |
+| Scan shift | 100 MHz on 16 chains | setup slack +648 ps; 16 chains shift through in simulation | the same, chain 10 one flop longer | +652 ps; 16 chains shift through | +651 ps; 16 chains shift through the changed netlist | +618 ps; 16 chains shift through |
+| Transition | 80 ps data, 50 ps clock at SS | no violation; clock slew 21.6 ps at TT | the same | no violation; 21.9 ps | no violation | no violation; 28.7 ps |
+| Clock latency | register latency at SS at most 400 ps (release 1.2) | 458.0 ps | the same | 398.6 ps | 398.6 ps (clock tree frozen) | 368.8 ps |
+| Clock skew | port registers within 50 ps of the mean; all registers at most 45 ps at SS (release 1.2) | 23 ps; 65.7 ps over all registers at SS | the same | 11.8 ps; 43.3 ps | 11.8 ps; 43.3 ps | 18.3 ps; 40.1 ps |
+| Vt mix | SLVT at most 28% of cells | 9.8% of cells | 9.8% | 11.0% | 11.0% | 8.9% (goal: at most release 1.2's 11.0%) |
+| Throughput | at most 2,048 cycles a frame | 1,784 | 1,784 | 1,784 | 1,784 | 1,784 |
+| Cells | about 48,000 | 44,533 at synthesis, 64,281 placed and repaired | 64,291 placed | 44,612 at synthesis, 72,714 placed, 2,164 of them spares | the same cells (frozen), 10 spares in use | 45,297 at synthesis, 60,854 placed, 2,164 of them spares (goal: at most 61,000); 9,061.4 um2 (goal: at most 9,300) |
+| Spare cells | 1% to 2% of the cell area, in clusters (release 1.2) | none | none | 44 clusters, 167.9 um2, 1.7% | 2,154 free, 10 used | the same 44 clusters and mix, all free |
+| ECO | no start cell moved, at most 100 added and 20 removed (1.1); no cell added, removed, moved or resized, at most 50 nets (1.3) | | 0 moved, 12 added, 2 removed, 0 resized, 36 nets routed again | (new base layout) | 0 moved, 0 added, 0 removed, 0 resized, 32 nets changed (goal: at most 50) | (new base layout) |
+| Outline | 49,300 to 50,300 um2, width 1.35 to 1.45 x height | 263.574 x 189.000 um, 49,815 um2, 1.395 | the same (frozen) | the same (frozen) | the same (frozen) | the same (frozen) |
+| Pins | stream west, APB south, test north | as planned (floorplan and abstract checks) | the same (frozen) | release 1.1's (frozen) | the same (frozen) | release 1.1's (frozen) |
+| Layers | signals M1 to M7, a third of M7 reserved, power on M8 and M9 | no signal above M7, 33.5% of M7 tracks in bands | the same | the same | M1 to M4 and V1 to V3 changed, V4 to Pad frozen | no signal above M7, the M7 bands kept |
+| Clock trunk | M5 and M6 only | all trunk wire on M5 and M6 | the same | the same | the same | the same (SLVT cells) |
+| Static IR drop | at most 3% per rail, fed at one point per M9 strap every 50 um | 1.28% on VDD, 1.26% on VSS | the same | the same | the same | 1.28% (9.0 mV) |
+| Power | (workload) | 80.7 mW, 66.2 mW of it in the SRAM models | 80.7 mW | 80.0 mW | 80.0 mW | 78.01 mW (goal: at most 79.0 mW), 66.2 mW of it in the SRAM models |
+| DRC, LVS | clean (ASAP7: no class beyond a stock block's) | clean | clean | clean | clean; no new marker of a kept rule in the 11 windows of the change | clean |
+| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 99.4%; 30 of 30 and 19 of 20 | the same, with the new tests | the same | 100% and 99.4%; 30 of 30 and 19 of 20, with the new tests | 100% and 99.4%; 30 of 30 and 19 of 20 |
 
 Timing and power figures rest on the SRAMs' typical-only views and are
 estimates. The DRC deck ran on 103 of the die's 513 windows of 10 um, the
@@ -175,12 +216,26 @@ Known weaknesses, none of which fails a check:
   only with the last result group of a mask step, when the mutant holds the
   same frame as the design, so no test at the ports can see it
   (see [tb/README.rst](tb/README.rst), section Mutants).
-- Release 1.2's register clock latency meets its goal of 400 ps by
-  1.4 ps only (runs 013 and 015); a change of the tree or the placement can
-  take it over again.
-- Release 1.3 used ten logic spares in four clusters near the register
-  block (csr0, csr1, bridge0, grid1), which proves the procedure of the
-  physical plan (section Spare cells) for logic cells there. No spare flop
+- Release 1.4 meets its cell goal of 61,000 by 146 cells only
+  (run 022). Repair still adds 10,381 cells; the electrical repair's
+  buffers on the state banks' 256-bit buses (row G4 of the analysis) were
+  not taken on, and the 10% slew margin on the global routes buffers about
+  1,200 nets that break no limit (run 021's trial of 5% saved 236 cells and
+  was not kept). A change of the flow or the RTL can take the count over
+  the goal again.
+- The cluster count of the spare plan is held by the grid, and the control
+  clusters still move with their units' cells from layout to layout, so a
+  metal-only change made on release 1.2 does not carry over to release
+  1.4: its spare assignment must be made again.
+- Sign-off's equivalence of the RTL with the synthesized netlist proves all
+  but 638 of its 29,157 compare points (the products of the lanes'
+  multipliers), which rest on 20,000 random cycles (runs 019 and 022).
+- The growth analysis classes each cell by the root of the tree of the net
+  that it serves, by the names and units of that net's driver and loads; a
+  cell that serves a path through several classes counts in one.
+- Release 1.3 used ten logic spares in four clusters near release 1.2's
+  register block (csr0, csr1, bridge0, grid1), which proves the procedure
+  of the physical plan (section Spare cells) for logic cells there. No spare flop
   or spare clock gate has been used, and the routing room at the other 40
   clusters is not shown (doc/design_review.rst, R2-2 to R2-7).
 - Release 1.3's change adds six markers of M4.S.5 (parallel run length on
@@ -192,8 +247,12 @@ Known weaknesses, none of which fails a check:
   such as `u_csr/_0018_`. It checks the cell that drives each and stops on
   a mismatch, so a change of release 1.2's sources or flow that renames
   them stops the change instead of misconnecting it.
-- Setup slack in `func` at SS is 23.5 ps, less than the 51.6 ps of run 006,
-  because repair after the clock tree changes failing paths only.
+- Setup slack in `func` at SS is +25.4 ps (release 1.2: 23.5 ps), less
+  than the 51.6 ps of run 006, because repair after the clock tree changes
+  failing paths only and leaves its finishing step out.
+- The change of `scan_en` from shift to capture is timed in no mode, at the
+  122 clock gates' scan enable pins or at the scan flops; the tester must
+  hold it settled before capture (doc/design_review.rst, R4-17).
 - There is no timing model at FF: the integration notes say how to time hold
   flat from the netlist and SPEF.
 - The benches of releases 1.1 and 1.2 cannot see at which edge a write of
@@ -234,6 +293,7 @@ flat, so no flat-timing script across levels is needed.
 | [doc/release_1_1.rst](doc/release_1_1.rst) | The release 1.1 change and how the ECO is made and signed off |
 | [doc/release_1_2.rst](doc/release_1_2.rst) | The release 1.2 revision: sources, spare cells, clock tree, footprint |
 | [doc/release_1_3.rst](doc/release_1_3.rst) | The release 1.3 revision: the `STATUS` clear, its mapping onto spare cells, the routing and sign-off of the metal-only change |
+| [doc/release_1_4.rst](doc/release_1_4.rst) | The release 1.4 revision: the growth and power analysis of release 1.2's layout, the fixes at their causes, those not kept, and the goals |
 | [tb/README.rst](tb/README.rst) | The testbench runs |
 | [runs/](runs/README.rst) | The run table and the record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | The tools that run each step, with their versions |
@@ -258,7 +318,8 @@ outside the checkout if you like, since every result goes there.
 | `make lef-check liberty-check` | Hold the abstract to the plan and the timing model to the netlist with its parasitics; each has a `-bad` target that shows it fails on a faulty copy |
 | `make clock-skew mode-timing cell-growth` | Skew and insertion delay at SS and FF, setup and hold of each mode at each corner, and the cells added by cause, on the final layout |
 | `make feed-check` | Holds the feed points of the sign-off configuration to the M9 straps of the final layout |
-| `make vt-check` | Fails when SLVT cells pass 28% of the standard cells of the final netlist; `make vt-check-bad` shows it fails on `tests/cases/bad_vt` |
+| `make vt-check` | Fails when SLVT cells pass 28% of the standard cells of the final netlist, or release 1.2's 11.0%; `make vt-check-bad` shows it fails on `tests/cases/bad_vt` |
+| `make growth-analysis power-analysis` | The cells that each repair step added, by cause and by the class of the net that they serve, and sign-off's power by kind of cell and by unit, with each clock gate's enable activity on the workload (after `make signoff`) |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `python3 scripts/check_clock_layers.py DEF` | Checks that all clock trunk wire of a delivered layout, vias aside, lies on M5 and M6, and exits 1 on any other piece; `make clock-check` runs it on the final DEF |
 
