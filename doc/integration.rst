@@ -9,11 +9,11 @@ specified in the Wasp-SSE interface document, and the layout is derived in the
 Wasp-SSE physical plan. This document tells you how to place, supply, clock,
 reset and test the block in the SoC, and which view to use for each task.
 
-Figures named run 013 were measured on the release 1.2 layout and its
-views, by the make targets given with them; figures of releases 1.0 and 1.1
-are named by their runs 010 and 011. Every timing and power figure rests in
-part on the SRAM views of the PDK, which are typical-only, and is therefore
-an estimate.
+Figures named run 022 were measured on the release 1.4 layout and its
+views, by the make targets given with them. Older runs name older figures:
+run 013 those of release 1.2, and runs 010 and 011 those of releases 1.0
+and 1.1. Every timing and power figure rests in part on the SRAM views of
+the PDK, which are typical-only, and is therefore an estimate.
 
 Views
 -----
@@ -24,40 +24,52 @@ folder ``final``. Only the slow corner is loaded while the views are written,
 so no view mixes corners.
 
 ``make views final`` builds the views of the layout at the checked-out
-commit. Every release is built from its own commit (see the README). At
-release 1.3's commit, af0e1ec, ``make eco-views`` writes the views of
-release 1.3 into the folders ``status_clear/views`` and
-``status_clear/final`` of the build, beside those of release 1.2.
+commit, which on the main line is release 1.4. Releases 1.0 to 1.3 are
+built from their own commits (see the README). At release 1.3's commit,
+af0e1ec, ``make eco-views`` wrote the views of release 1.3 into the folders
+``status_clear/views`` and ``status_clear/final`` of the build, beside
+those of release 1.2.
 
-Release 1.2 is a new base layout on release 1.1's footprint. Its outline,
-pins (name, layer, shape and place), supply straps and reserved bands are
-those of release 1.1, held by sign-off's frozen check and the floorplan's
-pin source, so a floorplan made for release 1.1 serves it unchanged. Its
-placement, clock tree and routing are new: take its GDS, netlist, SPEF and
-timing model, and balance your clock for its lower insertion delay (see
-Clocks). It also carries spare cells for metal-only changes, listed in
-``wasp_sse_spares.csv``.
+Release 1.4 is a new base layout of release 1.3's function on release
+1.1's footprint. Its outline, pins (name, layer, shape and place), supply
+straps and reserved M7 bands are those of release 1.1, held by sign-off's
+frozen check and the floorplan's pin source. A floorplan made for release
+1.1, 1.2 or 1.3 therefore serves it unchanged, and its abstract has the
+same pins, shapes and obstructions. Its placement, clock tree and routing
+are new, so take its GDS, netlist, SPEF, timing model and spare list, and
+balance your clock for its insertion delay (see Clocks). Release 1.2 was
+the first new base layout on this footprint, and the first to carry spare
+cells for metal-only changes.
+
+Release 1.4's spare list holds 44 clusters of 2,164 cells, all free (see
+the physical plan, section Spare cells). A metal-only change made on
+release 1.2, such as release 1.3's, does not carry over to release 1.4,
+because the placement is new. Its spare assignment must be made again on
+release 1.4's list.
 
 Release 1.3 is release 1.2 changed in the metal layers alone. Software sees
-one change: bits 2 (``DOUBLE``) and 3 (``SINGLE``) of ``STATUS`` are
-write-1-to-clear, where releases 1.0 to 1.2 ignore every write of
-``STATUS``. A driver that writes ``STATUS`` with those bits at 1, by
-writing all ones, by writing back a value that it read, or by a save and
-restore of the registers, now clears the pending error reports. Use the
-handler sequences of the interface document (section Error reporting) for
-release 1.3, which never write ``ECC_COUNT`` while the engine runs.
+one change, which holds for release 1.4 too: bits 2 (``DOUBLE``) and 3
+(``SINGLE``) of ``STATUS`` are write-1-to-clear, where releases 1.0 to 1.2
+ignore every write of ``STATUS``. A driver that writes ``STATUS`` with
+those bits at 1, by writing all ones, by writing back a value that it read,
+or by a save and restore of the registers, now clears the pending error
+reports. Use the handler sequences of the interface document (section
+Error reporting) for releases 1.3 and 1.4, which never write ``ECC_COUNT``
+while the engine runs.
 
-For the SoC, release 1.3 alters the masks M1, V1, M2, V2, M3, V3 and M4
-over the register block, where ten spare cells take the change and 32
-nets differ from release 1.2. Every other mask, from V4 up, is release
-1.2's, held by sign-off's frozen check. The cells and their places, the
-fill, the outline, the pins and the clock tree are release 1.2's, so the
+For the SoC, release 1.4 is a new layout, so every mask changes. Release
+1.3 altered only the masks M1, V1, M2, V2, M3, V3 and M4 of release 1.2
+over the register block, where ten spare cells took the change and 32
+nets differ from release 1.2. Its other masks, from V4 up, are release
+1.2's, held by sign-off's frozen check. Its cells and their places, the
+fill, the outline, the pins and the clock tree are release 1.2's, so its
 abstract has the same pins, shapes and obstructions (the file lists the
 supply pins first) and the floorplan and power grid made for release 1.2
-serve it unchanged. Take release 1.3's GDS, netlist, SPEF, timing model and
-spare list, in which each used spare carries its new function. The arcs of
-the timing model differ from release 1.2's by 0.01 ps at most, except the
-clock-to-output of ``scan_out[10]``, which is 0.6 ps longer.
+serve it unchanged. For release 1.3, take its own GDS, netlist, SPEF,
+timing model and spare list, in which each used spare carries its new
+function. The arcs of its timing model differ from release 1.2's by
+0.01 ps at most, except the clock-to-output of ``scan_out[10]``, which is
+0.6 ps longer.
 
 .. list-table::
    :header-rows: 1
@@ -127,13 +139,13 @@ them counts from the register whose clock arrival is nearest the mean at SS.
 
 The timing model counts every arc from the edge at the ``clk`` or ``pclk``
 pin, so its setup and hold arcs contain the block's clock insertion delay.
-The hold arcs of the stream inputs ask for data held 300 to 408 ps after
-the edge at the ``clk`` pin at SS (run 010), which a tree balanced as
-described under Clocks gives. ``make liberty-check`` times four input paths
+The hold arcs of the stream inputs therefore ask for data held for some
+time after the edge at the ``clk`` pin, and a tree balanced as described
+under Clocks gives that hold. ``make liberty-check`` times four input paths
 and five output paths, ``irq`` among them, through the model and through the
 netlist with its SPEF, and requires them to agree within 1% of the block's
-own delay or 2 ps. In run 010 they agreed within 0.4 ps. The ``irq`` path was
-added to the check for release 1.1 and agrees in both releases.
+own delay or 2 ps. On release 1.4's views every path agreed within that
+limit (run 022).
 
 Pins
 ----
@@ -197,7 +209,7 @@ Reserved M7 bands
 Six vertical bands on M7 are left to your routes. Each runs from the south to
 the north edge of the die, and the block puts no shape in it. The
 coordinates are those of the physical plan. ``make lef-check`` found every
-band open in the abstract of run 010.
+band open in the abstracts of runs 010 and 022.
 
 .. list-table::
    :header-rows: 1
@@ -240,9 +252,10 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``, on its M9 straps. Each strap is
 a supply pin and runs from the south to the north edge. The supply table
-above gives their widths and positions in run 010. Feed the straps from your
-grid or bumps above them. M8 is obstructed over the whole block, because the
-block ties its straps together on M8 along its south margin.
+above gives their widths and positions (run 022), which are release
+1.1's. Feed the straps from your grid or bumps above them. M8 is obstructed
+over the whole block, because the block ties its straps together on M8
+along its south margin.
 
 The block's static drop is judged with one feed point on each M9 strap every
 50 um along it, at y = 20, 70, 120 and 170 um from the south edge of the
@@ -259,12 +272,14 @@ share: the drop of your grid to the straps adds to it.
      - Value
      - Run
    * - Power on the testbench workload, TT
-     - 80.7 mW, of which 66.2 mW in the SRAM models
-     - 010
+     - 78.01 mW, of which 66.2 mW in the SRAM models
+     - 022
+   * - Power on the testbench workload, TT, release 1.2
+     - 80.0 mW
+     - 013
    * - Static IR drop at sign-off, fed as assumed above
-     - 1.28% on ``VDD`` (9.0 mV), 1.26% on ``VSS`` (8.8 mV), worst at state
-       bank S0
-     - 010
+     - 1.28% on ``VDD`` (8.97 mV), 1.26% on ``VSS`` (8.84 mV)
+     - 022
 
 The SRAM models draw more than the 3 mW a weight bank and 5 mW a state bank
 that the block's power budget gives them, so the drop figure holds for that
@@ -280,19 +295,22 @@ put the edge at the ``clk`` pin ahead of your own registers of the stream
 interface by the mean latency below, and likewise for ``pclk``.
 
 The figures below are the arrivals of a rising edge from each pin of
-release 1.2, with an ideal edge at the pin, the extracted parasitics of the
+release 1.4, with an ideal edge at the pin, the extracted parasitics of the
 final layout and the derates of the constraints (0.95 early, 1.092 late on
 cells at SS and 1.05 at FF, 1.05 late on nets), and for comparison release
-1.1's (identical to release 1.0's). Each corner was timed in a session of
-its own (``make clock-insertion``, runs 013 and 010). The SRAM clock pins
-are clocked early on purpose and are listed apart. The registers of release
-1.2 include its 68 spare flops (66 on ``clk``, 2 on ``pclk``).
+1.2's mean. Each corner was timed in a session of its own
+(``make clock-insertion``, runs 022 and 013). The SRAM clock pins are
+clocked early on purpose and are listed apart. The registers of both
+releases include the 68 spare flops (66 on ``clk``, 2 on ``pclk``), and
+release 1.2 has 9,183 registers on ``clk``.
 
-Release 1.2's mean register latency of ``clk`` is 59 ps lower at SS and
-34 ps lower at FF than release 1.1's, so a tree balanced for release 1.1
-puts the edge at the block's registers that much early against your own:
-rebalance it for the figures below, or the stream inputs lose that much
-setup and the stream outputs that much hold at your registers.
+Release 1.4's mean register latency of ``clk`` is 31 ps lower at SS and
+9 ps lower at FF than release 1.2's, so a tree balanced for release 1.2 or
+1.3 puts the edge at the block's registers that much early against your
+own: rebalance it for the figures below, or the stream inputs lose that
+much setup and the stream outputs that much hold at your registers. A tree
+balanced for release 1.0 or 1.1 is further off, because release 1.2's mean
+was already 59 ps lower at SS and 34 ps lower at FF than release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -303,49 +321,49 @@ setup and the stream outputs that much hold at your registers.
      - Minimum (ps)
      - Mean (ps)
      - Maximum (ps)
-     - Mean, release 1.1 (ps)
+     - Mean, release 1.2 (ps)
    * - ``clk``
      - SS
-     - 9,183 registers
-     - 341.8
+     - 9,204 registers
+     - 315.3
+     - 364.3
+     - 419.0
      - 395.0
-     - 456.4
-     - 454.4
    * - ``clk``
      - SS
      - 10 SRAM clock pins
-     - 251.4
+     - 223.8
+     - 263.3
+     - 299.6
      - 286.2
-     - 320.2
-     - 349.3
    * - ``clk``
      - FF
-     - 9,183 registers
-     - 214.1
+     - 9,204 registers
+     - 203.2
+     - 234.1
+     - 273.6
      - 243.0
-     - 282.0
-     - 277.3
    * - ``clk``
      - FF
      - 10 SRAM clock pins
-     - 161.9
+     - 154.9
+     - 171.4
+     - 186.6
      - 178.0
-     - 194.8
-     - 212.2
    * - ``pclk``
      - SS
      - 92 registers
-     - 59.0
+     - 57.7
      - 72.2
-     - 84.2
-     - 126.1
+     - 85.6
+     - 72.2
    * - ``pclk``
      - FF
      - 92 registers
-     - 35.8
+     - 35.0
+     - 42.4
+     - 49.1
      - 42.8
-     - 48.6
-     - 73.6
 
 The timing model gives the earliest and the latest arrival over registers
 and SRAMs at SS as its clock tree paths, as a function of the transition at
@@ -400,7 +418,11 @@ scan shift testbench changes ``scan_in`` on the falling edge of ``clk`` and
 runs ``pclk`` a quarter period after ``clk``. Keep ``test_mode`` and
 ``scan_en`` at 0 in normal operation. The block is signed off in the modes
 ``func`` and ``shift`` only, so a capture cycle with ``scan_en`` low and
-``test_mode`` high is not timed as a mode of its own.
+``test_mode`` high is not timed as a mode of its own. Neither mode times
+the change of ``scan_en`` from shift to capture at the scan enable pins of
+the 122 clock gates or at the scan flops. The tester must therefore bring
+``scan_en`` to 0 and hold it settled before the capture edge, as in
+earlier releases.
 
 Every scan flop is an ``SDFH`` cell, which has only an inverted output, so
 each flop inverts the data that it passes on, and buffers on a link can add
@@ -411,7 +433,7 @@ shifted bit, unless a link inverter changes the count.
 ``python3 scripts/scan_chains.py wasp_sse.v --json chains.json`` lists the
 flops of each chain in shift order.
 
-The chains of release 1.2 (run 013, traced from the final netlist):
+The chains of release 1.4 (run 022, traced from the final netlist):
 
 .. list-table::
    :header-rows: 1
@@ -420,27 +442,23 @@ The chains of release 1.2 (run 013, traced from the final netlist):
      - Clock
      - Flops each
      - Inverting at ``scan_out``
-   * - 0, 1, 3, 4, 6, 8, 9, 10, 11, 13, 14
+   * - 0, 1, 3, 4, 5, 6, 8, 9, 10, 11, 13, 14
      - ``clk``
-     - 608
-     - no
-   * - 5
-     - ``clk``
-     - 608
+     - 609
      - yes
    * - 2, 7, 12
      - ``clk``
-     - 607
-     - yes
+     - 610
+     - no
    * - 15
      - ``pclk``
      - 90
-     - yes
+     - no
 
-The chains hold 9,207 flops in all. The 68 spare flops are on no chain.
-Releases 1.0 and 1.1 had other orders and inversions (runs 010 and 011):
-take the table of the release that you test, or list the chains from its
-netlist with ``scripts/scan_chains.py``.
+The chains hold 9,228 flops in all. The 68 spare flops are on no chain.
+Releases 1.0 to 1.3 had other orders and inversions (runs 010, 011 and
+013): take the table of the release that you test, or list the chains from
+its netlist with ``scripts/scan_chains.py``.
 
 Estimates
 ---------
