@@ -159,7 +159,8 @@ The footprint stays frozen against release 1.1's, and everything release
 Results
 -------
 
-Run 022 (the record, commit 2f1925b) and run 023 (the release) give:
+Run 022 (the record, commit 2f1925b) gives the figures below, and run 023,
+the release run on commit 8c2c8bf, repeated them with the same final DEF:
 
 .. list-table::
    :header-rows: 1

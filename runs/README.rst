@@ -221,3 +221,12 @@ that rest on the SRAMs' typical-only views are estimates.
      - 0 (router), 0 (deck)
      - 9,061
      - `022 <022_release_1_4_record.rst>`_
+   * - 023
+     - Release 1.4, whole sign-off with the release bars
+     - +25.4
+     - 0
+     - +3.6
+     - 0
+     - 0 (router), 0 (deck)
+     - 9,061
+     - `023 <023_release_1_4.rst>`_

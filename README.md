@@ -24,7 +24,7 @@ changed over release 1.2's register block (run 015).
 | 1.1 | 512cf61 | `IRQ_ENABLE[1]` raises `irq` on corrected single errors, made as an ECO on the release 1.0 layout | SIGNOFF PASS for both configurations with the release bars (run 012) |
 | 1.2 | 987708a | New base layout on release 1.1's footprint: the 1.1 change in the sources, 2,164 spare cells, a shorter clock tree | SIGNOFF PASS with the release bars (run 014) |
 | 1.3 | af0e1ec | `STATUS` bits 2 and 3 write-1-to-clear, made in the metal layers alone on ten of release 1.2's spare cells | SIGNOFF PASS for releases 1.2 and 1.3 with the release bars (run 016) |
-| 1.4 | @COMMIT@ | New base layout of release 1.3's function on release 1.1's footprint, with the area and power of repair taken back: 60,854 placed cells, 9,061.4 um2, 78.01 mW | SIGNOFF PASS with the release bars and every goal (run 023) |
+| 1.4 | 8c2c8bf | New base layout of release 1.3's function on release 1.1's footprint, with the area and power of repair taken back: 60,854 placed cells, 9,061.4 um2, 78.01 mW | SIGNOFF PASS with the release bars and every goal (run 023) |
 
 ### Release 1.4
 
@@ -59,13 +59,15 @@ abstract and the pins do not change; the timing model's figures and the
 power do, as the integration notes give. `STATUS` behaves as in release
 1.3.
 
-Release 1.4 is commit @COMMIT@. From a clean checkout of it, with `build/`
+Release 1.4 is commit 8c2c8bf. From a clean checkout of it, with `build/`
 empty, `make signoff SIGNOFF_FLAGS=--release` rebuilt every result and gave
-SIGNOFF PASS with the release bars (@CHECKS@ checks, the 12 goals, the eight
+SIGNOFF PASS with the release bars (31 checks, the 12 goals, the eight
 planted faults of the `STATUS` clear, the frozen footprint and the record
 among them), the figures equal to those of run 022, and every project
-check passed (run 023, @MINUTES@ minutes). Continuous integration passed on
-the commit.
+check passed (run 023, 40 minutes); the final DEF is byte for byte run
+022's. Later commits change documents and records only. Continuous
+integration (`.ci/run` on a clean checkout with an empty `HOME`) passed on
+the landing commit.
 
 ### Release 1.3
 
