@@ -84,6 +84,25 @@ Power by kind (sign-off's figures, 80.04 mW in all)
    clock gates                         118     0.249     0.264   0.001     0.514
    spares, hold cells, ties, ports    3349     0.087     0.002   0.005     0.093
 
+By unit, SRAM models aside (the cells that synthesis and layout put at
+the top level, clock tree and repair among them, count as ``top``; the
+release 1.4 column is run 022's):
+
+.. code-block:: text
+
+   unit                                release 1.2      release 1.4
+                                     cells      mW    cells      mW
+   top (trees, repair, ports)        20564   7.626    14118   6.618
+   24 MAC lanes                      13294   2.637    10498   2.521
+   u_gate_unit                        8147   1.082     7388   0.191
+   u_operand_buffer                  10455   0.470     9537   0.459
+   u_sequencer                        1185   0.321     1244   0.323
+   u_framer                           2295   0.250     2295   0.250
+   u_mask_decode                      4640   0.226     4214   0.226
+   6 weight banks and decoders        3200   0.885     3067   0.870
+   4 state banks                      5840   0.098     5577   0.102
+   other units                        3094   0.242     2916   0.242
+
 Sign-off adds 38.0 mW of ``power.macro_mw`` to the macros' Liberty power
 (66.2 mW in all). Of the 118 clock gates, 58 with 5,649 registers are open
 in under 5% of the workload's cycles (0.12 mW for those registers) and 60

@@ -158,6 +158,24 @@ aside:
    other cells                     3349   0.093        4147   0.102
    all                            72714  13.832       60854  11.802
 
+By unit (cells at the top level, the clock tree and repair among them,
+count as ``top``):
+
+.. code-block:: text
+
+   unit                                release 1.2      release 1.4
+                                     cells      mW    cells      mW
+   top (trees, repair, ports)        20564   7.626    14118   6.618
+   24 MAC lanes                      13294   2.637    10498   2.521
+   u_gate_unit                        8147   1.082     7388   0.191
+   u_operand_buffer                  10455   0.470     9537   0.459
+   u_sequencer                        1185   0.321     1244   0.323
+   u_framer                           2295   0.250     2295   0.250
+   u_mask_decode                      4640   0.226     4214   0.226
+   6 weight banks and decoders        3200   0.885     3067   0.870
+   4 state banks                      5840   0.098     5577   0.102
+   other units                        3094   0.242     2916   0.242
+
 The gate unit's four new gates are open in under 5% of the workload's
 cycles: 62 gates with 6,446 registers now stand there (0.19 mW for the
 registers), against 58 with 5,649 in release 1.2, and the registers on the
