@@ -66,7 +66,28 @@ Failing setup endpoints at placement
    all (WNS)                                   6758 (-1274.3 ps)     1028 (-441.2 ps)
 
 Every endpoint first fails at the first placement; none first fails after
-the clock tree. The core reset's tree of synthesis (AND2x6, an INVx4 and
+the clock tree.
+
+By unit, with the worst slack in ps (the clock tree stage's endpoints are
+those that the electrical and setup repair at placement left or that the
+tree made):
+
+.. code-block:: text
+
+   unit                              first placement    electrical repair       clock tree
+   u_operand_buffer                   1887 (-1024.3)          7 (  -35.0)                -
+   24 MAC lanes                       1431 (-1274.3)        524 ( -441.2)     20 ( -122.2)
+   state banks                        1414 ( -988.4)          4 (  -69.6)                -
+   weight banks and decoders           673 (-1211.8)         45 (  -91.3)                -
+   u_mask_decode                       326 (-1216.1)         41 ( -289.8)                -
+   u_gate_unit                         325 (-1034.7)        128 ( -139.9)     11 (  -27.7)
+   u_state_port                        259 (-1141.1)        257 ( -334.5)                -
+   u_framer                            159 (-1013.1)          8 (  -64.1)                -
+   u_sequencer                         125 (-1144.9)         12 ( -199.9)                -
+   u_csr                               108 ( -622.8)          2 (   -7.5)                -
+   u_stream_in                          33 ( -567.5)                    -                -
+   u_mem_init                           17 (-1002.9)                    -                -
+ The core reset's tree of synthesis (AND2x6, an INVx4 and
 buffers) serves registers of every column from each buffer.
 
 Power by kind (sign-off's figures, 80.04 mW in all)
