@@ -87,8 +87,9 @@ tree made):
    u_csr                               108 ( -622.8)          2 (   -7.5)                -
    u_stream_in                          33 ( -567.5)                    -                -
    u_mem_init                           17 (-1002.9)                    -                -
- The core reset's tree of synthesis (AND2x6, an INVx4 and
-buffers) serves registers of every column from each buffer.
+
+The core reset's tree of synthesis (AND2x6, an INVx4 and buffers) serves
+registers of every column from each buffer.
 
 Power by kind (sign-off's figures, 80.04 mW in all)
 ---------------------------------------------------
