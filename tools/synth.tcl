@@ -36,10 +36,13 @@ flow_source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
-# Price of the SLVT twins
+# Price of the SLVT twins and the share of the period to aim at
 # The leakier twin counts as this much larger, which holds SLVT under 28%
-# of the cells.
-set_layout_estimate -figures {leak_price 0.12}
+# of the cells. At 909 ps the placed layout came out later than this
+# estimate on the lane adders, by up to 128 ps before repair and 53 ps
+# after it, most of it in the slew buffers that placement adds. Synthesis
+# therefore aims at 94% of the period.
+set_layout_estimate -figures {leak_price 0.12 aim 0.94}
 
 # Floorplan of the first pass, where the flow gives one
 # Its die, pins, macros and unit regions give the wires that layout will
