@@ -9,6 +9,7 @@
     "rtl/secded_decoder.sv",
     "rtl/weight_bank.sv",
     "rtl/state_bank.sv",
+    "rtl/mac_lane_adder.sv",
     "rtl/mac_lane.sv",
     "rtl/gate_unit.sv",
     "rtl/apb_slave.sv",

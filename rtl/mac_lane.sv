@@ -18,7 +18,7 @@ module mac_lane (
   logic signed [15:0] product;
   logic signed [31:0] product_extended;
   logic signed [31:0] accumulator;
-  logic signed [31:0] accumulator_base;
+  logic signed [31:0] accumulator_sum;
   logic               accumulator_fits;
   logic               accumulate_start;
   logic               product_clk;
@@ -57,8 +57,15 @@ module mac_lane (
   end
 
   // Accumulate, or start a new sum on the first column
+  // The start flag selects after the adder, which is a module of its own so
+  // that synthesis cannot fold the select back into the carry chain.
   assign product_extended = 32'(product);
-  assign accumulator_base = accumulate_start ? 32'sd0 : accumulator;
+
+  mac_lane_adder u_adder (
+    .accumulator (accumulator),
+    .product     (product),
+    .sum         (accumulator_sum)
+  );
 
   clock_gate u_accumulate_gate (
     .clk         (clk),
@@ -72,7 +79,7 @@ module mac_lane (
     if (reset) begin
       accumulator <= '0;
     end else begin
-      accumulator <= accumulator_base + product_extended;
+      accumulator <= accumulate_start ? product_extended : accumulator_sum;
     end
   end
 
