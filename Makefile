@@ -3,15 +3,16 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/wasp_sse.toml
+FAST_CONFIG := signoff/wasp_sse_fast.toml
 
 include flow/flow.mk
 include flow/scan.mk
 include flow/views.mk
 
-.PHONY: test model-test cases reset-check reset-check-bad signoff-ci signoff
+.PHONY: test model-test cases reset-check reset-check-bad adder-proof adder-proof-bad signoff-ci signoff
 
 # Run the continuous-integration checks
-test: model-test signoff-ci flow-ci reset-check reset-check-bad
+test: model-test adder-proof adder-proof-bad signoff-ci flow-ci reset-check reset-check-bad
 
 # Test the reference model
 model-test:
@@ -22,21 +23,42 @@ model-test:
 cases:
 	$(PYTHON) model/gen_cases.py
 
+# Prove the lane adder equal to the plain sum
+# The adder selects its high half by the low half's carry, a form that
+# the equivalence of the netlist against this same RTL cannot question.
+adder-proof:
+	@echo "adder proof: rtl/mac_lane_adder.sv against tests/formal/mac_lane_adder_reference.sv"
+	@mkdir -p build
+	@yosys -q -l build/adder_proof.log -s tests/formal/mac_lane_adder.ys > /dev/null || { tail -5 build/adder_proof.log; echo "adder proof: FAIL"; exit 1; }
+	@echo "adder proof: PASS"
+
+# The adder proof must fail on an adder that takes the wrong neighbour
+adder-proof-bad:
+	@echo "adder proof: planting tests/faults/adder_neighbours_swapped.patch in a copy"
+	@rm -rf build/adder_proof_bad && mkdir -p build/adder_proof_bad
+	@cp -r rtl tests build/adder_proof_bad/
+	@patch -s -d build/adder_proof_bad -p1 < tests/faults/adder_neighbours_swapped.patch
+	@if (cd build/adder_proof_bad && yosys -q -s tests/formal/mac_lane_adder.ys) > build/adder_proof_bad.log 2>&1; then echo "the adder proof passed a wrong adder"; exit 1; fi
+	@grep -q "proof did fail" build/adder_proof_bad.log
+	@echo "adder proof: fails as it should on the planted fault"
+
 # Run the sign-off checks that need only the sources
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 4
+	$(SIGNOFF) run $(FAST_CONFIG) --only lock --out build/signoff/ci_fast
 
 # Simulate reset in four states
 reset-check:
 	$(SIM_FOURSTATE) build/reset_check $(RTL_FILES) tb/models/*.sv tb/reset_check_tb.sv
 
-# Rebuild every result and run the whole sign-off
+# Rebuild every result and run the whole sign-off of both speed grades
 # The project's own checks run after sign-off even when it fails, and any
 # failure fails the target.
 SIGNOFF_FLAGS ?= --record
 signoff:
 	$(MAKE) --no-print-directory views final
 	status=0; \
+	$(SIGNOFF) run $(FAST_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in flow-check clock-check clock-skew mode-timing cell-growth vt-check vt-check-bad clock-check-bad feed-check feed-check-bad lef-check lef-check-bad liberty-check liberty-check-bad netlist-check-bad spare-check spare-check-bad reset-check reset-check-bad scan-shift-bad growth-analysis power-analysis; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \

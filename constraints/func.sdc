@@ -8,8 +8,14 @@ if {[info exists ::env(SIGNOFF_ROLE)]} {
     set corner_role $::env(SIGNOFF_ROLE)
 }
 
+# Core clock period of the speed grade
+# CORE_PERIOD_PS is 1000 for the 1.0 GHz grade and 909 for the 1.1 GHz
+# grade. It has no default, so that no session times the wrong grade
+# unseen. The stream port budgets keep their absolute values in both.
+set core_period $::env(CORE_PERIOD_PS)
+
 # Clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -99,25 +105,25 @@ set_output_delay {*}$at_pclk -min 0 [get_ports {scan_out[15]}]
 
 set request_sync [get_pins {u_apb_bridge/u_request_sync/stage1*/D}]
 # Request toggle into clk, bounded, no hold check
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to $request_sync
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to $request_sync
 # The toggle is asynchronous to clk, so it has no hold relation
 set_false_path -hold -from [get_clocks pclk] -to $request_sync
 
 set pclk_syncs [get_pins {u_apb_bridge/u_acknowledge_sync/stage1*/D u_apb_bridge/u_ready_sync/stage1*/D u_apb_bridge/u_irq_sync/stage1*/D}]
 # Acknowledge toggle, core ready and interrupt levels into pclk
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $pclk_syncs
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to $pclk_syncs
 # These are asynchronous to pclk, so they have no hold relation
 set_false_path -hold -from [get_clocks clk] -to $pclk_syncs
 
 set held_request [get_pins {u_apb_bridge/held_address*/CLK u_apb_bridge/held_write*/CLK}]
 # Held address, write flag and write data into clk
-set_max_delay 1000 -ignore_clock_latency -from $held_request -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from $held_request -to [get_clocks clk]
 # Captured only after the synchronized request, so no hold relation
 set_false_path -hold -from $held_request -to [get_clocks clk]
 
 set held_response [get_pins {u_apb_bridge/held_read_data*/CLK u_apb_bridge/held_error*/CLK}]
 # Held read data and error into pclk
-set_max_delay 1000 -ignore_clock_latency -from $held_response -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from $held_response -to [get_clocks pclk]
 # Taken only after the synchronized acknowledge, so no hold relation
 set_false_path -hold -from $held_response -to [get_clocks pclk]
 
@@ -128,6 +134,6 @@ set_false_path -hold -from $held_response -to [get_clocks pclk]
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
 # Bound the asynchronous resets to one clk period
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Asynchronous pins have no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -85,12 +85,12 @@ set_input_delay {*}$at_clk -min 0 [get_ports {test_mode scan_en}]
 
 # Crossings between clk and pclk
 # The crossings stay asynchronous in this mode too, since no chain crosses
-# clocks. Each is bounded to one clk period of the functional mode, without
-# clock latency, and has no hold check. The toggles and levels enter
-# two-flop synchronizers. The held address and data stay still from the
-# request toggle until the synchronized request has been seen, and the held
-# read data and error from the acknowledge toggle until the synchronized
-# acknowledge completes the access.
+# clocks. Each is bounded to 1000 ps, the functional clk period of the
+# 1.0 GHz grade, without clock latency, and has no hold check. The toggles
+# and levels enter two-flop synchronizers. The held address and data stay
+# still from the request toggle until the synchronized request has been
+# seen, and the held read data and error from the acknowledge toggle until
+# the synchronized acknowledge completes the access.
 
 set request_sync [get_pins {u_apb_bridge/u_request_sync/stage1*/D}]
 # Request toggle into clk, bounded, no hold check

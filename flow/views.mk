@@ -9,12 +9,21 @@ $(VIEWS_OUT)/wasp_sse.lef: flow/wasp_sse/model_arcs.tcl
 # The mode's constraints are read in a session of their own on the final
 # layout, as sign-off reads them, and written back without the procedures
 # that they source.
-$(VIEWS_OUT)/wasp_sse_%.sdc: $(FINAL_OUT)/wasp_sse.odb $(FINAL_OUT)/wasp_sse.spef constraints/%.sdc flow/wasp_sse/views_sdc.tcl $(LAYOUT_SCRIPTS)
-	@echo "writing the stand-alone $* constraints of wasp_sse"
+# The functional constraints are written for each speed grade:
+# wasp_sse_func.sdc at 1.0 GHz and wasp_sse_func_fast.sdc at 1.1 GHz.
+define views_sdc
+	@echo "writing the stand-alone $(1) constraints of wasp_sse"
 	@mkdir -p $(VIEWS_OUT)
-	$(STAGE_ENV) FLOW_SDC=$(abspath constraints/$*.sdc) VIEWS_MODE=$* $(PNR_RUN) flow/wasp_sse/views_sdc.tcl > $(VIEWS_OUT)/$*_sdc.log 2>&1 || { grep -E 'ERROR|Error' $(VIEWS_OUT)/$*_sdc.log | tail -20; exit 1; }
-	$(PYTHON) scripts/check_log.py $(VIEWS_OUT)/$*_sdc.log
+	$(STAGE_ENV) CORE_PERIOD_PS=$(3) FLOW_SDC=$(abspath constraints/$(2).sdc) VIEWS_MODE=$(1) $(PNR_RUN) flow/wasp_sse/views_sdc.tcl > $(VIEWS_OUT)/$(1)_sdc.log 2>&1 || { grep -E 'ERROR|Error' $(VIEWS_OUT)/$(1)_sdc.log | tail -20; exit 1; }
+	$(PYTHON) scripts/check_log.py $(VIEWS_OUT)/$(1)_sdc.log
 	@if grep -q 'sdc.tcl' $@; then echo "$@ still sources the sign-off procedures"; exit 1; fi
+endef
+
+$(VIEWS_OUT)/wasp_sse_%.sdc: $(FINAL_OUT)/wasp_sse.odb $(FINAL_OUT)/wasp_sse.spef constraints/%.sdc flow/wasp_sse/views_sdc.tcl $(LAYOUT_SCRIPTS)
+	$(call views_sdc,$*,$*,1000)
+
+$(VIEWS_OUT)/wasp_sse_func_fast.sdc: $(FINAL_OUT)/wasp_sse.odb $(FINAL_OUT)/wasp_sse.spef constraints/func.sdc flow/wasp_sse/views_sdc.tcl $(LAYOUT_SCRIPTS)
+	$(call views_sdc,func_fast,func,909)
 
 # Spare list: name, master, cluster, place and new function of every spare
 # cell, written only when the spare check passes. A metal-only change names
@@ -29,7 +38,7 @@ $(VIEWS_OUT)/wasp_sse_spares.csv: $(FINAL_OUT)/wasp_sse.odb scripts/check_spares
 
 # Every view, with the constraints by mode, the spare list and the netlist
 # check
-views: $(VIEWS_OUT)/wasp_sse_func.sdc $(VIEWS_OUT)/wasp_sse_shift.sdc $(VIEWS_OUT)/wasp_sse_spares.csv netlist-check
+views: $(VIEWS_OUT)/wasp_sse_func.sdc $(VIEWS_OUT)/wasp_sse_func_fast.sdc $(VIEWS_OUT)/wasp_sse_shift.sdc $(VIEWS_OUT)/wasp_sse_spares.csv netlist-check
 
 # Spares of the final layout: fixed, inputs tied, outputs open
 spare-check: $(FINAL_OUT)/wasp_sse.odb

@@ -78,7 +78,7 @@ def block_text(points):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
-    parser.add_argument("--config", default="signoff/wasp_sse.toml")
+    parser.add_argument("--config", default="signoff/wasp_sse_layout.toml")
     parser.add_argument("--write", action="store_true", help="write the points into the configuration")
     args = parser.parse_args()
 

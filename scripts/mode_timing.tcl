@@ -28,8 +28,11 @@ read_spef $spef
 
 # Worst setup and hold paths
 set mode [file rootname [file tail $::env(FLOW_SDC)]]
+if {$mode eq "func"} {
+    append mode " at $::env(CORE_PERIOD_PS) ps"
+}
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "timing %s %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $mode $corner $stage $setup [sta::total_negative_slack -max] $hold]
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $build_dir/$stage/hold_${mode}_$corner.txt
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $build_dir/$stage/setup_${mode}_$corner.txt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $build_dir/$stage/hold_[string map {" at " _ " ps" ""} $mode]_$corner.txt
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $build_dir/$stage/setup_[string map {" at " _ " ps" ""} $mode]_$corner.txt
