@@ -41,15 +41,18 @@ set_case_analysis 0 [get_ports $test_ports]
 # Clock slew to aim at on the extracted wires, under the limit of 50 ps,
 # and margins of slew and hold for the nets that the round changes, which
 # are timed on estimates until the next extraction
+# Sign-off's extraction has read hold up to 0.5 ps below the flow's, and
+# the goal is 3 ps at FF, so hold is repaired to 5 ps.
 set clock_slew_aim 46.0
 set slew_margin 10
-set hold_margin 3
+set hold_margin 5
 
 # Setup margin of the rounds
-# Sign-off asks for 20 ps of setup slack in func at SS, and the nets that a
-# round changes are timed on estimates until the next extraction, so the
-# rounds repair setup to 25 ps.
-set setup_margin 25
+# The 1.1 GHz grade asks for 10 ps of setup slack in func at SS, and the
+# nets that a round changes are timed on estimates until the next
+# extraction, so the rounds repair setup to 15 ps. The 1.0 GHz grade then
+# has 91 ps more.
+set setup_margin 15
 puts [format "routed design: setup %.1f ps, hold %.1f ps, %d slew failures" $setup_worst $hold_worst $slew_failures]
 set rounds 0
 
