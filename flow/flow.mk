@@ -119,9 +119,11 @@ flow-check: $(PLACE_OUT)/wasp_sse.odb
 flow-equivalence: $(PLACE_OUT)/wasp_sse.odb
 	$(EQUIV_RUN) $(PLACE_OUT)/wasp_sse.v $(FLOW_BUILD)/equivalence $(FLOW_THREADS) $(SYNTH_OUT)/stages $(RTL_FILES)
 
-# Sign-off's early check of the constraints and taps on the placed design
+# Sign-off's early check of the constraints and taps on the placed design,
+# with the constraints of each grade
 flow-early: $(PLACE_OUT)/wasp_sse.odb
 	$(SIGNOFF) run signoff/wasp_sse_fast.toml --early $(PLACE_OUT)/wasp_sse.def
+	$(SIGNOFF) run signoff/wasp_sse.toml --early $(PLACE_OUT)/wasp_sse.def
 
 # Picture of the placement for the documents
 flow-picture: $(PLACE_OUT)/wasp_sse.odb

@@ -91,7 +91,9 @@ proc split_clock_net {net driver} {
         }
         set x [expr {$sum_x / [llength $loads]}]
         set y [expr {$sum_y / [llength $loads]}]
-        set name [$net getName]_$side
+        # Plain names, since escaped brackets in a new net's name reach the
+        # parasitics file in a form that its readers reject
+        regsub -all {[^A-Za-z0-9_]+} [$net getName]_$side _ name
         insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [lmap load $loads {lindex $load 2}]] \
             -location [list $x $y] -buffer_name $name -net_name $name
         lappend buffers $name

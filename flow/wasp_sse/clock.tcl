@@ -355,6 +355,40 @@ foreach name [concat $gated_roots $leaf_roots] {
 }
 puts "took out $bypassed root buffers of the leaf trees"
 mend_branches {}
+
+# Long nets behind clock gates
+# A clock gate has no larger size. Where its own net passes 60 ps of slew
+# on the placement's estimate, which extraction can take over the 80 ps
+# limit, the net is split into a north and a south branch with a buffer
+# each. Every register of the gate then gets the same extra level, and the
+# taps are balanced after this. In a lane channel, a lane's registers can
+# lie in two groups 90 um apart.
+estimate_parasitics -placement
+set split_gates 0
+foreach name $gated_roots {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {[llength $pin]} {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+    }
+    if {$driver ne "" && $worst > 60.0} {
+        set buffers [split_clock_net $net $driver]
+        puts [format "clock net %s: %.1f ps behind its gate, split behind %s" $name $worst [join $buffers {, }]]
+        incr split_gates
+    }
+}
+puts "split $split_gates nets behind clock gates"
 detailed_placement
 fix_trunk clock_
 
