@@ -745,3 +745,201 @@ start flags, and lint of the RTL is clean.
      - Low
      - None.
      - Nothing added.
+
+Findings of the release 1.5 plan review
+---------------------------------------
+
+The plan of release 1.5 (Release 1.5 revision) was reviewed before the
+first full layout of the 1.1 GHz grade, with the requirements, the
+specification, the analysis of release 1.4's layout at 909 ps (run 024),
+the changes to the constraints, sign-off configurations, RTL and flow in
+hand, and the build of the attempts of run 025 to read. The review hunted
+faults across the fixes: a new pipeline stage against the hidden-state
+loop, the bench and equivalence, SLVT share and hold at FF, the port
+budgets at the new period, and the 1.0 GHz judgement of the same layout.
+It found the lane adder's reset and clock gating unchanged: the
+accumulator stays behind its gate, and ``accumulate_start`` stays on the
+free clock, reset to 0. The old and new next-state functions are equal
+for every state. Both configurations validate, and their build folders
+differ, so neither run empties the other's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5-1
+     - The first form of the lane fix, the start flag selecting after the
+       sum, did not change the netlist. Synthesis folded it back into
+       ``(start ? 0 : accumulator) + product``, with the flag at the head
+       of the carry chain (placement -73.2 ps). The kept module that
+       mends this holds only while synthesis honours the attribute.
+     - High
+     - The adder is a module of its own in ``rtl/mac_lane_adder.sv``
+       with ``keep_hierarchy``. A check of the netlist's depth from
+       ``accumulate_start`` was not added, so a flow that flattens the
+       module brings the deep path back with no error. This is listed as
+       a weakness.
+     - Run 025, attempts B and C (placement -73.2 ps, then no failing
+       path from ``accumulate_start``), and the recorded sign-off's
+       setup.
+   * - R5-2
+     - The adder's high half is chosen among the accumulator's high half
+       and its two neighbours by the low half's carry and the product's
+       sign. The equivalence of the netlist with this same RTL cannot find
+       a wrong choice, and only sums that cross a multiple of 2^16 take
+       those arms. A swap of the two neighbours is such a case.
+     - High
+     - ``make adder-proof`` proves ``mac_lane_adder`` equal to the plain
+       sum for every input (a miter solved by SAT), in CI.
+       ``adder-proof-bad`` plants the swap (``tests/faults/
+       adder_neighbours_swapped.patch``) and must fail, and the same
+       patch is a ``[[fault]]`` of ``signoff/wasp_sse.toml`` that the
+       bench must find.
+     - ``make adder-proof adder-proof-bad`` in CI, and sign-off's
+       ``faults`` check: the bench fails 10 of its 16 runs on the planted
+       swap, the workload with 256 errors.
+   * - R5-3
+     - The start branch and the sign select make short paths into the
+       accumulator's high half, launched behind the product's clock gate
+       and captured behind the accumulator's. Hold repair there delays the
+       carry path into the same bits, the lanes' next setup class.
+     - Medium
+     - No change. The hold cells of the layout are checked against the
+       setup of ``product -> accumulator``.
+     - Sign-off's setup and hold at both clocks in the recorded run.
+   * - R5-4
+     - The synthesis aim of 94% was written as answering a 53 ps gap. The
+       gap on the failing path was 128 ps before repair, most of it in the
+       slew buffers that placement adds and synthesis does not foresee,
+       and the aim raises SLVT at synthesis over all cells.
+     - Medium
+     - The comment gives both figures and the cause. Synthesis with the
+       transition limit and a fanout bound in its estimate, and the aim
+       back at 1.0, was not tried. SLVT of the final netlist stays far
+       under 28%.
+     - Run 025 (SLVT at synthesis 8.1% in attempt D), ``make vt-check``.
+   * - R5-5
+     - ``make signoff`` still ran release 1.4's own SLVT goal of 11.0%,
+       which the repair of the faster grade can pass. The routed rounds
+       repaired hold to 3 ps on the flow's extraction, against the goal of
+       3 ps at sign-off: attempt D signed off at +1.9 ps at FF.
+     - High
+     - The 11.0% line is dropped with its reason, and the 28% limit of
+       the specification stays. The routed rounds repair hold to 5 ps.
+     - ``make vt-check`` and ``vt-check-bad``, and ``hold_slack_ns`` in
+       both configurations of the recorded run.
+   * - R5-6
+     - The feed points moved to ``signoff/wasp_sse_layout.toml``, but
+       ``scripts/feed_points.py`` still read ``signoff/wasp_sse.toml`` by
+       default, so ``make feed-check`` failed on any layout.
+     - High
+     - The script reads the shared file. The documents name it.
+     - ``make feed-check`` and ``feed-check-bad`` in the recorded run.
+   * - R5-7
+     - The cell and area bounds are release 1.2's, whose layout drew
+       80.04 mW at 1.0 GHz, over the new cap of 80.0 mW. Both caps leave
+       about 2 mW over release 1.4 for repair, Vt and new registers, and
+       the 1.0 GHz cap binds first because leakage does not scale.
+     - Medium
+     - The revision gives the power budget. No register was added, and
+       the power of each grade is recorded.
+     - ``power_mw`` in both configurations of the recorded run, and
+       ``make power-analysis`` on the 1.1 GHz run.
+   * - R5-8
+     - The period stands twice in each configuration, in the mode's
+       ``vars`` and in the power workload's ``+period_ns``, and the two
+       can drift apart.
+     - Low
+     - Kept, because sign-off asks for the workload's period. Its power
+       check compares the two within 1%.
+     - Sign-off's ``power`` check in both configurations.
+   * - R5-9
+     - The bench's hidden-loop assertion counts from the sequencer's own
+       model of when the lanes accumulate, and admits a write-back 17
+       cycles after the last accumulate, one over the specification. A new
+       stage between the sequencer and the lanes would move the real
+       accumulate without moving the assertion.
+     - Medium
+     - No stage was added in release 1.5, so the loop and its margin are
+       unchanged. The bench is the locked copy and is not changed here.
+       The finding is listed as open for any later pipeline change.
+     - Not covered by a check.
+   * - R5-10
+     - Fixed column offsets of the sequencer (``RESIDUAL_COLUMN``,
+       ``PREFETCH_LEAD``, ``VECTOR_PREFETCH_LEAD``,
+       ``ENCODER_VECTOR_COLUMN``) assume today's drain delay and gate unit
+       depth. A register for each bank on the activation path would let a
+       projection's residual be overwritten before its last drain.
+     - Medium
+     - Not applicable to release 1.5, which adds no stage. Listed for any
+       later pipeline change.
+     - Bit-exact workload and ``clear`` runs against the model.
+   * - R5-11
+     - The bench already has 12 runs, its most. A new test for a new
+       stage would have to fold into an existing run.
+     - Low
+     - No run was added. The adder's crossing cases are in the existing
+       runs, which find the planted swap.
+     - Sign-off's ``bench`` and ``faults`` checks.
+   * - R5-12
+     - The period had silent defaults: 1000 in ``constraints/func.sdc``
+       and ``?=`` in ``flow/flow.mk``, so a session without the variable,
+       or a shell with ``CORE_PERIOD_PS=1000`` exported, timed or closed
+       the wrong grade with no error.
+     - High
+     - ``func.sdc`` has no default, and the flow sets the period with
+       ``:=``. The stamps hold the period, so a change rebuilds.
+     - Every session of the flow and of sign-off reads the variable. A
+       make check that must fail without it was not added.
+   * - R5-13
+     - The stream budgets stay at 450 and 400 ps, so 459 and 509 ps remain
+       inside. ``in_valid -> held_data`` missed by 3.9 ps on release 1.4's
+       layout at 909 ps, and the scan ports keep the stream budgets in
+       func.
+     - Medium
+     - Closed by repair, with no change to ``stream_in``. Loading the
+       held data whenever ``in_ready`` is high would take the port off
+       the gating, and was not needed.
+     - Sign-off's port items at 909 ps in the recorded run.
+   * - R5-14
+     - A pipeline stage on the ECC counts would move the same-edge
+       outcomes of the interface document (section Where requests meet)
+       that the STATUS faults test.
+     - Low
+     - No stage was added. The ``csr`` counters met by repair.
+     - The eight STATUS faults in ``signoff/wasp_sse.toml``.
+   * - R5-15
+     - runs/signoff.csv had no rows for the 1.1 GHz configuration, so a
+       release run would fail ``record``. The STATUS faults sat in the
+       shared file and ran twice in every ``make signoff``.
+     - Medium
+     - A recorded run comes first, and its rows are committed before the
+       release run. The faults are in ``signoff/wasp_sse.toml`` alone.
+     - The recorded and release runs.
+   * - R5-16
+     - CI read only the 1.1 GHz constraints, so an edit that breaks only
+       at 1000 ps would land unseen.
+     - Low
+     - ``make flow-early`` runs sign-off's early check with both
+       configurations, in CI.
+     - The CI log.
+   * - R5-17
+     - The integration notes named only the 1.0 GHz constraints, and did
+       not say that one timing model serves both grades.
+     - Medium
+     - The notes give the constraints of each grade, the model, power and
+       clock insertion by grade.
+     - ``make views`` (``wasp_sse_func.sdc``, ``wasp_sse_func_fast.sdc``,
+       ``wasp_sse_shift.sdc``) and the liberty check.
+   * - R5-18
+     - The period analysis reports one path an endpoint, so the carry
+       path from ``product`` was hidden behind the start flag's path.
+     - Low
+     - Kept as it is. The attempts of run 025 showed the next class at
+       each step.
+     - Run 025.
