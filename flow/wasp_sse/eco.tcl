@@ -41,8 +41,8 @@ set_case_analysis 0 [get_ports $test_ports]
 # Clock slew to aim at on the extracted wires, under the limit of 50 ps,
 # and margins of slew and hold for the nets that the round changes, which
 # are timed on estimates until the next extraction
-# Sign-off's extraction has read hold up to 0.5 ps below the flow's, and
-# the goal is 3 ps at FF, so hold is repaired to 5 ps.
+# Sign-off's extraction has read hold at FF up to 2.4 ps below the flow's,
+# and the goal is 3 ps, so hold is repaired to 5 ps.
 set clock_slew_aim 46.0
 set slew_margin 10
 set hold_margin 5
