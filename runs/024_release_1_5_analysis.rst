@@ -112,4 +112,15 @@ What each class needs
 * ``in_valid``: the 450 ps input budget leaves 459 ps, of which 254 ps go
   to the buffer tree of its fanout of 16. Sizing.
 
+The placement picture of release 1.4 (``doc/placement.png``, run 022)
+shows where the lane paths run: the six weight banks stand as columns
+with channels of about 5 um between them, and the lanes of banks 1 to 5
+fill those channels and the row south of the macros. A lane in a channel
+is a strip up to 110 um tall (``bank[1].lane[0]``'s accumulators span
+52 to 126 um in y), so its adder, its start flag and its clock gate's
+loads are spread along the channel. The gate unit and operand buffer fill
+the wide field between the state banks and the weight banks, where the
+``gate_values -> values1`` word crosses from one unit's region to the
+other's.
+
 Run 025 gives the attempts and the figures at placement.

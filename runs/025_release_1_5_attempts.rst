@@ -23,6 +23,9 @@ At placement and after the tree
       synthesis aiming at 94% of the period
    C  B + the adder a kept module              11.0%     -106.4 / -25.3           57186      8641.8   -55.2
    D  C + high half by the low half's carry     8.1%     -100.7 / +1.9            58255      8751.6    -2.8
+   E  D + routed rounds to 15 ps setup and      8.1%     -100.7 / +1.9            58255      8751.6    -2.8
+      5 ps hold
+   F  E + long nets behind clock gates split    8.1%     -100.7 / +1.9            58255      8751.6    -2.6
 
 What each attempt showed
 ------------------------
@@ -72,3 +75,30 @@ clock gate of bank 4 lane 1's accumulator drove its eight leaf buffers
 directly over 93 um (the lane's registers lie in two groups in the lane
 channel), 82 ps at the leaves' inputs. The gate has no larger size, so the
 routed rounds could not mend it.
+
+Routed and signed off
+---------------------
+
+Sign-off ran ``--only slack,electrical,clocks`` (and ``power`` where a
+figure is given) on each layout, at 1.1 GHz unless named.
+
+.. code-block:: text
+
+   attempt   cells   area um2  SLVT   setup ps  hold FF ps  skew ps  electrical       power mW
+   D         62003    9275.7   10.4%    +27.9      +1.9      41.9    3 slew pins       81.86
+   E         62080    9281.6   10.3%    +18.8      +2.7        -     3 slew pins       81.86
+   E 1.0 GHz                            +109.8     +2.7        -     3 slew pins       78.18
+   F         62102    9284.4   10.3%    +18.1      +4.4      41.3    pass                -
+
+E. The rounds stopped at 15 ps on the flow's extraction, so setup fell
+from +27.9 to +18.8 ps, still 8.8 ps over the goal; the cells and area
+hardly moved. The flow read hold at FF as +5.1 ps and sign-off as +2.7 ps,
+2.4 ps below it, so the 5 ps of the rounds is not a large margin. At 1.0
+GHz the same layout has 91 ps more setup and draws 78.18 mW.
+
+F. The tree stage split the nets behind two clock gates (bank 4 lane 1's
+accumulator, 73.6 ps on the estimate, and an operand buffer hidden
+register, 66.2 ps) into north and south branches. The skew at the tree
+stage rose from 41.5 to 47.0 ps, the routed rounds' tap trim brought it
+back, and sign-off read 41.3 ps. Electrical passed, hold at FF was
++4.4 ps. Attempt F is the layout of the recorded run 026.
