@@ -2,18 +2,62 @@ Wasp-SSE integration notes
 ==========================
 
 Wasp-SSE is delivered as one flat ASAP7 hard macro, ``wasp_sse``, of
-263.574 x 189.000 um. It runs its engine on ``clk`` at 1.0 GHz and its APB
-slave on ``pclk`` at 100 MHz, takes its supply on M9 straps, and leaves a
-third of the M7 tracks over it to your routes. The ports and registers are
+263.574 x 189.000 um. It runs its engine on ``clk`` at 1.0 GHz, or at
+1.1 GHz in the premium speed grade from the same layout, and its APB slave
+on ``pclk`` at 100 MHz. It takes its supply on M9 straps and leaves a third
+of the M7 tracks over it to your routes. The ports and registers are
 specified in the Wasp-SSE interface document, and the layout is derived in the
 Wasp-SSE physical plan. This document tells you how to place, supply, clock,
 reset and test the block in the SoC, and which view to use for each task.
 
 Figures named run 022 were measured on the release 1.4 layout and its
-views, by the make targets given with them. Older runs name older figures:
+views, by the make targets given with them, and run 024 timed that layout
+at the 1.1 GHz grade's period. Older runs name older figures:
 run 013 those of release 1.2, and runs 010 and 011 those of releases 1.0
 and 1.1. Every timing and power figure rests in part on the SRAM views of
 the PDK, which are typical-only, and is therefore an estimate.
+
+Speed grades
+------------
+
+The 1.0 GHz and 1.1 GHz grades share one layout and one set of views. They
+differ in the period of ``clk``, in the functional constraints that you
+time the block with and in power (see Power). Set the following in your
+constraints for the grade that you build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - Period of ``clk``
+     - 1.000 ns
+     - 0.909 ns
+   * - Period of ``pclk``
+     - 10 ns
+     - 10 ns
+   * - Stream input and output delay on your side, against ``clk``
+     - 450 ps and 400 ps
+     - 450 ps and 400 ps
+   * - APB and ``irq`` input and output delay on your side, against
+       ``pclk``
+     - 4.5 ns
+     - 4.5 ns
+   * - Block's functional constraints
+     - ``wasp_sse_func.sdc``
+     - ``wasp_sse_func_fast.sdc``
+   * - Block's shift constraints
+     - ``wasp_sse_shift.sdc``
+     - ``wasp_sse_shift.sdc``
+   * - Timing model
+     - ``wasp_sse_ss_aged.lib``
+     - ``wasp_sse_ss_aged.lib``
+
+The stream budgets keep their absolute values in both grades, so your side
+keeps its time at 1.1 GHz and the block absorbs the shorter period. The
+timing model's arcs do not depend on the period, so the one model serves
+both grades, and the period of ``clk`` comes from your own constraints.
 
 Views
 -----
@@ -24,11 +68,22 @@ folder ``final``. Only the slow corner is loaded while the views are written,
 so no view mixes corners.
 
 ``make views final`` builds the views of the layout at the checked-out
-commit, which on the main line is release 1.4. Releases 1.0 to 1.3 are
+commit, which on the main line is release 1.5. Releases 1.0 to 1.4 are
 built from their own commits (see the README). At release 1.3's commit,
 af0e1ec, ``make eco-views`` wrote the views of release 1.3 into the folders
 ``status_clear/views`` and ``status_clear/final`` of the build, beside
 those of release 1.2.
+
+Release 1.5 is a new base layout of release 1.4's function on release
+1.1's footprint, closed at the 1.1 GHz grade's period so that it serves
+both grades. Its outline, pins, supply straps and reserved M7 bands are
+release 1.1's, as in release 1.4, and sign-off's frozen check holds the
+outline and pins, so a floorplan made for an earlier release serves it
+unchanged. Its placement, clock tree and routing
+are new, so take its GDS, netlist, SPEF, timing model and spare list, and
+balance your clock for its insertion delay (see Clocks). A spare
+assignment made on release 1.4's list must be made again on release 1.5's.
+Software sees no change from release 1.4.
 
 Release 1.4 is a new base layout of release 1.3's function on release
 1.1's footprint. Its outline, pins (name, layer, shape and place), supply
@@ -48,13 +103,13 @@ because the placement is new. Its spare assignment must be made again on
 release 1.4's list.
 
 Release 1.3 is release 1.2 changed in the metal layers alone. Software sees
-one change, which holds for release 1.4 too: bits 2 (``DOUBLE``) and 3
-(``SINGLE``) of ``STATUS`` are write-1-to-clear, where releases 1.0 to 1.2
-ignore every write of ``STATUS``. A driver that writes ``STATUS`` with
+one change, which holds for releases 1.4 and 1.5 too: bits 2 (``DOUBLE``)
+and 3 (``SINGLE``) of ``STATUS`` are write-1-to-clear, where releases 1.0
+to 1.2 ignore every write of ``STATUS``. A driver that writes ``STATUS`` with
 those bits at 1, by writing all ones, by writing back a value that it read,
 or by a save and restore of the registers, now clears the pending error
 reports. Use the handler sequences of the interface document (section
-Error reporting) for releases 1.3 and 1.4, which never write ``ECC_COUNT``
+Error reporting) for releases 1.3 to 1.5, which never write ``ECC_COUNT``
 while the engine runs.
 
 For the SoC, release 1.4 is a new layout, so every mask changes. Release
@@ -87,7 +142,8 @@ function. The arcs of its timing model differ from release 1.2's by
        reserved M7 bands open and the M9 supply pins open
      - Floorplan, power grid and routing of the SoC
    * - ``wasp_sse_ss_aged.lib``
-     - Timing model at SS (0.63 V, 100 C) with OCV and the aging derate
+     - Timing model at SS (0.63 V, 100 C) with OCV and the aging derate,
+       for both grades
      - Setup timing of the SoC at SS
    * - ``wasp_sse.v``
      - Netlist without fillers and taps
@@ -96,13 +152,15 @@ function. The arcs of its timing model differ from release 1.2's by
      - Parasitics of the final layout, from the PDK's one set of extraction
        rules
      - Flat timing at any corner
-   * - ``wasp_sse_func.sdc``, ``wasp_sse_shift.sdc``
+   * - ``wasp_sse_func.sdc``, ``wasp_sse_func_fast.sdc``,
+       ``wasp_sse_shift.sdc``
      - Constraints of each mode at SS, standing alone, with the port drivers
-       and loads of the block's budgets
+       and loads of the block's budgets. The functional ones are those of
+       the 1.0 GHz and the 1.1 GHz grade, and the shift ones serve both
      - Timing the block alone from the netlist and the SPEF
    * - ``wasp_sse.sdc``
-     - Functional constraints at SS without the port drivers, from which the
-       timing model was written
+     - Functional constraints at SS at 0.909 ns without the port drivers,
+       from which the timing model was written
      - Reproducing the timing model
    * - ``wasp_sse_spares.csv``
      - Every spare cell: name, master, cluster, place, orientation, status
@@ -165,10 +223,11 @@ of run NNN.
 Port budgets
 ~~~~~~~~~~~~
 
-The delays below are your side's share of each port path. The block meets its
-timing when your logic and wires take no more than the input delay to bring
-data to an input, and need no more than the output delay after an output,
-both counted from the mean clock arrival at the block's registers. The
+The delays below are your side's share of each port path, in both grades.
+The block meets its timing when your logic and wires take no more than the
+input delay to bring data to an input, and need no more than the output
+delay after an output, both counted from the mean clock arrival at the
+block's registers. The
 budgets assume that each input is driven by ``BUFx4_ASAP7_75t_L`` and each
 output loaded with 10 fF.
 
@@ -261,25 +320,34 @@ The block's static drop is judged with one feed point on each M9 strap every
 50 um along it, at y = 20, 70, 120 and 170 um from the south edge of the
 die, 80 points on each net, so your grid must feed the straps at least that
 densely. The points are listed under ``[power]`` in
-``signoff/wasp_sse.toml``. The
-block's limit is 3% of the supply on each rail, and it is the block's own
+``signoff/wasp_sse_layout.toml``, which the sign-off of both grades reads.
+The block's limit is 3% of the supply on each rail, and it is the block's own
 share: the drop of your grid to the straps adds to it.
+
+The power rises with the clock, so plan your supply for the grade that you
+build. Each figure was measured at that grade's clock.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-     - Run
-   * - Power on the testbench workload, TT
-     - 78.01 mW, of which 66.2 mW in the SRAM models
-     - 022
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - Power on the testbench workload, TT, release 1.5
+     - 78.21 mW, of which 66.20 mW in the SRAM models (run 026)
+     - 81.89 mW, of which 68.87 mW in the SRAM models (run 026)
+   * - Power on the testbench workload, TT, release 1.4's layout
+     - 78.01 mW, of which 66.2 mW in the SRAM models (run 022)
+     - 81.67 mW (run 024)
    * - Power on the testbench workload, TT, release 1.2
-     - 80.0 mW
-     - 013
-   * - Static IR drop at sign-off, fed as assumed above
-     - 1.28% on ``VDD`` (8.97 mV), 1.26% on ``VSS`` (8.84 mV)
-     - 022
+     - 80.0 mW (run 013)
+     - not measured
+   * - Static IR drop at sign-off, fed as assumed above, release 1.5
+     - 1.28% on ``VDD`` (8.97 mV), 1.26% on ``VSS`` (8.84 mV) (run 026)
+     - 1.33% on ``VDD`` (9.28 mV), 1.31% on ``VSS`` (9.14 mV) (run 026)
+   * - Static IR drop at sign-off, fed as assumed above, release 1.4
+     - 1.28% on ``VDD`` (8.97 mV), 1.26% on ``VSS`` (8.84 mV) (run 022)
+     - not measured
 
 The SRAM models draw more than the 3 mW a weight bank and 5 mW a state bank
 that the block's power budget gives them, so the drop figure holds for that
@@ -294,23 +362,23 @@ count from the mean clock arrival at its registers, so balance your tree to
 put the edge at the ``clk`` pin ahead of your own registers of the stream
 interface by the mean latency below, and likewise for ``pclk``.
 
-The figures below are the arrivals of a rising edge from each pin of
-release 1.4, with an ideal edge at the pin, the extracted parasitics of the
-final layout and the derates of the constraints (0.95 early, 1.092 late on
-cells at SS and 1.05 at FF, 1.05 late on nets), and for comparison release
-1.2's mean. Each corner was timed in a session of its own
-(``make clock-insertion``, runs 022 and 013). The SRAM clock pins are
-clocked early on purpose and are listed apart. The registers of both
-releases include the 68 spare flops (66 on ``clk``, 2 on ``pclk``), and
-release 1.2 has 9,183 registers on ``clk``.
+Both grades share one clock tree, so they share one insertion delay. The
+figures below are the arrivals of a rising edge from each pin of release
+1.5, with an ideal edge at the pin, the extracted parasitics of the final
+layout and the derates of the constraints (0.95 early, 1.092 late on cells
+at SS and 1.05 at FF, 1.05 late on nets), and for comparison release 1.4's
+mean. Each corner was timed in a session of its own (``make
+clock-insertion``, runs 026 and 022). The SRAM clock pins are clocked early
+on purpose and are listed apart. The registers include the 68 spare flops
+(66 on ``clk``, 2 on ``pclk``).
 
-Release 1.4's mean register latency of ``clk`` is 31 ps lower at SS and
-9 ps lower at FF than release 1.2's, so a tree balanced for release 1.2 or
-1.3 puts the edge at the block's registers that much early against your
-own: rebalance it for the figures below, or the stream inputs lose that
-much setup and the stream outputs that much hold at your registers. A tree
-balanced for release 1.0 or 1.1 is further off, because release 1.2's mean
-was already 59 ps lower at SS and 34 ps lower at FF than release 1.1's.
+Release 1.5's mean register latency of ``clk`` is 7 ps lower at SS and
+5 ps lower at FF than release 1.4's, and that of ``pclk`` 24 ps and 14 ps
+lower, so rebalance a tree made for release 1.4 for the figures below, or
+the stream inputs lose that much setup and the stream outputs that much
+hold at your registers. Trees made for earlier releases are further off
+(release 1.4's mean of ``clk`` was 31 ps lower at SS than release 1.2's,
+and release 1.2's 59 ps lower than release 1.1's).
 
 .. list-table::
    :header-rows: 1
@@ -321,49 +389,49 @@ was already 59 ps lower at SS and 34 ps lower at FF than release 1.1's.
      - Minimum (ps)
      - Mean (ps)
      - Maximum (ps)
-     - Mean, release 1.2 (ps)
+     - Mean, release 1.4 (ps)
    * - ``clk``
      - SS
      - 9,204 registers
-     - 315.3
+     - 307.5
+     - 357.1
+     - 414.0
      - 364.3
-     - 419.0
-     - 395.0
    * - ``clk``
      - SS
      - 10 SRAM clock pins
-     - 223.8
+     - 219.7
+     - 249.0
+     - 278.6
      - 263.3
-     - 299.6
-     - 286.2
    * - ``clk``
      - FF
      - 9,204 registers
-     - 203.2
+     - 202.4
+     - 229.0
+     - 264.8
      - 234.1
-     - 273.6
-     - 243.0
    * - ``clk``
      - FF
      - 10 SRAM clock pins
-     - 154.9
+     - 149.3
+     - 163.9
+     - 180.0
      - 171.4
-     - 186.6
-     - 178.0
    * - ``pclk``
      - SS
      - 92 registers
-     - 57.7
-     - 72.2
-     - 85.6
+     - 36.3
+     - 47.9
+     - 58.9
      - 72.2
    * - ``pclk``
      - FF
      - 92 registers
-     - 35.0
+     - 22.1
+     - 28.8
+     - 34.6
      - 42.4
-     - 49.1
-     - 42.8
 
 The timing model gives the earliest and the latest arrival over registers
 and SRAMs at SS as its clock tree paths, as a function of the transition at

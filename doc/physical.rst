@@ -9,6 +9,62 @@ the scan chains from the synthesis of the complete RTL. The scripts in
 ``flow/wasp_sse`` build exactly these figures, and
 ``scripts/check_floorplan.py`` holds each placed design to them.
 
+Speed grades
+------------
+
+One layout serves both speed grades of ``clk``. It is closed at the 1.1 GHz
+grade's period of 909 ps (``CORE_PERIOD_PS`` in ``flow/flow.mk``) and signed
+off on the same files at 0.909 ns with ``signoff/wasp_sse_fast.toml`` and at
+1.0 ns with ``signoff/wasp_sse.toml``. Each of the two includes its own
+locked limits (``signoff/wasp_sse_fast.limits.toml`` and
+``signoff/wasp_sse.limits.toml``) and ``signoff/wasp_sse_layout.toml``,
+common to both, which holds the files, the macros, the scan insertion, the
+crossings, the feed points and the frozen footprint.
+``constraints/func.sdc`` takes the period from ``CORE_PERIOD_PS`` (1000 or
+909), which has no default, so a session without it stops.
+``constraints/shift.sdc`` serves both grades. The periods and port budgets
+are the specification's (section Speed grades).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - Setup slack in ``func`` at SS
+     - at least 20 ps
+     - at least 10 ps
+   * - Hold slack at FF
+     - at least 3 ps
+     - at least 3 ps
+   * - Clock latency of ``clk``
+     - at most 400 ps
+     - at most 400 ps
+   * - Clock skew of ``clk``
+     - at most 45 ps
+     - at most 45 ps
+   * - Placed cells, spares included
+     - at most 72,714
+     - at most 72,714
+   * - Cell area
+     - at most 9,878 um2
+     - at most 9,878 um2
+   * - Power on the workload at TT
+     - at most 80.0 mW
+     - at most 88.0 mW
+   * - SLVT cells (``make vt-check``)
+     - at most 28%
+     - at most 28%
+
+The cell and area bounds are release 1.2's figures. Every functional path
+of ``clk`` gains 91 ps at 1.0 ns, the port paths included, because the
+port budgets keep their absolute values and the crossing bounds follow the
+period. The 1.1 GHz grade's setup goal therefore decides the closure, and
+the 1.0 GHz grade's follows from it. Hold does not depend on the period.
+Release 1.4's own goal of no more SLVT than release 1.2's 11% is dropped
+for the specification's 28%, because the repair at 909 ps places SLVT
+where paths need it.
+
 Cell area
 ---------
 
@@ -270,9 +326,10 @@ Feed points
 The SoC feeds each M9 strap from its bumps at points 50 um apart along the
 strap, the first 20 um above the south edge of the die, so each strap has
 four feed points. Sign-off's static drop takes exactly these points from the
-``[power]`` table of ``signoff/wasp_sse.toml``, which
-``scripts/feed_points.py`` writes from the final DEF. ``make feed-check``
-fails when the table and the straps of the final layout disagree.
+``[power]`` table of ``signoff/wasp_sse_layout.toml``, which both grades'
+configurations include and which ``scripts/feed_points.py`` writes from the
+final DEF. ``make feed-check`` fails when the table and the straps of the
+final layout disagree.
 
 Pins
 ----
@@ -346,6 +403,14 @@ The netlist comes from the second of two synthesis passes: the first pass's
 netlist is floorplanned, and the second pass reads that floorplan's die,
 pins, macros and unit regions, so that its drivers are sized and its trees
 built for the wires that the floorplan gives (release 1.4).
+
+From release 1.5 synthesis aims at 94% of the period (about 854 ps at
+909 ps). At the full period, the placed layout came out later than
+synthesis's estimate on the lane adders, by up to 128 ps before repair and
+53 ps after it, most of it in the slew buffers that placement adds. Each
+lane's adder (``rtl/mac_lane_adder.sv``) is a module that synthesis keeps
+whole, with the start select after it and a high half chosen by the low
+half's carry, so that the start flag no longer heads a 32-bit carry chain.
 
 The units are held in their columns for the first global placement, which
 is driven by wire length alone. The regions are then removed. Every tree
@@ -601,10 +666,17 @@ and each clock gate is taken out, since it stood in series with the tap or
 gate a few micrometres away. Together these took about 55 ps off every
 register's latency (runs 012 and 013). Where a branch passes 35 ps of slew
 on the placement's estimate, its driver grows, because extraction adds up to
-a third on the long clock wires of a lane channel. No branch is split, since
-a split adds a level under part of a tap's registers and not under the
-rest. The clock gates may take a larger size from the tree stage on, though
-no step adds one.
+a third on the long clock wires of a lane channel. No branch of a tap's
+tree is split, since a split adds a level under part of a tap's registers
+and not under the rest.
+
+No step sizes a clock gate up. From release 1.5, where the net behind a
+clock gate passes 60 ps of slew on the placement's estimate, which
+extraction can take over the 80 ps limit, the net is split into a north
+and a south branch, each behind a BUFx12 at the centre of its loads. Every
+register of the gate then gets the same extra level, and the taps are
+balanced after this. Such nets occur in the lane channels, where a lane's
+registers can lie in two groups 90 um apart.
 
 Every tap stands at the same trunk depth, so the taps differ only in their
 wires and in the depth of their leaf trees. A leaf tree that balances a deep
@@ -770,9 +842,14 @@ parasitics, which a session of its own writes, because extraction drops the
 router's patches from the database in memory. Where setup, hold, slew or
 load fails, each repairs them, with the case analysis of the test ports
 lifted so that the scan enable tree is repaired too, and routes the changed
-nets. The second round mends what the new wires of the first break. ``final``
-fills every row with filler cells and writes the database and the DEF before
-any extraction.
+nets. The second round mends what the new wires of the first break. From
+release 1.5 the rounds repair setup to 15 ps (25 ps before) and hold to
+5 ps (3 ps before). The nets that a round changes are timed on estimates
+until the next extraction, so setup keeps 5 ps over the 1.1 GHz grade's
+goal of 10 ps. Hold keeps 2 ps over its goal of 3 ps, because sign-off's
+extraction has read hold at FF up to 2.4 ps below the flow's (run 025).
+``final`` fills every row with filler cells and writes the database and
+the DEF before any extraction.
 
 .. list-table::
    :header-rows: 1
@@ -822,17 +899,21 @@ corner alone.
    * - ``wasp_sse_ss_aged.lib``
      - Timing model at SS with the aging derate, written from the
        constraints without ``set_driving_cell``, which would add the port's
-       driving cell to every arc
+       driving cell to every arc. Its arcs do not depend on the period, so
+       it serves both grades
    * - ``wasp_sse.v``
      - Netlist without fillers and taps
    * - ``wasp_sse.spef``
      - Parasitics of the final layout
    * - ``wasp_sse.sdc``
-     - Constraints as the session read them, without the driving cells
-   * - ``wasp_sse_func.sdc``, ``wasp_sse_shift.sdc``
+     - Constraints as the session read them, at 909 ps, without the driving
+       cells
+   * - ``wasp_sse_func.sdc``, ``wasp_sse_func_fast.sdc``,
+       ``wasp_sse_shift.sdc``
      - Constraints of each mode, read on the final layout in a session of
        its own and written back without the port-budget procedures that the
-       constraints source
+       constraints source. The functional ones are written for each grade,
+       at 1.0 ns and 0.909 ns, and the shift ones serve both
 
 The timing model writer leaves the derates off the clock-to-output arcs
 and the clock tree paths, which made a late stream output over 50 ps short.

@@ -8,8 +8,9 @@ structure and loadable weights processes each stream in chunks of 16 frames,
 and the separated samples leave on an identical outgoing stream.
 
 The block is one flat hard macro named ``wasp_sse`` in ASAP7. It runs at
-1.0 GHz at the SS corner (0.63 V, 100 C) with a 4% aging derate on cell
-delays, and holds hold timing at FF. The aging derate multiplies the 5% OCV
+1.0 GHz, or at 1.1 GHz in the premium speed grade, at the SS corner
+(0.63 V, 100 C) with a 4% aging derate on cell delays, and holds hold timing
+at FF. The aging derate multiplies the 5% OCV
 derate, which is the stricter reading of "4% on top of OCV": late cell
 delays at SS take 1.05 x 1.04 = 1.092, and the SRAMs, whose typical-only
 views carry 10%, take 1.10 x 1.04 = 1.144. It contains about 48,000 standard cells,
@@ -527,7 +528,7 @@ Clocks and resets
      - Period
      - Domain
    * - ``clk``
-     - 1.0 ns
+     - 1.0 ns, or 0.909 ns in the 1.1 GHz grade
      - Engine, memories, registers
    * - ``pclk``
      - 10 ns, asynchronous to ``clk``
@@ -552,6 +553,51 @@ through, so the tester controls the resets.
 
 The effect of each reset, its minimum length and the time to ready are given
 in the Wasp-SSE interface document.
+
+Speed grades
+~~~~~~~~~~~~
+
+``clk`` runs in two speed grades, 1.0 GHz and the SoC's premium 1.1 GHz, and
+one layout serves both. Only the period of ``clk`` and the goals below
+differ between them. The corners and derates, the clock uncertainties, the
+transition limits, the Vt mix, ``pclk``, the shift mode, the layers, the
+IR-drop limit, the 2,048 cycles a frame and the 16-cycle bound of the
+hidden-state loop hold for both. The stream port budgets keep their
+absolute values, so the SoC's side keeps its time at 1.1 GHz and the 91 ps
+come out of the block's share. The bounds on the crossings between ``clk``
+and ``pclk`` and on the reset paths are one period of ``clk`` in each
+grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - Period of ``clk``
+     - 1.000 ns
+     - 0.909 ns
+   * - Stream input and output delay, against ``clk``
+     - 450 ps and 400 ps
+     - 450 ps and 400 ps
+   * - Time left inside the block for a stream input and output
+     - 550 ps and 600 ps
+     - 459 ps and 509 ps
+   * - APB and ``irq`` input and output delay, against ``pclk`` (10 ns)
+     - 4.5 ns
+     - 4.5 ns
+   * - Setup slack in ``func`` at SS
+     - at least 20 ps
+     - at least 10 ps
+   * - Hold slack at FF
+     - at least 3 ps
+     - at least 3 ps
+   * - Power on the workload at TT
+     - at most 80.0 mW
+     - at most 88.0 mW
+
+The layout's own goals for both grades (clock latency and skew, cells, area
+and Vt mix) are given in the Wasp-SSE physical plan, section Speed grades.
 
 Test
 ----
@@ -638,3 +684,14 @@ layout):
   and hold between items; every result that the gate unit hands on at a
   valid item is unchanged. On the workload the valid bits are set in 4.2%
   of the cycles.
+
+Release 1.5 adds the 1.1 GHz grade and changes the lane's accumulate for
+it, with no change at the ports or in any result. Release 1.4's layout at
+909 ps missed setup by 65.6 ps, and half of its failing paths ran from a
+lane's start flag through the 32-bit carry chain of the accumulate
+(run 024). The start flag now selects after the adder. The adder is a
+module of its own (``mac_lane_adder``), kept whole by synthesis so that the
+select cannot fold back into the carry chain, and it chooses the high half
+of the sum among the accumulator's high half and its two neighbours by the
+low half's carry and the product's sign. ``make adder-proof`` proves it
+equal to the plain sum.

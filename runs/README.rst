@@ -230,3 +230,43 @@ that rest on the SRAMs' typical-only views are estimates.
      - 0 (router), 0 (deck)
      - 9,061
      - `023 <023_release_1_4.rst>`_
+   * - 024
+     - Release 1.4's layout timed at 909 ps (slack, clocks, sdc, power);
+       WNS and TNS at 909 ps
+     - -65.6
+     - -13,150
+     - +3.6
+     - 0
+     -
+     - 9,061
+     - `024 <024_release_1_5_analysis.rst>`_
+   * - 025
+     - Release 1.5 attempts A to F at 909 ps, to placement, the tree and
+       sign-off's slack; WNS of A after the tree, and of F at sign-off
+     - -113.1, +18.1
+     -
+     - +4.4 (F)
+     - 0
+     - 0 (router)
+     - 9,017 (A, tree), 9,284 (F)
+     - `025 <025_release_1_5_attempts.rst>`_
+   * - 026
+     - Release 1.5, whole sign-off of both grades, recorded; WNS at 909 ps
+       and 1,000 ps
+     - +18.1, +109.1
+     - 0
+     - +4.4
+     - 0
+     - 0 (router), 0 (deck)
+     - 9,284
+     - `026 <026_release_1_5_record.rst>`_
+   * - 027
+     - Release 1.5, whole sign-off of both grades with the release bars;
+       WNS at 909 ps and 1,000 ps
+     - +18.1, +109.1
+     - 0
+     - +4.4
+     - 0
+     - 0 (router), 0 (deck)
+     - 9,284
+     - `027 <027_release_1_5.rst>`_

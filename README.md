@@ -7,11 +7,12 @@ number, and the separated samples leave on an identical stream. Every matrix
 product runs on one array of 24 INT8 multiply-accumulate lanes fed by six
 ECC-protected weight banks, and four state banks hold each stream's chunk
 buffer and inter-chunk state. The block is one flat ASAP7 hard macro,
-`wasp_sse`, closed at 1.0 GHz at SS with a 4% aging derate.
+`wasp_sse`, closed at 1.1 GHz at SS with a 4% aging derate and signed off
+at 1.1 GHz and at 1.0 GHz, one layout for both speed grades.
 
 ![Routed layout of wasp_sse](doc/layout.png)
 
-The picture is the routed layout of release 1.4, from its recorded run 022.
+The picture is the routed layout of release 1.5, from its recorded run 026.
 [doc/placement.png](doc/placement.png) is its placement, and
 [doc/status_clear.png](doc/status_clear.png) shows the wires that release 1.3
 changed over release 1.2's register block (run 015).
@@ -25,6 +26,58 @@ changed over release 1.2's register block (run 015).
 | 1.2 | 987708a | New base layout on release 1.1's footprint: the 1.1 change in the sources, 2,164 spare cells, a shorter clock tree | SIGNOFF PASS with the release bars (run 014) |
 | 1.3 | af0e1ec | `STATUS` bits 2 and 3 write-1-to-clear, made in the metal layers alone on ten of release 1.2's spare cells | SIGNOFF PASS for releases 1.2 and 1.3 with the release bars (run 016) |
 | 1.4 | 8c2c8bf | New base layout of release 1.3's function on release 1.1's footprint, with the area and power of repair taken back: 60,854 placed cells, 9,061.4 um2, 78.01 mW | SIGNOFF PASS with the release bars and every goal (run 023) |
+| 1.5 | b77a054 | A 1.1 GHz speed grade: new base layout of release 1.4's function on release 1.1's footprint, closed at 0.909 ns and signed off at 1.1 GHz and 1.0 GHz: 62,102 placed cells, 9,284.4 um2, 81.89 mW at 1.1 GHz and 78.21 mW at 1.0 GHz | SIGNOFF PASS for both grades with the release bars and every goal (run 027) |
+
+### Release 1.5
+
+Release 1.5 adds a 1.1 GHz speed grade for the SoC's premium variant
+([doc/release_1_5.rst](doc/release_1_5.rst)). It is a new base layout of
+release 1.4's function on release 1.1's footprint, with the plan's 44 spare
+clusters, closed with `clk` at 0.909 ns at SS and everything else of the
+specification unchanged, and the same layout is signed off at 1.0 GHz.
+`constraints/func.sdc` takes the period from `CORE_PERIOD_PS` (909 or 1000,
+no default); [signoff/wasp_sse_fast.toml](signoff/wasp_sse_fast.toml)
+(1.1 GHz) and [signoff/wasp_sse.toml](signoff/wasp_sse.toml) (1.0 GHz)
+each include their locked limits and the shared
+[signoff/wasp_sse_layout.toml](signoff/wasp_sse_layout.toml).
+
+Release 1.4's layout at 909 ps missed setup by 65.6 ps on 493 endpoints
+(run 024, `make period-analysis`); half of the failing paths ran from a
+lane's start flag through a 32-bit ripple of full adders. The fixes: the
+start flag selects after the lane adder, which is a kept module of its own
+with a carry-selected high half (`rtl/mac_lane_adder.sv`, proved equal to
+the plain sum by `make adder-proof`); synthesis aims at 94% of the period;
+the routed repair rounds repair setup to 15 ps and hold to 5 ps; and the
+tree stage splits a long net behind a clock gate. Run 025 gives every
+attempt, the one not kept among them, and the design review's R5-1 to
+R5-18 the plan review's findings.
+
+| Figure | 1.1 GHz (goal) | 1.0 GHz (goal) | Release 1.4 at 1.0 GHz |
+|---|---|---|---|
+| Setup in func at SS | +18.1 ps (at least +10) | +109.1 ps (at least +20) | +25.4 ps |
+| Hold at FF | +4.4 ps (at least +3) | +4.4 ps (at least +3) | +3.6 ps |
+| Register latency, skew at SS | 360.6 ps, 41.3 ps (at most 400, 45) | the same | 368.8 ps, 40.1 ps |
+| Power on the workload | 81.89 mW (at most 88.0) | 78.21 mW (at most 80.0) | 78.01 mW |
+| Placed cells, cell area | 62,102, 9,284.4 um2 (at most 72,714, 9,878) | the same | 60,854, 9,061.4 um2 |
+| SLVT | 10.3% (at most 28%) | the same | 8.9% |
+
+All figures are sign-off's, from run 026. The grade costs 1,248 cells and
+223 um2 over release 1.4 (449 from synthesis, 855 from slew repair at
+placement, no register added), 0.20 mW at 1.0 GHz, and 3.68 mW more at
+1.1 GHz, which the faster clock explains. The footprint is frozen against
+release 1.1's; the views carry the functional constraints of each grade
+(`wasp_sse_func.sdc`, `wasp_sse_func_fast.sdc`), and one timing model
+serves both, as the integration notes give.
+
+Release 1.5 is commit b77a054. From a clean checkout of it, with `build/`
+empty, `make signoff SIGNOFF_FLAGS=--release` rebuilt every result and gave
+SIGNOFF PASS with the release bars for both configurations (30 and 31
+checks, the 12 goals of each, the nine planted faults, the frozen
+footprint and the record among them), the figures equal to those of run
+026, and every project check passed (run 027, 68 minutes); the final DEF
+is byte for byte run 026's. Later commits change documents and records
+only. Continuous integration (`.ci/run` on a clean checkout with an empty
+`HOME`) passed on the release commit and on the landing commit.
 
 ### Release 1.4
 
@@ -161,8 +214,9 @@ run 011 recorded, and continuous integration passed on the commit.
 ### Building an earlier release
 
 Every release is built from its own commit: `git checkout` 3dd1950 (1.0),
-512cf61 (1.1), 987708a (1.2) or af0e1ec (1.3), then `make signoff` with
-`build/` empty. At af0e1ec this builds release 1.2, makes the change on it
+512cf61 (1.1), 987708a (1.2), af0e1ec (1.3) or 8c2c8bf (1.4), then
+`make signoff` with `build/` empty. At 8c2c8bf this builds release 1.4's
+layout at 1.0 GHz and signs off its one configuration. At af0e1ec this builds release 1.2, makes the change on it
 and signs off both.
 
 Since commit 55ac24b the main line holds release 1.3's function. The
@@ -175,37 +229,38 @@ of release 1.3 are faults of
 and of release 1.3's metal-only routing (`metal_route.tcl`,
 `metal_final.tcl`) stay in [flow/eco](flow/eco), and the scripts of the
 change in `scripts/`, for the next change. On the main line `make signoff`
-builds release 1.4's layout and signs off its one configuration.
+builds release 1.5's layout and signs off both grades.
 
 ## Targets and results
 
 Release 1.0's figures come from run 010, release 1.1's from run 011 (which
 run 012 repeated exactly), release 1.2's from run 013 (which run 014
 repeated), release 1.3's from run 015 (which run 016 repeated), and release
-1.4's from run 022 (which run 023 repeated).
+1.4's from run 022 (which run 023 repeated), and release 1.5's from run 026
+(which run 027 repeated), at 1.1 GHz and, where it differs, at 1.0 GHz.
 
-| Target | Specification | Release 1.0 (run 010) | Release 1.1 (run 011) | Release 1.2 (run 013) | Release 1.3 (run 015) | Release 1.4 (run 022) |
-|---|---|---|---|---|---|---|
-| Core clock | 1.0 GHz at SS (0.63 V, 100 C), 4% aging as a factor on 5% OCV, 30 ps setup uncertainty | setup slack +17.6 ps | +16.2 ps | +23.5 ps (goal: at least +16 ps) | +23.5 ps | +25.4 ps (goal: at least +20 ps) |
-| Hold | met at SS and FF in every mode, 8 ps uncertainty | +3.4 ps at SS, +4.4 ps at FF | +3.4 ps at SS, +4.4 ps at FF | +13.5 ps at SS, +5.0 ps at FF (goal: at least +3 ps) | +13.5 ps at SS, +4.9 ps at FF | +6.4 ps at SS, +3.6 ps at FF (goal: at least +3 ps) |
-| APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | the same | the same | the same | the same |
-| Scan shift | 100 MHz on 16 chains | setup slack +648 ps; 16 chains shift through in simulation | the same, chain 10 one flop longer | +652 ps; 16 chains shift through | +651 ps; 16 chains shift through the changed netlist | +618 ps; 16 chains shift through |
-| Transition | 80 ps data, 50 ps clock at SS | no violation; clock slew 21.6 ps at TT | the same | no violation; 21.9 ps | no violation | no violation; 28.7 ps |
-| Clock latency | register latency at SS at most 400 ps (release 1.2) | 458.0 ps | the same | 398.6 ps | 398.6 ps (clock tree frozen) | 368.8 ps |
-| Clock skew | port registers within 50 ps of the mean; all registers at most 45 ps at SS (release 1.2) | 23 ps; 65.7 ps over all registers at SS | the same | 11.8 ps; 43.3 ps | 11.8 ps; 43.3 ps | 18.3 ps; 40.1 ps |
-| Vt mix | SLVT at most 28% of cells | 9.8% of cells | 9.8% | 11.0% | 11.0% | 8.9% (goal: at most release 1.2's 11.0%) |
-| Throughput | at most 2,048 cycles a frame | 1,784 | 1,784 | 1,784 | 1,784 | 1,784 |
-| Cells | about 48,000 | 44,533 at synthesis, 64,281 placed and repaired | 64,291 placed | 44,612 at synthesis, 72,714 placed, 2,164 of them spares | the same cells (frozen), 10 spares in use | 45,297 at synthesis, 60,854 placed, 2,164 of them spares (goal: at most 61,000); 9,061.4 um2 (goal: at most 9,300) |
-| Spare cells | 1% to 2% of the cell area, in clusters (release 1.2) | none | none | 44 clusters, 167.9 um2, 1.7% | 2,154 free, 10 used | the same 44 clusters and mix, all free |
-| ECO | no start cell moved, at most 100 added and 20 removed (1.1); no cell added, removed, moved or resized, at most 50 nets (1.3) | | 0 moved, 12 added, 2 removed, 0 resized, 36 nets routed again | (new base layout) | 0 moved, 0 added, 0 removed, 0 resized, 32 nets changed (goal: at most 50) | (new base layout) |
-| Outline | 49,300 to 50,300 um2, width 1.35 to 1.45 x height | 263.574 x 189.000 um, 49,815 um2, 1.395 | the same (frozen) | the same (frozen) | the same (frozen) | the same (frozen) |
-| Pins | stream west, APB south, test north | as planned (floorplan and abstract checks) | the same (frozen) | release 1.1's (frozen) | the same (frozen) | release 1.1's (frozen) |
-| Layers | signals M1 to M7, a third of M7 reserved, power on M8 and M9 | no signal above M7, 33.5% of M7 tracks in bands | the same | the same | M1 to M4 and V1 to V3 changed, V4 to Pad frozen | no signal above M7, the M7 bands kept |
-| Clock trunk | M5 and M6 only | all trunk wire on M5 and M6 | the same | the same | the same | the same (SLVT cells) |
-| Static IR drop | at most 3% per rail, fed at one point per M9 strap every 50 um | 1.28% on VDD, 1.26% on VSS | the same | the same | the same | 1.28% (9.0 mV) |
-| Power | (workload) | 80.7 mW, 66.2 mW of it in the SRAM models | 80.7 mW | 80.0 mW | 80.0 mW | 78.01 mW (goal: at most 79.0 mW), 66.2 mW of it in the SRAM models |
-| DRC, LVS | clean (ASAP7: no class beyond a stock block's) | clean | clean | clean | clean; no new marker of a kept rule in the 11 windows of the change | clean |
-| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 99.4%; 30 of 30 and 19 of 20 | the same, with the new tests | the same | 100% and 99.4%; 30 of 30 and 19 of 20, with the new tests | 100% and 99.4%; 30 of 30 and 19 of 20 |
+| Target | Specification | Release 1.0 (run 010) | Release 1.1 (run 011) | Release 1.2 (run 013) | Release 1.3 (run 015) | Release 1.4 (run 022) | Release 1.5 (run 026) |
+|---|---|---|---|---|---|---|---|
+| Core clock | 1.0 GHz, and 1.1 GHz from release 1.5, at SS (0.63 V, 100 C), 4% aging as a factor on 5% OCV, 30 ps setup uncertainty | setup slack +17.6 ps | +16.2 ps | +23.5 ps (goal: at least +16 ps) | +23.5 ps | +25.4 ps (goal: at least +20 ps) | +18.1 ps at 1.1 GHz (goal: at least +10 ps), +109.1 ps at 1.0 GHz (goal: at least +20 ps) |
+| Hold | met at SS and FF in every mode, 8 ps uncertainty | +3.4 ps at SS, +4.4 ps at FF | +3.4 ps at SS, +4.4 ps at FF | +13.5 ps at SS, +5.0 ps at FF (goal: at least +3 ps) | +13.5 ps at SS, +4.9 ps at FF | +6.4 ps at SS, +3.6 ps at FF (goal: at least +3 ps) | +14.4 ps at SS, +4.4 ps at FF (goal: at least +3 ps) |
+| APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | the same | the same | the same | the same | the same |
+| Scan shift | 100 MHz on 16 chains | setup slack +648 ps; 16 chains shift through in simulation | the same, chain 10 one flop longer | +652 ps; 16 chains shift through | +651 ps; 16 chains shift through the changed netlist | +618 ps; 16 chains shift through | +640 ps; 16 chains shift through |
+| Transition | 80 ps data, 50 ps clock at SS | no violation; clock slew 21.6 ps at TT | the same | no violation; 21.9 ps | no violation | no violation; 28.7 ps | no violation; 30.1 ps |
+| Clock latency | register latency at SS at most 400 ps (release 1.2) | 458.0 ps | the same | 398.6 ps | 398.6 ps (clock tree frozen) | 368.8 ps | 360.6 ps |
+| Clock skew | port registers within 50 ps of the mean; all registers at most 45 ps at SS (release 1.2) | 23 ps; 65.7 ps over all registers at SS | the same | 11.8 ps; 43.3 ps | 11.8 ps; 43.3 ps | 18.3 ps; 40.1 ps | 17.1 ps; 41.3 ps |
+| Vt mix | SLVT at most 28% of cells | 9.8% of cells | 9.8% | 11.0% | 11.0% | 8.9% (goal: at most release 1.2's 11.0%) | 10.3% |
+| Throughput | at most 2,048 cycles a frame | 1,784 | 1,784 | 1,784 | 1,784 | 1,784 | 1,784 |
+| Cells | about 48,000 | 44,533 at synthesis, 64,281 placed and repaired | 64,291 placed | 44,612 at synthesis, 72,714 placed, 2,164 of them spares | the same cells (frozen), 10 spares in use | 45,297 at synthesis, 60,854 placed, 2,164 of them spares (goal: at most 61,000); 9,061.4 um2 (goal: at most 9,300) | 45,746 at synthesis, 62,102 placed, 2,164 of them spares (goal: at most 72,714); 9,284.4 um2 (goal: at most 9,878) |
+| Spare cells | 1% to 2% of the cell area, in clusters (release 1.2) | none | none | 44 clusters, 167.9 um2, 1.7% | 2,154 free, 10 used | the same 44 clusters and mix, all free | the same 44 clusters and mix, all free |
+| ECO | no start cell moved, at most 100 added and 20 removed (1.1); no cell added, removed, moved or resized, at most 50 nets (1.3) | | 0 moved, 12 added, 2 removed, 0 resized, 36 nets routed again | (new base layout) | 0 moved, 0 added, 0 removed, 0 resized, 32 nets changed (goal: at most 50) | (new base layout) | (new base layout) |
+| Outline | 49,300 to 50,300 um2, width 1.35 to 1.45 x height | 263.574 x 189.000 um, 49,815 um2, 1.395 | the same (frozen) | the same (frozen) | the same (frozen) | the same (frozen) | the same (frozen) |
+| Pins | stream west, APB south, test north | as planned (floorplan and abstract checks) | the same (frozen) | release 1.1's (frozen) | the same (frozen) | release 1.1's (frozen) | release 1.1's (frozen) |
+| Layers | signals M1 to M7, a third of M7 reserved, power on M8 and M9 | no signal above M7, 33.5% of M7 tracks in bands | the same | the same | M1 to M4 and V1 to V3 changed, V4 to Pad frozen | no signal above M7, the M7 bands kept | no signal above M7, the M7 bands kept |
+| Clock trunk | M5 and M6 only | all trunk wire on M5 and M6 | the same | the same | the same | the same (SLVT cells) | the same |
+| Static IR drop | at most 3% per rail, fed at one point per M9 strap every 50 um | 1.28% on VDD, 1.26% on VSS | the same | the same | the same | 1.28% (9.0 mV) | 1.28% (9.0 mV) at 1.0 GHz, 1.33% (9.3 mV) at 1.1 GHz |
+| Power | (workload) | 80.7 mW, 66.2 mW of it in the SRAM models | 80.7 mW | 80.0 mW | 80.0 mW | 78.01 mW (goal: at most 79.0 mW), 66.2 mW of it in the SRAM models | 78.21 mW at 1.0 GHz (goal: at most 80.0 mW), 81.89 mW at 1.1 GHz (goal: at most 88.0 mW) |
+| DRC, LVS | clean (ASAP7: no class beyond a stock block's) | clean | clean | clean | clean; no new marker of a kept rule in the 11 windows of the change | clean | clean |
+| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 99.4%; 30 of 30 and 19 of 20 | the same, with the new tests | the same | 100% and 99.4%; 30 of 30 and 19 of 20, with the new tests | 100% and 99.4%; 30 of 30 and 19 of 20 | 100% and 99.4%; 30 of 30 and 19 of 20 |
 
 Timing and power figures rest on the SRAMs' typical-only views and are
 estimates. The DRC deck ran on 103 of the die's 513 windows of 10 um, the
@@ -218,20 +273,36 @@ Known weaknesses, none of which fails a check:
   only with the last result group of a mask step, when the mutant holds the
   same frame as the design, so no test at the ports can see it
   (see [tb/README.rst](tb/README.rst), section Mutants).
-- Release 1.4 meets its cell goal of 61,000 by 146 cells only
-  (run 022). Repair still adds 10,381 cells; the electrical repair's
-  buffers on the state banks' 256-bit buses (row G4 of the analysis) were
-  not taken on, and the 10% slew margin on the global routes buffers about
-  1,200 nets that break no limit (run 021's trial of 5% saved 236 cells and
-  was not kept). A change of the flow or the RTL can take the count over
-  the goal again.
+- The lane adder stays a carry-selected module only because synthesis
+  honours its `keep_hierarchy` attribute. No check of the netlist's depth
+  from `accumulate_start` guards it, so a flow that flattens the module
+  brings the 28-cell path back with no error but the failing setup
+  (doc/design_review.rst, R5-1).
+- Synthesis aims at 94% of the period over all cells, to leave room for
+  the slew buffers that placement adds on the lane adders. Synthesis with
+  the transition limit in its estimate, and the aim back at 1.0, was not
+  tried (R5-4).
+- The flow reads hold at FF up to 2.4 ps better than sign-off does
+  (run 025), and the routed rounds repair hold to 5 ps against the goal of
+  3 ps, so the margin is small.
+- The testbench's hidden-loop assertion counts from the sequencer's own
+  model of the accumulate and admits a write-back 17 cycles after it, one
+  over the specification. Release 1.5 adds no pipeline stage, so the loop is
+  unchanged, but a later stage between the sequencer and the lanes would
+  not move the assertion (R5-9). The bench is the locked copy.
+- `constraints/func.sdc` stops without `CORE_PERIOD_PS`, but no make check
+  shows that it does (R5-12).
+- The period analysis reports one path for each endpoint, so a second
+  class behind the worst path of an endpoint shows only once the first is
+  mended (R5-18).
 - The cluster count of the spare plan is held by the grid, and the control
   clusters still move with their units' cells from layout to layout, so a
   metal-only change made on release 1.2 does not carry over to release
-  1.4: its spare assignment must be made again.
+  1.4, nor one made on release 1.4 to release 1.5: its spare assignment
+  must be made again.
 - Sign-off's equivalence of the RTL with the synthesized netlist proves all
-  but 638 of its 29,157 compare points (the products of the lanes'
-  multipliers), which rest on 20,000 random cycles (runs 019 and 022).
+  but 636 of its 29,157 compare points (the products of the lanes'
+  multipliers), which rest on 20,000 random cycles (run 026).
 - The growth analysis classes each cell by the root of the tree of the net
   that it serves, by the names and units of that net's driver and loads; a
   cell that serves a path through several classes counts in one.
@@ -249,9 +320,10 @@ Known weaknesses, none of which fails a check:
   such as `u_csr/_0018_`. It checks the cell that drives each and stops on
   a mismatch, so a change of release 1.2's sources or flow that renames
   them stops the change instead of misconnecting it.
-- Setup slack in `func` at SS is +25.4 ps (release 1.2: 23.5 ps), less
-  than the 51.6 ps of run 006, because repair after the clock tree changes
-  failing paths only and leaves its finishing step out.
+- Setup slack at 1.1 GHz is +18.1 ps against a goal of +10 ps, since the
+  routed repair rounds stop at 15 ps on the flow's extraction, and repair
+  after the clock tree changes failing paths only and leaves its finishing
+  step out. The flow's own timing read 9 ps less than sign-off's (run 026).
 - The change of `scan_en` from shift to capture is timed in no mode, at the
   122 clock gates' scan enable pins or at the scan flops; the tester must
   hold it settled before capture (doc/design_review.rst, R4-17).
@@ -296,6 +368,7 @@ flat, so no flat-timing script across levels is needed.
 | [doc/release_1_2.rst](doc/release_1_2.rst) | The release 1.2 revision: sources, spare cells, clock tree, footprint |
 | [doc/release_1_3.rst](doc/release_1_3.rst) | The release 1.3 revision: the `STATUS` clear, its mapping onto spare cells, the routing and sign-off of the metal-only change |
 | [doc/release_1_4.rst](doc/release_1_4.rst) | The release 1.4 revision: the growth and power analysis of release 1.2's layout, the fixes at their causes, those not kept, and the goals |
+| [doc/release_1_5.rst](doc/release_1_5.rst) | The release 1.5 revision: the 1.1 GHz grade, the analysis of release 1.4's layout at 909 ps, the fixes, the attempts and the results at both clocks |
 | [tb/README.rst](tb/README.rst) | The testbench runs |
 | [runs/](runs/README.rst) | The run table and the record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | The tools that run each step, with their versions |
@@ -310,17 +383,19 @@ outside the checkout if you like, since every result goes there.
 
 | Command | What it does |
 |---|---|
-| `make test` | The continuous-integration checks: model tests, the testbench with mutants under sign-off, the flow through placement with its checks and equivalence, sign-off's early check, and the scan shift and four-state reset simulations |
+| `make test` | The continuous-integration checks: model tests, the lane adder proof, the testbench with mutants under sign-off, the flow through placement at 909 ps with its checks and equivalence, sign-off's early check with both grades' constraints, and the scan shift and four-state reset simulations |
 | `make place` | Synthesis, floorplan and placement |
 | `make flow-final` | The layout to GDS, with the hand-off views |
-| `make signoff` | Every result from a clean checkout, then the whole sign-off of `signoff/wasp_sse.toml` with `--record` and the project's own checks |
+| `make signoff` | Every result from a clean checkout, then the whole sign-off of both grades, `signoff/wasp_sse_fast.toml` (1.1 GHz) and `signoff/wasp_sse.toml` (1.0 GHz), with `--record`, and the project's own checks |
 | `make signoff SIGNOFF_FLAGS=--release` | The same with the release bars, which compare the figures with `runs/signoff.csv` |
-| `make views` | The hand-off views (abstract, timing model at SS, netlist, SPEF, an SDC for each mode, the spare list) from the final database |
+| `make views` | The hand-off views (abstract, timing model at SS for both grades, netlist, SPEF, an SDC for each mode and grade, the spare list) from the final database |
 | `make spare-check spare-picture` | Holds the spare cells of the final layout to their rules (`spare-check-bad` shows it fails on `tests/cases/bad_spares`), and draws them over the placement into `doc/spares.png` |
 | `make lef-check liberty-check` | Hold the abstract to the plan and the timing model to the netlist with its parasitics; each has a `-bad` target that shows it fails on a faulty copy |
-| `make clock-skew mode-timing cell-growth` | Skew and insertion delay at SS and FF, setup and hold of each mode at each corner, and the cells added by cause, on the final layout |
+| `make clock-skew mode-timing cell-growth` | Skew and insertion delay at SS and FF, setup and hold of each mode at each corner (func at both grades' periods), and the cells added by cause, on the final layout |
+| `make period-analysis` | The worst paths of the final layout at a period (`ANALYSIS_PERIOD`, 909 by default), by unit, register pair and cause, with a slack histogram |
+| `make adder-proof adder-proof-bad` | Proves the lane adder equal to the plain sum, and shows that the proof fails on a planted wrong neighbour |
 | `make feed-check` | Holds the feed points of the sign-off configuration to the M9 straps of the final layout |
-| `make vt-check` | Fails when SLVT cells pass 28% of the standard cells of the final netlist, or release 1.2's 11.0%; `make vt-check-bad` shows it fails on `tests/cases/bad_vt` |
+| `make vt-check` | Fails when SLVT cells pass 28% of the standard cells of the final netlist; `make vt-check-bad` shows it fails on `tests/cases/bad_vt` |
 | `make growth-analysis power-analysis` | The cells that each repair step added, by cause and by the class of the net that they serve, and sign-off's power by kind of cell and by unit, with each clock gate's enable activity on the workload (after `make signoff`) |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `python3 scripts/check_clock_layers.py DEF` | Checks that all clock trunk wire of a delivered layout, vias aside, lies on M5 and M6, and exits 1 on any other piece; `make clock-check` runs it on the final DEF |
