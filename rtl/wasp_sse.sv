@@ -1,6 +1,10 @@
 // Wasp-SSE top level
 
+`ifdef WASP_SSE16
+module wasp_sse16
+`else
 module wasp_sse
+`endif
   import wasp_sse_pkg::*;
 (
   // Core clock and reset

@@ -3,7 +3,12 @@
 package wasp_sse_pkg;
 
   // Model size
+  // The derivative Wasp-SSE 16 is built with the define WASP_SSE16.
+`ifdef WASP_SSE16
+  localparam int LANES = 16;
+`else
   localparam int LANES = 24;
+`endif
   localparam int BANKS = LANES / 4;
   localparam int HIDDEN = LANES;
   localparam int FEATURES = 32;
