@@ -1,6 +1,6 @@
 # Wasp-SSE sign-off at 1.1 GHz
 
-include = ["signoff/wasp_sse_fast.limits.toml", "signoff/wasp_sse_layout.toml"]
+include = ["signoff/wasp_sse_fast.limits.toml", "signoff/wasp_sse_common.toml", "signoff/wasp_sse_layout.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,0 +1,285 @@
+Release 1.6 revision
+====================
+
+Release 1.6 adds Wasp-SSE 16, the derivative for the SoC's entry variant,
+as a second hard macro named ``wasp_sse16``. It is the same engine at
+``LANES = 16``: 16 lanes in four groups, four 2048x39 weight banks, the
+same four 256x256 state banks and a hidden size of 16. Every other target
+of the specification holds for it unchanged, at 1.0 GHz. The 24-lane block
+``wasp_sse`` stays the main design, and release 1.5's two speed grades of
+it stay as they are.
+
+One set of RTL builds both products. The define ``WASP_SSE16`` sets
+``LANES = 16`` in ``rtl/wasp_sse_pkg.sv`` and names the top module
+``wasp_sse16`` in ``rtl/wasp_sse.sv``, and every size of the units follows
+from ``LANES`` through the package. ``design16.json`` describes the
+derivative to sign-off, and ``signoff/wasp_sse16.toml`` includes its locked
+limits.
+
+The derivative's plan
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``wasp_sse``
+     - ``wasp_sse16``
+   * - Lanes, weight banks, hidden size
+     - 24, 6, 24
+     - 16, 4, 16
+   * - Lane channels of eight on the result bus
+     - 3
+     - 2
+   * - Columns of an LSTM step (features, hidden, bias)
+     - 57
+     - 49
+   * - Columns of the intra and inter projections
+     - 49, 25
+     - 33, 17
+   * - Passes of a linear layer (32 rows)
+     - 2
+     - 2
+   * - Weight words a bank reads each frame
+     - 1,769
+     - 1,481
+   * - Weight map bases: encoder, block 0, block 1, mask, decoder
+     - 0, 6, 838, 1670, 1736
+     - 0, 6, 694, 1382, 1448
+   * - Drain cycles of a full pass
+     - 3
+     - 2
+
+Each weight word is still read once a frame, so a frame needs 1,481 cycles
+of passes at 16 lanes. The sequencer's layer drains and list waits add the
+same kinds of bubbles as at 24 lanes. The workload measures about 1,495
+cycles a frame, within the 2,048 cycles of the specification.
+
+What changes in each unit
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Change at 16 lanes
+   * - Package
+     - The weight map, layer bases, pass counts and drain counts follow
+       from ``LANES``. ``layer_length`` still fits 8 bits (196 words an LSTM
+       step at 16 lanes, 228 at 24).
+   * - Top level
+     - Four weight banks with their decoders and 16 lanes come from the
+       existing generate loops. The maintenance requests of the memory
+       initializer are ``BANKS`` wide. The hidden-state loop assertion moves
+       here, where the lanes' inputs and the hidden write-back are both
+       visible (R5-9).
+   * - Register block (``csr``)
+     - The ECC flags, corrected words and check bits of the banks are
+       ``BANKS`` wide, and the error counters add up to four flags a
+       cycle. A ``WDATA`` access to a bank beyond the last (4 to 7 at
+       16 lanes, 6 and 7 at 24) completes with ``pslverr``.
+   * - Memory initializer
+     - Sweeps four banks in the same 2,048 cycles.
+   * - Weight banks, ECC decoders, lanes and lane adders
+     - No change. Each is per bank or per lane.
+   * - Operand buffer
+     - Hidden registers are 16 bytes and cell registers 16 values of 16
+       bits. All 16 cell values fit the low cell word, so the high cell
+       word is stored as zero and loads no unit.
+   * - Sequencer
+     - Two drains a full pass, and two for the last linear pass (rows 16
+       to 31) instead of one. ``PREFETCH_LEAD`` becomes ``HIDDEN - 4``
+       (20 at 24 lanes, 12 at 16), which keeps the margin of 8 cycles
+       between the prefetch of the next input word and the step's last read
+       of the current one. ``RESIDUAL_COLUMN``, ``VECTOR_PREFETCH_LEAD``
+       and ``ENCODER_VECTOR_COLUMN`` keep their values, with margins of 3,
+       11 and more cycles at 16 lanes (R5-10).
+   * - Gate unit, state port, mask and decode, framer, stream input, APB
+     - No lane count inside. Two hidden units or eight results a cycle, as
+       at 24 lanes.
+
+The hidden-state loop is counted from the lanes' own last accumulate of
+each channel to the write-back of the new hidden value. The write-back
+comes 7 to 9 cycles after it at 24 lanes and 7 to 8 at 16, against the
+specification's 16 cycles.
+
+Estimates before layout
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimates scale release 1.5's layout (run 026, at 1.0 GHz) unit by
+unit. A unit's cells and area are multiplied by the ratio of its
+synthesized cells and area at 16 and at 24 lanes, both synthesized at
+1,000 ps without a floorplan. The repair cells of the top level scale with
+the whole synthesized area, the clock tree with the register count
+(7,901 against 9,222), and the spare cells with the cluster count (39
+clusters against 44). The goals of ``signoff/wasp_sse16.toml`` are these
+estimates plus 5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.5 cells
+     - Area (um2)
+     - Ratio (cells, area)
+     - Estimate cells
+     - Area (um2)
+   * - MAC lanes and adders
+     - 11,682
+     - 1,675.7
+     - 0.663, 0.666
+     - 7,748
+     - 1,115.7
+   * - Operand buffer
+     - 9,872
+     - 1,678.1
+     - 0.732, 0.750
+     - 7,228
+     - 1,259.4
+   * - Gate unit
+     - 7,042
+     - 1,011.8
+     - 1.007, 1.002
+     - 7,089
+     - 1,014.0
+   * - State banks
+     - 5,703
+     - 1,085.4
+     - 0.994, 0.998
+     - 5,671
+     - 1,083.3
+   * - Mask and decode
+     - 3,978
+     - 566.7
+     - 0.980, 0.998
+     - 3,898
+     - 565.3
+   * - Weight banks and decoders
+     - 2,985
+     - 527.5
+     - 0.665, 0.671
+     - 1,985
+     - 353.8
+   * - Framer
+     - 2,167
+     - 323.2
+     - 0.974, 0.988
+     - 2,111
+     - 319.2
+   * - State port
+     - 1,063
+     - 195.9
+     - 1.064, 1.011
+     - 1,131
+     - 198.0
+   * - Sequencer
+     - 1,166
+     - 179.8
+     - 0.982, 0.992
+     - 1,145
+     - 178.3
+   * - Register block and APB
+     - 1,648
+     - 276.4
+     - 0.945, 0.961
+     - 1,557
+     - 265.8
+   * - Stream input, initializer, reset
+     - 198
+     - 38.1
+     - 1, 1
+     - 198
+     - 38.1
+   * - Top level: repair, ports, scan enable
+     - 10,859
+     - 1,234.0
+     - 0.839, 0.847
+     - 9,105
+     - 1,044.8
+   * - Clock tree
+     - 1,575
+     - 324.0
+     - 0.857
+     - 1,349
+     - 277.6
+   * - Spare cells
+     - 2,164
+     - 167.9
+     - 0.886
+     - 1,918
+     - 148.8
+   * - All
+     - 62,102
+     - 9,284.4
+     -
+     - 52,133
+     - 7,862.1
+
+Power on the workload at 1.0 GHz is 78.21 mW for release 1.5. Of it,
+66.20 mW are the ten SRAMs (2.82 mW each from their Liberty view, plus the
+3 mW of a weight bank and 5 mW of a state bank that the specification
+gives) and 12.00 mW the cells. The derivative keeps the four state banks
+and drops two weight banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.5 (mW)
+     - Scale
+     - Estimate (mW)
+   * - Weight banks (SRAMs)
+     - 34.92
+     - 4 / 6
+     - 23.28
+   * - State banks (SRAMs)
+     - 31.28
+     - 1
+     - 31.28
+   * - Top level: clock tree and repair
+     - 6.71
+     - 0.857 (registers)
+     - 5.75
+   * - MAC lanes
+     - 2.60
+     - 16 / 24
+     - 1.73
+   * - Weight bank logic and decoders
+     - 0.89
+     - 4 / 6
+     - 0.59
+   * - Operand buffer
+     - 0.47
+     - 0.75 (area)
+     - 0.35
+   * - Other units
+     - 1.33
+     - 1
+     - 1.33
+   * - All
+     - 78.21
+     -
+     - 64.32
+
+The lanes are not credited with their shorter frame (1,481 accumulates
+against 1,769), so the lane figure is an upper estimate. The SRAM figures
+rest on typical-only views and are estimates in both products.
+
+Goals of the derivative:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Goal (estimate plus 5%)
+   * - Placed cells
+     - 52,133
+     - at most 54,740
+   * - Cell area
+     - 7,862.1 um2
+     - at most 8,255
+   * - Power on the workload
+     - 64.32 mW
+     - at most 67.5
