@@ -1,6 +1,8 @@
 // Control and status registers
 
-module csr (
+module csr
+  import wasp_sse_pkg::*;
+(
   input  logic         clk,
   input  logic         reset,
   input  logic         apb_reset,
@@ -27,11 +29,11 @@ module csr (
   output logic [2:0]   weight_bank,
   output logic [10:0]  weight_address,
   output logic [38:0]  weight_word,
-  input  logic [5:0]   bank_read_valid,
-  input  logic [191:0] bank_data,
-  input  logic [41:0]  bank_check,
-  input  logic [5:0]   bank_single,
-  input  logic [5:0]   bank_double
+  input  logic [BANKS-1:0]        bank_read_valid,
+  input  logic [32 * BANKS - 1:0] bank_data,
+  input  logic [7 * BANKS - 1:0]  bank_check,
+  input  logic [BANKS-1:0]        bank_single,
+  input  logic [BANKS-1:0]        bank_double
 );
 
   // Reset the handshake side by either reset
@@ -69,8 +71,8 @@ module csr (
   logic        double_sticky;
   logic [31:0] chunk_count;
   logic        read_pending;
-  logic [5:0]  single_flags;
-  logic [5:0]  double_flags;
+  logic [BANKS-1:0] single_flags;
+  logic [BANKS-1:0] double_flags;
 
   // Decode the register
   logic select_ctrl;
@@ -106,7 +108,7 @@ module csr (
   logic read_complete;
 
   assign stopped = !run_bit & !run & engine_idle;
-  assign weight_access_allowed = stopped & !fill_busy & !fill_start & (word_bank <= 3'd5);
+  assign weight_access_allowed = stopped & !fill_busy & !fill_start & (word_bank <= 3'(BANKS - 1));
   assign wdata_error = select_wdata & !weight_access_allowed;
   assign ctrl_error = select_ctrl & write & write_data[1] & !stopped;
   assign register_write = request & write & !ctrl_error;
@@ -126,7 +128,7 @@ module csr (
     bank_stored_check = '0;
     bank_single_error = 1'b0;
     bank_double_error = 1'b0;
-    for (int bank = 0; bank < 6; bank++) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
       logic selected;
       selected = (weight_bank == 3'(bank));
       bank_valid = bank_valid | (selected & bank_read_valid[bank]);
@@ -326,7 +328,7 @@ module csr (
   always_comb begin
     single_increment = '0;
     double_increment = '0;
-    for (int bank = 0; bank < 6; bank++) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
       single_increment = single_increment + 3'(single_flags[bank]);
       double_increment = double_increment + 3'(double_flags[bank]);
     end
@@ -343,7 +345,7 @@ module csr (
   // A clear keeps the errors of its own cycle
   clock_gate u_single_gate (
     .clk         (clk),
-    .enable      (ecc_clear | single_clear | (single_flags != 6'd0)),
+    .enable      (ecc_clear | single_clear | (single_flags != '0)),
     .reset       (reset),
     .test_enable (test_enable),
     .gated_clk   (single_clk)
@@ -355,16 +357,16 @@ module csr (
       single_sticky <= 1'b0;
     end else if (ecc_clear) begin
       single_count <= 16'(single_increment);
-      single_sticky <= (single_flags != 6'd0);
+      single_sticky <= (single_flags != '0);
     end else begin
       single_count <= single_sum[16] ? 16'hFFFF : single_sum[15:0];
-      single_sticky <= !single_clear | (single_flags != 6'd0);
+      single_sticky <= !single_clear | (single_flags != '0);
     end
   end
 
   clock_gate u_double_gate (
     .clk         (clk),
-    .enable      (ecc_clear | double_clear | (double_flags != 6'd0)),
+    .enable      (ecc_clear | double_clear | (double_flags != '0)),
     .reset       (reset),
     .test_enable (test_enable),
     .gated_clk   (double_clk)
@@ -376,10 +378,10 @@ module csr (
       double_sticky <= 1'b0;
     end else if (ecc_clear) begin
       double_count <= 16'(double_increment);
-      double_sticky <= (double_flags != 6'd0);
+      double_sticky <= (double_flags != '0);
     end else begin
       double_count <= double_sum[16] ? 16'hFFFF : double_sum[15:0];
-      double_sticky <= !double_clear | (double_flags != 6'd0);
+      double_sticky <= !double_clear | (double_flags != '0);
     end
   end
 

@@ -1,6 +1,8 @@
 // Memory initializer
 
-module mem_init (
+module mem_init
+  import wasp_sse_pkg::*;
+(
   input  logic        clk,
   input  logic        reset,
   output logic        core_ready,
@@ -13,7 +15,7 @@ module mem_init (
   input  logic [2:0]  weight_bank,
   input  logic [10:0] weight_address,
   input  logic [38:0] weight_word,
-  output logic [5:0]  maint_request,
+  output logic [BANKS-1:0] maint_request,
   output logic        maint_write,
   output logic [10:0] maint_address,
   output logic [38:0] maint_word
@@ -56,7 +58,7 @@ module mem_init (
 
   // Route the fill or the register access to the banks
   always_comb begin
-    for (int bank = 0; bank < 6; bank++) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
       maint_request[bank] = fill_busy | (weight_request & (weight_bank == 3'(bank)));
     end
   end

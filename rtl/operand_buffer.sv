@@ -319,7 +319,7 @@ module operand_buffer
   end
 
   // Load and write back the cell registers
-  // The low word holds units 0 to 15 and the high word units 16 to 23.
+  // The low word holds units 0 to 15 and the high word the units above.
   // The mask layer keeps its encoder vector in the low word of set 0.
   for (genvar set = 0; set < CELL_SETS; set++) begin : cell_register
     logic [HIDDEN-1:0][15:0] value;
@@ -358,12 +358,23 @@ module operand_buffer
   assign mask_residual = cell_value[0][4 * result_index[1:0] +: 4];
 
   // Select a cell word for a store
-  always_comb begin
-    cell_word = '0;
-    if (store_source == SOURCE_CELL_LOW) begin
-      cell_word = cell_value[store_cell_set][CELL_LOW_UNITS - 1:0];
-    end else if (store_source == SOURCE_CELL_HIGH) begin
-      cell_word[16 * (HIDDEN - CELL_LOW_UNITS) - 1:0] = cell_value[store_cell_set][HIDDEN - 1:CELL_LOW_UNITS];
+  // With 16 hidden units every unit sits in the low word, so the high
+  // word is stored as zero.
+  if (HIDDEN > CELL_LOW_UNITS) begin : cell_store
+    always_comb begin
+      cell_word = '0;
+      if (store_source == SOURCE_CELL_LOW) begin
+        cell_word = cell_value[store_cell_set][CELL_LOW_UNITS - 1:0];
+      end else if (store_source == SOURCE_CELL_HIGH) begin
+        cell_word[16 * (HIDDEN - CELL_LOW_UNITS) - 1:0] = cell_value[store_cell_set][HIDDEN - 1:CELL_LOW_UNITS];
+      end
+    end
+  end else begin : cell_store_low
+    always_comb begin
+      cell_word = '0;
+      if (store_source == SOURCE_CELL_LOW) begin
+        cell_word = cell_value[store_cell_set][CELL_LOW_UNITS - 1:0];
+      end
     end
   end
 

@@ -103,7 +103,10 @@ module sequencer
   localparam int DRAIN_DELAY = 6;
 
   // Columns of a step at which its load lists start
-  localparam logic [7:0] PREFETCH_LEAD = 8'd20;
+  // An LSTM step reads its x word for the last time HIDDEN + 2 columns
+  // before its end, and a prefetch lands five cycles after it is armed, so
+  // the lead follows the hidden size to keep eight cycles between the two.
+  localparam logic [7:0] PREFETCH_LEAD = 8'(HIDDEN - 4);
   localparam logic [7:0] VECTOR_PREFETCH_LEAD = 8'd3;
   localparam logic [7:0] RESIDUAL_COLUMN = 8'd6;
   localparam logic [7:0] ENCODER_VECTOR_COLUMN = 8'd20;
@@ -459,8 +462,8 @@ module sequencer
   // Arm load lists
   // A prefetch list loads the next step's operands once the current step
   // no longer reads the registers that they overwrite. An LSTM step reads
-  // its x word for the last time 26 columns before its end, a mask or
-  // decoder step just before its bias column. A late list loads an operand
+  // its x word for the last time HIDDEN + 2 columns before its end, a mask
+  // or decoder step just before its bias column. A late list loads an operand
   // that the step itself reads only at its drains, once the previous
   // frame's last drain or mask multiply has read the old one.
   always_comb begin
@@ -878,46 +881,6 @@ module sequencer
       endcase
     end
   end
-
-  // Check the hidden-state loop bound
-  // The age counts from the last accumulate of an LSTM pass. Each of its
-  // hidden write-backs must reach the next register within 16 cycles.
-  // The checks wait for a known reset, since the reset synchronizer
-  // starts unknown in a four-state simulation.
-  logic [4:0] loop_age;
-  logic [1:0] loop_writes;
-  logic       loop_active;
-  logic       hidden_write;
-
-  assign hidden_write = result_valid && layer_is_lstm(result_layer);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      loop_active <= 1'b0;
-      loop_age <= '0;
-      loop_writes <= '0;
-    end else if (drain_pipe[DRAIN_DELAY - 1].valid && layer_is_lstm(layer)) begin
-      loop_active <= 1'b1;
-      loop_age <= 5'd1;
-      loop_writes <= '0;
-    end else if (loop_active) begin
-      if (loop_age != 5'd31) begin
-        loop_age <= loop_age + 5'd1;
-      end
-      if (hidden_write) begin
-        loop_writes <= loop_writes + 2'd1;
-        if (loop_writes == 2'(CHANNELS - 1)) begin
-          loop_active <= 1'b0;
-        end
-      end
-    end
-  end
-
-  hidden_loop_bound: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !hidden_write || (loop_active && (loop_age <= 5'd16)));
-
-  hidden_loop_complete: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !loop_active || (loop_age <= 5'd16));
 
   // One load list and one store burst at a time
   list_overlap: assert property (@(posedge clk) disable iff (reset !== 1'b0)

@@ -1,6 +1,7 @@
 // Wasp-SSE top level
 
 `ifdef WASP_SSE16
+/* verilator lint_off DECLFILENAME */
 module wasp_sse16
 `else
 module wasp_sse
@@ -88,7 +89,7 @@ module wasp_sse
   logic [2:0]  weight_bank;
   logic [10:0] weight_address;
   logic [38:0] weight_word;
-  logic [5:0]  maint_request;
+  logic [BANKS-1:0] maint_request;
   logic        maint_write;
   logic [10:0] maint_address;
   logic [38:0] maint_word;
@@ -627,5 +628,86 @@ module wasp_sse
       .read_valid  (state_read_valid[index])
     );
   end
+
+  // Check the hidden-state loop bound
+  // The loop counts from each lane channel's last accumulate before its
+  // shadow copy, as the lanes' own inputs show it. An LSTM drain queues the
+  // time of the accumulate whose shadow it takes, and each hidden
+  // write-back takes the oldest entry. The next register must take the
+  // value at most 15 cycles after the accumulate, so that it holds it
+  // within 16. The checks wait for a known reset, since the reset
+  // synchronizer starts unknown in a four-state simulation.
+  localparam int LOOP_CYCLES = 16;
+  localparam int LOOP_ENTRIES = 4;
+
+  logic [7:0]                   loop_time;
+  logic [CHANNELS-1:0][7:0]     accumulate_time;
+  logic [CHANNELS-1:0][7:0]     shadow_time;
+  logic [LOOP_ENTRIES-1:0][7:0] loop_queue;
+  logic [2:0]                   loop_count;
+  logic                         loop_drain;
+  logic                         loop_write;
+  logic [7:0]                   loop_age;
+  logic [7:0]                   drain_time;
+
+  assign loop_drain = drain_valid && (drain_kind == KIND_LSTM);
+  assign loop_write = result_valid && (result_kind == KIND_LSTM);
+  assign loop_age = loop_time - loop_queue[0];
+
+  // Take the time that the drained shadow holds
+  // The operand buffer reads the shadow one cycle after the drain control,
+  // when a shadow copy of the same cycle has already landed.
+  always_comb begin
+    drain_time = '0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (drain_channel == 2'(channel)) begin
+        drain_time = channel_shadow_load[channel] ? accumulate_time[channel] : shadow_time[channel];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      loop_time <= '0;
+      accumulate_time <= '0;
+      shadow_time <= '0;
+      loop_queue <= '0;
+      loop_count <= '0;
+    end else begin
+      loop_time <= loop_time + 8'd1;
+
+      // Follow each channel's sum into its shadow
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (channel_accumulate_enable[channel]) begin
+          accumulate_time[channel] <= loop_time;
+        end
+        if (channel_shadow_load[channel]) begin
+          shadow_time[channel] <= accumulate_time[channel];
+        end
+      end
+
+      // Queue the drains and retire the write-backs in order
+      if (loop_write) begin
+        for (int entry = 0; entry < LOOP_ENTRIES - 1; entry++) begin
+          loop_queue[entry] <= loop_queue[entry + 1];
+        end
+      end
+      for (int entry = 0; entry < LOOP_ENTRIES; entry++) begin
+        if (loop_drain && (loop_count - 3'(loop_write) == 3'(entry))) begin
+          loop_queue[entry] <= drain_time;
+        end
+      end
+      loop_count <= loop_count + 3'(loop_drain) - 3'(loop_write && (loop_count != 3'd0));
+    end
+  end
+
+  hidden_loop_bound: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    !loop_write || ((loop_count != 3'd0) && (loop_age < 8'(LOOP_CYCLES))));
+
+  hidden_loop_complete: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    (loop_count == 3'd0) || (loop_age < 8'(LOOP_CYCLES)));
+
+  hidden_loop_entries: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    !loop_drain || loop_write || (loop_count < 3'(LOOP_ENTRIES)));
 
 endmodule

@@ -1,6 +1,6 @@
 # Wasp-SSE 16 sign-off at 1.0 GHz
 
-include = ["signoff/wasp_sse16.limits.toml", "signoff/wasp_sse_common.toml", "signoff/wasp_sse16_layout.toml"]
+include = ["signoff/wasp_sse16.limits.toml", "signoff/wasp_sse_common.toml", "signoff/wasp_sse_faults.toml", "signoff/wasp_sse16_layout.toml"]
 design = "design16.json"
 patience = 3
 
@@ -44,3 +44,10 @@ max = 8255
 [[goal]]
 figure = "power_mw"
 max = 67.5
+
+# Outline at RTL freeze: 242.352 x 171.180 um from 52% starting
+# utilization and a width of 1.416 times the height
+[[goal]]
+figure = "die_area_um2"
+min = 41071
+max = 41900
