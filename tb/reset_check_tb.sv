@@ -2,6 +2,13 @@
 
 `timescale 1ns/1ps
 
+// Take the product from its define, as the design does
+`ifdef WASP_SSE16
+`define WASP_SSE_TOP wasp_sse16
+`else
+`define WASP_SSE_TOP wasp_sse
+`endif
+
 module reset_check_tb;
 
   logic clk = 1'b0;
@@ -36,7 +43,7 @@ module reset_check_tb;
   always #0.5 clk = ~clk;
   always #5.0 pclk = ~pclk;
 
-  wasp_sse dut (
+  `WASP_SSE_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(in_valid),

@@ -2,6 +2,13 @@
 
 `timescale 1ns/1ps
 
+// Take the product from its define, as the design does
+`ifdef WASP_SSE16
+`define WASP_SSE_TOP wasp_sse16
+`else
+`define WASP_SSE_TOP wasp_sse
+`endif
+
 module scan_shift_tb;
 
   `include "scan_chains.svh"
@@ -52,7 +59,7 @@ module scan_shift_tb;
     forever #(PERIOD_NS / 2) pclk = ~pclk;
   end
 
-  wasp_sse dut (
+  `WASP_SSE_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(in_valid),

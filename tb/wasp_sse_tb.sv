@@ -1,5 +1,12 @@
 // Wasp-SSE top-level testbench
 
+// Take the product from its define, as the design does
+`ifdef WASP_SSE16
+`define WASP_SSE_TOP wasp_sse16
+`else
+`define WASP_SSE_TOP wasp_sse
+`endif
+
 module wasp_sse_tb;
 
   // Register offsets
@@ -26,14 +33,27 @@ module wasp_sse_tb;
   localparam logic [31:0] INJECT_CHECK_MASK = 32'h0000_007F;
   localparam logic [31:0] FULL_MASK         = 32'hFFFF_FFFF;
 
+  // Product sizes and the reference model's cases for them
+  // The sizes follow the product define and not the RTL package, because
+  // the same bench also runs on netlists, which hold no package.
+`ifdef WASP_SSE16
+  localparam int    LANES        = 16;
+  localparam int    FRAME_PASSES = 1481;
+  localparam string CASE_FOLDER  = "tests/cases/lanes16/";
+`else
+  localparam int    LANES        = 24;
+  localparam int    FRAME_PASSES = 1769;
+  localparam string CASE_FOLDER  = "tests/cases/";
+`endif
+  localparam int    BANKS        = LANES / 4;
+  localparam int    LAST_BANK    = BANKS - 1;
+
   // Figures of the interface and the specification
   localparam logic [31:0] ID_VALUE     = 32'h5753_5345;
   localparam int          CHUNK        = 16;
   localparam int          STREAMS      = 8;
-  localparam int          BANKS        = 6;
   localparam int          BANK_WORDS   = 2048;
   localparam int          FRAME_BUDGET = 2048;
-  localparam int          FRAME_PASSES = 1769;
   localparam int          STATE_FILL   = 256;
   localparam int          READY_CYCLES = 300;
   localparam int          WEIGHT_FILL  = 2048;
@@ -98,7 +118,7 @@ module wasp_sse_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
-  wasp_sse dut (
+  `WASP_SSE_TOP dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .in_valid   (in_valid),
@@ -227,7 +247,7 @@ module wasp_sse_tb;
   // Read one case written by the reference model
   task automatic read_case(input string name);
     string directory;
-    directory = {"tests/cases/", name, "/"};
+    directory = {CASE_FOLDER, name, "/"};
     case_name = name;
     for (int index = 0; index < MAX_WEIGHTS; index++) weight_file[index] = '1;
     for (int index = 0; index < MAX_LINES; index++) begin
@@ -991,7 +1011,7 @@ module wasp_sse_tb;
       span = chunk_cycles[intervals] - chunk_cycles[0];
       cycles_per_frame = real'(span) / real'(intervals * CHUNK);
       progress($sformatf("%0d chunks in %0d cycles after the first", intervals, span));
-      $display("FIGURE cycles_per_frame %0d", longint'(cycles_per_frame + 0.5));
+      $display("FIGURE cycles_per_frame %0d", longint'(cycles_per_frame));
       if (cycles_per_frame > real'(FRAME_BUDGET))
         fail($sformatf("%0.1f cycles per frame exceeds %0d", cycles_per_frame, FRAME_BUDGET));
     end
@@ -1174,11 +1194,19 @@ module wasp_sse_tb;
     wait_cycles($urandom_range(2000, 12000));
     chunks_at_stop = chunks_completed;
     if (input_chunks <= chunks_completed) fail("case short leaves no chunk in process to stop in");
+    fork
+      hold_chunk_end(400);
+    join_none
     reg_read(WADDR_ADDRESS, waddr);
     reg_write(CTRL_ADDRESS, 32'h0);
     reg_read(WDATA_ADDRESS, data, 1'b1);
     reg_expect(WADDR_ADDRESS, WADDR_MASK, waddr, "WADDR after a refused read");
     reg_expect(STATUS_ADDRESS, 32'h1, 32'h0, "STOPPED while the chunk finishes");
+
+    // Keep the stop pending while the chunk's last sample waits behind a held output
+    while (end_hold_armed) @(end_hold_armed);
+    wait_cycles(32);
+    reg_expect(STATUS_ADDRESS, 32'h1, 32'h0, "STOPPED while the last sample waits for the output holding register");
     reg_poll(STATUS_ADDRESS, 32'h1, 32'h1, "stop");
     if (chunks_completed != chunks_at_stop + 1)
       fail($sformatf("STOPPED with %0d chunks done, expected %0d", chunks_completed, chunks_at_stop + 1));
@@ -1299,20 +1327,36 @@ module wasp_sse_tb;
       end
       reg_expect(WADDR_ADDRESS, WADDR_MASK, waddr_value(bank, position + 3), "ADDR after three reads");
       reg_expect(WDATA_ADDRESS, FULL_MASK, 32'h0, "word beyond the written ones");
+
+      // Correct a single error and flag a double error in this bank's own decoder
+      reg_write(INJECT_DATA_ADDRESS, 32'h1 << (5 * bank));
+      reg_write(WDATA_ADDRESS, words[0]);
+      reg_write(INJECT_DATA_ADDRESS, 32'h3 << (5 * bank));
+      reg_write(WDATA_ADDRESS, words[1]);
+      reg_write(INJECT_DATA_ADDRESS, 32'h0);
+      reg_write(WADDR_ADDRESS, waddr_value(bank, position + 4));
+      reg_expect(WDATA_ADDRESS, FULL_MASK, words[0], "single error corrected in each bank");
+      reg_expect(WCHECK_ADDRESS, WCHECK_MASK, 32'h100 | check_bits(words[0]), "WCHECK of a single error in each bank");
+      reg_expect(WDATA_ADDRESS, FULL_MASK, words[1] ^ (32'h3 << (5 * bank)), "double error used as read in each bank");
+      reg_expect(WCHECK_ADDRESS, WCHECK_MASK, 32'h200 | check_bits(words[1]), "WCHECK of a double error in each bank");
+      reg_expect(ECC_COUNT_ADDRESS, FULL_MASK, 32'(bank + 1) * 32'h0001_0001, "one error of each kind from each bank");
     end
+    reg_expect(STATUS_ADDRESS, STATUS_MASK, 32'hD, "sticky bits from the errors of every bank");
+    reg_write(ECC_COUNT_ADDRESS, 32'h0);
 
     // Wrap from 2047 to 0 within the bank
-    reg_write(WADDR_ADDRESS, waddr_value(4, 2046));
+    reg_write(WADDR_ADDRESS, waddr_value(BANKS - 2, 2046));
     for (int index = 0; index < 3; index++) begin
       words[index] = $urandom();
       reg_write(WDATA_ADDRESS, words[index]);
     end
-    reg_expect(WADDR_ADDRESS, WADDR_MASK, waddr_value(4, 1), "ADDR after the wrap");
-    weight_expect(4, 0, words[2], "word 0 after the wrap");
-    weight_expect(3, 0, 32'h0, "word 0 of the next bank after the wrap");
+    reg_expect(WADDR_ADDRESS, WADDR_MASK, waddr_value(BANKS - 2, 1), "ADDR after the wrap");
+    weight_expect(BANKS - 2, 0, words[2], "word 0 after the wrap");
+    weight_expect(BANKS - 3, 0, 32'h0, "word 0 of the bank below after the wrap");
+    weight_expect(LAST_BANK, 0, 32'h0, "word 0 of the bank above after the wrap");
 
-    // Refuse banks above 5
-    for (int bank = 6; bank < 8; bank++) begin
+    // Refuse banks beyond the last
+    for (int bank = BANKS; bank < 8; bank++) begin
       reg_write(WADDR_ADDRESS, waddr_value(bank, 10));
       reg_write(WDATA_ADDRESS, 32'hDEAD_BEEF, 1'b1);
       reg_read(WDATA_ADDRESS, data, 1'b1);
@@ -2019,8 +2063,8 @@ module wasp_sse_tb;
 
     // Raise irq from a single error in a word the engine never reads
     reg_write(INJECT_DATA_ADDRESS, 32'h0000_0001);
-    weight_write(4, 2040, 32'h0);
-    weight_expect(4, 2040, 32'h0, "single error corrected");
+    weight_write(BANKS - 2, 2040, 32'h0);
+    weight_expect(BANKS - 2, 2040, 32'h0, "single error corrected");
     reg_write(IRQ_ENABLE_ADDRESS, 32'h3);
     irq_settles(1'b1, "single error with both enables");
     irq_free();
@@ -2049,15 +2093,15 @@ module wasp_sse_tb;
 
     // Raise irq from a single and a double error in words the engine never reads
     reg_write(INJECT_DATA_ADDRESS, 32'h0000_0001);
-    weight_write(5, 2046, 32'h0);
+    weight_write(LAST_BANK, 2046, 32'h0);
     reg_write(INJECT_DATA_ADDRESS, 32'h0000_0003);
-    weight_write(5, 2047, 32'h0);
+    weight_write(LAST_BANK, 2047, 32'h0);
     reg_write(INJECT_DATA_ADDRESS, 32'h0);
-    weight_read(5, 2046, data);
+    weight_read(LAST_BANK, 2046, data);
     reg_write(IRQ_ENABLE_ADDRESS, 32'h2);
     irq_settles(1'b1, "single error with IRQ_ENABLE[1]");
     irq_free();
-    weight_read(5, 2047, data);
+    weight_read(LAST_BANK, 2047, data);
     reg_write(IRQ_ENABLE_ADDRESS, 32'h1);
     repeat (4) @(posedge pclk);
     if (!irq) fail("no irq after a double error");
@@ -2111,7 +2155,7 @@ module wasp_sse_tb;
       reg_expect(IRQ_ENABLE_ADDRESS, FULL_MASK, enables, "IRQ_ENABLE after presetn");
       reg_expect(STATUS_ADDRESS, STATUS_MASK, 32'hC, "STATUS after presetn");
       reg_expect(ECC_COUNT_ADDRESS, FULL_MASK, 32'h0001_0001, "ECC_COUNT after presetn");
-      reg_expect(WADDR_ADDRESS, WADDR_MASK, waddr_value(5, 0), "WADDR after presetn");
+      reg_expect(WADDR_ADDRESS, WADDR_MASK, waddr_value(LAST_BANK, 0), "WADDR after presetn");
       reg_expect(INJECT_DATA_ADDRESS, FULL_MASK, 32'h0, "INJECT_DATA after presetn");
       reg_expect(CLEAR_ADDRESS, 32'hFF, 32'h0, "CLEAR after presetn");
       reg_read(INJECT_CHECK_ADDRESS, data);
@@ -2150,7 +2194,7 @@ module wasp_sse_tb;
       core = kind != 1;
       apb = kind != 0;
       name = kind == 0 ? "rst_n" : kind == 1 ? "presetn" : "both resets";
-      bank = kind + 2;
+      bank = kind + BANKS - 4;
       for (int offset = 0; offset < SWEEP; offset++) begin
         address = 8 + 3 * offset;
         value = {8'(kind + 1), 8'(offset), 16'($urandom())};
@@ -2225,11 +2269,11 @@ module wasp_sse_tb;
     string       name;
     string       what;
 
-    // Plant a single and a double error in the last two words of bank 5
+    // Plant a single and a double error in the last two words of the last bank
     reg_write(INJECT_DATA_ADDRESS, 32'h0000_0001);
-    weight_write(5, 2046, 32'h0);
+    weight_write(LAST_BANK, 2046, 32'h0);
     reg_write(INJECT_DATA_ADDRESS, 32'h0000_0003);
-    weight_write(5, 2047, 32'h0);
+    weight_write(LAST_BANK, 2047, 32'h0);
     reg_write(INJECT_DATA_ADDRESS, 32'h0);
 
     for (int kind = 0; kind < 3; kind++) begin
@@ -2244,7 +2288,7 @@ module wasp_sse_tb;
 
         // Set both sticky bits again, counting the errors, and IRQ_ENABLE to a value of the offset for its own sweep
         if (status[3:2] != 2'b11) begin
-          reg_write(WADDR_ADDRESS, waddr_value(5, status[3] ? 2047 : 2046));
+          reg_write(WADDR_ADDRESS, waddr_value(LAST_BANK, status[3] ? 2047 : 2046));
           if (!status[3]) begin
             reg_read(WDATA_ADDRESS, data);
             count += 32'h1;

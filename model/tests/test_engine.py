@@ -5,15 +5,17 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
+import pytest
+
 import gen_cases
 import wasp_sse_model as model
 
 
-def pass_through_engine(out_shift):
+def pass_through_engine(out_shift, lanes=model.LANES):
     """Encoder row 0 copies the newer sample, blocks and mask are zero, decoder row 0 doubles m0."""
-    engine = model.Engine()
+    engine = model.Engine(lanes)
     engine.fill()
-    image = model.WeightImage()
+    image = model.WeightImage(lanes)
     image.set("encoder", 0, 1, 64)
     image.set("decoder", 0, 0, 2)
     image.set("decoder", 1, model.FEATURES, 1)
@@ -22,8 +24,9 @@ def pass_through_engine(out_shift):
     return engine
 
 
-def test_hand_computed_chunk():
-    engine = pass_through_engine(3)
+@pytest.mark.parametrize("lanes", [24, 16])
+def test_hand_computed_chunk(lanes):
+    engine = pass_through_engine(3, lanes)
     q = [10, -5, 300, 1, 2, 3, 50, 51, -3000, 0, 7, 8, 9, 100, 101, 33]
     outputs = []
     for value in q:
@@ -41,10 +44,11 @@ def test_hand_computed_chunk():
     assert outputs == [(5, 65 << 3)] * 16
 
 
-def test_negative_output_and_shift():
-    engine = pass_through_engine(15)
+@pytest.mark.parametrize("lanes", [24, 16])
+def test_negative_output_and_shift(lanes):
+    engine = pass_through_engine(15, lanes)
     engine.fill()
-    image = model.WeightImage()
+    image = model.WeightImage(lanes)
     image.set("decoder", 0, model.FEATURES, -128)
     image.set("decoder", 1, model.FEATURES, -128)
     engine.load(image.nonzero_words())
@@ -68,16 +72,18 @@ def test_framing_keeps_the_last_sample():
     assert chunks[3][1][0] == -16
 
 
-def test_clear_drops_staged_and_queued_work():
-    engine = model.Engine()
+@pytest.mark.parametrize("lanes", [24, 16])
+def test_clear_drops_staged_and_queued_work(lanes):
+    engine = model.Engine(lanes)
     for index in range(20):
         engine.accept(2, 50)
         engine.accept(6, 60)
     engine.streams[2].carry = 99
-    engine.streams[2].inter[1][7] = ([5] * 24, [6] * 24)
+    engine.streams[2].inter[1][7] = ([5] * lanes, [6] * lanes)
     engine.clear(2)
     assert [stream for stream, chunk in engine.queue] == [6]
-    fresh = model.StreamState(24)
+    fresh = model.StreamState(lanes)
+    assert len(fresh.inter[1][7][0]) == lanes
     state = engine.streams[2]
     assert (state.staged, state.last, state.carry, state.inter) == (fresh.staged, 0, 0, fresh.inter)
     assert engine.streams[6].staged == [60] * 4
@@ -111,12 +117,13 @@ def test_dense_random_model_reads_every_word_once_a_frame():
         assert any(any(h) for h, c in engine.streams[1].inter[1])
 
 
-def test_streams_are_independent():
-    words = gen_cases.dense_random_words(24, 9)
+@pytest.mark.parametrize("lanes", [24, 16])
+def test_streams_are_independent(lanes):
+    words = gen_cases.dense_random_words(lanes, 9)
     samples = [(index * 1231) % 8000 - 4000 for index in range(32)]
 
     # Stream 3 alone
-    alone = model.Engine()
+    alone = model.Engine(lanes)
     alone.load(words)
     alone.set_shift(5, 0)
     expected = []
@@ -124,7 +131,7 @@ def test_streams_are_independent():
         expected += alone.push(3, value)
 
     # Stream 3 interleaved with stream 0
-    mixed = model.Engine()
+    mixed = model.Engine(lanes)
     mixed.load(words)
     mixed.set_shift(5, 0)
     outputs = []
