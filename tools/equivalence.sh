@@ -2,7 +2,8 @@
 # Equivalence of the placed netlist with the RTL
 
 # Arguments: placed netlist, work folder, thread count, stages of
-# synthesis, RTL files
+# synthesis, RTL files; SYNTH_TOP and SYNTH_DEFINES give the product's top
+# module and defines
 set -euo pipefail
 netlist=$(realpath "$1")
 work=$2
@@ -12,6 +13,11 @@ shift 4
 rtl=("$@")
 root=$(pwd)
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+top=${SYNTH_TOP:-wasp_sse}
+define_args=()
+for name in ${SYNTH_DEFINES:-}; do
+    define_args+=(-D "$name")
+done
 
 # The checker refuses paths through links, so work in the real folder
 mkdir -p "$work"
@@ -33,17 +39,17 @@ lib_args=()
 for lib in "${libs[@]}"; do
     lib_args+=(--lib "$lib")
 done
-(cd "$root" && gatesyn ref --top wasp_sse "${lib_args[@]}" --remove-port scan_out -o "$work/in/ref.v" --findings "$work/in/findings.txt" "${rtl[@]}")
+(cd "$root" && gatesyn ref --top "$top" "${define_args[@]}" "${lib_args[@]}" --remove-port scan_out -o "$work/in/ref.v" --findings "$work/in/findings.txt" "${rtl[@]}")
 
 # Netlist without the scan outputs, and the stages of synthesis as hints
 echo "copying the netlist without scan_out"
-python3 "$root/tools/remove_output.py" "$netlist" wasp_sse scan_out "$work/in/net.v"
+python3 "$root/tools/remove_output.py" "$netlist" "$top" scan_out "$work/in/net.v"
 cp -r "$stages" "$work/in/stages"
 
 # Job
 lib_list=$(printf "'in/%s', " $(cd "$work/in" && ls *.lib))
 lib_list="$lib_list'$lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib', '$lib_dir/fakeram7_2048x39.lib', '$lib_dir/fakeram7_256x256.lib'"
-sed -e "s#LIBERTY_FILES#$lib_list#" -e "s#THREADS#$threads#" "$root/tools/equivalence.yaml" > "$work/job.yaml"
+sed -e "s#LIBERTY_FILES#$lib_list#" -e "s#THREADS#$threads#" -e "s#TOP_MODULE#$top#" "$root/tools/equivalence.yaml" > "$work/job.yaml"
 
 echo "proving the placed netlist equal to the RTL, scan_en held low"
 cd "$work"

@@ -1,7 +1,10 @@
 # Wasp-SSE synthesis
 
 # Arguments: output folder, constraints, thread count, then the RTL files
+# The product gives its top module and defines in SYNTH_TOP and
+# SYNTH_DEFINES.
 lassign $argv out_dir sdc_file thread_count
+set top $::env(SYNTH_TOP)
 set rtl_files [lrange $argv 3 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -53,7 +56,11 @@ if {[info exists ::env(SYNTH_FLOORPLAN)] && $::env(SYNTH_FLOORPLAN) ne ""} {
 }
 
 # Design
-read_rtl -top wasp_sse {*}$rtl_files
+set define_options {}
+foreach name $::env(SYNTH_DEFINES) {
+    lappend define_options -define $name
+}
+read_rtl -top $top {*}$define_options {*}$rtl_files
 
 # Units stay modules, so the floorplan finds each cell's unit by its name
 set_keep_hierarchy -all -across
@@ -70,4 +77,4 @@ report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
 write_register_record $out_dir/registers.tsv
-write_netlist $out_dir/wasp_sse.v
+write_netlist $out_dir/$top.v
