@@ -47,9 +47,9 @@ signoff-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 4
 	$(SIGNOFF) run $(FAST_CONFIG) --only lock --out build/signoff/ci_fast
 
-# Simulate reset in four states
+# Simulate reset in four states, with the product's defines
 reset-check:
-	$(SIM_FOURSTATE) build/reset_check $(RTL_FILES) tb/models/*.sv tb/reset_check_tb.sv
+	$(SIM_FOURSTATE) $(RESET_BUILD) $(SIM_DEFINES) $(RTL_FILES) tb/models/*.sv tb/reset_check_tb.sv
 
 # Rebuild every result and run the whole sign-off of both speed grades
 # The project's own checks run after sign-off even when it fails, and any
@@ -58,20 +58,19 @@ SIGNOFF_FLAGS ?= --record
 signoff:
 	$(MAKE) --no-print-directory views final
 	status=0; \
-	$(SIGNOFF) run $(FAST_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run $$config $(SIGNOFF_FLAGS) || status=1; done; \
 	for check in flow-check clock-check clock-skew mode-timing cell-growth vt-check vt-check-bad clock-check-bad feed-check feed-check-bad lef-check lef-check-bad liberty-check liberty-check-bad netlist-check-bad spare-check spare-check-bad reset-check reset-check-bad scan-shift-bad growth-analysis power-analysis; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_BUILD)/final/wasp_sse.v || status=1; \
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_BUILD)/final/$(DESIGN).v || status=1; \
 	exit $$status
 
 # The reset check must fail on an output register that loses its reset
 reset-check-bad:
 	@echo "reset check: planting tests/faults/lost_output_reset.patch in a copy"
-	@rm -rf build/reset_check_bad && mkdir -p build/reset_check_bad
-	@cp -r rtl tb build/reset_check_bad/
-	@patch -s -d build/reset_check_bad -p1 < tests/faults/lost_output_reset.patch
-	@if (cd build/reset_check_bad && $(abspath $(SIM_FOURSTATE)) sim $(RTL_FILES) tb/models/*.sv tb/reset_check_tb.sv) > build/reset_check_bad.log 2>&1; then echo "the reset check passed a design with an unknown output"; exit 1; fi
-	@grep -q "reset check: FAIL" build/reset_check_bad.log
+	@rm -rf $(RESET_BUILD)_bad && mkdir -p $(RESET_BUILD)_bad
+	@cp -r rtl tb $(RESET_BUILD)_bad/
+	@patch -s -d $(RESET_BUILD)_bad -p1 < tests/faults/lost_output_reset.patch
+	@if (cd $(RESET_BUILD)_bad && $(abspath $(SIM_FOURSTATE)) sim $(SIM_DEFINES) $(RTL_FILES) tb/models/*.sv tb/reset_check_tb.sv) > $(RESET_BUILD)_bad.log 2>&1; then echo "the reset check passed a design with an unknown output"; exit 1; fi
+	@grep -q "reset check: FAIL" $(RESET_BUILD)_bad.log
 	@echo "reset check: fails as it should on the planted fault"

@@ -5,15 +5,16 @@ Wasp-SSE is laid out as one flat ASAP7 block. Its ten SRAM macros stand in
 columns against the north edge of the core, with logic channels between
 them, in the order of the data flow from west to east. This document derives
 the outline, the columns, the reserved M7 bands, the power grid, the pins and
-the scan chains from the synthesis of the complete RTL. The scripts in
-``flow/wasp_sse`` build exactly these figures, and
+the scan chains from the synthesis of the complete RTL. The stage scripts
+in ``flow/stages`` build exactly these figures from the settings in
+``flow/products/wasp_sse.tcl``, and
 ``scripts/check_floorplan.py`` holds each placed design to them.
 
 Speed grades
 ------------
 
 One layout serves both speed grades of ``clk``. It is closed at the 1.1 GHz
-grade's period of 909 ps (``CORE_PERIOD_PS`` in ``flow/flow.mk``) and signed
+grade's period of 909 ps (``CORE_PERIOD_PS`` in ``flow/products/wasp_sse.mk``) and signed
 off on the same files at 0.909 ns with ``signoff/wasp_sse_fast.toml`` and at
 1.0 ns with ``signoff/wasp_sse.toml``. Each of the two includes its own
 locked limits (``signoff/wasp_sse_fast.limits.toml`` and
@@ -464,7 +465,7 @@ Spare cells
 
 From release 1.2 the block carries clusters of spare cells, so that a late
 change can be made in the metal layers alone (M1 and up). The place stage
-(``flow/wasp_sse/spares.tcl``) adds them after the second global placement,
+(``flow/stages/spares.tcl``) adds them after the second global placement,
 before repair, and fixes them after the first legalization, so that the
 clock tree, repair, the scan reorder and fill leave them where they stand.
 Every name begins with ``spare_``, followed by the cluster and the cell.
@@ -585,7 +586,7 @@ through a trunk of placed buffers, leaf trees under the trunk's taps, and a
 branch of its own for the ten SRAM clock pins. ``pclk`` has a tree of its own
 from its pin. Every clock net above the last buffer level routes on M5 and
 M6. Only the leaf nets, which reach a register or SRAM clock pin, use M2 to
-M4. ``flow/wasp_sse/clock.tcl`` builds the tree from the macro positions,
+M4. ``flow/stages/clock.tcl`` builds the tree from the macro positions,
 which give the columns, and from the placed registers.
 
 Trunk
@@ -917,7 +918,7 @@ corner alone.
 
 The timing model writer leaves the derates off the clock-to-output arcs
 and the clock tree paths, which made a late stream output over 50 ps short.
-``flow/wasp_sse/model_arcs.tcl`` times those tables again in the views
+``flow/stages/model_arcs.tcl`` times those tables again in the views
 session with the derates. ``make liberty-check`` then compares eight port
 paths through the model with the netlist and its SPEF. For the outputs that
 comparison rests on the same timer that wrote the tables, so it checks the

@@ -2,22 +2,25 @@
 
 include tools/tools.mk
 
+# Product: wasp_sse, the 24-lane block, or wasp_sse16, its 16-lane
+# derivative
+# One set of stage scripts lays out both. flow/products holds each
+# product's make settings and its layout settings.
+PRODUCT ?= wasp_sse
+include flow/products/$(PRODUCT).mk
+PRODUCT_SETTINGS := flow/products/$(PRODUCT).tcl
+
 FLOW_THREADS ?= 8
-FLOW_BUILD ?= build/flow
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 SIGNOFF ?= signoff
 export FLOW_HOME FLOW_THREADS
 
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 FUNC_SDC := constraints/func.sdc
 
-# Core clock period that the layout closes at, the 1.1 GHz grade's
-# The same layout is signed off at 1000 ps as well.
-CORE_PERIOD_PS := 909
-FOOTPRINT := signoff/start/release_1_1_footprint.def
-FLOW_LIB := $(wildcard flow/lib/*.tcl)
-STAGE_ENV = CORE_PERIOD_PS=$(CORE_PERIOD_PS) FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_SDC=$(abspath $(FUNC_SDC)) FLOW_HOOKS=$(abspath $(PNR_HOOKS)) FLOW_FOOTPRINT=$(abspath $(FOOTPRINT))
+FLOW_LIB := $(wildcard flow/lib/*.tcl) $(PRODUCT_SETTINGS)
+STAGE_ENV = FLOW_PRODUCT=$(PRODUCT) CORE_PERIOD_PS=$(CORE_PERIOD_PS) FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_SDC=$(abspath $(FUNC_SDC)) FLOW_HOOKS=$(abspath $(PNR_HOOKS)) FLOW_FOOTPRINT=$(abspath $(FOOTPRINT))
 
 # Stage stamps
 # A stage runs again only when the content of its inputs changes. Each
@@ -50,85 +53,84 @@ PLAN_OUT := $(FLOW_BUILD)/plan
 SYNTH_PLAN_OUT := $(PLAN_OUT)/synth
 FLOORPLAN_PLAN_OUT := $(PLAN_OUT)/floorplan
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
-PLAN_STAGE_ENV = CORE_PERIOD_PS=$(CORE_PERIOD_PS) FLOW_BUILD=$(abspath $(PLAN_OUT)) FLOW_SDC=$(abspath $(FUNC_SDC)) FLOW_HOOKS=$(abspath $(PNR_HOOKS)) FLOW_FOOTPRINT=$(abspath $(FOOTPRINT))
+PLAN_STAGE_ENV = FLOW_PRODUCT=$(PRODUCT) CORE_PERIOD_PS=$(CORE_PERIOD_PS) FLOW_BUILD=$(abspath $(PLAN_OUT)) FLOW_SDC=$(abspath $(FUNC_SDC)) FLOW_HOOKS=$(abspath $(PNR_HOOKS)) FLOW_FOOTPRINT=$(abspath $(FOOTPRINT))
 
 # synthesis pass: output folder, floorplan DEF or nothing
 define synthesize
-	@echo "synthesizing wasp_sse$(if $(2), on the floorplan of the first pass)"
+	@echo "synthesizing $(DESIGN)$(if $(2), on the floorplan of the first pass)"
 	@rm -rf $(1)/stages
-	CORE_PERIOD_PS=$(CORE_PERIOD_PS) SYNTH_FLOORPLAN=$(if $(2),$(abspath $(2))) $(SYNTH_RUN) $(1) $(FUNC_SDC) $(FLOW_THREADS) $(RTL_FILES) > $(1)/log.txt 2>&1 || { tail -20 $(1)/log.txt; exit 1; }
+	SYNTH_TOP=$(DESIGN) SYNTH_DEFINES="$(SYNTH_DEFINES)" CORE_PERIOD_PS=$(CORE_PERIOD_PS) SYNTH_FLOORPLAN=$(if $(2),$(abspath $(2))) $(SYNTH_RUN) $(1) $(FUNC_SDC) $(FLOW_THREADS) $(RTL_FILES) > $(1)/log.txt 2>&1 || { tail -20 $(1)/log.txt; exit 1; }
 	@if grep -E '$(SYNTH_LOG_FAILS)' $(1)/log.txt; then echo "synthesis could not apply every constraint"; rm -f $@; exit 1; fi
-	$(PYTHON) scripts/netlist_stats.py $@ > $(1)/stats.txt
+	$(PYTHON) scripts/netlist_stats.py --top $(DESIGN) $@ > $(1)/stats.txt
 	@cat $(1)/stats.txt
 endef
 
 $(SYNTH_PLAN_OUT)/inputs.sha256: FORCE
-	$(call stamp,$(SYNTH_VERSION) $(FLOW_THREADS) $(CORE_PERIOD_PS),$(SYNTH_INPUTS))
+	$(call stamp,$(SYNTH_VERSION) $(FLOW_THREADS) $(CORE_PERIOD_PS) $(DESIGN) $(SYNTH_DEFINES),$(SYNTH_INPUTS))
 
-$(SYNTH_PLAN_OUT)/wasp_sse.v: $(SYNTH_PLAN_OUT)/inputs.sha256
+$(SYNTH_PLAN_OUT)/$(DESIGN).v: $(SYNTH_PLAN_OUT)/inputs.sha256
 	$(call synthesize,$(SYNTH_PLAN_OUT),)
 
-$(FLOORPLAN_PLAN_OUT)/inputs.sha256: $(SYNTH_PLAN_OUT)/wasp_sse.v FORCE
-	$(call stamp,$(PNR_VERSION) $(FLOW_THREADS) $(CORE_PERIOD_PS),$(SYNTH_PLAN_OUT)/wasp_sse.v $(FUNC_SDC) $(FOOTPRINT) flow/wasp_sse/setup.tcl flow/wasp_sse/floorplan.tcl flow/wasp_sse/pdn.tcl flow/wasp_sse/scan.tcl $(FLOW_LIB))
+$(FLOORPLAN_PLAN_OUT)/inputs.sha256: $(SYNTH_PLAN_OUT)/$(DESIGN).v FORCE
+	$(call stamp,$(PNR_VERSION) $(FLOW_THREADS) $(CORE_PERIOD_PS),$(SYNTH_PLAN_OUT)/$(DESIGN).v $(FUNC_SDC) $(FOOTPRINT) flow/stages/setup.tcl flow/stages/floorplan.tcl flow/stages/pdn.tcl flow/stages/scan.tcl $(FLOW_LIB))
 
-$(FLOORPLAN_PLAN_OUT)/wasp_sse.def: $(FLOORPLAN_PLAN_OUT)/inputs.sha256
-	@echo "floorplanning the first pass of wasp_sse"
-	$(PLAN_STAGE_ENV) FLOW_NETLIST=$(abspath $(SYNTH_PLAN_OUT)/wasp_sse.v) $(PNR_RUN) flow/wasp_sse/floorplan.tcl > $(FLOORPLAN_PLAN_OUT)/log.txt 2>&1 || { grep -E 'FLOW-ERROR|ERROR|Error' $(FLOORPLAN_PLAN_OUT)/log.txt | tail -20; exit 1; }
+$(FLOORPLAN_PLAN_OUT)/$(DESIGN).def: $(FLOORPLAN_PLAN_OUT)/inputs.sha256
+	@echo "floorplanning the first pass of $(DESIGN)"
+	$(PLAN_STAGE_ENV) FLOW_NETLIST=$(abspath $(SYNTH_PLAN_OUT)/$(DESIGN).v) $(PNR_RUN) flow/stages/floorplan.tcl > $(FLOORPLAN_PLAN_OUT)/log.txt 2>&1 || { grep -E 'FLOW-ERROR|ERROR|Error' $(FLOORPLAN_PLAN_OUT)/log.txt | tail -20; exit 1; }
 	$(PYTHON) scripts/check_log.py $(FLOORPLAN_PLAN_OUT)/log.txt
 
-$(SYNTH_OUT)/inputs.sha256: $(FLOORPLAN_PLAN_OUT)/wasp_sse.def FORCE
-	$(call stamp,$(SYNTH_VERSION) $(FLOW_THREADS) $(CORE_PERIOD_PS),$(SYNTH_INPUTS) $(FLOORPLAN_PLAN_OUT)/wasp_sse.def)
+$(SYNTH_OUT)/inputs.sha256: $(FLOORPLAN_PLAN_OUT)/$(DESIGN).def FORCE
+	$(call stamp,$(SYNTH_VERSION) $(FLOW_THREADS) $(CORE_PERIOD_PS) $(DESIGN) $(SYNTH_DEFINES),$(SYNTH_INPUTS) $(FLOORPLAN_PLAN_OUT)/$(DESIGN).def)
 
-$(SYNTH_OUT)/wasp_sse.v: $(SYNTH_OUT)/inputs.sha256
-	$(call synthesize,$(SYNTH_OUT),$(FLOORPLAN_PLAN_OUT)/wasp_sse.def)
+$(SYNTH_OUT)/$(DESIGN).v: $(SYNTH_OUT)/inputs.sha256
+	$(call synthesize,$(SYNTH_OUT),$(FLOORPLAN_PLAN_OUT)/$(DESIGN).def)
 
-synth: $(SYNTH_OUT)/wasp_sse.v
+synth: $(SYNTH_OUT)/$(DESIGN).v
 
 # Floorplan, scan swap, taps and power grid
 FLOORPLAN_OUT := $(FLOW_BUILD)/floorplan
-FLOORPLAN_INPUTS := $(SYNTH_OUT)/wasp_sse.v $(FUNC_SDC) $(FOOTPRINT) flow/wasp_sse/setup.tcl flow/wasp_sse/floorplan.tcl flow/wasp_sse/pdn.tcl flow/wasp_sse/scan.tcl $(FLOW_LIB)
-$(FLOORPLAN_OUT)/inputs.sha256: $(SYNTH_OUT)/wasp_sse.v FORCE
+FLOORPLAN_INPUTS := $(SYNTH_OUT)/$(DESIGN).v $(FUNC_SDC) $(FOOTPRINT) flow/stages/setup.tcl flow/stages/floorplan.tcl flow/stages/pdn.tcl flow/stages/scan.tcl $(FLOW_LIB)
+$(FLOORPLAN_OUT)/inputs.sha256: $(SYNTH_OUT)/$(DESIGN).v FORCE
 	$(call stamp,$(PNR_VERSION) $(FLOW_THREADS) $(CORE_PERIOD_PS),$(FLOORPLAN_INPUTS))
 
-$(FLOORPLAN_OUT)/wasp_sse.odb: $(FLOORPLAN_OUT)/inputs.sha256
-	@echo "floorplanning wasp_sse"
-	$(STAGE_ENV) FLOW_NETLIST=$(abspath $(SYNTH_OUT)/wasp_sse.v) $(PNR_RUN) flow/wasp_sse/floorplan.tcl > $(FLOORPLAN_OUT)/log.txt 2>&1 || { grep -E 'FLOW-ERROR|ERROR|Error' $(FLOORPLAN_OUT)/log.txt | tail -20; exit 1; }
+$(FLOORPLAN_OUT)/$(DESIGN).odb: $(FLOORPLAN_OUT)/inputs.sha256
+	@echo "floorplanning $(DESIGN)"
+	$(STAGE_ENV) FLOW_NETLIST=$(abspath $(SYNTH_OUT)/$(DESIGN).v) $(PNR_RUN) flow/stages/floorplan.tcl > $(FLOORPLAN_OUT)/log.txt 2>&1 || { grep -E 'FLOW-ERROR|ERROR|Error' $(FLOORPLAN_OUT)/log.txt | tail -20; exit 1; }
 	$(PYTHON) scripts/check_log.py $(FLOORPLAN_OUT)/log.txt
 
-floorplan: $(FLOORPLAN_OUT)/wasp_sse.odb
+floorplan: $(FLOORPLAN_OUT)/$(DESIGN).odb
 
 # Global placement, scan stitching, repair and detailed placement
 PLACE_OUT := $(FLOW_BUILD)/place
-PLACE_INPUTS := $(FLOORPLAN_OUT)/wasp_sse.odb $(FUNC_SDC) flow/wasp_sse/setup.tcl flow/wasp_sse/place.tcl flow/wasp_sse/spares.tcl flow/wasp_sse/scan.tcl $(FLOW_LIB)
-$(PLACE_OUT)/inputs.sha256: $(FLOORPLAN_OUT)/wasp_sse.odb FORCE
+PLACE_INPUTS := $(FLOORPLAN_OUT)/$(DESIGN).odb $(FUNC_SDC) flow/stages/setup.tcl flow/stages/place.tcl flow/stages/spares.tcl flow/stages/scan.tcl $(FLOW_LIB)
+$(PLACE_OUT)/inputs.sha256: $(FLOORPLAN_OUT)/$(DESIGN).odb FORCE
 	$(call stamp,$(PNR_VERSION) $(FLOW_THREADS) $(CORE_PERIOD_PS),$(PLACE_INPUTS))
 
-$(PLACE_OUT)/wasp_sse.odb: $(PLACE_OUT)/inputs.sha256
-	@echo "placing wasp_sse"
-	$(STAGE_ENV) $(PNR_RUN) flow/wasp_sse/place.tcl > $(PLACE_OUT)/log.txt 2>&1 || { grep -E 'FLOW-ERROR|ERROR|Error' $(PLACE_OUT)/log.txt | tail -20; exit 1; }
+$(PLACE_OUT)/$(DESIGN).odb: $(PLACE_OUT)/inputs.sha256
+	@echo "placing $(DESIGN)"
+	$(STAGE_ENV) $(PNR_RUN) flow/stages/place.tcl > $(PLACE_OUT)/log.txt 2>&1 || { grep -E 'FLOW-ERROR|ERROR|Error' $(PLACE_OUT)/log.txt | tail -20; exit 1; }
 	$(PYTHON) scripts/check_log.py $(PLACE_OUT)/log.txt
 	@cat $(PLACE_OUT)/timing.txt
 
-place: $(PLACE_OUT)/wasp_sse.odb
+place: $(PLACE_OUT)/$(DESIGN).odb
 
 # Floorplan and scan targets on the placed design
-flow-check: $(PLACE_OUT)/wasp_sse.odb
-	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_OUT)/wasp_sse.def --placed $(FLOW_BUILD)/global/wasp_sse.def --final $(PLACE_OUT)/wasp_sse.def
+flow-check: $(PLACE_OUT)/$(DESIGN).odb
+	$(PYTHON) scripts/check_floorplan.py --product flow/products/$(PRODUCT).tcl --floorplan $(FLOORPLAN_OUT)/$(DESIGN).def --placed $(FLOW_BUILD)/global/$(DESIGN).def --final $(PLACE_OUT)/$(DESIGN).def
 
 # Equivalence of the placed netlist with the RTL
-flow-equivalence: $(PLACE_OUT)/wasp_sse.odb
-	$(EQUIV_RUN) $(PLACE_OUT)/wasp_sse.v $(FLOW_BUILD)/equivalence $(FLOW_THREADS) $(SYNTH_OUT)/stages $(RTL_FILES)
+flow-equivalence: $(PLACE_OUT)/$(DESIGN).odb
+	SYNTH_TOP=$(DESIGN) SYNTH_DEFINES="$(SYNTH_DEFINES)" $(EQUIV_RUN) $(PLACE_OUT)/$(DESIGN).v $(FLOW_BUILD)/equivalence $(FLOW_THREADS) $(SYNTH_OUT)/stages $(RTL_FILES)
 
 # Sign-off's early check of the constraints and taps on the placed design,
 # with the constraints of each grade
-flow-early: $(PLACE_OUT)/wasp_sse.odb
-	$(SIGNOFF) run signoff/wasp_sse_fast.toml --early $(PLACE_OUT)/wasp_sse.def
-	$(SIGNOFF) run signoff/wasp_sse.toml --early $(PLACE_OUT)/wasp_sse.def
+flow-early: $(PLACE_OUT)/$(DESIGN).odb
+	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run $$config --early $(PLACE_OUT)/$(DESIGN).def || exit 1; done
 
 # Picture of the placement for the documents
-flow-picture: $(PLACE_OUT)/wasp_sse.odb
-	PICTURE_DEF=$(PLACE_OUT)/wasp_sse.def PICTURE_FILE=$(abspath $(PLACE_OUT)/wasp_sse.png) QT_QPA_PLATFORM=offscreen openroad -exit flow/lib/picture.tcl > $(PLACE_OUT)/picture.log 2>&1
-	cp $(PLACE_OUT)/wasp_sse.png doc/placement.png
+flow-picture: $(PLACE_OUT)/$(DESIGN).odb
+	PICTURE_DEF=$(PLACE_OUT)/$(DESIGN).def PICTURE_FILE=$(abspath $(PLACE_OUT)/$(DESIGN).png) QT_QPA_PLATFORM=offscreen openroad -exit flow/lib/picture.tcl > $(PLACE_OUT)/picture.log 2>&1
+	$(if $(DOC_PLACEMENT_PICTURE),cp $(PLACE_OUT)/$(DESIGN).png $(DOC_PLACEMENT_PICTURE))
 
 # Continuous integration: the flow through placement and its checks
 # The steps run one after another, so that no two of them share the cores.
@@ -153,44 +155,44 @@ flow-check-bad:
 
 # Scripts that every stage from the clock tree on reads
 PNR_HOOK_FILES := $(wildcard $(PNR_HOOKS)/*.tcl)
-LAYOUT_SCRIPTS := $(FUNC_SDC) flow/wasp_sse/setup.tcl $(FLOW_LIB) $(PNR_HOOK_FILES) scripts/clock_report.tcl
+LAYOUT_SCRIPTS := $(FUNC_SDC) flow/stages/setup.tcl $(FLOW_LIB) $(PNR_HOOK_FILES) scripts/clock_report.tcl
 STAGE_FAILS = grep -E 'FLOW-ERROR|ERROR|Error' $(1)/log.txt | tail -20
 
 # Clock tree, scan reordering and repair at both corners
 CTS_OUT := $(FLOW_BUILD)/cts
-CTS_INPUTS := $(PLACE_OUT)/wasp_sse.odb flow/wasp_sse/clock.tcl flow/wasp_sse/scan.tcl $(LAYOUT_SCRIPTS)
-$(CTS_OUT)/inputs.sha256: $(PLACE_OUT)/wasp_sse.odb FORCE
+CTS_INPUTS := $(PLACE_OUT)/$(DESIGN).odb flow/stages/clock.tcl flow/stages/scan.tcl $(LAYOUT_SCRIPTS)
+$(CTS_OUT)/inputs.sha256: $(PLACE_OUT)/$(DESIGN).odb FORCE
 	$(call stamp,$(PNR_VERSION) $(FLOW_THREADS) $(CORE_PERIOD_PS),$(CTS_INPUTS))
 
-$(CTS_OUT)/wasp_sse.odb: $(CTS_OUT)/inputs.sha256
-	@echo "building the clock tree of wasp_sse"
-	$(STAGE_ENV) $(PNR_RUN) flow/wasp_sse/clock.tcl > $(CTS_OUT)/log.txt 2>&1 || { $(call STAGE_FAILS,$(CTS_OUT)); exit 1; }
+$(CTS_OUT)/$(DESIGN).odb: $(CTS_OUT)/inputs.sha256
+	@echo "building the clock tree of $(DESIGN)"
+	$(STAGE_ENV) $(PNR_RUN) flow/stages/clock.tcl > $(CTS_OUT)/log.txt 2>&1 || { $(call STAGE_FAILS,$(CTS_OUT)); exit 1; }
 	$(PYTHON) scripts/check_log.py $(CTS_OUT)/log.txt
 	@cat $(CTS_OUT)/clock.txt $(CTS_OUT)/hold_buffers.txt $(CTS_OUT)/timing.txt $(CTS_OUT)/hold.txt
 
-cts: $(CTS_OUT)/wasp_sse.odb
+cts: $(CTS_OUT)/$(DESIGN).odb
 
 # Global route, repair on the routes, detailed route
 ROUTE_OUT := $(FLOW_BUILD)/route
-ROUTE_INPUTS := $(CTS_OUT)/wasp_sse.odb flow/wasp_sse/route.tcl $(LAYOUT_SCRIPTS)
-$(ROUTE_OUT)/inputs.sha256: $(CTS_OUT)/wasp_sse.odb FORCE
+ROUTE_INPUTS := $(CTS_OUT)/$(DESIGN).odb flow/stages/route.tcl $(LAYOUT_SCRIPTS)
+$(ROUTE_OUT)/inputs.sha256: $(CTS_OUT)/$(DESIGN).odb FORCE
 	$(call stamp,$(PNR_VERSION) $(FLOW_THREADS) $(CORE_PERIOD_PS),$(ROUTE_INPUTS))
 
-$(ROUTE_OUT)/wasp_sse.odb: $(ROUTE_OUT)/inputs.sha256
-	@echo "routing wasp_sse"
-	$(STAGE_ENV) $(PNR_RUN) flow/wasp_sse/route.tcl > $(ROUTE_OUT)/log.txt 2>&1 || { $(call STAGE_FAILS,$(ROUTE_OUT)); exit 1; }
+$(ROUTE_OUT)/$(DESIGN).odb: $(ROUTE_OUT)/inputs.sha256
+	@echo "routing $(DESIGN)"
+	$(STAGE_ENV) $(PNR_RUN) flow/stages/route.tcl > $(ROUTE_OUT)/log.txt 2>&1 || { $(call STAGE_FAILS,$(ROUTE_OUT)); exit 1; }
 	$(PYTHON) scripts/check_log.py $(ROUTE_OUT)/log.txt
 	@grep -E 'GRT-0096|GRT-9011|GRT-0018|^Total  |^M[0-9] ' $(ROUTE_OUT)/log.txt | head -12 > $(ROUTE_OUT)/global_route.txt
 	@cat $(ROUTE_OUT)/global_route.txt
 	@grep -E 'router violations|ANT-000' $(ROUTE_OUT)/log.txt
 
-route: $(ROUTE_OUT)/wasp_sse.odb
+route: $(ROUTE_OUT)/$(DESIGN).odb
 
 # Parasitics and timing of a routed stage, in a session of their own
 define extraction
-$(FLOW_BUILD)/$(1)/wasp_sse.spef: $(FLOW_BUILD)/$(1)/wasp_sse.odb flow/wasp_sse/extract.tcl
+$(FLOW_BUILD)/$(1)/$(DESIGN).spef: $(FLOW_BUILD)/$(1)/$(DESIGN).odb flow/stages/extract.tcl
 	@echo "extracting the parasitics of $(1)"
-	$(STAGE_ENV) FLOW_STAGE=$(1) $(PNR_RUN) flow/wasp_sse/extract.tcl > $(FLOW_BUILD)/$(1)/extract.log 2>&1 || { grep -E 'ERROR|Error' $(FLOW_BUILD)/$(1)/extract.log | tail -20; exit 1; }
+	$(STAGE_ENV) FLOW_STAGE=$(1) $(PNR_RUN) flow/stages/extract.tcl > $(FLOW_BUILD)/$(1)/extract.log 2>&1 || { grep -E 'ERROR|Error' $(FLOW_BUILD)/$(1)/extract.log | tail -20; exit 1; }
 	$(PYTHON) scripts/check_log.py $(FLOW_BUILD)/$(1)/extract.log
 	@cat $(FLOW_BUILD)/$(1)/extracted/timing.txt $(FLOW_BUILD)/$(1)/extracted/hold.txt
 endef
@@ -202,12 +204,12 @@ $(eval $(call extraction,final))
 # so the second mends what the first round's new wires broke. A round with
 # nothing to mend saves the database as it found it.
 define repair_round
-$(FLOW_BUILD)/$(2)/inputs.sha256: $(FLOW_BUILD)/$(1)/wasp_sse.spef FORCE
-	$$(call stamp,$(PNR_VERSION) $(FLOW_THREADS) $(CORE_PERIOD_PS),$(FLOW_BUILD)/$(1)/wasp_sse.odb $(FLOW_BUILD)/$(1)/wasp_sse.spef flow/wasp_sse/eco.tcl $(LAYOUT_SCRIPTS))
+$(FLOW_BUILD)/$(2)/inputs.sha256: $(FLOW_BUILD)/$(1)/$(DESIGN).spef FORCE
+	$$(call stamp,$(PNR_VERSION) $(FLOW_THREADS) $(CORE_PERIOD_PS),$(FLOW_BUILD)/$(1)/$(DESIGN).odb $(FLOW_BUILD)/$(1)/$(DESIGN).spef flow/stages/eco.tcl $(LAYOUT_SCRIPTS))
 
-$(FLOW_BUILD)/$(2)/wasp_sse.odb: $(FLOW_BUILD)/$(2)/inputs.sha256
-	@echo "repairing the routed wasp_sse from $(1)"
-	$(STAGE_ENV) FLOW_ECO_FROM=$(1) FLOW_ECO_STAGE=$(2) $(PNR_RUN) flow/wasp_sse/eco.tcl > $(FLOW_BUILD)/$(2)/log.txt 2>&1 || { $(call STAGE_FAILS,$(FLOW_BUILD)/$(2)); exit 1; }
+$(FLOW_BUILD)/$(2)/$(DESIGN).odb: $(FLOW_BUILD)/$(2)/inputs.sha256
+	@echo "repairing the routed $(DESIGN) from $(1)"
+	$(STAGE_ENV) FLOW_ECO_FROM=$(1) FLOW_ECO_STAGE=$(2) $(PNR_RUN) flow/stages/eco.tcl > $(FLOW_BUILD)/$(2)/log.txt 2>&1 || { $(call STAGE_FAILS,$(FLOW_BUILD)/$(2)); exit 1; }
 	$(PYTHON) scripts/check_log.py $(FLOW_BUILD)/$(2)/log.txt
 	@grep -E 'routed design:|repair rounds|router violations' $(FLOW_BUILD)/$(2)/log.txt
 endef
@@ -217,46 +219,46 @@ $(eval $(call repair_round,eco1,eco2))
 $(eval $(call extraction,eco1))
 $(eval $(call extraction,eco2))
 
-eco: $(ECO_OUT)/wasp_sse.spef
+eco: $(ECO_OUT)/$(DESIGN).spef
 
 # Fill, final database and DEF, GDS
 FINAL_OUT := $(FLOW_BUILD)/final
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
-FINAL_INPUTS := $(ECO_OUT)/wasp_sse.odb flow/wasp_sse/finish.tcl $(LAYOUT_SCRIPTS)
-$(FINAL_OUT)/inputs.sha256: $(ECO_OUT)/wasp_sse.odb FORCE
+FINAL_INPUTS := $(ECO_OUT)/$(DESIGN).odb flow/stages/finish.tcl $(LAYOUT_SCRIPTS)
+$(FINAL_OUT)/inputs.sha256: $(ECO_OUT)/$(DESIGN).odb FORCE
 	$(call stamp,$(PNR_VERSION) $(FLOW_THREADS) $(CORE_PERIOD_PS),$(FINAL_INPUTS))
 
-$(FINAL_OUT)/wasp_sse.odb: $(FINAL_OUT)/inputs.sha256
-	@echo "finishing wasp_sse"
-	$(STAGE_ENV) $(PNR_RUN) flow/wasp_sse/finish.tcl > $(FINAL_OUT)/log.txt 2>&1 || { $(call STAGE_FAILS,$(FINAL_OUT)); exit 1; }
+$(FINAL_OUT)/$(DESIGN).odb: $(FINAL_OUT)/inputs.sha256
+	@echo "finishing $(DESIGN)"
+	$(STAGE_ENV) $(PNR_RUN) flow/stages/finish.tcl > $(FINAL_OUT)/log.txt 2>&1 || { $(call STAGE_FAILS,$(FINAL_OUT)); exit 1; }
 	$(PYTHON) scripts/check_log.py $(FINAL_OUT)/log.txt
 
 # The SRAM macros have no layout in the kit, so they stay empty cells
-$(FINAL_OUT)/wasp_sse.gds: $(FINAL_OUT)/wasp_sse.odb scripts/merge_gds.py
-	@echo "streaming wasp_sse to GDS"
-	$(PYTHON) scripts/merge_gds.py --def $(FINAL_OUT)/wasp_sse.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --empty 'fakeram7_.*' --output $@ > $(FINAL_OUT)/gds.log 2>&1 || { tail -5 $(FINAL_OUT)/gds.log; exit 1; }
+$(FINAL_OUT)/$(DESIGN).gds: $(FINAL_OUT)/$(DESIGN).odb scripts/merge_gds.py
+	@echo "streaming $(DESIGN) to GDS"
+	$(PYTHON) scripts/merge_gds.py --def $(FINAL_OUT)/$(DESIGN).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --empty 'fakeram7_.*' --output $@ > $(FINAL_OUT)/gds.log 2>&1 || { tail -5 $(FINAL_OUT)/gds.log; exit 1; }
 	@tail -3 $(FINAL_OUT)/gds.log
 
-final: $(FINAL_OUT)/wasp_sse.gds $(FINAL_OUT)/wasp_sse.spef
+final: $(FINAL_OUT)/$(DESIGN).gds $(FINAL_OUT)/$(DESIGN).spef
 
 # Hand-off views: abstract with the reserved M7 bands open, timing model at
 # the slow corner with aging, netlist, parasitics and constraints
 VIEWS_OUT := $(FLOW_BUILD)/views
-$(VIEWS_OUT)/wasp_sse.lef: $(FINAL_OUT)/wasp_sse.odb $(FINAL_OUT)/wasp_sse.spef flow/wasp_sse/views.tcl scripts/open_lef_bands.py $(LAYOUT_SCRIPTS)
-	@echo "writing the views of wasp_sse"
+$(VIEWS_OUT)/$(DESIGN).lef: $(FINAL_OUT)/$(DESIGN).odb $(FINAL_OUT)/$(DESIGN).spef flow/stages/views.tcl scripts/open_lef_bands.py $(LAYOUT_SCRIPTS)
+	@echo "writing the views of $(DESIGN)"
 	@mkdir -p $(VIEWS_OUT)
-	$(STAGE_ENV) $(PNR_RUN) flow/wasp_sse/views.tcl > $(VIEWS_OUT)/log.txt 2>&1 || { $(call STAGE_FAILS,$(VIEWS_OUT)); exit 1; }
+	$(STAGE_ENV) $(PNR_RUN) flow/stages/views.tcl > $(VIEWS_OUT)/log.txt 2>&1 || { $(call STAGE_FAILS,$(VIEWS_OUT)); exit 1; }
 	$(PYTHON) scripts/check_log.py $(VIEWS_OUT)/log.txt
-	$(PYTHON) scripts/open_lef_bands.py --lef $(VIEWS_OUT)/wasp_sse_closed.lef --def $(FINAL_OUT)/wasp_sse.def --output $@
+	$(PYTHON) scripts/open_lef_bands.py --lef $(VIEWS_OUT)/$(DESIGN)_closed.lef --def $(FINAL_OUT)/$(DESIGN).def --output $@
 	@ls $(VIEWS_OUT)
 
-views: $(VIEWS_OUT)/wasp_sse.lef
+views: $(VIEWS_OUT)/$(DESIGN).lef
 
 # Clock trunk layers of the final layout
-clock-check: $(FINAL_OUT)/wasp_sse.odb
-	$(PYTHON) scripts/check_clock_layers.py $(FINAL_OUT)/wasp_sse.def
+clock-check: $(FINAL_OUT)/$(DESIGN).odb
+	$(PYTHON) scripts/check_clock_layers.py $(FINAL_OUT)/$(DESIGN).def
 
 # The clock layer check must fail on a layout that breaks the rule
 BAD_CLOCK := tests/cases/bad_clock
@@ -267,7 +269,7 @@ clock-check-bad:
 	$(call expect_reported,$(FLOW_BUILD)/bad_clock.txt,$(BAD_CLOCK)/expected.txt,$(BAD_CLOCK))
 
 # Clock skew and insertion delay of the final layout, a session a corner
-clock-skew: $(FINAL_OUT)/wasp_sse.spef
+clock-skew: $(FINAL_OUT)/$(DESIGN).spef
 	for corner in slow fast; do \
 	  $(STAGE_ENV) CLOCK_CORNER=$$corner $(PNR_RUN) scripts/clock_skew.tcl > $(FINAL_OUT)/skew_$$corner.log 2>&1 || { tail -5 $(FINAL_OUT)/skew_$$corner.log; exit 1; }; \
 	  $(PYTHON) scripts/check_log.py $(FINAL_OUT)/skew_$$corner.log || exit 1; \
@@ -278,8 +280,8 @@ clock-skew: $(FINAL_OUT)/wasp_sse.spef
 # specification's limit. Release 1.4's own goal of 11.0% gives way to the
 # 1.1 GHz grade, whose repair places SLVT where paths need it.
 SLVT_LIMIT_PCT := 28
-vt-check: $(FINAL_OUT)/wasp_sse.odb
-	$(PYTHON) scripts/netlist_stats.py --max-slvt $(SLVT_LIMIT_PCT) $(FINAL_OUT)/wasp_sse.v
+vt-check: $(FINAL_OUT)/$(DESIGN).odb
+	$(PYTHON) scripts/netlist_stats.py --top $(DESIGN) --max-slvt $(SLVT_LIMIT_PCT) $(FINAL_OUT)/$(DESIGN).v
 
 # The Vt mix check must fail on a netlist with too many SLVT cells
 BAD_VT := tests/cases/bad_vt
@@ -290,19 +292,18 @@ vt-check-bad:
 	$(call expect_reported,$(FLOW_BUILD)/bad_vt.txt,$(BAD_VT)/expected.txt,$(BAD_VT))
 
 # Cells added from synthesis to the routed design, by cause
-cell-growth: $(FINAL_OUT)/wasp_sse.odb
-	$(PYTHON) scripts/cell_growth.py $(FLOW_BUILD)
+cell-growth: $(FINAL_OUT)/$(DESIGN).odb
+	$(PYTHON) scripts/cell_growth.py $(FLOW_BUILD) --design $(DESIGN)
 
 # Growth of the layout by repair step and net class, from the records of
 # the layout stages
-growth-analysis: $(FINAL_OUT)/wasp_sse.odb
+growth-analysis: $(FINAL_OUT)/$(DESIGN).odb
 	$(PYTHON) scripts/growth_analysis.py $(FLOW_BUILD) --output $(FINAL_OUT)/growth_analysis.txt
 
 # Worst paths of the final layout at a period, by unit, register pair and
 # cause, against the slack that the grade's goal asks
 ANALYSIS_PERIOD ?= $(CORE_PERIOD_PS)
-ANALYSIS_TARGET ?= 10
-period-analysis: $(FINAL_OUT)/wasp_sse.spef
+period-analysis: $(FINAL_OUT)/$(DESIGN).spef
 	$(STAGE_ENV) CORE_PERIOD_PS=$(ANALYSIS_PERIOD) ANALYSIS_OUTPUT=$(abspath $(FINAL_OUT))/paths_$(ANALYSIS_PERIOD).tsv $(PNR_RUN) scripts/period_analysis.tcl > $(FINAL_OUT)/period_analysis.log 2>&1 || { tail -5 $(FINAL_OUT)/period_analysis.log; exit 1; }
 	$(PYTHON) scripts/check_log.py $(FINAL_OUT)/period_analysis.log
 	$(PYTHON) scripts/period_analysis.py $(FINAL_OUT)/paths_$(ANALYSIS_PERIOD).tsv --target $(ANALYSIS_TARGET) --output $(FINAL_OUT)/period_analysis_$(ANALYSIS_PERIOD).txt
@@ -310,24 +311,23 @@ period-analysis: $(FINAL_OUT)/wasp_sse.spef
 
 # Power by kind of cell and by unit, from sign-off's power of the final
 # layout, with the clock gate of each register
-SIGNOFF_POWER ?= build/signoff/wasp_sse_fast
-power-analysis: $(FINAL_OUT)/wasp_sse.odb
+power-analysis: $(FINAL_OUT)/$(DESIGN).odb
 	$(STAGE_ENV) $(PNR_RUN) scripts/clock_gating.tcl > $(FINAL_OUT)/clock_gating.log 2>&1 || { tail -5 $(FINAL_OUT)/clock_gating.log; exit 1; }
 	$(PYTHON) scripts/check_log.py $(FINAL_OUT)/clock_gating.log
 	$(PYTHON) scripts/power_analysis.py $(SIGNOFF_POWER) $(FINAL_OUT)/clock_gating.tsv --output $(FINAL_OUT)/power_analysis.txt
 
 # Setup and hold of each mode at each corner on the final layout, the
 # functional mode at the period of each grade
-mode-timing: $(FINAL_OUT)/wasp_sse.spef
-	for run in func:909 func:1000 shift:909; do mode=$${run%:*}; period=$${run#*:}; for corner in slow fast; do \
+mode-timing: $(FINAL_OUT)/$(DESIGN).spef
+	for run in $(MODE_TIMING_RUNS); do mode=$${run%:*}; period=$${run#*:}; for corner in slow fast; do \
 	  $(STAGE_ENV) CORE_PERIOD_PS=$$period FLOW_SDC=$(abspath constraints/$$mode.sdc) TIMING_CORNER=$$corner $(PNR_RUN) scripts/mode_timing.tcl > $(FINAL_OUT)/timing_$${mode}_$${period}_$$corner.log 2>&1 || { tail -5 $(FINAL_OUT)/timing_$${mode}_$${period}_$$corner.log; exit 1; }; \
 	  $(PYTHON) scripts/check_log.py $(FINAL_OUT)/timing_$${mode}_$${period}_$$corner.log || exit 1; \
 	  grep '^timing ' $(FINAL_OUT)/timing_$${mode}_$${period}_$$corner.log; \
 	done; done
 
 # Feed points of the sign-off configuration against the final straps
-feed-check: $(FINAL_OUT)/wasp_sse.odb
-	$(PYTHON) scripts/feed_points.py $(FINAL_OUT)/wasp_sse.def
+feed-check: $(FINAL_OUT)/$(DESIGN).odb
+	$(PYTHON) scripts/feed_points.py $(FINAL_OUT)/$(DESIGN).def --config $(FEED_CONFIG)
 
 # The feed point check must fail on straps that moved
 BAD_FEED := tests/cases/bad_feed
@@ -339,13 +339,13 @@ feed-check-bad:
 
 # Picture of the spare clusters over the final placement
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
-spare-picture: $(FINAL_OUT)/wasp_sse.odb
-	$(PYTHON_KLAYOUT) scripts/spare_picture.py $(FINAL_OUT)/wasp_sse.def --output $(FINAL_OUT)/spares.png
-	cp $(FINAL_OUT)/spares.png doc/spares.png
+spare-picture: $(FINAL_OUT)/$(DESIGN).odb
+	$(PYTHON_KLAYOUT) scripts/spare_picture.py $(FINAL_OUT)/$(DESIGN).def --top $(DESIGN) --output $(FINAL_OUT)/spares.png
+	$(if $(DOC_SPARE_PICTURE),cp $(FINAL_OUT)/spares.png $(DOC_SPARE_PICTURE))
 
 # Picture of the routed layout
-route-picture: $(FINAL_OUT)/wasp_sse.odb
-	PICTURE_DEF=$(FINAL_OUT)/wasp_sse.def PICTURE_FILE=$(abspath $(FINAL_OUT)/wasp_sse.png) QT_QPA_PLATFORM=offscreen openroad -exit flow/lib/picture.tcl > $(FINAL_OUT)/picture.log 2>&1
+route-picture: $(FINAL_OUT)/$(DESIGN).odb
+	PICTURE_DEF=$(FINAL_OUT)/$(DESIGN).def PICTURE_FILE=$(abspath $(FINAL_OUT)/$(DESIGN).png) QT_QPA_PLATFORM=offscreen openroad -exit flow/lib/picture.tcl > $(FINAL_OUT)/picture.log 2>&1
 
 # Everything from synthesis to the views, with the clock layer checks
 # The steps run one after another, so that no two of them share the cores.

@@ -3,46 +3,47 @@
 .PHONY: netlist-check netlist-check-bad lef-check lef-check-bad liberty-check liberty-check-bad clock-insertion pin-table spare-check spare-check-bad
 
 # The views session derates the timing model's clock-to-output arcs
-$(VIEWS_OUT)/wasp_sse.lef: flow/wasp_sse/model_arcs.tcl
+$(VIEWS_OUT)/$(DESIGN).lef: flow/stages/model_arcs.tcl
 
 # Constraints of each mode, standing alone
 # The mode's constraints are read in a session of their own on the final
 # layout, as sign-off reads them, and written back without the procedures
 # that they source.
-# The functional constraints are written for each speed grade:
-# wasp_sse_func.sdc at 1.0 GHz and wasp_sse_func_fast.sdc at 1.1 GHz.
+# The functional constraints are written for each speed grade of the
+# product: DESIGN_func.sdc at 1.0 GHz and, for wasp_sse, DESIGN_func_fast.sdc
+# at 1.1 GHz.
 define views_sdc
-	@echo "writing the stand-alone $(1) constraints of wasp_sse"
+	@echo "writing the stand-alone $(1) constraints of $(DESIGN)"
 	@mkdir -p $(VIEWS_OUT)
-	$(STAGE_ENV) CORE_PERIOD_PS=$(3) FLOW_SDC=$(abspath constraints/$(2).sdc) VIEWS_MODE=$(1) $(PNR_RUN) flow/wasp_sse/views_sdc.tcl > $(VIEWS_OUT)/$(1)_sdc.log 2>&1 || { grep -E 'ERROR|Error' $(VIEWS_OUT)/$(1)_sdc.log | tail -20; exit 1; }
+	$(STAGE_ENV) CORE_PERIOD_PS=$(3) FLOW_SDC=$(abspath constraints/$(2).sdc) VIEWS_MODE=$(1) $(PNR_RUN) flow/stages/views_sdc.tcl > $(VIEWS_OUT)/$(1)_sdc.log 2>&1 || { grep -E 'ERROR|Error' $(VIEWS_OUT)/$(1)_sdc.log | tail -20; exit 1; }
 	$(PYTHON) scripts/check_log.py $(VIEWS_OUT)/$(1)_sdc.log
 	@if grep -q 'sdc.tcl' $@; then echo "$@ still sources the sign-off procedures"; exit 1; fi
 endef
 
-$(VIEWS_OUT)/wasp_sse_%.sdc: $(FINAL_OUT)/wasp_sse.odb $(FINAL_OUT)/wasp_sse.spef constraints/%.sdc flow/wasp_sse/views_sdc.tcl $(LAYOUT_SCRIPTS)
+$(VIEWS_OUT)/$(DESIGN)_%.sdc: $(FINAL_OUT)/$(DESIGN).odb $(FINAL_OUT)/$(DESIGN).spef constraints/%.sdc flow/stages/views_sdc.tcl $(LAYOUT_SCRIPTS)
 	$(call views_sdc,$*,$*,1000)
 
-$(VIEWS_OUT)/wasp_sse_func_fast.sdc: $(FINAL_OUT)/wasp_sse.odb $(FINAL_OUT)/wasp_sse.spef constraints/func.sdc flow/wasp_sse/views_sdc.tcl $(LAYOUT_SCRIPTS)
+$(VIEWS_OUT)/$(DESIGN)_func_fast.sdc: $(FINAL_OUT)/$(DESIGN).odb $(FINAL_OUT)/$(DESIGN).spef constraints/func.sdc flow/stages/views_sdc.tcl $(LAYOUT_SCRIPTS)
 	$(call views_sdc,func_fast,func,909)
 
 # Spare list: name, master, cluster, place and new function of every spare
 # cell, written only when the spare check passes. A metal-only change names
 # the spares that it uses in SPARE_USED.
 SPARE_USED ?=
-SPARE_OPTIONS = $(if $(SPARE_USED),--used $(SPARE_USED))
-$(VIEWS_OUT)/wasp_sse_spares.csv: $(FINAL_OUT)/wasp_sse.odb scripts/check_spares.py $(SPARE_USED)
+SPARE_OPTIONS = --clusters $(SPARE_CLUSTERS) --gate-clusters $(SPARE_GATE_CLUSTERS) $(if $(SPARE_USED),--used $(SPARE_USED))
+$(VIEWS_OUT)/$(DESIGN)_spares.csv: $(FINAL_OUT)/$(DESIGN).odb scripts/check_spares.py $(SPARE_USED)
 	@mkdir -p $(VIEWS_OUT)
-	$(PYTHON) scripts/check_spares.py $(FINAL_OUT)/wasp_sse.def $(SPARE_OPTIONS) --list $@.new > $(VIEWS_OUT)/spares.log || { cat $(VIEWS_OUT)/spares.log | tail -20; rm -f $@.new; exit 1; }
+	$(PYTHON) scripts/check_spares.py $(FINAL_OUT)/$(DESIGN).def $(SPARE_OPTIONS) --list $@.new > $(VIEWS_OUT)/spares.log || { cat $(VIEWS_OUT)/spares.log | tail -20; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@tail -1 $(VIEWS_OUT)/spares.log
 
 # Every view, with the constraints by mode, the spare list and the netlist
 # check
-views: $(VIEWS_OUT)/wasp_sse_func.sdc $(VIEWS_OUT)/wasp_sse_func_fast.sdc $(VIEWS_OUT)/wasp_sse_shift.sdc $(VIEWS_OUT)/wasp_sse_spares.csv netlist-check
+views: $(foreach mode,$(VIEWS_SDC),$(VIEWS_OUT)/$(DESIGN)_$(mode).sdc) $(VIEWS_OUT)/$(DESIGN)_spares.csv netlist-check
 
 # Spares of the final layout: fixed, inputs tied, outputs open
-spare-check: $(FINAL_OUT)/wasp_sse.odb
-	$(PYTHON) scripts/check_spares.py $(FINAL_OUT)/wasp_sse.def $(SPARE_OPTIONS)
+spare-check: $(FINAL_OUT)/$(DESIGN).odb
+	$(PYTHON) scripts/check_spares.py $(FINAL_OUT)/$(DESIGN).def $(SPARE_OPTIONS)
 
 # The spare check must fail on a layout whose spares break each rule, and
 # on one that uses spares against the list of used spares
@@ -57,31 +58,31 @@ spare-check-bad:
 	$(call expect_reported,$(FLOW_BUILD)/bad_spares_used.txt,$(BAD_SPARES)_used/expected.txt,$(BAD_SPARES)_used)
 
 # The netlist view holds no filler, decap or tap cells
-netlist-check: $(VIEWS_OUT)/wasp_sse.lef
-	$(PYTHON) scripts/check_view_netlist.py $(VIEWS_OUT)/wasp_sse.v
+netlist-check: $(VIEWS_OUT)/$(DESIGN).lef
+	$(PYTHON) scripts/check_view_netlist.py --top $(DESIGN) $(VIEWS_OUT)/$(DESIGN).v
 
 # The netlist check must fail on the final netlist, which has fill and taps
 BAD_NETLIST := tests/cases/bad_view_netlist
-netlist-check-bad: $(FINAL_OUT)/wasp_sse.odb
-	@echo "checking that the netlist check fails on $(FINAL_OUT)/wasp_sse.v, as $(BAD_NETLIST) expects"
+netlist-check-bad: $(FINAL_OUT)/$(DESIGN).odb
+	@echo "checking that the netlist check fails on $(FINAL_OUT)/$(DESIGN).v, as $(BAD_NETLIST) expects"
 	@mkdir -p $(FLOW_BUILD)
-	@if $(PYTHON) scripts/check_view_netlist.py $(FINAL_OUT)/wasp_sse.v > $(FLOW_BUILD)/bad_view_netlist.txt; then echo "the check passed a netlist with fill and taps"; exit 1; fi
+	@if $(PYTHON) scripts/check_view_netlist.py --top $(DESIGN) $(FINAL_OUT)/$(DESIGN).v > $(FLOW_BUILD)/bad_view_netlist.txt; then echo "the check passed a netlist with fill and taps"; exit 1; fi
 	$(call expect_reported,$(FLOW_BUILD)/bad_view_netlist.txt,$(BAD_NETLIST)/expected.txt,$(BAD_NETLIST))
 
 # Abstract against the plan: outline, pins, obstructions, reserved bands
-LEF_CHECK = $(PYTHON) scripts/check_lef.py --plan doc/physical.rst --netlist $(VIEWS_OUT)/wasp_sse.v
-lef-check: $(VIEWS_OUT)/wasp_sse.lef
-	$(LEF_CHECK) --lef $(VIEWS_OUT)/wasp_sse.lef
+LEF_CHECK = $(PYTHON) scripts/check_lef.py --plan $(LEF_PLAN) --top $(DESIGN) --netlist $(VIEWS_OUT)/$(DESIGN).v
+lef-check: $(VIEWS_OUT)/$(DESIGN).lef
+	$(LEF_CHECK) --lef $(VIEWS_OUT)/$(DESIGN).lef
 
 # The abstract check must fail on a copy of the abstract with faults
 # The faulty copy is made from the built abstract, which is too large to
 # keep in the repository.
 BAD_LEF := tests/cases/bad_lef
-lef-check-bad: $(VIEWS_OUT)/wasp_sse.lef
+lef-check-bad: $(VIEWS_OUT)/$(DESIGN).lef
 	@echo "checking that the abstract check fails on $(BAD_LEF)"
 	@mkdir -p $(FLOW_BUILD)/bad_lef
-	$(PYTHON) $(BAD_LEF)/make_bad.py $(VIEWS_OUT)/wasp_sse.lef $(FLOW_BUILD)/bad_lef/wasp_sse.lef
-	@if $(LEF_CHECK) --lef $(FLOW_BUILD)/bad_lef/wasp_sse.lef > $(FLOW_BUILD)/bad_lef/report.txt; then echo "the check passed a bad abstract"; exit 1; fi
+	$(PYTHON) $(BAD_LEF)/make_bad.py $(VIEWS_OUT)/$(DESIGN).lef $(FLOW_BUILD)/bad_lef/$(DESIGN).lef
+	@if $(LEF_CHECK) --lef $(FLOW_BUILD)/bad_lef/$(DESIGN).lef > $(FLOW_BUILD)/bad_lef/report.txt; then echo "the check passed a bad abstract"; exit 1; fi
 	$(call expect_reported,$(FLOW_BUILD)/bad_lef/report.txt,$(BAD_LEF)/expected.txt,$(BAD_LEF))
 
 # Timing model against the netlist view with its parasitics
@@ -89,7 +90,7 @@ lef-check-bad: $(VIEWS_OUT)/wasp_sse.lef
 # folder, the second the model to check.
 define liberty_check
 	@mkdir -p $(1)
-	$(PYTHON) scripts/check_liberty.py wrapper $(VIEWS_OUT)/wasp_sse.v $(1)/wrapper.v
+	$(PYTHON) scripts/check_liberty.py wrapper --top $(DESIGN) $(VIEWS_OUT)/$(DESIGN).v $(1)/wrapper.v
 	$(STAGE_ENV) LIBERTY_CHECK_SIDE=block LIBERTY_CHECK_DIR=$(abspath $(1)) $(PNR_RUN) scripts/check_liberty.tcl > $(1)/block.log 2>&1 || { grep -E 'ERROR|Error' $(1)/block.log | tail -20; exit 1; }
 	$(PYTHON) scripts/check_log.py $(1)/block.log
 	$(STAGE_ENV) LIBERTY_CHECK_SIDE=model LIBERTY_CHECK_DIR=$(abspath $(1)) LIBERTY_FILE=$(abspath $(2)) $(PNR_RUN) scripts/check_liberty.tcl > $(1)/model.log 2>&1 || { grep -E 'ERROR|Error' $(1)/model.log | tail -20; exit 1; }
@@ -97,25 +98,25 @@ define liberty_check
 endef
 
 LIBERTY_OUT := $(FLOW_BUILD)/liberty_check
-liberty-check: $(VIEWS_OUT)/wasp_sse.lef
-	$(call liberty_check,$(LIBERTY_OUT),$(VIEWS_OUT)/wasp_sse_ss_aged.lib)
+liberty-check: $(VIEWS_OUT)/$(DESIGN).lef
+	$(call liberty_check,$(LIBERTY_OUT),$(VIEWS_OUT)/$(DESIGN)_ss_aged.lib)
 	$(PYTHON) scripts/check_liberty.py compare $(LIBERTY_OUT)/block_paths.txt $(LIBERTY_OUT)/model_paths.txt
 
 # The timing model check must fail on a copy of the model with one arc
 # removed
 BAD_LIBERTY := tests/cases/bad_liberty
 LIBERTY_BAD_OUT := $(FLOW_BUILD)/bad_liberty
-liberty-check-bad: $(VIEWS_OUT)/wasp_sse.lef
+liberty-check-bad: $(VIEWS_OUT)/$(DESIGN).lef
 	@echo "checking that the timing model check fails on $(BAD_LIBERTY)"
 	@mkdir -p $(LIBERTY_BAD_OUT)
-	$(PYTHON) $(BAD_LIBERTY)/make_bad.py $(VIEWS_OUT)/wasp_sse_ss_aged.lib $(LIBERTY_BAD_OUT)/wasp_sse_ss_aged.lib
-	$(call liberty_check,$(LIBERTY_BAD_OUT),$(LIBERTY_BAD_OUT)/wasp_sse_ss_aged.lib)
+	$(PYTHON) $(BAD_LIBERTY)/make_bad.py $(VIEWS_OUT)/$(DESIGN)_ss_aged.lib $(LIBERTY_BAD_OUT)/$(DESIGN)_ss_aged.lib
+	$(call liberty_check,$(LIBERTY_BAD_OUT),$(LIBERTY_BAD_OUT)/$(DESIGN)_ss_aged.lib)
 	@if $(PYTHON) scripts/check_liberty.py compare $(LIBERTY_BAD_OUT)/block_paths.txt $(LIBERTY_BAD_OUT)/model_paths.txt > $(LIBERTY_BAD_OUT)/report.txt; then cat $(LIBERTY_BAD_OUT)/report.txt; echo "the check passed a model with an arc missing"; exit 1; fi
 	$(call expect_reported,$(LIBERTY_BAD_OUT)/report.txt,$(BAD_LIBERTY)/expected.txt,$(BAD_LIBERTY))
 
 # Clock insertion delay at the clock pins, one session a corner
 CLOCK_INSERTION_OUT := $(FLOW_BUILD)/clock_insertion
-clock-insertion: $(VIEWS_OUT)/wasp_sse.lef
+clock-insertion: $(VIEWS_OUT)/$(DESIGN).lef
 	@mkdir -p $(CLOCK_INSERTION_OUT)
 	for corner in slow fast; do \
 	  $(STAGE_ENV) FLOW_SDC=$(abspath $(VIEWS_OUT)/constraints.sdc) SIGNOFF_ROLE=$$corner CLOCK_CORNER=$$corner CLOCK_INSERTION_DIR=$(abspath $(CLOCK_INSERTION_OUT)) $(PNR_RUN) scripts/clock_insertion.tcl > $(CLOCK_INSERTION_OUT)/$$corner.log 2>&1 || { grep -E 'ERROR|Error' $(CLOCK_INSERTION_OUT)/$$corner.log | tail -20; exit 1; }; \
@@ -124,6 +125,6 @@ clock-insertion: $(VIEWS_OUT)/wasp_sse.lef
 	@cat $(CLOCK_INSERTION_OUT)/slow.txt $(CLOCK_INSERTION_OUT)/fast.txt
 
 # Pin table of the integration notes, from the abstract of a named run
-pin-table: $(VIEWS_OUT)/wasp_sse.lef
+pin-table: $(VIEWS_OUT)/$(DESIGN).lef
 	@test -n "$(VIEWS_RUN)" || { echo "name the run whose abstract this is: make pin-table VIEWS_RUN=NNN"; exit 1; }
-	$(PYTHON) scripts/pin_table.py --lef $(VIEWS_OUT)/wasp_sse.lef --run $(VIEWS_RUN) --output doc/pin_table.inc
+	$(PYTHON) scripts/pin_table.py --lef $(VIEWS_OUT)/$(DESIGN).lef --run $(VIEWS_RUN) --output $(PIN_TABLE)

@@ -153,12 +153,12 @@ def name_cause(name, master):
     return "other"
 
 
-def stage_differences(build, areas):
+def stage_differences(build, design, areas):
     """Cells added and removed and area changed from stage to stage of the saved databases, by cause."""
     rows = []
     previous = None
     for stage in DEF_STAGES:
-        path = os.path.join(build, stage, "wasp_sse.def")
+        path = os.path.join(build, stage, f"{design}.def")
         if not os.path.exists(path):
             sys.exit(f"FAIL: {path} is missing")
         components = {name: master for name, master in read_components(path).items()
@@ -181,15 +181,15 @@ def stage_differences(build, areas):
     return rows
 
 
-def column_utilization(build, stages):
+def column_utilization(build, design_name, stages):
     """Cell area over row area of each logic column, at each of some stages."""
     sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
     import check_floorplan
     cells = check_floorplan.read_lef()
-    regions = check_floorplan.read_def(os.path.join(build, "global", "wasp_sse.def"))["regions"]
+    regions = check_floorplan.read_def(os.path.join(build, "global", f"{design_name}.def"))["regions"]
     shares = {}
     for stage in stages:
-        design = check_floorplan.read_def(os.path.join(build, stage, "wasp_sse.def"))
+        design = check_floorplan.read_def(os.path.join(build, stage, f"{design_name}.def"))
         rows, used = check_floorplan.column_areas(regions, design, cells)
         shares[stage] = {name: used[name] / rows[name] for name in rows if rows[name]}
     return shares
@@ -205,6 +205,7 @@ def main():
     parser = argparse.ArgumentParser(description="Break the cells that the layout adds down by cause")
     parser.add_argument("build", help="flow build folder, such as build/flow")
     parser.add_argument("--lef", action="append", help="cell LEF files; default the platform's")
+    parser.add_argument("--design", default="wasp_sse", help="top module, which names the stage files")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -227,7 +228,7 @@ def main():
     # Stage differences by name
     print()
     print("stage differences of the saved databases, taps and fill aside")
-    for stage, cells, area, stage_causes in stage_differences(args.build, areas):
+    for stage, cells, area, stage_causes in stage_differences(args.build, args.design, areas):
         print(f"  {stage:6s} {cells:7d} cells {area:9.1f} um2")
         for cause in sorted(stage_causes, key=lambda c: -abs(stage_causes[c][1])):
             count, cause_area = stage_causes[cause]
@@ -236,7 +237,7 @@ def main():
     # Utilization of the columns
     print()
     print("column utilization, taps aside")
-    shares = column_utilization(args.build, ("place", "eco2"))
+    shares = column_utilization(args.build, args.design, ("place", "eco2"))
     for name in sorted(shares["place"]):
         print(f"  {name:8s} " + "  ".join(f"{stage} {100 * shares[stage][name]:5.1f}%" for stage in shares))
 
@@ -275,9 +276,9 @@ def main():
         add(cause, added, area)
 
     # Clock tree cells and tie cells of the last routed stage
-    last_def = os.path.join(args.build, "eco2", "wasp_sse.def")
+    last_def = os.path.join(args.build, "eco2", f"{args.design}.def")
     kinds, ties = clock_cells(last_def, areas)
-    synth_ties = count_netlist_ties(os.path.join(args.build, "synth", "wasp_sse.v"))
+    synth_ties = count_netlist_ties(os.path.join(args.build, "synth", f"{args.design}.v"))
 
     total_cells = last[0]
     total_area = last[1]

@@ -31,14 +31,64 @@ SYNC_FIRST = "stage1"
 SYNC_SECONDS = ("stage2", "q")
 BUFFER_CELLS = ("BUF", "INV", "CKINV", "HB")
 
-# Macro orientation and order from west to east, by unit and index
-WEIGHT_ORIENT = {0: "FN", 1: "FS", 2: "FN", 3: "FS", 4: "FN", 5: "FS"}
-STATE_ORIENT = {0: "FN", 1: "FN", 2: "N", 3: "N"}
+# DEF orientations of the layout settings' orientations
+DEF_ORIENT = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
 
 # Port sides
 WEST_PORTS = re.compile(r"^(in_|out_)")
 SOUTH_PORTS = re.compile(r"^(p[a-z]+|irq|clk|rst_n)$")
 NORTH_PORTS = re.compile(r"^(test_mode|scan_en|scan_in|scan_out)$")
+
+
+def tcl_words(text):
+    """Words of a Tcl list, with braced words as nested lists of words."""
+    words = []
+    position = 0
+    while position < len(text):
+        if text[position].isspace():
+            position += 1
+        elif text[position] == "{":
+            depth = 0
+            for end in range(position, len(text)):
+                depth += {"{": 1, "}": -1}.get(text[end], 0)
+                if depth == 0:
+                    break
+            words.append(tcl_words(text[position + 1:end]))
+            position = end + 1
+        else:
+            end = position
+            while end < len(text) and not text[end].isspace():
+                end += 1
+            words.append(text[position:end])
+            position = end
+    return words
+
+
+def read_product(path):
+    """The plan of a product from its layout settings: macro columns, the
+    orientation of each bank and the unit regions."""
+    text = re.sub(r"(?m)^\s*#.*$", "", open(path).read())
+    values = {}
+    for match in re.finditer(r"(?m)^set (\w+) (\{.*?^\}|\{[^\n]*\}|\S+)\s*$", text, re.S):
+        value = match.group(2)
+        values[match.group(1)] = tcl_words(value[1:-1]) if value.startswith("{") else value
+    plan = {"columns": [], "weight": {}, "state": {}, "regions": []}
+    columns = values["columns"]
+    for index in range(0, len(columns), 3):
+        plan["columns"].append((columns[index], columns[index + 1]))
+    layout = values["weight_layout"]
+    for index in range(0, len(layout), 4):
+        bank, column, side, orient = layout[index:index + 4]
+        plan["weight"][int(bank)] = (column, side, DEF_ORIENT[orient])
+    layout = values["state_layout"]
+    for index in range(0, len(layout), 3):
+        bank, column, orient = layout[index:index + 3]
+        plan["state"][int(bank)] = (column, index // 3, DEF_ORIENT[orient])
+    regions = values["lane_regions"]
+    plan["regions"] = [regions[index] for index in range(0, len(regions), 6)]
+    regions = values["hub_regions"]
+    plan["regions"] += [regions[index] for index in range(0, len(regions), 6)]
+    return plan
 
 
 class Report:
@@ -270,13 +320,13 @@ def report_final_columns(regions, design, cells):
         print(f"  column {name}: {used[name] / dbu2:.1f} um2 in {rows[name] / dbu2:.1f} um2 of rows, {100 * share:.1f}%")
 
 
-def check_columns(report, design, cells):
+def check_columns(report, design, cells, plan):
     report.section("column utilization at the first global placement")
     dbu = design["dbu"]
     if not design["regions"]:
         report.check(False, "", "the placed design has no column regions")
         return
-    for name in ("hub", "lane_1", "lane_2", "lane_3"):
+    for name in plan["regions"]:
         report.check(name in design["regions"], f"column {name} has a region", f"column {name} has no region")
     rows_by_region, cells_by_region = column_areas(design["regions"], design, cells)
     placed = sum(1 for component in design["components"].values()
@@ -291,37 +341,56 @@ def check_columns(report, design, cells):
                      f"column {name} starts at {100 * share:.1f}%, over {100 * COLUMN_UTILIZATION:.1f}%")
 
 
-def check_macros(report, design, cells):
+def check_macros(report, design, cells, plan):
     report.section("macros")
     dbu = design["dbu"]
     found = macros_by_unit(design)
-    report.check(sorted(found["weight_bank"]) == list(range(6)), "six weight banks",
-                 f"weight banks {sorted(found['weight_bank'])}, not 0 to 5")
-    report.check(sorted(found["state_bank"]) == list(range(4)), "four state banks",
-                 f"state banks {sorted(found['state_bank'])}, not 0 to 3")
+    weights = len(plan["weight"])
+    states = len(plan["state"])
+    report.check(sorted(found["weight_bank"]) == list(range(weights)), f"{weights} weight banks",
+                 f"weight banks {sorted(found['weight_bank'])}, not 0 to {weights - 1}")
+    report.check(sorted(found["state_bank"]) == list(range(states)), f"{states} state banks",
+                 f"state banks {sorted(found['state_bank'])}, not 0 to {states - 1}")
     boxes = {}
-    for unit, orients in (("weight_bank", WEIGHT_ORIENT), ("state_bank", STATE_ORIENT)):
+    for unit, banks in (("weight_bank", plan["weight"]), ("state_bank", plan["state"])):
         for index, (name, component) in sorted(found[unit].items()):
             if not component["placed"] or component["placed"][0] != "FIXED":
                 report.check(False, "", f"{name} is not placed and fixed")
                 continue
             orient = component["placed"][3]
-            want = orients.get(index)
+            want = banks[index][2] if index in banks else None
             report.check(orient == want, f"{name} faces {orient}", f"{name} faces {orient}, not {want}")
             boxes[(unit, index)] = component_box(component, cells, dbu)
-    if len(boxes) == 10:
-        weight = [boxes[("weight_bank", index)] for index in range(6)]
-        state = [boxes[("state_bank", index)] for index in range(4)]
-        order = [state[0][0], state[2][0], weight[0][0], weight[1][0], weight[2][0], weight[3][0], weight[4][0], weight[5][0]]
-        report.check(order == sorted(order) and state[0][0] == state[1][0] and state[2][0] == state[3][0],
-                     "columns from west: S0/S1, S2/S3, W0, W1, W2, W3, W4, W5",
+    if len(boxes) == weights + states:
+        # Columns from west to east, each bank in its planned column
+        column_order = [name for name, kind in plan["columns"] if kind == "macro"]
+        members = collections.defaultdict(list)
+        for (unit, index), box in boxes.items():
+            column = plan["weight" if unit == "weight_bank" else "state"][index][0]
+            members[column].append(box)
+        spans = [(min(box[0] for box in members[name]), max(box[2] for box in members[name])) for name in column_order]
+        in_order = all(spans[index][1] <= spans[index + 1][0] for index in range(len(spans) - 1))
+        report.check(in_order, "macro columns from west: " + ", ".join(column_order),
                      "macro columns are out of the planned order")
-        report.check(state[0][3] <= state[1][1] and state[2][3] <= state[3][1], "S0 under S1 and S2 under S3",
-                     "state banks are not stacked S0 under S1 and S2 under S3")
-        report.check(weight[1][2] == weight[2][0] and weight[3][2] == weight[4][0], "W1 abuts W2 and W3 abuts W4",
-                     "W1 and W2 or W3 and W4 are not back to back")
+
+        # Stacks from the north edge down, in the order of the plan
+        stacked = True
+        for column in {entry[0] for entry in plan["state"].values()}:
+            stack = sorted((position, index) for index, (name, position, _) in plan["state"].items() if name == column)
+            for (_, upper), (_, lower) in zip(stack, stack[1:]):
+                stacked &= boxes[("state_bank", lower)][3] <= boxes[("state_bank", upper)][1]
+        report.check(stacked, "state banks stacked as planned", "state banks are not stacked as planned")
+
+        # Banks that share a column stand back to back
+        abutting = True
+        for column in {entry[0] for entry in plan["weight"].values()}:
+            sides = {side: index for index, (name, side, _) in plan["weight"].items() if name == column}
+            if "west" in sides and "east" in sides:
+                abutting &= boxes[("weight_bank", sides["west"])][2] == boxes[("weight_bank", sides["east"])][0]
+        report.check(abutting, "weight banks that share a column are back to back",
+                     "weight banks that share a column are not back to back")
     else:
-        report.check(False, "", "the macro columns can't be checked without all ten macros")
+        report.check(False, "", f"the macro columns can't be checked without all {weights + states} macros")
 
     # Keep-outs: no row and no cell within the halo of a macro
     halo = round(HALO_UM * dbu)
@@ -344,15 +413,26 @@ def check_macros(report, design, cells):
     report.check(overlaps == 0, "no macro overlaps another", f"{overlaps} macro pairs overlap")
 
 
-def check_pins(report, design):
+def check_pins(report, design, plan):
     report.section("pin sides")
     die = design["die"]
     found = macros_by_unit(design)
+
+    # The hub lies between the macro columns next to it, from the west edge
+    # of the one before it to the west edge of the one after it
     hub = None
-    if len(found["state_bank"]) == 4:
-        state_a = found["state_bank"][0][1]["placed"][1]
-        state_b = found["state_bank"][2][1]["placed"][1]
-        hub = (state_a, state_b)
+    names = [name for name, kind in plan["columns"]]
+    before = [name for name, kind in plan["columns"][:names.index("hub")] if kind == "macro"]
+    after = [name for name, kind in plan["columns"][names.index("hub") + 1:] if kind == "macro"]
+    edges = []
+    for column in (before[-1:], after[:1]):
+        places = [found[unit][index][1]["placed"][1]
+                  for unit, banks in (("weight_bank", plan["weight"]), ("state_bank", plan["state"]))
+                  for index, entry in banks.items()
+                  if column and entry[0] == column[0] and index in found[unit] and found[unit][index][1]["placed"]]
+        edges.append(min(places) if places else None)
+    if None not in edges:
+        hub = tuple(edges)
     wrong = []
     counted = 0
     for name, pin in design["pins"].items():
@@ -542,10 +622,12 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF after the first global placement")
     parser.add_argument("--final", required=True, help="DEF after placement")
-    parser.add_argument("--settings", default="flow/wasp_sse/setup.tcl")
+    parser.add_argument("--settings", default="flow/stages/setup.tcl")
+    parser.add_argument("--product", default="flow/products/wasp_sse.tcl", help="layout settings of the product")
     args = parser.parse_args()
 
     cells = read_lef()
+    plan = read_product(args.product)
     report = Report()
     print(f"reading {args.floorplan}")
     floorplan = read_def(args.floorplan)
@@ -553,11 +635,11 @@ def main():
     check_start_utilization(report, floorplan, cells)
     print(f"reading {args.placed}")
     placed = read_def(args.placed)
-    check_columns(report, placed, cells)
+    check_columns(report, placed, cells, plan)
     print(f"reading {args.final}")
     final = read_def(args.final)
-    check_macros(report, final, cells)
-    check_pins(report, final)
+    check_macros(report, final, cells, plan)
+    check_pins(report, final, plan)
     check_bands(report, final, cells)
     check_layers(report, final, args.settings)
     check_chains(report, final, cells)

@@ -5,7 +5,7 @@
 # time the same port paths at the slow corner with the functional
 # constraints of the views.
 set timing_corners slow
-source [file dirname [info script]]/../flow/wasp_sse/setup.tcl
+source [file dirname [info script]]/../flow/stages/setup.tcl
 
 set side $::env(LIBERTY_CHECK_SIDE)
 set folder $::env(LIBERTY_CHECK_DIR)

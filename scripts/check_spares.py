@@ -17,7 +17,6 @@ CLOCK_PASSING = ("BUF", "INV", "CKINV", "HB")
 # Every cluster holds at least one cell of each of these kinds
 # Clusters of the physical plan (section Spare cells): 24 control clusters
 # with a spare clock gate, 20 plain ones
-PLAN_CLUSTERS = {"all": 44, "with a clock gate": 24}
 CLUSTER_MIX = ("SDFH", "INV", "NAND2", "NOR2", "AND3", "AND4", "AO21", "OA21", "AO22", "OA22", "AO32", "OA33", "XOR2", "BUF", "TIELO", "TIEHI")
 DEFAULT_LEFS = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef", "asap7sc7p5t_28_*_1x_*.lef")
 
@@ -217,7 +216,10 @@ def main():
     parser.add_argument("--lef", action="append", help="cell LEF (default: the platform's)")
     parser.add_argument("--list", help="write the spare list (CSV) here")
     parser.add_argument("--used", help="spares that a metal-only change uses (CSV with instance and function)")
+    parser.add_argument("--clusters", type=int, default=44, help="clusters of the plan")
+    parser.add_argument("--gate-clusters", type=int, default=24, help="clusters of the plan with a clock gate")
     args = parser.parse_args()
+    plan_clusters = {"all": args.clusters, "with a clock gate": args.gate_clusters}
 
     lefs = args.lef or sorted(glob.glob(DEFAULT_LEFS))
     if not lefs:
@@ -233,8 +235,8 @@ def main():
     clusters = collections.Counter(cluster_of(name) for name in spares)
     gated = {cluster_of(name) for name in spares if components[name]["master"].startswith("ICG")}
     for kind, count in (("all", len(clusters)), ("with a clock gate", len(gated))):
-        if count != PLAN_CLUSTERS[kind]:
-            failures.append(f"{count} spare clusters {kind}, where the plan has {PLAN_CLUSTERS[kind]}")
+        if count != plan_clusters[kind]:
+            failures.append(f"{count} spare clusters {kind}, where the plan has {plan_clusters[kind]}")
     masters = collections.Counter(components[name]["master"] for name in spares)
     area = sum(macros.get(components[name]["master"], {"area": 0.0})["area"] for name in spares)
     print(f"spare check: {len(spares)} spare cells in {len(clusters)} clusters, {area:.2f} um2")
@@ -255,7 +257,7 @@ def main():
     if failures:
         print(f"spare check: {len(failures)} failures")
         return 1
-    print("spare check: the plan's 44 clusters, 24 of them with a clock gate; every spare is fixed, every unused input is on a tie of its own or a free clock, every cluster holds the mix and no unused output has a load")
+    print(f"spare check: the plan's {args.clusters} clusters, {args.gate_clusters} of them with a clock gate; every spare is fixed, every unused input is on a tie of its own or a free clock, every cluster holds the mix and no unused output has a load")
     if used:
         print("spare check: every used spare is on the list, with every input on a signal, its output loaded and its tie open")
     return 0

@@ -8,7 +8,7 @@ if {[info exists ::env(CLOCK_STAGE)]} {
     set stage $::env(CLOCK_STAGE)
 }
 set script_dir [file dirname [file normalize [info script]]]
-source $script_dir/../flow/wasp_sse/setup.tcl
+source $script_dir/../flow/stages/setup.tcl
 source $flow_root/lib/timing.tcl
 load_stage $stage
 

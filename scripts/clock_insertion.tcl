@@ -5,7 +5,7 @@
 # leave the drivers to the SoC.
 set corner $::env(CLOCK_CORNER)
 set timing_corners $corner
-source [file dirname [info script]]/../flow/wasp_sse/setup.tcl
+source [file dirname [info script]]/../flow/stages/setup.tcl
 
 load_stage final
 source $platform/setRC.tcl

@@ -15,7 +15,7 @@ if {[info exists ::env(CLOCK_STAGE)]} {
 }
 set timing_corners [list $corner]
 set script_dir [file dirname [file normalize [info script]]]
-source $script_dir/../flow/wasp_sse/setup.tcl
+source $script_dir/../flow/stages/setup.tcl
 source $flow_root/lib/clock.tcl
 source $script_dir/clock_report.tcl
 

@@ -13,7 +13,7 @@ if {[info exists ::env(TIMING_STAGE)]} {
 }
 set timing_corners [list $corner]
 set script_dir [file dirname [file normalize [info script]]]
-source $script_dir/../flow/wasp_sse/setup.tcl
+source $script_dir/../flow/stages/setup.tcl
 
 load_stage $stage
 set ::env(SIGNOFF_ROLE) $corner

@@ -14,7 +14,7 @@ if {[info exists ::env(ANALYSIS_PATHS)]} {
 }
 set timing_corners [list slow]
 set script_dir [file dirname [file normalize [info script]]]
-source $script_dir/../flow/wasp_sse/setup.tcl
+source $script_dir/../flow/stages/setup.tcl
 source $script_dir/../flow/lib/timing.tcl
 
 load_stage $stage

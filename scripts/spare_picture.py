@@ -30,6 +30,7 @@ def main():
     parser = argparse.ArgumentParser(description="Draw the cells of a DEF with the spare cells marked")
     parser.add_argument("def_file")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--top", default="wasp_sse", help="name of the picture's cell")
     parser.add_argument("--width", type=int, default=1100)
     args = parser.parse_args()
 
@@ -42,7 +43,7 @@ def main():
 
     layout = db.Layout()
     layout.dbu = 1.0 / scale
-    top = layout.create_cell("wasp_sse")
+    top = layout.create_cell(args.top)
     layers = {kind: layout.layer(number, 0) for number, kind in enumerate(("outline", "macro", "cell", "spare"), 1)}
     top.shapes(layers["outline"]).insert(db.Box(*die))
     counts = {"macro": 0, "cell": 0, "spare": 0}

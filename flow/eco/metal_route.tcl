@@ -1,6 +1,6 @@
 # Metal-only change on spare cells: route the changed nets with every other wire held (release 1.3, built from its own commit)
 
-source [file dirname [info script]]/../wasp_sse/setup.tcl
+source [file dirname [info script]]/../stages/setup.tcl
 source $flow_root/lib/route.tcl
 
 # Release 1.2's final DEF and the spare assignment

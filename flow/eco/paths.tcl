@@ -10,7 +10,7 @@ if {[info exists ::env(TIMING_CORNER)]} {
 }
 set timing_corners [list $corner]
 set script_dir [file dirname [file normalize [info script]]]
-source $script_dir/../wasp_sse/setup.tcl
+source $script_dir/../stages/setup.tcl
 
 load_stage final
 set ::env(SIGNOFF_ROLE) $corner

@@ -211,6 +211,85 @@ proc join_neighbours {free_pattern max_fanout} {
     puts "joined $joined cells of no unit to the region of their neighbours"
 }
 
+# Side of a band, a column or the core, from a list such as
+# {band w0 east}, {column west east} or {core east}, moved east by an
+# offset in microns where one follows, as in {core west 3.024}
+proc region_edge {spec} {
+    global bands column_box core_margin core_x1
+    if {[lindex $spec 0] eq "core"} {
+        lassign $spec kind side offset
+        set x0 $core_margin
+        set x1 $core_x1
+    } else {
+        lassign $spec kind name side offset
+        switch $kind {
+            band {
+                lassign [lsearch -index 0 -inline $bands $name] band_name x0 x1
+            }
+            column {
+                lassign [dict get $column_box $name] x0 x1
+            }
+            default {
+                flow_error "unknown region edge $spec"
+            }
+        }
+    }
+    set edge [expr {$side eq "west" ? $x0 : $x1}]
+    if {$offset ne ""} {
+        set edge [expr {$edge + $offset}]
+    }
+    return $edge
+}
+
+# Top of the strip of rows under the macros between two x places: the
+# lowest halo edge of a macro over them, or the core's top
+proc strip_top {x0 x1} {
+    global weight_banks state_banks core_y1 halo
+    set top $core_y1
+    foreach inst [concat [dict values $weight_banks] [dict values $state_banks]] {
+        set box [$inst getBBox]
+        if {[to_um [$box xMax]] + $halo > $x0 + 1e-6 && [to_um [$box xMin]] - $halo < $x1 - 1e-6} {
+            set top [expr {min($top, [to_um [$box yMin]] - $halo)}]
+        }
+    }
+    return $top
+}
+
+# Boxes of a region: the strip under the macros between two x places,
+# where it holds rows, and its columns above the strip, cut where limits
+# are given to the heights between them (um above the core's bottom, the
+# upper one empty for the core's top)
+proc region_boxes {region_columns west_edge east_edge {limits {}}} {
+    global column_box core_y0 core_y1
+    set top [strip_top $west_edge $east_edge]
+    set boxes {}
+    if {$top > $core_y0} {
+        lappend boxes [list $west_edge $core_y0 $east_edge $top]
+    } else {
+        set top $core_y0
+    }
+    foreach name $region_columns {
+        lassign [dict get $column_box $name] x0 x1
+        lappend boxes [list $x0 $top $x1 $core_y1]
+    }
+    if {![llength $limits]} {
+        return $boxes
+    }
+    lassign $limits low high
+    set low [expr {$core_y0 + $low}]
+    set high [expr {$high eq "" ? $core_y1 : $core_y0 + $high}]
+    set cut {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set y0 [expr {max($y0, $low)}]
+        set y1 [expr {min($y1, $high)}]
+        if {$y1 > $y0} {
+            lappend cut [list $x0 $y0 $x1 $y1]
+        }
+    }
+    return $cut
+}
+
 # Remove every region and group, so that later cells may go anywhere
 proc remove_regions {} {
     set block [ord::get_db_block]
@@ -270,4 +349,25 @@ proc place_pins_from_def {file} {
         }
     }
     return [dict size $placed]
+}
+
+# Place the signal pins on the sides of the plan: the stream ports on the
+# west edge beside the rows under the westmost macros, APB and the
+# interrupt on the south edge between two edges of the plan, the test
+# ports on the north edge over the pin column, and clk and rst_n at its
+# middle on the south edge
+proc place_pins_by_side {} {
+    global column_box pin_column apb_pin_span core_margin core_y0
+    lassign [dict get $column_box $pin_column] x0 x1
+    set middle [expr {($x0 + $x1) / 2.0}]
+    set west_top [strip_top $core_margin [expr {$core_margin + 1.0}]]
+    set apb_x0 [region_edge [lindex $apb_pin_span 0]]
+    set apb_x1 [region_edge [lindex $apb_pin_span 1]]
+    set_io_pin_constraint -pin_names [get_ports {in_* out_*}] -region left:[format %.3f-%.3f $core_y0 $west_top]
+    set_io_pin_constraint -pin_names [get_ports {pclk presetn psel penable pwrite paddr[*] pwdata[*] prdata[*] pready pslverr irq}] -region bottom:[format %.3f-%.3f $apb_x0 $apb_x1]
+    set_io_pin_constraint -pin_names [get_ports {test_mode scan_en scan_in[*] scan_out[*]}] -region top:[format %.3f-%.3f $x0 $x1]
+    place_pin -pin_name clk -layer M5 -location [list [format %.3f [expr {$middle - 0.48}]] 0] -force_to_die_boundary
+    place_pin -pin_name rst_n -layer M5 -location [list [format %.3f [expr {$middle + 0.48}]] 0] -force_to_die_boundary
+    place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+    puts "placed the pins by side, the south and north ones over $pin_column"
 }

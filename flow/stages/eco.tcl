@@ -47,12 +47,10 @@ set clock_slew_aim 46.0
 set slew_margin 10
 set hold_margin 5
 
-# Setup margin of the rounds
-# The 1.1 GHz grade asks for 10 ps of setup slack in func at SS, and the
-# nets that a round changes are timed on estimates until the next
-# extraction, so the rounds repair setup to 15 ps. The 1.0 GHz grade then
-# has 91 ps more.
-set setup_margin 15
+# Setup margin of the rounds, the product's goal with 5 ps for the nets
+# that a round changes, which are timed on estimates until the next
+# extraction
+set setup_margin $routed_setup_margin
 puts [format "routed design: setup %.1f ps, hold %.1f ps, %d slew failures" $setup_worst $hold_worst $slew_failures]
 set rounds 0
 

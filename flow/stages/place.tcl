@@ -1,12 +1,12 @@
 # Wasp-SSE placement
 
 source [file dirname [info script]]/setup.tcl
-source $flow_root/wasp_sse/scan.tcl
+source $flow_root/stages/scan.tcl
 source $flow_root/lib/timing.tcl
 source $flow_root/lib/analysis.tcl
 source $flow_root/lib/floorplan.tcl
 source $flow_root/lib/clock.tcl
-source $flow_root/wasp_sse/spares.tcl
+source $flow_root/stages/spares.tcl
 source $flow_root/lib/trees.tcl
 
 load_stage floorplan

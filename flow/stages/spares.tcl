@@ -52,7 +52,6 @@ set spare_cells_per_cluster 300
 set spare_unit_clusters 4
 set spare_grid_pitch 30.0
 set spare_grid_clear 15.0
-set spare_cluster_count 44
 
 # Centres of the standard cells of a unit, in microns
 proc unit_points {prefix} {
@@ -144,7 +143,12 @@ proc spare_clusters {} {
 
     set block [ord::get_db_block]
     set core [$block getCoreArea]
-    set lanes [lrange [logic_columns 1.0 2.0] 2 end]
+    set lanes {}
+    foreach span [logic_columns 1.0 2.0] name $::logic_column_names {
+        if {[string match lane_* $name]} {
+            lappend lanes $span
+        }
+    }
     set height [expr {[to_um [$core yMax]] - [to_um [$core yMin]]}]
     set lane_index 1
     foreach span $lanes {

@@ -1,6 +1,5 @@
-# Wasp-SSE layout setup
+# Layout setup
 
-set design wasp_sse
 set flow_root [file normalize [file dirname [info script]]/..]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -9,6 +8,11 @@ set build_dir $::env(FLOW_BUILD)
 source $flow_root/lib/checks.tcl
 source $flow_root/lib/stage.tcl
 source $flow_root/lib/hooks.tcl
+
+# Product settings
+# FLOW_PRODUCT names the product whose design, outline, columns, pins,
+# clock trunk and spares the stages build.
+source $flow_root/products/$::env(FLOW_PRODUCT).tcl
 
 # Threads
 set_thread_count $::env(FLOW_THREADS)

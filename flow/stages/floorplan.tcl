@@ -1,8 +1,8 @@
-# Wasp-SSE floorplan
+# Floorplan
 
 source [file dirname [info script]]/setup.tcl
 source $flow_root/lib/floorplan.tcl
-source $flow_root/wasp_sse/scan.tcl
+source $flow_root/stages/scan.tcl
 
 # Netlist
 read_verilog $::env(FLOW_NETLIST)
@@ -12,28 +12,6 @@ link_design $design
 set row_height 0.27
 set site_width 0.054
 set halo 1.0
-
-# Columns from west to east
-# Each logic column is as wide as its rows and each macro column as wide as
-# its macros. The widths of the logic columns come from their cell areas at
-# the first synthesis, as the physical plan document derives them.
-set columns {
-    west logic 3.024
-    state_a macro 33.25
-    hub logic 44.28
-    state_b macro 33.25
-    w0 macro 20.33
-    lane_1 logic 4.86
-    w1_w2 macro 40.66
-    lane_2 logic 4.86
-    w3_w4 macro 40.66
-    lane_3 logic 4.86
-    w5 macro 20.33
-}
-
-# Core height in rows and the margin between core and die
-set core_rows 692
-set core_margin 1.08
 
 # Column positions
 # A macro column takes a halo on its west side and, unless it ends the
@@ -67,39 +45,29 @@ source $platform/openRoad/make_tracks.tcl
 
 # Macros, found by master and unit
 # The state stacks and the weight banks stand against the north edge of
-# the core. Pins face the neighbouring logic column: MY turns them east.
-# W1, W3 and W5 are mirrored in x (MX), so their read data lies high and
-# their lanes sit in the north half of the lane channel, while W0, W2 and
-# W4 keep their read data low for the south half.
+# the core, each bank as the product's layout gives it. Pins face the
+# neighbouring logic column: MY turns them east.
 set weight_banks [find_units fakeram7_2048x39 weight_bank]
 set state_banks [find_units fakeram7_256x256 state_bank]
-if {[dict size $weight_banks] != 6 || [dict size $state_banks] != 4} {
-    flow_error "expected 6 weight banks and 4 state banks, found [dict size $weight_banks] and [dict size $state_banks]"
-}
-set weight_layout {
-    0 w0 west MY
-    1 w1_w2 west MX
-    2 w1_w2 east MY
-    3 w3_w4 west MX
-    4 w3_w4 east MY
-    5 w5 west MX
+if {[dict size $weight_banks] != $weight_bank_count || [dict size $state_banks] != $state_bank_count} {
+    flow_error "expected $weight_bank_count weight banks and $state_bank_count state banks, found [dict size $weight_banks] and [dict size $state_banks]"
 }
 foreach {bank column side orient} $weight_layout {
     set inst [dict get $weight_banks $bank]
     lassign [dict get $column_box $column] x0 x1
     set x [expr {$side eq "west" ? $x0 : $x1 - 20.33}]
-    set y [pin_aligned_y $inst $orient [expr {$core_y1 - 166.6 - 0.048}] M4]
+    set y [pin_aligned_y $inst $orient [expr {$core_y1 - 166.6 - $weight_top_gap}] M4]
     put_macro $inst $x $y $orient
 }
-set state_layout {
-    1 state_a MY
-    0 state_a MY
-    3 state_b R0
-    2 state_b R0
-}
+
 # The banks of a stack stand at least 72 nm apart, the M4 spacing of wide
 # metal, because their M4 obstructions face each other.
-set stack_top [dict create state_a [expr {$core_y1 + 0.072}] state_b [expr {$core_y1 + 0.072}]]
+set stack_top {}
+foreach {bank column orient} $state_layout {
+    if {![dict exists $stack_top $column]} {
+        dict set stack_top $column [expr {$core_y1 + 0.072}]
+    }
+}
 foreach {bank column orient} $state_layout {
     set inst [dict get $state_banks $bank]
     lassign [dict get $column_box $column] x0 x1
@@ -157,38 +125,13 @@ scan_swap
 read_sdc $::env(FLOW_SDC)
 
 # Units guided to their columns
-# During global placement each unit is held in its column. Below the
-# macros lies a strip of rows, cut by the bands, whose pieces go to the
-# nearest column: those under the state stacks and the west part of W0 to
-# the hub, the others to the lane channel between their bands. The copies
-# of the broadcast and lane controls that the operand buffer keeps for each
-# lane channel go to that channel. Cells of no unit join the column that
-# most of their neighbours are in, and the stream port registers stay free
-# in the west strip. The regions are removed after global placement, so
-# buffers and the clock tree go anywhere.
-proc band_edge {name side} {
-    global bands
-    lassign [lsearch -index 0 -inline $bands $name] band_name x0 x1
-    return [expr {$side eq "west" ? $x0 : $x1}]
-}
-proc strip_top {x0 x1} {
-    global weight_banks state_banks core_y1 halo
-    set top $core_y1
-    foreach inst [concat [dict values $weight_banks] [dict values $state_banks]] {
-        set box [$inst getBBox]
-        if {[to_um [$box xMax]] + $halo > $x0 && [to_um [$box xMin]] - $halo < $x1} {
-            set top [expr {min($top, [to_um [$box yMin]] - $halo)}]
-        }
-    }
-    return $top
-}
-proc column_boxes {name west_edge east_edge} {
-    global column_box core_y0 core_y1
-    lassign [dict get $column_box $name] x0 x1
-    set top [strip_top $west_edge $east_edge]
-    return [list [list $west_edge $core_y0 $east_edge $top] [list $x0 $top $x1 $core_y1]]
-}
-lassign [dict get $column_box west] west_x0 west_x1
+# During global placement each unit is held in its region, which takes its
+# column and the pieces of the strip of rows under the macros that the
+# product gives it. The copies of the broadcast and lane controls that the
+# operand buffer keeps for each lane channel go to that channel. Cells of
+# no unit join the region that most of their neighbours are in. The
+# regions are removed after global placement, so buffers and the clock
+# tree go anywhere.
 set bank_pattern {^bank\\?\[%d\\?\]\.}
 proc channel_copies {channel} {
     set bits [list]
@@ -199,28 +142,29 @@ proc channel_copies {channel} {
         "^u_operand_buffer/channel_(product_enable|first|last|accumulate_enable|last_accumulate|shadow_load)\\\\?\\\[$channel\\\\?\\\]" \
         "^u_operand_buffer/channel_activation\\\\?\\\[([join $bits |])\\\\?\\\]"]
 }
-make_region lane_1 [column_boxes lane_1 [band_edge w0 east] [band_edge w1_w2 west]] \
-    [list [format $bank_pattern 0] [format $bank_pattern 1] {*}[channel_copies 0]]
-make_region lane_2 [column_boxes lane_2 [band_edge w1_w2 east] [band_edge w3_w4 west]] \
-    [list [format $bank_pattern 2] [format $bank_pattern 3] {*}[channel_copies 1]]
-make_region lane_3 [column_boxes lane_3 [band_edge w3_w4 east] $core_x1] \
-    [list [format $bank_pattern 4] [format $bank_pattern 5] {*}[channel_copies 2]]
-make_region hub [column_boxes hub $west_x1 [band_edge w0 west]] {
-    {^u_(sequencer|operand_buffer|gate_unit|framer|mask_decode|state_port|apb_slave|apb_bridge|csr|mem_init|reset_sync_[a-z_]+)/}
-    {^state\\?\[\d+\\?\]\.u_state_bank/}
+foreach {name west east region_columns banks channel} $lane_regions {
+    set patterns {}
+    foreach bank $banks {
+        lappend patterns [format $bank_pattern $bank]
+    }
+    make_region $name [region_boxes $region_columns [region_edge $west] [region_edge $east]] [concat $patterns [channel_copies $channel]]
 }
-join_neighbours {^u_stream_in/} 24
+foreach {name west east region_columns patterns limits} $hub_regions {
+    make_region $name [region_boxes $region_columns [region_edge $west] [region_edge $east] $limits] $patterns
+}
+join_neighbours $free_units 24
 
 # Ports
-# Every signal pin keeps the place, layer and shape that it has in release
-# 1.1, so that the SoC's floorplan does not change. Release 1.1 placed the
-# stream ports on the west edge, APB, interrupt, clock and core reset on
-# the south edge under the hub, and the test ports on the north edge over
-# the hub.
-puts "placed [place_pins_from_def $::env(FLOW_FOOTPRINT)] pins from $::env(FLOW_FOOTPRINT)"
+# The product either takes every signal pin from a footprint DEF or places
+# them on the sides of its plan.
+if {$pin_source eq "footprint"} {
+    puts "placed [place_pins_from_def $::env(FLOW_FOOTPRINT)] pins from $::env(FLOW_FOOTPRINT)"
+} else {
+    place_pins_by_side
+}
 
 # Power grid
-source $flow_root/wasp_sse/pdn.tcl
+source $flow_root/stages/pdn.tcl
 
 # Checks
 check_macros

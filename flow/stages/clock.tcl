@@ -5,7 +5,7 @@ source [file dirname [info script]]/setup.tcl
 source $flow_root/lib/timing.tcl
 source $flow_root/lib/analysis.tcl
 source $flow_root/lib/route.tcl
-source $flow_root/wasp_sse/scan.tcl
+source $flow_root/stages/scan.tcl
 source $flow_root/../scripts/clock_report.tcl
 
 load_stage place
@@ -41,14 +41,17 @@ set splitter_cell BUFx16f_ASAP7_75t_SL
 set sram_cell BUFx12_ASAP7_75t_SL
 
 # Logic columns from west to east
-# They are the gaps between the macro columns: the west strip, the hub and
-# the three lane channels.
+# They are the gaps between the macro columns, named by the product: the
+# hub, the lane channels and the column that the west run reaches.
 set column_spans [logic_columns 1.0 2.0]
-if {[llength $column_spans] != 5} {
-    flow_error "expected 5 logic columns, found [llength $column_spans]: $column_spans"
+if {[llength $column_spans] != [llength $logic_column_names]} {
+    flow_error "expected [llength $logic_column_names] logic columns, found [llength $column_spans]: $column_spans"
 }
-set column_names {west hub lane_1 lane_2 lane_3}
-foreach name $column_names span $column_spans {
+set lane_names {}
+foreach name $logic_column_names span $column_spans {
+    if {[string match lane_* $name]} {
+        lappend lane_names $name
+    }
     lassign $span x0 x1
     dict set column_x $name [expr {($x0 + $x1) / 2.0}]
     dict set column_box $name $span
@@ -56,7 +59,6 @@ foreach name $column_names span $column_spans {
 }
 lassign [dict get $column_box hub] hub_x0 hub_x1
 set hub_width [expr {$hub_x1 - $hub_x0}]
-set lane_names {lane_1 lane_2 lane_3}
 
 # SRAM clock pins off the clock net until the tree is built
 set clock_net [[$block findBTerm clk] getNet]
@@ -82,28 +84,31 @@ set hub [place_clock_buffer clock_hub $trunk_cell $hub_middle_x [expr {$middle_y
 set hub_sram [place_clock_buffer clock_hub_sram $trunk_cell $hub_middle_x [expr {$middle_y + 0.54}]]
 lappend trunk_nets [clock_net clock_trunk_climb $climb [list $east $west $hub $hub_sram]]
 
-# East run on M6 to the middle lane channel
-# A repeater in lane channel 1 halves the run. The splitter in lane
-# channel 2 drives the spines of every lane channel, so the three channels
-# see the same depth and nearly the same wire.
-set east_repeater [place_clock_buffer clock_east_repeat $trunk_cell [dict get $column_x lane_1] [expr {$middle_y + 2.16}]]
-set splitter [place_clock_buffer clock_lane_split $splitter_cell [dict get $column_x lane_2] $middle_y]
+# East run on M6 to the lane channels
+# A repeater halves the run, and the splitter drives the spines of every
+# lane channel, so the channels see the same depth.
+set east_repeater [place_clock_buffer clock_east_repeat $trunk_cell [dict get $column_x $east_repeater_column] [expr {$middle_y + 2.16}]]
+set splitter [place_clock_buffer clock_lane_split $splitter_cell [dict get $column_x $lane_splitter_column] $middle_y]
 lappend trunk_nets [clock_net clock_trunk_east $east [list $east_repeater]]
 lappend trunk_nets [clock_net clock_trunk_east_repeat $east_repeater [list $splitter]]
 
 # Half spines
 # Each spine runs on M5 up and down its column from two drivers at the
-# middle of the core, one for the north half and one for the south half.
-# The hub has two spines, at a quarter and three quarters of its width.
-set spine_x [dict create \
-    hub_0 [expr {$hub_x0 + 0.25 * $hub_width}] \
-    hub_1 [expr {$hub_x0 + 0.75 * $hub_width}] \
-    lane_1 [dict get $column_x lane_1] \
-    lane_2 [dict get $column_x lane_2] \
-    lane_3 [dict get $column_x lane_3] \
-    west [dict get $column_x west]]
+# middle of the core, one for the north half and one for the south half,
+# at the place across its column that the product gives.
+set spine_x {}
+set spine_columns {}
+foreach {spine column place} $spine_places {
+    if {$place eq "middle"} {
+        dict set spine_x $spine [dict get $column_x $column]
+    } else {
+        lassign [dict get $column_box $column] x0 x1
+        dict set spine_x $spine [expr {$x0 + $place * ($x1 - $x0)}]
+    }
+    dict set spine_columns $spine $column
+}
 set half_spines {}
-foreach spine {hub_0 hub_1 lane_1 lane_2 lane_3 west} {
+foreach spine [dict keys $spine_x] {
     foreach half {north south} offset {1.08 -1.08} {
         dict set half_spines $spine $half [place_clock_buffer clock_${spine}_${half} $trunk_cell [dict get $spine_x $spine] [expr {$middle_y + $offset}]]
     }
@@ -119,7 +124,7 @@ lappend trunk_nets [clock_net clock_trunk_lanes $splitter $lane_loads]
 # spines' splitter, at the same depth. With them on one net the splitter
 # drove 12 loads over 100 um at 45 ps of slew, the slowest stage of the
 # lane trunk.
-set sram_splitter [place_clock_buffer clock_lane_sram_split $splitter_cell [dict get $column_x lane_2] [expr {$middle_y - 2.16}]]
+set sram_splitter [place_clock_buffer clock_lane_sram_split $splitter_cell [dict get $column_x $lane_splitter_column] [expr {$middle_y - 2.16}]]
 [$sram_splitter findITerm A] connect [[$east_repeater findITerm Y] getNet]
 set lane_srams {}
 set sram_loads {}
@@ -134,22 +139,29 @@ lappend trunk_nets [clock_net clock_trunk_lane_srams $sram_splitter $sram_loads]
 
 # Repeaters of the hub and west runs
 # The lane channels sit three buffer levels below the first level (east
-# driver, repeater, splitter), the hub and the west strip one. Two
+# driver, repeater, splitter), the hub and the west column one. Two
 # repeaters on each of these runs give every half spine the same depth, so
 # that padding in front of the taps makes up for wire and leaf trees alone
 # and not for whole buffer levels, which scale apart from a chain of small
 # pads between the corners. The hub's repeaters stand beside the first
-# level, the west run's at the west edge of the hub and in the west strip.
+# level, the west run's at the west edge of the hub and in the column of
+# the west spine.
+set hub_spine_drivers {}
+dict for {spine column} $spine_columns {
+    if {$column eq "hub"} {
+        lappend hub_spine_drivers {*}[dict values [dict get $half_spines $spine]]
+    }
+}
 set hub_repeat_1 [place_clock_buffer clock_hub_repeat_1 $trunk_cell [expr {$hub_middle_x - 4.0}] [expr {$middle_y - 0.54}]]
 set hub_repeat_2 [place_clock_buffer clock_hub_repeat_2 $trunk_cell [expr {$hub_middle_x + 4.0}] [expr {$middle_y - 0.54}]]
 lappend trunk_nets [clock_net clock_trunk_hub $hub [list $hub_repeat_1]]
 lappend trunk_nets [clock_net clock_trunk_hub_repeat_1 $hub_repeat_1 [list $hub_repeat_2]]
-lappend trunk_nets [clock_net clock_trunk_hub_repeat_2 $hub_repeat_2 [concat [dict values [dict get $half_spines hub_0]] [dict values [dict get $half_spines hub_1]]]]
+lappend trunk_nets [clock_net clock_trunk_hub_repeat_2 $hub_repeat_2 $hub_spine_drivers]
 set west_repeat_1 [place_clock_buffer clock_west_repeat_1 $trunk_cell [expr {$hub_x0 + 1.5}] [expr {$middle_y + 0.54}]]
-set west_repeat_2 [place_clock_buffer clock_west_repeat_2 $trunk_cell [dict get $column_x west] [expr {$middle_y + 3.24}]]
+set west_repeat_2 [place_clock_buffer clock_west_repeat_2 $trunk_cell [dict get $spine_x $west_spine] [expr {$middle_y + 3.24}]]
 lappend trunk_nets [clock_net clock_trunk_west $west [list $west_repeat_1]]
 lappend trunk_nets [clock_net clock_trunk_west_repeat_1 $west_repeat_1 [list $west_repeat_2]]
-lappend trunk_nets [clock_net clock_trunk_west_repeat_2 $west_repeat_2 [dict values [dict get $half_spines west]]]
+lappend trunk_nets [clock_net clock_trunk_west_repeat_2 $west_repeat_2 [dict values [dict get $half_spines $west_spine]]]
 
 # Taps
 # Each register and clock gate joins the spine nearest to it across the
@@ -157,10 +169,7 @@ lappend trunk_nets [clock_net clock_trunk_west_repeat_2 $west_repeat_2 [dict val
 # about the same number of registers, a clock gate counting for the
 # registers behind it, and each stretch gets a tap at its middle, driven
 # from the half spine of its side. Equal loads give leaf trees of about the
-# same depth. The hub holds most of the registers, so it gets two spines of
-# six taps, each lane channel one spine of five and the west strip one of
-# two.
-set tap_counts {hub_0 6 hub_1 6 lane_1 5 lane_2 5 lane_3 5 west 2}
+# same depth. The product gives each spine's tap count.
 set spine_reach 50.0
 set spine_loads {}
 foreach load [weighted_loads $clock_net [list $root]] {
