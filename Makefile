@@ -2,17 +2,26 @@
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG := signoff/wasp_sse.toml
-FAST_CONFIG := signoff/wasp_sse_fast.toml
+PRODUCTS := wasp_sse wasp_sse16
 
 include flow/flow.mk
 include flow/scan.mk
 include flow/views.mk
 
-.PHONY: test model-test cases reset-check reset-check-bad adder-proof adder-proof-bad signoff-ci signoff
+.PHONY: test product-ci model-test cases reset-check reset-check-bad adder-proof adder-proof-bad adder-check adder-check-bad signoff-ci signoff signoff-configs project-checks
 
-# Run the continuous-integration checks
-test: model-test adder-proof adder-proof-bad signoff-ci flow-ci reset-check reset-check-bad
+# Run the continuous-integration checks, for each product in turn
+test: model-test adder-proof adder-proof-bad adder-check-bad
+	for product in $(PRODUCTS); do $(MAKE) --no-print-directory product-ci PRODUCT=$$product || exit 1; done
+
+# Checks of one product: sign-off's source checks, the flow through
+# placement with its checks, the lane adder and the reset simulation
+product-ci:
+	$(MAKE) --no-print-directory signoff-ci
+	$(MAKE) --no-print-directory flow-ci
+	$(MAKE) --no-print-directory adder-check
+	$(MAKE) --no-print-directory reset-check
+	$(MAKE) --no-print-directory reset-check-bad
 
 # Test the reference model
 model-test:
@@ -42,24 +51,52 @@ adder-proof-bad:
 	@grep -q "proof did fail" build/adder_proof_bad.log
 	@echo "adder proof: fails as it should on the planted fault"
 
-# Run the sign-off checks that need only the sources
+# Check that every lane of the synthesized netlist keeps its adder module
+adder-check: $(SYNTH_OUT)/$(DESIGN).v
+	$(PYTHON) scripts/check_adder_kept.py $(SYNTH_OUT)/$(DESIGN).v --lanes $(LANES)
+
+# The lane adder check must fail on a netlist with a flattened adder
+BAD_ADDER := tests/cases/bad_adder_netlist
+adder-check-bad:
+	@echo "checking that the lane adder check fails on $(BAD_ADDER)"
+	@mkdir -p build
+	@if $(PYTHON) scripts/check_adder_kept.py $(BAD_ADDER)/flattened.v --lanes 2 > build/bad_adder_netlist.txt; then echo "the check passed a flattened adder"; exit 1; fi
+	$(call expect_reported,build/bad_adder_netlist.txt,$(BAD_ADDER)/expected.txt,$(BAD_ADDER))
+
+# Run the sign-off checks that need only the sources: the last
+# configuration of the product in full, the others' lock
 signoff-ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 4
-	$(SIGNOFF) run $(FAST_CONFIG) --only lock --out build/signoff/ci_fast
+	$(SIGNOFF) run $(lastword $(SIGNOFF_CONFIGS)) --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(DESIGN) -j 4
+	for config in $(filter-out $(lastword $(SIGNOFF_CONFIGS)),$(SIGNOFF_CONFIGS)); do $(SIGNOFF) run $$config --only lock --out build/signoff/ci_lock_$(DESIGN) || exit 1; done
 
 # Simulate reset in four states, with the product's defines
 reset-check:
 	$(SIM_FOURSTATE) $(RESET_BUILD) $(SIM_DEFINES) $(RTL_FILES) tb/models/*.sv tb/reset_check_tb.sv
 
-# Rebuild every result and run the whole sign-off of both speed grades
-# The project's own checks run after sign-off even when it fails, and any
-# failure fails the target.
+# Rebuild every result of both products and run the whole sign-off of
+# wasp_sse at both grades and of wasp_sse16, then the project's own checks
+# of each product
+# The checks run even when sign-off fails, and any failure fails the
+# target.
 SIGNOFF_FLAGS ?= --record
 signoff:
-	$(MAKE) --no-print-directory views final
+	status=0; \
+	for product in $(PRODUCTS); do $(MAKE) --no-print-directory views final PRODUCT=$$product || status=1; done; \
+	for product in $(PRODUCTS); do $(MAKE) --no-print-directory signoff-configs PRODUCT=$$product || status=1; done; \
+	for product in $(PRODUCTS); do $(MAKE) --no-print-directory project-checks PRODUCT=$$product || status=1; done; \
+	exit $$status
+
+# Sign-off of each configuration of one product
+signoff-configs:
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run $$config $(SIGNOFF_FLAGS) || status=1; done; \
-	for check in flow-check clock-check clock-skew mode-timing cell-growth vt-check vt-check-bad clock-check-bad feed-check feed-check-bad lef-check lef-check-bad liberty-check liberty-check-bad netlist-check-bad spare-check spare-check-bad reset-check reset-check-bad scan-shift-bad growth-analysis power-analysis; do \
+	exit $$status
+
+# The project's own checks of one product's layout and views
+PROJECT_CHECKS := flow-check clock-check clock-skew mode-timing cell-growth vt-check vt-check-bad clock-check-bad feed-check feed-check-bad lef-check lef-check-bad liberty-check liberty-check-bad netlist-check-bad spare-check spare-check-bad adder-check adder-check-bad reset-check reset-check-bad scan-shift-bad growth-analysis power-analysis
+project-checks:
+	status=0; \
+	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_BUILD)/final/$(DESIGN).v || status=1; \

@@ -125,7 +125,7 @@ flow-equivalence: $(PLACE_OUT)/$(DESIGN).odb
 # Sign-off's early check of the constraints and taps on the placed design,
 # with the constraints of each grade
 flow-early: $(PLACE_OUT)/$(DESIGN).odb
-	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run $$config --early $(PLACE_OUT)/$(DESIGN).def || exit 1; done
+	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run $$config --early $(PLACE_OUT)/$(DESIGN).def --out build/signoff/early_$$(basename $$config .toml) || exit 1; done
 
 # Picture of the placement for the documents
 flow-picture: $(PLACE_OUT)/$(DESIGN).odb

@@ -83,7 +83,7 @@ lef-check-bad: $(VIEWS_OUT)/$(DESIGN).lef
 	@mkdir -p $(FLOW_BUILD)/bad_lef
 	$(PYTHON) $(BAD_LEF)/make_bad.py $(VIEWS_OUT)/$(DESIGN).lef $(FLOW_BUILD)/bad_lef/$(DESIGN).lef
 	@if $(LEF_CHECK) --lef $(FLOW_BUILD)/bad_lef/$(DESIGN).lef > $(FLOW_BUILD)/bad_lef/report.txt; then echo "the check passed a bad abstract"; exit 1; fi
-	$(call expect_reported,$(FLOW_BUILD)/bad_lef/report.txt,$(BAD_LEF)/expected.txt,$(BAD_LEF))
+	$(call expect_reported,$(FLOW_BUILD)/bad_lef/report.txt,$(BAD_LEF)/expected_$(DESIGN).txt,$(BAD_LEF))
 
 # Timing model against the netlist view with its parasitics
 # Each side is a session of its own. The first argument is the output

@@ -4,6 +4,9 @@
 DESIGN := wasp_sse
 SYNTH_DEFINES :=
 
+# Lanes, which the lane adder check counts in the synthesized netlist
+LANES := 24
+
 # Sources, bench and sign-off description
 DESIGN_JSON ?= design.json
 

@@ -5,6 +5,9 @@
 DESIGN := wasp_sse16
 SYNTH_DEFINES := WASP_SSE16
 
+# Lanes, which the lane adder check counts in the synthesized netlist
+LANES := 16
+
 # Sources, bench and sign-off description
 DESIGN_JSON ?= design16.json
 

@@ -19,8 +19,8 @@ def main():
         text = handle.read()
     width, height = (float(value) for value in re.search(r"SIZE (\S+) BY (\S+) ;", text).groups())
 
-    # Close the fourth reserved band, over W1 and W2, in the middle third
-    # of its height
+    # Close the fourth reserved band in the middle third of its height
+    # It lies over W1 and W2 in wasp_sse and over W0 in wasp_sse16.
     m7 = re.search(r"(    LAYER M7 ;\n)((?:\s+RECT [^;]*;\n)+)", text)
     covered = sorted((float(box[0]), float(box[2])) for box in re.findall(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", m7.group(2)))
     gaps = [(left[1], right[0]) for left, right in zip(covered, covered[1:]) if right[0] > left[1]]
