@@ -63,10 +63,10 @@ adder-check-bad:
 	@if $(PYTHON) scripts/check_adder_kept.py $(BAD_ADDER)/flattened.v --lanes 2 > build/bad_adder_netlist.txt; then echo "the check passed a flattened adder"; exit 1; fi
 	$(call expect_reported,build/bad_adder_netlist.txt,$(BAD_ADDER)/expected.txt,$(BAD_ADDER))
 
-# Run the sign-off checks that need only the sources: the last
-# configuration of the product in full, the others' lock
+# Run the sign-off checks that need only the sources: the product's
+# checks of its last configuration, the others' lock
 signoff-ci:
-	$(SIGNOFF) run $(lastword $(SIGNOFF_CONFIGS)) --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(DESIGN) -j 4
+	$(SIGNOFF) run $(lastword $(SIGNOFF_CONFIGS)) --only $(CI_CHECKS) --out build/signoff/ci_$(DESIGN) -j 4
 	for config in $(filter-out $(lastword $(SIGNOFF_CONFIGS)),$(SIGNOFF_CONFIGS)); do $(SIGNOFF) run $$config --only lock --out build/signoff/ci_lock_$(DESIGN) || exit 1; done
 
 # Simulate reset in four states, with the product's defines

@@ -51,3 +51,6 @@ DOC_SPARE_PICTURE := doc/spares.png
 SCAN_BUILD := build/scan_shift
 RESET_BUILD := build/reset_check
 PIN_TABLE := doc/pin_table.inc
+
+# Sign-off's source checks in continuous integration
+CI_CHECKS := lock,design,bench,coverage,mutants

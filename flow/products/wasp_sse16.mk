@@ -50,3 +50,8 @@ DOC_SPARE_PICTURE :=
 SCAN_BUILD := build/scan_shift16
 RESET_BUILD := build/reset_check16
 PIN_TABLE = $(FLOW_BUILD)/pin_table.inc
+
+# Sign-off's source checks in continuous integration
+# The mutants run on the 24-lane product in continuous integration, and on
+# both in make signoff, so that integration stays under half an hour.
+CI_CHECKS := lock,design,bench,coverage
