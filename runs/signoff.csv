@@ -14,6 +14,21 @@ wasp_sse,setup_slack_ns,0.109074
 wasp_sse,synth_cells,45746
 wasp_sse,timed_endpoints,40084
 wasp_sse,wire_length_um,601923
+wasp_sse16,bench_cycles_per_frame,1495
+wasp_sse16,cell_area_um2,7839.08
+wasp_sse16,core_area_um2,36992.1
+wasp_sse16,die_area_um2,41485.8
+wasp_sse16,die_aspect,1.41577
+wasp_sse16,excepted_endpoints,16324
+wasp_sse16,exceptions,24
+wasp_sse16,hold_slack_ns,0.006005
+wasp_sse16,max_delays_ns,11
+wasp_sse16,period_ns,1
+wasp_sse16,power_mw,63.4655
+wasp_sse16,setup_slack_ns,0.033704
+wasp_sse16,synth_cells,38694
+wasp_sse16,timed_endpoints,34532
+wasp_sse16,wire_length_um,518580
 wasp_sse_corrected_irq,bench_cycles_per_frame,1784
 wasp_sse_corrected_irq,cell_area_um2,9575.58
 wasp_sse_corrected_irq,cells_resized_count,0

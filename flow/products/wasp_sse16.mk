@@ -41,15 +41,15 @@ VIEWS_SDC := func shift
 SPARE_CLUSTERS := 36
 SPARE_GATE_CLUSTERS := 24
 
-# Pictures for the documents: none until the plan document takes them
-DOC_PLACEMENT_PICTURE :=
-DOC_SPARE_PICTURE :=
+# Pictures for the documents
+DOC_PLACEMENT_PICTURE := doc/placement16.png
+DOC_SPARE_PICTURE := doc/spares16.png
 
-# Folders of the scan shift and reset simulations, and the pin table,
-# which stays in the build until the integration notes take it
+# Folders of the scan shift and reset simulations, and the pin table of
+# the integration notes
 SCAN_BUILD := build/scan_shift16
 RESET_BUILD := build/reset_check16
-PIN_TABLE = $(FLOW_BUILD)/pin_table.inc
+PIN_TABLE := doc/pin_table16.inc
 
 # Sign-off's source checks in continuous integration
 # The mutants run on the 24-lane product in continuous integration, and on
