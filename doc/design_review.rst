@@ -783,7 +783,9 @@ differ, so neither run empties the other's.
        with ``keep_hierarchy``. A check of the netlist's depth from
        ``accumulate_start`` was not added, so a flow that flattens the
        module brings the deep path back with no error. This is listed as
-       a weakness.
+       a weakness. Release 1.6 adds ``make adder-check``, which fails
+       unless every lane of the synthesized netlist of each product keeps
+       its adder module.
      - Run 025, attempts B and C (placement -73.2 ps, then no failing
        path from ``accumulate_start``), and the recorded sign-off's
        setup.
@@ -868,7 +870,12 @@ differ, so neither run empties the other's.
      - No stage was added in release 1.5, so the loop and its margin are
        unchanged. The bench is the locked copy and is not changed here.
        The finding is listed as open for any later pipeline change.
-     - Not covered by a check.
+       Release 1.6 closes it: the assertion now stands in the top level
+       and counts from each lane channel's last accumulate, as the lanes'
+       inputs show it, and fails a write-back 16 cycles or more after it.
+     - Release 1.6: every bench run of both products (write-backs 7 to 9
+       cycles after the accumulate). The assertion fired on a gate unit
+       padded to 11 stages at 24 lanes and 12 at 16, in scratch runs.
    * - R5-10
      - Fixed column offsets of the sequencer (``RESIDUAL_COLUMN``,
        ``PREFETCH_LEAD``, ``VECTOR_PREFETCH_LEAD``,
@@ -943,3 +950,95 @@ differ, so neither run empties the other's.
      - Kept as it is. The attempts of run 025 showed the next class at
        each step.
      - Run 025.
+
+Findings of the release 1.6 plan review
+---------------------------------------
+
+The plan of release 1.6 (Release 1.6 revision, section The derivative's
+plan) was reviewed before the first full layout of Wasp-SSE 16, with the
+requirements, the specification, the per-unit changes of the RTL, the
+testbench changes, the flow's product settings and the first floorplans in
+hand. The review hunted faults across the derivative: the sequencer's
+fixed offsets and the hidden-state loop at 16 lanes, the weight map and ECC
+at four banks, the bench's sizes, the shared scripts against both
+products, the outline and the estimates. It found sound, each worked
+through cycle by cycle or number by number: the package sizes and weight
+map bases, the drain tag index (at most 7), the prefetch margin of 8
+cycles, the residual margin of 3 cycles, the encoder vector margin of
+about 11 cycles, the hidden-state loop (8 to 9 cycles against 16), the
+inter LSTM's register sets, the register block at four banks, every
+bench check at 16 lanes, the outline (die 242.352 x 171.180 um, 52.5% of
+the rows), the M7 bands (33.4%), pins, scan chains, spare clusters, clock
+and power plans, and the estimates against the first placements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6-1
+     - The register block's flags are compared with ``'0`` at any bank
+       count, where they were compared with ``6'd0``. Four of the planted
+       STATUS faults (``status_clear_resets_count``,
+       ``status_clear_wins_same_edge``, ``status_ecc_clear_drops_error``,
+       ``status_release_1_2_register_block``) no longer apply, so the
+       24-lane fault check would fail, and the derivative's configuration
+       planted no fault at all.
+     - High
+     - The four patches take the new context. The nine faults stand in
+       ``signoff/wasp_sse_faults.toml``, which the 1.0 GHz configuration of
+       each product includes, so both benches must find every one.
+     - Sign-off's fault check of ``wasp_sse`` and ``wasp_sse16`` in the
+       release run.
+   * - R6-2
+     - Continuous integration built and simulated the 24-lane product
+       alone. A change that breaks only ``LANES = 16`` (a prefetch lead
+       of 21, with a margin of -1 cycle at 16 lanes and 7 at 24) would
+       land unseen.
+     - Medium
+     - ``make test`` runs the derivative's design, bench, coverage and
+       mutant checks and its flow through placement with its checks.
+     - Continuous integration on every landing.
+   * - R6-3
+     - The specification said that every figure outside its Wasp-SSE 16
+       section holds for both products, but the loop budget (drain and
+       crossing, cycles between dependent steps) and the physical plan
+       differ. The derivative's plan document that the abstract check reads
+       did not exist.
+     - Low
+     - The sentence is narrowed, and the derivative's loop and physical
+       figures are given in its own sections.
+     - ``make lef-check lef-check-bad PRODUCT=wasp_sse16``.
+   * - R6-4
+     - The bench adds 0.5 before a conversion that already rounds, so the
+       cycles a frame read one high (1,783.0 printed as 1,784, 1,495.1 as
+       1,496). The error is on the safe side of the 2,048 goal.
+     - Low
+     - The bench rounds once.
+     - The workload run of each product.
+   * - R6-5
+     - The routed repair rounds aimed at a fixed 15 ps of setup slack,
+       below the derivative's goal of 20 ps at 1,000 ps, so a layout at
+       16 ps would skip repair and fail the goal.
+     - High
+     - Each product sets its own margin: 15 ps for ``wasp_sse``, 25 ps for
+       ``wasp_sse16``.
+     - The recorded sign-off of ``wasp_sse16``.
+   * - R6-6
+     - In an early floorplan the hub column started at 57.1% against the
+       floorplan check's 56.5%, while the rows west of the S0 band stayed
+       at 19.5%.
+     - Medium
+     - The hub is held in three regions (``hub_west``, ``hub_south``,
+       ``hub``, at 54.3%, 52.3% and 52.1%), with the APB pins on the
+       south edge between the bands of S0 and S1.
+     - ``make flow-check PRODUCT=wasp_sse16`` in continuous integration.
+   * - R6-7
+     - The derivative's configuration held none of the plan's estimates.
+     - Low
+     - Goals of 54,740 cells, 8,255 um2 and 67.5 mW, the estimates plus 5%.
+     - The recorded sign-off of ``wasp_sse16``.

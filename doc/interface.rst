@@ -7,6 +7,10 @@ scan ports. This document gives what is seen at the ports and in the registers,
 fully enough to verify the block from. The model and its arithmetic are in the
 Wasp-SSE specification.
 
+The derivative Wasp-SSE 16 (top ``wasp_sse16``) has the same ports and
+registers. It has four weight banks instead of six, and the few figures
+that follow from that are given for both products where they appear.
+
 Ports
 -----
 
@@ -278,12 +282,14 @@ corrected data of that word, records its stored check bits and flags in
 ``ADDR`` increments by one and wraps from 2047 to 0, and ``BANK`` is unchanged.
 
 A ``WDATA`` access while the engine is not stopped, while a fill is busy, or
-with ``BANK`` above 5 completes with ``pslverr``, does not touch the bank and
+with ``BANK`` beyond the last bank (above 5 in ``wasp_sse``, above 3 in
+``wasp_sse16``) completes with ``pslverr``, does not touch the bank and
 does not advance ``ADDR``. A write of ``CTRL`` with ``FILL`` at 1 while the
 engine is not stopped completes with ``pslverr`` and is ignored as a whole.
 
 Writing ``CTRL.FILL`` while stopped writes zero data with valid check bits
-(all zero) into all 2,048 words of all six banks in 2,048 cycles, with
+(all zero) into all 2,048 words of every weight bank (six in ``wasp_sse``,
+four in ``wasp_sse16``) in 2,048 cycles, with
 ``STATUS.FILL_BUSY`` high meanwhile. ``RUN`` writes are accepted during a fill,
 but the engine starts only after it.
 
@@ -292,8 +298,9 @@ Error reporting
 
 Every word that the engine or ``WDATA`` reads is checked. A single error sets
 ``STATUS.SINGLE`` and counts in ``ECC_COUNT[15:0]``. A double error sets
-``STATUS.DOUBLE`` and counts in ``ECC_COUNT[31:16]``. The six banks are read
-in the same cycles, so one cycle can count up to six errors of each kind.
+``STATUS.DOUBLE`` and counts in ``ECC_COUNT[31:16]``. The weight banks are
+read in the same cycles, so one cycle can count up to one error of each kind
+a bank (six in ``wasp_sse``, four in ``wasp_sse16``).
 Both counters saturate at 0xFFFF. A write of any value to ``ECC_COUNT`` clears
 both counters and both sticky bits, and so drops ``irq``. ``irq`` is high
 while ``STATUS.DOUBLE`` and ``IRQ_ENABLE[0]`` are both 1, or ``STATUS.SINGLE``

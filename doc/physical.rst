@@ -934,3 +934,105 @@ both worst at state bank S0, against the 3% that each rail may drop. The flow's 
 estimate of run 004, fed the same way on the earlier grid, read 3.0% on VDD
 and 4.4% on VSS, worst at the west edge of the hub, which the two pairs over
 the hub then fed from 11 um away.
+
+Wasp-SSE 16
+-----------
+
+The 16-lane derivative ``wasp_sse16`` is laid out by the same stage scripts
+from its own settings (``flow/products/wasp_sse16.tcl`` and ``.mk``). Its
+outline, columns, bands and pins are tabled in the Wasp-SSE 16 physical
+plan, which the abstract check reads. This section gives the reason for
+each choice. Everything not named here is as in the 24-lane block, and the
+derivative closes at 1,000 ps, the period of its only grade.
+
+Outline
+~~~~~~~
+
+The first synthesis gave 38,308 cells, 7,907 flops and 6,022.6 um2 after
+the scan swap, so 52% asks for 11,582 um2 of rows after the macros, their
+halos and the M7 bands. The tallest macro column sets the height. A stack
+of two state banks is 168.17 um and an upright weight bank 166.6 um, so the
+core needs at least 623 rows. Each arrangement below was computed before
+anything was placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrangement
+     - Outline at 52%
+     - Outcome
+   * - The 24-lane plan: both state stacks beside the hub, weight banks
+       upright, no strip of rows under the macros
+     - about 227 x 170.6 um, 1.33
+     - Too narrow for the rule of 1.35 to 1.45
+   * - All four state banks alone at the north edge, each in its own
+       column
+     - about 253 x 169.8 um, 1.49
+     - Too wide
+   * - Weight banks turned by 90 degrees
+     - not computed
+     - The state stacks would still set the height, the 94 M4 pins of a
+       bank would face north or south, away from its lanes, and the
+       bank's M4 supply rails would run along the M9 straps
+   * - S0 and S1 alone side by side at the north edge, stack B of S2 and
+       S3 kept
+     - 242.352 x 171.180 um, 1.416
+     - Chosen
+
+Splitting one stack turns 84 um of a state column into rows under the two
+banks and adds one state column to the width, which brings the outline into
+the range at the same utilization. The core is 626 rows high, three more
+than stack B needs: at 623 rows S2's halo reached the south margin and the
+grid's macro halo cut both M8 supply ties under the stack, so the supply
+split in two (run 029, attempt 16-01). The weight banks stand in the middle
+of the core's height, so no row fits under them within a halo.
+
+Columns and regions
+~~~~~~~~~~~~~~~~~~~
+
+The weight banks stand upright in their 24-lane orientations (W0 and W2
+with read data low, W1 and W3 mirrored with read data high), so each lane
+channel holds one bank's lanes in each half and its 64 bits of corrected
+weights travel only across the channel. The lane channels are 7.56 um wide,
+against 4.86 um in the 24-lane block, because no strip of rows lies under
+the weight banks to widen them. That gives each 53% at the first synthesis.
+The hub stands between S1 and stack B, as the 24-lane hub stands between
+the stacks, and the stream side, register block, sequencer and state port
+take the rows under S0 and S1, near the west pins.
+
+The hub is held in three regions at the first global placement. Held in one
+L-shaped region it started at 57.1%, over the floorplan check's 56.5%, and
+spread the gate unit over 120 um (-19.8 ps at placement, attempt 16-02).
+With the operand buffer and the gate unit in one region of the 27.5 um hub
+column, the gate unit's carry chains ran 90 um up and down it (-28.4 ps
+after the tree, attempt 16-03). The gate unit and S2's wrapper therefore
+take the hub's lowest 60 um (``hub_south``, 52.3%), the operand buffer and
+the wrappers of S1 and S3 the rest (``hub``, 52.1%), and the rows under S0
+and S1 the stream side and control units (``hub_west``, 54.3%). Placement
+then ends at +15.2 ps (attempt 16-04).
+
+Bands, grid and pins
+~~~~~~~~~~~~~~~~~~~~
+
+Six M7 bands lie over the macro columns only, 1,264 of the 3,786 tracks
+(33.4%), with no row under a band. The grid is the 24-lane block's: M9
+strap pairs in every channel and beside every band, M8 ties in the south
+margin. The derivative has no earlier footprint, so its pins are placed by
+side: stream ports on M4 along the west edge beside the rows under S0, APB
+and ``irq`` on M5 on the south edge between the bands of S0 and S1 under
+the register block, ``clk`` and ``rst_n`` under the middle of the hub, and
+the test ports on the north edge over the hub.
+
+Clock tree and spares
+~~~~~~~~~~~~~~~~~~~~~
+
+The trunk is the 24-lane block's: root under the hub, an east run with its
+repeater in lane channel 1 and the splitter in lane channel 2, and hub and
+west runs, so that every half spine stands at the same depth. The west run
+ends in the state channel, whose spine also takes the registers of the
+strip west of S1's band. The hub has one spine of 8 taps: with two spines
+at a quarter and three quarters of its width, the clock gates of the gate
+unit and operand buffer stood west of the middle, and the west spine took
+2,742 registers against 173 (attempt 16-03). The derivative keeps the 24
+control clusters of spare cells (its control units are the 24-lane
+block's), three in each lane channel and six on the grid: 36 clusters.

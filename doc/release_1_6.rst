@@ -283,3 +283,144 @@ Goals of the derivative:
    * - Power on the workload
      - 64.32 mW
      - at most 67.5
+
+Building both products from one source
+--------------------------------------
+
+The RTL, the bench, the model's cases and the flow serve both products.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Part
+     - How the product is chosen
+   * - RTL
+     - ``WASP_SSE16`` in ``design16.json`` and in synthesis
+       (``SYNTH_DEFINES``); every size follows from ``LANES``.
+   * - Bench
+     - The same define chooses the top, ``LANES``, the words a frame and
+       the case folder (``tests/cases`` or ``tests/cases/lanes16``).
+   * - Cases
+     - ``make cases`` writes both products' cases from the model.
+   * - Flow
+     - ``PRODUCT=wasp_sse16`` reads ``flow/products/wasp_sse16.mk`` and
+       ``.tcl``, which hold every number of the derivative's layout with its
+       reason, and builds into ``build/flow16``. The stage scripts in
+       ``flow/stages`` find macros, lanes and banks by query.
+   * - Sign-off
+     - ``signoff/wasp_sse16.toml`` includes the locked limits,
+       ``signoff/wasp_sse_common.toml`` (macros, scan insertion, crossings,
+       scan port budgets), ``signoff/wasp_sse_faults.toml`` (the nine
+       planted faults) and ``signoff/wasp_sse16_layout.toml`` (files and
+       feed points).
+
+The 24-lane product is rebuilt by the same scripts, and its final DEF
+equals release 1.5's (run 026) byte for byte (run 029). Its synthesized
+netlist is unchanged, because every RTL change elaborates at 24 lanes as
+before.
+
+``make adder-check`` reads the synthesized netlist of the product and fails
+unless each of its lanes keeps ``mac_lane_adder`` as a module of its own
+(R5-1). ``make adder-check-bad`` shows it failing on a netlist in which one
+lane's adder is flattened (``tests/cases/bad_adder_netlist``).
+
+Bench changes against release 1.5
+---------------------------------
+
+Every run and every check of release 1.5's bench stays, with the same
+plusargs, in both products. At 24 lanes the bench drives the same banks,
+words and figures as release 1.5, and adds the reads of changes 4, 9 and
+10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 50 45
+
+   * - No.
+     - Change
+     - Reason
+   * - 1
+     - The top is ``wasp_sse16`` under ``WASP_SSE16``, else ``wasp_sse``.
+     - The derivative's top has its own name.
+   * - 2
+     - ``LANES``, the words a frame (1,769 or 1,481) and the case folder
+       come from the define. ``BANKS`` and the last bank are derived.
+     - The bench must take its sizes from the design. Sign-off's
+       gate-level runs build the bench with a netlist, which holds no
+       package, so the define is used.
+   * - 3
+     - Cases are read from the product's folder.
+     - Each product has its own model cases.
+   * - 4
+     - The address wrap is checked in bank ``BANKS - 2``, with word 0 of
+       the banks below and above read back.
+     - Bank 4 does not exist at 16 lanes. The read of the bank above also
+       catches a wrap that carries into ``BANK``.
+   * - 5
+     - ``WDATA`` is refused for every ``BANK`` from ``BANKS`` to 7.
+     - Banks 4 to 7 at 16 lanes, 6 and 7 at 24.
+   * - 6
+     - The reset-in-transfer sweep uses banks ``BANKS - 4`` to
+       ``BANKS - 2``.
+     - The same banks 2 to 4 at 24 lanes.
+   * - 7
+     - Errors planted in words the engine never reads go to banks
+       ``BANKS - 2`` and the last bank.
+     - Banks 4 and 5 as before at 24 lanes.
+   * - 8
+     - A single and a double error are written and read back through every
+       bank's own decoder, with ``WCHECK``, ``ECC_COUNT`` and ``STATUS``
+       checked.
+     - A mutant in bank 2's decoder survived in the derivative. Release
+       1.5's bench never took an error in banks 2 and 3, at either size.
+   * - 9
+     - In the stop run, ``STATUS.STOPPED`` must read 0 while the chunk's
+       last sample waits behind a held output.
+     - A mutant that ends the decoder layer without waiting for the
+       chunk's outputs survived in the derivative, and the release 1.5
+       bench passed it at 24 lanes too.
+   * - 10
+     - The workload prints the cycles a frame rounded once.
+     - It printed one cycle high (R6-4).
+   * - 11
+     - The reset check and scan shift benches choose their top by the
+       define.
+     - Both must run on ``wasp_sse16``.
+
+The hidden-state loop assertion (R5-9) stands in the RTL's top level, since
+the bench may not reach inside the design. It counts from each lane
+channel's last accumulate, as the lanes' inputs show it, and fails a
+write-back 16 or more cycles later. Both products meet it with 7 to 9
+cycles, and it fired on a gate unit padded to 11 stages at 24 lanes and 12
+at 16, in runs outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``wasp_sse``
+     - ``wasp_sse16``
+   * - Lines, branches
+     - 100%, 99.6%
+     - 100%, 99.6%
+   * - Mutants, of them in control logic
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+   * - Planted faults found
+     - 9 of 9
+     - 9 of 9
+   * - Cycles a frame
+     - 1,783
+     - 1,495
+
+The one survivor in both products is the ``mask_frame`` mutant of release
+1.0, which no port shows (see the bench's README).
+
+Review
+------
+
+One plan review before the first full layout of the derivative found
+R6-1 to R6-7 (Wasp-SSE design review), each fixed and covered. The worst
+were four planted faults that no longer applied after the register block
+change (R6-1) and a repair margin below the derivative's setup goal (R6-5).

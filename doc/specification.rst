@@ -16,6 +16,13 @@ delays at SS take 1.05 x 1.04 = 1.092, and the SRAMs, whose typical-only
 views carry 10%, take 1.10 x 1.04 = 1.144. It contains about 48,000 standard cells,
 six weight banks of 2048 x 39 bits and four state banks of 256 x 256 bits.
 
+The derivative Wasp-SSE 16 is the same engine at ``LANES = 16``, laid out as
+a hard macro of its own named ``wasp_sse16``. Section Wasp-SSE 16 gives what
+differs. The model's structure, the number formats, the ports, registers,
+clocks, resets, modes and timing rules of this document hold for both
+products. Where a figure follows from the lane count, the text gives it at
+``LANES = 24``.
+
 The ports and registers are given in the Wasp-SSE interface document. This
 document gives the model, its arithmetic, the schedule, the memories, the
 clocks and resets, and the physical plan.
@@ -432,7 +439,9 @@ cycles of the last accumulate of its pass.
 Forward and backward steps alternate, so a whole step of the other direction
 (228 cycles) lies between two dependent steps, and the loop never stalls the
 array. An assertion in the RTL checks the 16-cycle bound for every hidden
-value.
+value. It counts from the last accumulate of the lanes' channel, as the
+lanes' own inputs show it, to the write into the next register. The write
+comes 7 to 9 cycles after that accumulate.
 
 The inter LSTM steps of different positions are independent within a chunk.
 The carried state of a position is loaded only into registers whose previous
@@ -642,6 +651,131 @@ first synthesis. Its main figures are these.
        pins on their own earlier branch
 
 The block is flat, so there is no flat-timing script across levels.
+
+Wasp-SSE 16
+-----------
+
+Wasp-SSE 16 is built from the same RTL with the define ``WASP_SSE16``, which
+sets ``LANES = 16`` and names the top module ``wasp_sse16``. It has 16 lanes
+in four groups, four weight banks of 2048 x 39 bits, the same four state banks
+and a hidden size ``H`` of 16. Its ports, registers, clocks, resets, modes,
+timing targets and physical rules are those of ``wasp_sse`` at 1.0 GHz. It
+has no 1.1 GHz grade.
+
+.. list-table:: Model and schedule at ``LANES = 16``
+   :header-rows: 1
+
+   * - Item
+     - ``wasp_sse``
+     - ``wasp_sse16``
+   * - Hidden units ``H`` per LSTM direction
+     - 24
+     - 16
+   * - Weight banks, lane channels of eight
+     - 6, 3
+     - 4, 2
+   * - Columns of an LSTM pass, intra projection, inter projection
+     - 57, 49, 25
+     - 49, 33, 17
+   * - Weight words a bank reads each frame
+     - 1,769
+     - 1,481
+   * - Cycles of passes a chunk, of the 32,768 allowed
+     - 28,304
+     - 23,696
+   * - Drain cycles of a full pass
+     - 3
+     - 2
+
+.. list-table:: Weight map at ``LANES = 16``
+   :header-rows: 1
+
+   * - Layer
+     - Base
+     - Passes
+     - Columns ``C``
+     - Words
+   * - Encoder
+     - 0
+     - 2
+     - 3
+     - 6
+   * - Block 0 intra LSTM, forward
+     - 6
+     - 4
+     - 49
+     - 196
+   * - Block 0 intra LSTM, backward
+     - 202
+     - 4
+     - 49
+     - 196
+   * - Block 0 intra projection
+     - 398
+     - 2
+     - 33
+     - 66
+   * - Block 0 inter LSTM
+     - 464
+     - 4
+     - 49
+     - 196
+   * - Block 0 inter projection
+     - 660
+     - 2
+     - 17
+     - 34
+   * - Block 1, same order
+     - 694
+     - 16
+     -
+     - 688
+   * - Mask
+     - 1382
+     - 2
+     - 33
+     - 66
+   * - Decoder
+     - 1448
+     - 1
+     - 33
+     - 33
+
+The model uses 1,481 of the 2,048 words of each bank. Eight streams load the
+engine to 57% of the time. The hidden values take bytes 0 to 15 of their
+state-bank words, all 16 cell values stand in the cell-low word, and the
+cell-high word is written as zero. Weight bank numbers 4 to 7 do not exist,
+so a ``WDATA`` access to them completes with ``pslverr`` (see the interface
+document, section Weight access).
+
+The hidden-state loop drains in two cycles instead of three, so drain and
+crossing take 3 cycles of the 16 and the margin is 3. The write into the
+next register comes 7 or 8 cycles after the last accumulate, and a step of
+the other direction takes 196 cycles.
+
+The derivative's outline, columns, bands and pins are given in the
+Wasp-SSE 16 physical plan, and the reasons for them in the Wasp-SSE
+physical plan, section Wasp-SSE 16. Its main figures are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 242.352 x 171.180 um, width 1.416 times the height
+   * - Core
+     - 240.192 x 169.020 um, 1.08 um inside the die
+   * - Starting utilization
+     - 52.2% of the rows at the first synthesis
+   * - Macros
+     - S0 and S1 side by side at the north edge, S2 under S3 in one stack,
+       the four weight banks upright beside the two lane channels
+   * - Reserved M7 bands
+     - Six bands over the macro columns, 33.4% of the M7 tracks
+   * - Pins
+     - Stream ports on the west edge, APB, clock and resets on the south
+       edge, test ports on the north edge
 
 RTL freeze
 ----------
