@@ -1000,8 +1000,10 @@ and power plans, and the estimates against the first placements.
        of 21, with a margin of -1 cycle at 16 lanes and 7 at 24) would
        land unseen.
      - Medium
-     - ``make test`` runs the derivative's design, bench, coverage and
-       mutant checks and its flow through placement with its checks.
+     - ``make test`` runs the derivative's design, bench and coverage
+       checks, its flow through placement with its checks, equivalence and
+       early check, and its reset simulation. Its mutants run in
+       ``make signoff``, and the 24-lane product's in both.
      - Continuous integration on every landing.
    * - R6-3
      - The specification said that every figure outside its Wasp-SSE 16

@@ -9,6 +9,8 @@ of the M7 tracks over it to your routes. The ports and registers are
 specified in the Wasp-SSE interface document, and the layout is derived in the
 Wasp-SSE physical plan. This document tells you how to place, supply, clock,
 reset and test the block in the SoC, and which view to use for each task.
+The 16-lane derivative ``wasp_sse16`` is integrated the same way, and
+section Wasp-SSE 16 gives its own figures.
 
 Figures named run 022 were measured on the release 1.4 layout and its
 views, by the make targets given with them, and run 024 timed that layout
@@ -68,7 +70,8 @@ folder ``final``. Only the slow corner is loaded while the views are written,
 so no view mixes corners.
 
 ``make views final`` builds the views of the layout at the checked-out
-commit, which on the main line is release 1.5. Releases 1.0 to 1.4 are
+commit, which on the main line is release 1.6 (``wasp_sse`` as in release
+1.5, and ``wasp_sse16`` with ``PRODUCT=wasp_sse16``). Releases 1.0 to 1.4 are
 built from their own commits (see the README). At release 1.3's commit,
 af0e1ec, ``make eco-views`` wrote the views of release 1.3 into the folders
 ``status_clear/views`` and ``status_clear/final`` of the build, beside
@@ -527,6 +530,109 @@ The chains hold 9,228 flops in all. The 68 spare flops are on no chain.
 Releases 1.0 to 1.3 had other orders and inversions (runs 010, 011 and
 013): take the table of the release that you test, or list the chains from
 its netlist with ``scripts/scan_chains.py``.
+
+Wasp-SSE 16
+-----------
+
+The derivative is the hard macro ``wasp_sse16`` of 242.352 x 171.180 um,
+with the same ports, registers, clocks, resets and scan as ``wasp_sse``
+(see the interface document), at 1.0 GHz only. You build its views with
+``make views final PRODUCT=wasp_sse16``, into the folders ``views`` and
+``final`` of ``build/flow16``. Its figures below are from its recorded
+run 030, timed as for ``wasp_sse``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``wasp_sse16``
+     - ``wasp_sse`` (release 1.5 layout)
+   * - Outline
+     - 242.352 x 171.180 um
+     - 263.574 x 189.000 um
+   * - Period of ``clk``, ``pclk``
+     - 1.000 ns, 10 ns
+     - 1.000 or 0.909 ns, 10 ns
+   * - Port budgets on your side
+     - stream 450 ps in, 400 ps out; APB and ``irq`` 4.5 ns
+     - the same
+   * - Functional and shift constraints
+     - ``wasp_sse16_func.sdc``, ``wasp_sse16_shift.sdc``
+     - ``wasp_sse_func.sdc`` (``_fast`` at 1.1 GHz), ``wasp_sse_shift.sdc``
+   * - Timing model, abstract, netlist, parasitics, spare list
+     - ``wasp_sse16_ss_aged.lib``, ``wasp_sse16.lef``, ``wasp_sse16.v``,
+       ``wasp_sse16.spef``, ``wasp_sse16_spares.csv``
+     - the same with ``wasp_sse``
+   * - Reserved M7 bands
+     - six, over the macro columns, 1,264 of 3,786 tracks (33.4%)
+     - six, 33.5%
+   * - Supply straps on M9
+     - 17 pairs, fed at 68 points on each net (y = 20, 70, 120 and
+       170 um), listed in ``signoff/wasp_sse16_layout.toml``
+     - 20 pairs, 80 points
+   * - Power on the testbench workload, TT
+     - 63.47 mW, of which 54.59 mW in the SRAM models
+     - 78.21 mW at 1.0 GHz
+   * - Static IR drop at sign-off, fed as assumed
+     - 1.28% on ``VDD`` (8.97 mV)
+     - 1.28% at 1.0 GHz
+
+Balance your clock tree for the derivative's own insertion delay, which is
+about 34 ps lower at SS than ``wasp_sse``'s (``make clock-insertion
+PRODUCT=wasp_sse16``, run 030). The SRAM clock pins are clocked early on
+purpose.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Minimum (ps)
+     - Mean (ps)
+     - Maximum (ps)
+   * - ``clk``
+     - SS
+     - 7,875 registers
+     - 279.5
+     - 323.0
+     - 368.9
+   * - ``clk``
+     - SS
+     - 8 SRAM clock pins
+     - 189.3
+     - 220.4
+     - 254.9
+   * - ``pclk``
+     - SS
+     - 92 registers
+     - 61.5
+     - 74.5
+     - 87.0
+   * - ``clk``
+     - FF
+     - 7,875 registers
+     - 185.5
+     - 209.6
+     - 241.4
+   * - ``clk``
+     - FF
+     - 8 SRAM clock pins
+     - 131.8
+     - 146.7
+     - 160.1
+   * - ``pclk``
+     - FF
+     - 92 registers
+     - 37.7
+     - 44.3
+     - 50.8
+
+The derivative's pins are placed by side: the stream ports on M4 along the
+west edge, APB, ``irq``, ``clk`` and the resets on M5 along the south edge,
+and the test ports on M5 along the north edge.
+
+.. include:: pin_table16.inc
 
 Estimates
 ---------

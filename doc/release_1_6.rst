@@ -424,3 +424,94 @@ One plan review before the first full layout of the derivative found
 R6-1 to R6-7 (Wasp-SSE design review), each fixed and covered. The worst
 were four planted faults that no longer applied after the register block
 change (R6-1) and a repair margin below the derivative's setup goal (R6-5).
+
+Layout
+------
+
+The derivative's outline, columns, bands and pins are given in the
+Wasp-SSE 16 physical plan, and the reasons for each choice in the Wasp-SSE
+physical plan, section Wasp-SSE 16. Run 028 gives the first synthesis and
+the outline, and run 029 the four attempts: the core grew by three rows so
+that a state bank's halo keeps clear of the supply ties, and the hub was
+split into three regions with one clock spine, which took setup at
+placement from -19.8 ps to +15.2 ps. The routed repair rounds of the
+derivative aim at 25 ps, its goal of 20 ps plus 5 ps (R6-5).
+
+Results
+-------
+
+Sign-off of the recorded run 030 (``signoff/wasp_sse16.toml``, SIGNOFF PASS,
+29 checks, the 12 goals and nine planted faults among them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``wasp_sse16``
+     - Goal
+   * - Setup in func at SS, 1.0 GHz
+     - +33.7 ps
+     - at least +20 ps
+   * - Hold at FF
+     - +6.0 ps
+     - at least +3 ps
+   * - Register latency, skew at SS
+     - 328.5 ps, 31.7 ps
+     - at most 400 ps, 45 ps
+   * - Die, aspect
+     - 41,485.8 um2, 1.416
+     - 41,071 to 41,900 um2, 1.35 to 1.45
+   * - Placed cells
+     - 52,741
+     - at most 54,740
+   * - Cell area
+     - 7,839.1 um2
+     - at most 8,255 um2
+   * - Power on the workload
+     - 63.47 mW
+     - at most 67.5 mW
+   * - SLVT
+     - 8.7%
+     - at most 28%
+   * - Static IR drop
+     - 1.28%
+     - at most 3%
+   * - Cycles a frame
+     - 1,495
+     - at most 2,048
+
+Run 030 gives the cells, area and power against the 24-lane block by unit
+and against the estimates. The cells came out 1.2% over the estimate and
+the area and power under it. The project's own checks (floorplan, clock
+layer, feed points, Vt mix, abstract, timing model, netlist, spare cells,
+lane adder, four-state reset and scan shift through the 16 chains) pass
+for the derivative, each with its failing case.
+
+``make views PRODUCT=wasp_sse16`` writes the derivative's hand-off views,
+and the integration notes give its pins, outline, power, clock insertion,
+timing model and constraints beside the 24-lane block's.
+
+Release run
+-----------
+
+Release 1.6 is commit 1663f1c. From a clean checkout of it, with ``build/``
+empty, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt both products and
+gave SIGNOFF PASS with the release bars for ``wasp_sse_fast`` (30 checks),
+``wasp_sse`` (31) and ``wasp_sse16`` (30), and every project check of both
+products passed (run 031, 105 minutes). The final DEF of ``wasp_sse`` is
+byte for byte release 1.5's and that of ``wasp_sse16`` run 030's.
+
+What stays open
+---------------
+
+- The hidden-loop assertion takes the drained shadow's time one cycle after
+  the sequencer's drain control, as the operand buffer reads it. A stage
+  added there would need that offset moved.
+- ``RESIDUAL_COLUMN`` stays a fixed number, with 3 cycles of margin at 16
+  lanes.
+- The bench takes each product's sizes from the define, not the package.
+- Several errors in one cycle are not counted by any bench run.
+- Continuous integration runs the derivative's bench and coverage but not
+  its mutants, which run in ``make signoff``.
+- Each of the derivative's lanes draws about 10% more power than a
+  24-lane lane on the workload. The cause was not examined.

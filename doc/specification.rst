@@ -829,3 +829,14 @@ select cannot fold back into the carry chain, and it chooses the high half
 of the sum among the accumulator's high half and its two neighbours by the
 low half's carry and the product's sign. ``make adder-proof`` proves it
 equal to the plain sum.
+
+Release 1.6 adds Wasp-SSE 16 (section Wasp-SSE 16), and its RTL changes
+have that reason, with no change for ``wasp_sse``, whose netlist
+synthesizes as before. The register block, the memory initializer and the
+top level take their bank widths from ``BANKS``, where they had six banks
+written in. The operand buffer stores the high cell word only where the
+hidden size exceeds 16. The sequencer's prefetch lead becomes
+``HIDDEN - 4``, which keeps its margin of 8 cycles at 16 lanes, where the
+old lead of 20 left none (design review R5-10). The hidden-state loop
+assertion moves to the top level and counts from the lanes' own last
+accumulate (R5-9).

@@ -270,3 +270,44 @@ that rest on the SRAMs' typical-only views are estimates.
      - 0 (router), 0 (deck)
      - 9,284
      - `027 <027_release_1_5.rst>`_
+   * - 028
+     - Release 1.6, first synthesis of ``wasp_sse16`` and its outline
+     -
+     -
+     -
+     -
+     -
+     - 5,446 (6,023 after the scan swap)
+     - `028 <028_release_1_6_outline.rst>`_
+   * - 029
+     - ``wasp_sse16`` attempts 16-01 to 16-04, to the floorplan, placement,
+       the tree and the final layout, at 1,000 ps; WNS of 16-02 placed,
+       16-03 after the tree, 16-04 final (flow's extraction); and the
+       24-lane rebuild, byte-identical to run 026
+     - -19.8, -28.4, +26.6
+     - -90.2, -344.6, 0
+     - +2.4 (16-03), +5.2 (16-04)
+     - 0 (16-04)
+     - 0 (router, 16-04)
+     - 7,839 (16-04)
+     - `029 <029_release_1_6_attempts.rst>`_
+   * - 030
+     - Release 1.6, whole sign-off of ``wasp_sse16``, recorded
+     - +33.7
+     - 0
+     - +6.0
+     - 0
+     - 0 (router), 0 (deck)
+     - 7,839
+     - `030 <030_release_1_6_record.rst>`_
+   * - 031
+     - Release 1.6, whole sign-off of ``wasp_sse`` at both grades and of
+       ``wasp_sse16`` with the release bars; WNS at 909 ps, 1,000 ps and of
+       ``wasp_sse16``
+     - +18.1, +109.1, +33.7
+     - 0
+     - +4.4, +6.0
+     - 0
+     - 0 (router), 0 (deck)
+     - 9,284, 7,839
+     - `031 <031_release_1_6.rst>`_

@@ -8,11 +8,17 @@ product runs on one array of 24 INT8 multiply-accumulate lanes fed by six
 ECC-protected weight banks, and four state banks hold each stream's chunk
 buffer and inter-chunk state. The block is one flat ASAP7 hard macro,
 `wasp_sse`, closed at 1.1 GHz at SS with a 4% aging derate and signed off
-at 1.1 GHz and at 1.0 GHz, one layout for both speed grades.
+at 1.1 GHz and at 1.0 GHz, one layout for both speed grades. Its 16-lane
+derivative Wasp-SSE 16, `wasp_sse16`, with four weight banks, is built from
+the same sources as a hard macro of its own and signed off at 1.0 GHz.
 
 ![Routed layout of wasp_sse](doc/layout.png)
 
-The picture is the routed layout of release 1.5, from its recorded run 026.
+<img src="doc/layout16.png" alt="Routed layout of wasp_sse16" width="300">
+
+The first picture is the routed layout of `wasp_sse` in release 1.5 and
+1.6, from the recorded run 026, and the small one that of `wasp_sse16`
+(242 x 171 um) from its recorded run 030.
 [doc/placement.png](doc/placement.png) is its placement, and
 [doc/status_clear.png](doc/status_clear.png) shows the wires that release 1.3
 changed over release 1.2's register block (run 015).
@@ -26,7 +32,62 @@ changed over release 1.2's register block (run 015).
 | 1.2 | 987708a | New base layout on release 1.1's footprint: the 1.1 change in the sources, 2,164 spare cells, a shorter clock tree | SIGNOFF PASS with the release bars (run 014) |
 | 1.3 | af0e1ec | `STATUS` bits 2 and 3 write-1-to-clear, made in the metal layers alone on ten of release 1.2's spare cells | SIGNOFF PASS for releases 1.2 and 1.3 with the release bars (run 016) |
 | 1.4 | 8c2c8bf | New base layout of release 1.3's function on release 1.1's footprint, with the area and power of repair taken back: 60,854 placed cells, 9,061.4 um2, 78.01 mW | SIGNOFF PASS with the release bars and every goal (run 023) |
+| 1.6 | 1663f1c | Wasp-SSE 16, the 16-lane derivative `wasp_sse16`, laid out on its own outline from the same sources and scripts: 52,741 placed cells, 7,839.1 um2, 63.47 mW; `wasp_sse` unchanged, its final DEF byte for byte release 1.5's | SIGNOFF PASS for `wasp_sse` at both grades and `wasp_sse16` with the release bars and every goal (run 031) |
 | 1.5 | b77a054 | A 1.1 GHz speed grade: new base layout of release 1.4's function on release 1.1's footprint, closed at 0.909 ns and signed off at 1.1 GHz and 1.0 GHz: 62,102 placed cells, 9,284.4 um2, 81.89 mW at 1.1 GHz and 78.21 mW at 1.0 GHz | SIGNOFF PASS for both grades with the release bars and every goal (run 027) |
+
+### Release 1.6
+
+Release 1.6 adds Wasp-SSE 16, the derivative for the SoC's entry variant
+([doc/release_1_6.rst](doc/release_1_6.rst)): the same engine at
+`LANES = 16`, with 16 lanes in four groups, four weight banks, the same four
+state banks and a hidden size of 16, as the hard macro `wasp_sse16` with
+every target of the specification at 1.0 GHz. One set of RTL builds both
+products: the define `WASP_SSE16` sets the lane count and the top's name,
+and every size follows from it. The bench, the model's cases
+(`tests/cases/lanes16`) and the flow serve both; `make ... PRODUCT=wasp_sse16`
+builds the derivative into `build/flow16` from the settings in
+[flow/products](flow/products), and
+[signoff/wasp_sse16.toml](signoff/wasp_sse16.toml) signs it off. The
+24-lane block is rebuilt by the same scripts, with a final DEF byte for byte
+release 1.5's (run 029), so release 1.5's two grades stand as they were.
+
+The plan and its estimates came before any layout. The outline follows
+from 52% of the first synthesis (run 028): with both state stacks of the
+24-lane plan the die would be only 1.33 times as wide as high, so two state
+banks stand alone at the north edge, which gives 242.352 x 171.180 um
+(1.416). Four layout attempts (run 029) split the hub into three regions
+and gave it one clock spine. The plan review's R6-1 to R6-7 found, among
+others, four planted faults that the register block's change had broken
+and a repair margin below the derivative's goal. The bench gained two
+checks that also hold for the 24-lane block (each bank's decoder, the stop
+behind a held output), and its hidden-loop assertion now counts from the
+lanes' own accumulate (R5-9). `make adder-check` holds each product's
+netlist to a kept lane adder (R5-1).
+
+| Figure | `wasp_sse16` (goal) | Estimate before layout |
+|---|---|---|
+| Setup in func at SS, 1.0 GHz | +33.7 ps (at least +20) | |
+| Hold at FF | +6.0 ps (at least +3) | |
+| Register latency, skew at SS | 328.5 ps, 31.7 ps (at most 400, 45) | |
+| Placed cells | 52,741 (at most 54,740) | 52,133 |
+| Cell area | 7,839.1 um2 (at most 8,255) | 7,862.1 um2 |
+| Power on the workload | 63.47 mW (at most 67.5) | 64.32 mW |
+| Die | 242.352 x 171.180 um, 41,486 um2, 1.416 (within 1% of the outline at RTL freeze; 1.35 to 1.45) | |
+| SLVT | 8.7% (at most 28%) | |
+| Cycles a frame | 1,495 (at most 2,048) | 1,481 of passes |
+
+All figures are sign-off's, from run 030.
+
+Release 1.6 is commit 1663f1c. From a clean checkout of it, with `build/`
+empty, `make signoff SIGNOFF_FLAGS=--release` rebuilt both products and gave
+SIGNOFF PASS with the release bars for `wasp_sse_fast` (30 checks),
+`wasp_sse` (31) and `wasp_sse16` (30), with the 12 goals and the record of
+each and the nine planted faults of both products among them, and every
+project check of both products passed (run 031, 105 minutes). The final
+DEFs are byte for byte those of runs 026 and 030. Later commits change
+documents and records only. Continuous integration (`.ci/run` on a clean
+checkout with an empty `HOME`) passed on the release commit in 20 minutes,
+beside the release run, and on the landing commit.
 
 ### Release 1.5
 
@@ -214,7 +275,8 @@ run 011 recorded, and continuous integration passed on the commit.
 ### Building an earlier release
 
 Every release is built from its own commit: `git checkout` 3dd1950 (1.0),
-512cf61 (1.1), 987708a (1.2), af0e1ec (1.3) or 8c2c8bf (1.4), then
+512cf61 (1.1), 987708a (1.2), af0e1ec (1.3), 8c2c8bf (1.4) or b77a054
+(1.5), then
 `make signoff` with `build/` empty. At 8c2c8bf this builds release 1.4's
 layout at 1.0 GHz and signs off its one configuration. At af0e1ec this builds release 1.2, makes the change on it
 and signs off both.
@@ -229,7 +291,8 @@ of release 1.3 are faults of
 and of release 1.3's metal-only routing (`metal_route.tcl`,
 `metal_final.tcl`) stay in [flow/eco](flow/eco), and the scripts of the
 change in `scripts/`, for the next change. On the main line `make signoff`
-builds release 1.5's layout and signs off both grades.
+builds both products of release 1.6 and signs off `wasp_sse` at both grades
+and `wasp_sse16`. The 24-lane layout is release 1.5's, byte for byte.
 
 ## Targets and results
 
@@ -238,29 +301,31 @@ run 012 repeated exactly), release 1.2's from run 013 (which run 014
 repeated), release 1.3's from run 015 (which run 016 repeated), and release
 1.4's from run 022 (which run 023 repeated), and release 1.5's from run 026
 (which run 027 repeated), at 1.1 GHz and, where it differs, at 1.0 GHz.
+Release 1.6 keeps release 1.5's 24-lane layout and adds `wasp_sse16`,
+whose figures come from run 030 (which run 031 repeated).
 
-| Target | Specification | Release 1.0 (run 010) | Release 1.1 (run 011) | Release 1.2 (run 013) | Release 1.3 (run 015) | Release 1.4 (run 022) | Release 1.5 (run 026) |
-|---|---|---|---|---|---|---|---|
-| Core clock | 1.0 GHz, and 1.1 GHz from release 1.5, at SS (0.63 V, 100 C), 4% aging as a factor on 5% OCV, 30 ps setup uncertainty | setup slack +17.6 ps | +16.2 ps | +23.5 ps (goal: at least +16 ps) | +23.5 ps | +25.4 ps (goal: at least +20 ps) | +18.1 ps at 1.1 GHz (goal: at least +10 ps), +109.1 ps at 1.0 GHz (goal: at least +20 ps) |
-| Hold | met at SS and FF in every mode, 8 ps uncertainty | +3.4 ps at SS, +4.4 ps at FF | +3.4 ps at SS, +4.4 ps at FF | +13.5 ps at SS, +5.0 ps at FF (goal: at least +3 ps) | +13.5 ps at SS, +4.9 ps at FF | +6.4 ps at SS, +3.6 ps at FF (goal: at least +3 ps) | +14.4 ps at SS, +4.4 ps at FF (goal: at least +3 ps) |
-| APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | the same | the same | the same | the same | the same |
-| Scan shift | 100 MHz on 16 chains | setup slack +648 ps; 16 chains shift through in simulation | the same, chain 10 one flop longer | +652 ps; 16 chains shift through | +651 ps; 16 chains shift through the changed netlist | +618 ps; 16 chains shift through | +640 ps; 16 chains shift through |
-| Transition | 80 ps data, 50 ps clock at SS | no violation; clock slew 21.6 ps at TT | the same | no violation; 21.9 ps | no violation | no violation; 28.7 ps | no violation; 30.1 ps |
-| Clock latency | register latency at SS at most 400 ps (release 1.2) | 458.0 ps | the same | 398.6 ps | 398.6 ps (clock tree frozen) | 368.8 ps | 360.6 ps |
-| Clock skew | port registers within 50 ps of the mean; all registers at most 45 ps at SS (release 1.2) | 23 ps; 65.7 ps over all registers at SS | the same | 11.8 ps; 43.3 ps | 11.8 ps; 43.3 ps | 18.3 ps; 40.1 ps | 17.1 ps; 41.3 ps |
-| Vt mix | SLVT at most 28% of cells | 9.8% of cells | 9.8% | 11.0% | 11.0% | 8.9% (goal: at most release 1.2's 11.0%) | 10.3% |
-| Throughput | at most 2,048 cycles a frame | 1,784 | 1,784 | 1,784 | 1,784 | 1,784 | 1,784 |
-| Cells | about 48,000 | 44,533 at synthesis, 64,281 placed and repaired | 64,291 placed | 44,612 at synthesis, 72,714 placed, 2,164 of them spares | the same cells (frozen), 10 spares in use | 45,297 at synthesis, 60,854 placed, 2,164 of them spares (goal: at most 61,000); 9,061.4 um2 (goal: at most 9,300) | 45,746 at synthesis, 62,102 placed, 2,164 of them spares (goal: at most 72,714); 9,284.4 um2 (goal: at most 9,878) |
-| Spare cells | 1% to 2% of the cell area, in clusters (release 1.2) | none | none | 44 clusters, 167.9 um2, 1.7% | 2,154 free, 10 used | the same 44 clusters and mix, all free | the same 44 clusters and mix, all free |
-| ECO | no start cell moved, at most 100 added and 20 removed (1.1); no cell added, removed, moved or resized, at most 50 nets (1.3) | | 0 moved, 12 added, 2 removed, 0 resized, 36 nets routed again | (new base layout) | 0 moved, 0 added, 0 removed, 0 resized, 32 nets changed (goal: at most 50) | (new base layout) | (new base layout) |
-| Outline | 49,300 to 50,300 um2, width 1.35 to 1.45 x height | 263.574 x 189.000 um, 49,815 um2, 1.395 | the same (frozen) | the same (frozen) | the same (frozen) | the same (frozen) | the same (frozen) |
-| Pins | stream west, APB south, test north | as planned (floorplan and abstract checks) | the same (frozen) | release 1.1's (frozen) | the same (frozen) | release 1.1's (frozen) | release 1.1's (frozen) |
-| Layers | signals M1 to M7, a third of M7 reserved, power on M8 and M9 | no signal above M7, 33.5% of M7 tracks in bands | the same | the same | M1 to M4 and V1 to V3 changed, V4 to Pad frozen | no signal above M7, the M7 bands kept | no signal above M7, the M7 bands kept |
-| Clock trunk | M5 and M6 only | all trunk wire on M5 and M6 | the same | the same | the same | the same (SLVT cells) | the same |
-| Static IR drop | at most 3% per rail, fed at one point per M9 strap every 50 um | 1.28% on VDD, 1.26% on VSS | the same | the same | the same | 1.28% (9.0 mV) | 1.28% (9.0 mV) at 1.0 GHz, 1.33% (9.3 mV) at 1.1 GHz |
-| Power | (workload) | 80.7 mW, 66.2 mW of it in the SRAM models | 80.7 mW | 80.0 mW | 80.0 mW | 78.01 mW (goal: at most 79.0 mW), 66.2 mW of it in the SRAM models | 78.21 mW at 1.0 GHz (goal: at most 80.0 mW), 81.89 mW at 1.1 GHz (goal: at most 88.0 mW) |
-| DRC, LVS | clean (ASAP7: no class beyond a stock block's) | clean | clean | clean | clean; no new marker of a kept rule in the 11 windows of the change | clean | clean |
-| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 99.4%; 30 of 30 and 19 of 20 | the same, with the new tests | the same | 100% and 99.4%; 30 of 30 and 19 of 20, with the new tests | 100% and 99.4%; 30 of 30 and 19 of 20 | 100% and 99.4%; 30 of 30 and 19 of 20 |
+| Target | Specification | Release 1.0 (run 010) | Release 1.1 (run 011) | Release 1.2 (run 013) | Release 1.3 (run 015) | Release 1.4 (run 022) | Release 1.5 (run 026) | Wasp-SSE 16, release 1.6 (run 030) |
+|---|---|---|---|---|---|---|---|---|
+| Core clock | 1.0 GHz, and 1.1 GHz from release 1.5, at SS (0.63 V, 100 C), 4% aging as a factor on 5% OCV, 30 ps setup uncertainty | setup slack +17.6 ps | +16.2 ps | +23.5 ps (goal: at least +16 ps) | +23.5 ps | +25.4 ps (goal: at least +20 ps) | +18.1 ps at 1.1 GHz (goal: at least +10 ps), +109.1 ps at 1.0 GHz (goal: at least +20 ps) | 1.0 GHz: +33.7 ps (goal: at least +20 ps) |
+| Hold | met at SS and FF in every mode, 8 ps uncertainty | +3.4 ps at SS, +4.4 ps at FF | +3.4 ps at SS, +4.4 ps at FF | +13.5 ps at SS, +5.0 ps at FF (goal: at least +3 ps) | +13.5 ps at SS, +4.9 ps at FF | +6.4 ps at SS, +3.6 ps at FF (goal: at least +3 ps) | +14.4 ps at SS, +4.4 ps at FF (goal: at least +3 ps) | +16.7 ps at SS, +6.0 ps at FF (goal: at least +3 ps) |
+| APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | the same | the same | the same | the same | the same | the same |
+| Scan shift | 100 MHz on 16 chains | setup slack +648 ps; 16 chains shift through in simulation | the same, chain 10 one flop longer | +652 ps; 16 chains shift through | +651 ps; 16 chains shift through the changed netlist | +618 ps; 16 chains shift through | +640 ps; 16 chains shift through | +655 ps; 16 chains shift through |
+| Transition | 80 ps data, 50 ps clock at SS | no violation; clock slew 21.6 ps at TT | the same | no violation; 21.9 ps | no violation | no violation; 28.7 ps | no violation; 30.1 ps | no violation; 41.6 ps |
+| Clock latency | register latency at SS at most 400 ps (release 1.2) | 458.0 ps | the same | 398.6 ps | 398.6 ps (clock tree frozen) | 368.8 ps | 360.6 ps | 328.5 ps (goal: at most 400 ps) |
+| Clock skew | port registers within 50 ps of the mean; all registers at most 45 ps at SS (release 1.2) | 23 ps; 65.7 ps over all registers at SS | the same | 11.8 ps; 43.3 ps | 11.8 ps; 43.3 ps | 18.3 ps; 40.1 ps | 17.1 ps; 41.3 ps | 16.3 ps; 31.7 ps (goal: at most 45 ps) |
+| Vt mix | SLVT at most 28% of cells | 9.8% of cells | 9.8% | 11.0% | 11.0% | 8.9% (goal: at most release 1.2's 11.0%) | 10.3% | 8.7% |
+| Throughput | at most 2,048 cycles a frame | 1,784 | 1,784 | 1,784 | 1,784 | 1,784 | 1,784 | 1,495 |
+| Cells | about 48,000 | 44,533 at synthesis, 64,281 placed and repaired | 64,291 placed | 44,612 at synthesis, 72,714 placed, 2,164 of them spares | the same cells (frozen), 10 spares in use | 45,297 at synthesis, 60,854 placed, 2,164 of them spares (goal: at most 61,000); 9,061.4 um2 (goal: at most 9,300) | 45,746 at synthesis, 62,102 placed, 2,164 of them spares (goal: at most 72,714); 9,284.4 um2 (goal: at most 9,878) | 38,694 at synthesis, 52,741 placed, 1,788 of them spares (goal: at most 54,740); 7,839.1 um2 (goal: at most 8,255) |
+| Spare cells | 1% to 2% of the cell area, in clusters (release 1.2) | none | none | 44 clusters, 167.9 um2, 1.7% | 2,154 free, 10 used | the same 44 clusters and mix, all free | the same 44 clusters and mix, all free | 36 clusters, 140.5 um2, 1.8% |
+| ECO | no start cell moved, at most 100 added and 20 removed (1.1); no cell added, removed, moved or resized, at most 50 nets (1.3) | | 0 moved, 12 added, 2 removed, 0 resized, 36 nets routed again | (new base layout) | 0 moved, 0 added, 0 removed, 0 resized, 32 nets changed (goal: at most 50) | (new base layout) | (new base layout) | (new product) |
+| Outline | 49,300 to 50,300 um2, width 1.35 to 1.45 x height | 263.574 x 189.000 um, 49,815 um2, 1.395 | the same (frozen) | the same (frozen) | the same (frozen) | the same (frozen) | the same (frozen) | 242.352 x 171.180 um, 41,486 um2, 1.416 (52% of the first synthesis; goal: within 1%) |
+| Pins | stream west, APB south, test north | as planned (floorplan and abstract checks) | the same (frozen) | release 1.1's (frozen) | the same (frozen) | release 1.1's (frozen) | release 1.1's (frozen) | stream west, APB south, test north (pins placed by side) |
+| Layers | signals M1 to M7, a third of M7 reserved, power on M8 and M9 | no signal above M7, 33.5% of M7 tracks in bands | the same | the same | M1 to M4 and V1 to V3 changed, V4 to Pad frozen | no signal above M7, the M7 bands kept | no signal above M7, the M7 bands kept | no signal above M7, 33.4% of M7 tracks in bands |
+| Clock trunk | M5 and M6 only | all trunk wire on M5 and M6 | the same | the same | the same | the same (SLVT cells) | the same | all trunk wire on M5 and M6 |
+| Static IR drop | at most 3% per rail, fed at one point per M9 strap every 50 um | 1.28% on VDD, 1.26% on VSS | the same | the same | the same | 1.28% (9.0 mV) | 1.28% (9.0 mV) at 1.0 GHz, 1.33% (9.3 mV) at 1.1 GHz | 1.28% (9.0 mV) |
+| Power | (workload) | 80.7 mW, 66.2 mW of it in the SRAM models | 80.7 mW | 80.0 mW | 80.0 mW | 78.01 mW (goal: at most 79.0 mW), 66.2 mW of it in the SRAM models | 78.21 mW at 1.0 GHz (goal: at most 80.0 mW), 81.89 mW at 1.1 GHz (goal: at most 88.0 mW) | 63.47 mW (goal: at most 67.5 mW), 54.59 mW of it in the SRAM models |
+| DRC, LVS | clean (ASAP7: no class beyond a stock block's) | clean | clean | clean | clean; no new marker of a kept rule in the 11 windows of the change | clean | clean | clean |
+| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 99.4%; 30 of 30 and 19 of 20 | the same, with the new tests | the same | 100% and 99.4%; 30 of 30 and 19 of 20, with the new tests | 100% and 99.4%; 30 of 30 and 19 of 20 | 100% and 99.4%; 30 of 30 and 19 of 20 | 100% and 99.6%; 30 of 30 and 19 of 20 |
 
 Timing and power figures rest on the SRAMs' typical-only views and are
 estimates. The DRC deck ran on 103 of the die's 513 windows of 10 um, the
@@ -274,10 +339,10 @@ Known weaknesses, none of which fails a check:
   same frame as the design, so no test at the ports can see it
   (see [tb/README.rst](tb/README.rst), section Mutants).
 - The lane adder stays a carry-selected module only because synthesis
-  honours its `keep_hierarchy` attribute. No check of the netlist's depth
-  from `accumulate_start` guards it, so a flow that flattens the module
-  brings the 28-cell path back with no error but the failing setup
-  (doc/design_review.rst, R5-1).
+  honours its `keep_hierarchy` attribute. From release 1.6 `make
+  adder-check` fails when a lane of either product's synthesized netlist
+  has lost its adder module, but no check reads the depth of the path from
+  `accumulate_start` itself (doc/design_review.rst, R5-1).
 - Synthesis aims at 94% of the period over all cells, to leave room for
   the slew buffers that placement adds on the lane adders. Synthesis with
   the transition limit in its estimate, and the aim back at 1.0, was not
@@ -285,11 +350,30 @@ Known weaknesses, none of which fails a check:
 - The flow reads hold at FF up to 2.4 ps better than sign-off does
   (run 025), and the routed rounds repair hold to 5 ps against the goal of
   3 ps, so the margin is small.
-- The testbench's hidden-loop assertion counts from the sequencer's own
-  model of the accumulate and admits a write-back 17 cycles after it, one
-  over the specification. Release 1.5 adds no pipeline stage, so the loop is
-  unchanged, but a later stage between the sequencer and the lanes would
-  not move the assertion (R5-9). The bench is the locked copy.
+- The hidden-loop assertion (R5-9) now counts from the lanes' own last
+  accumulate, but it takes the drained shadow's time one cycle after the
+  sequencer's drain control, as the operand buffer reads it today. A stage
+  added there would need that offset moved. Its support registers stand in
+  the top level, which otherwise holds only instances; synthesis drops
+  them.
+- The bench takes each product's sizes from the define `WASP_SSE16`, not
+  from the RTL's package, because the gate-level runs have no package. A
+  package that disagreed with the define would show as failing results,
+  not as a size error.
+- `RESIDUAL_COLUMN` of the sequencer is still a fixed number. It leaves 3
+  cycles of margin at 16 lanes against 4 at 24 (R5-10).
+- The engine reads never meet more than one error of each kind in a
+  cycle in the bench, so the count of up to one error a bank in one cycle
+  is untested in both products.
+- Continuous integration runs the mutants of the 24-lane product only; the
+  derivative's run in `make signoff` (30 of 30 and 19 of 20 in run 030).
+- The derivative's record (run 030) was made in the working checkout at the
+  release commit's content, not in a clean clone; the release run 031 from
+  a clean checkout repeated its figures.
+- The derivative has no 1.1 GHz grade, and its outline rule counts
+  utilization over the rows after the macros, halos and M7 bands, as the
+  24-lane block does. Over the core less macros and halos alone it would be
+  43.2%, because the bands over the two single state banks remove rows.
 - `constraints/func.sdc` stops without `CORE_PERIOD_PS`, but no make check
   shows that it does (R5-12).
 - The period analysis reports one path for each endpoint, so a second
@@ -368,6 +452,8 @@ flat, so no flat-timing script across levels is needed.
 | [doc/release_1_2.rst](doc/release_1_2.rst) | The release 1.2 revision: sources, spare cells, clock tree, footprint |
 | [doc/release_1_3.rst](doc/release_1_3.rst) | The release 1.3 revision: the `STATUS` clear, its mapping onto spare cells, the routing and sign-off of the metal-only change |
 | [doc/release_1_4.rst](doc/release_1_4.rst) | The release 1.4 revision: the growth and power analysis of release 1.2's layout, the fixes at their causes, those not kept, and the goals |
+| [doc/release_1_6.rst](doc/release_1_6.rst) | The release 1.6 revision: the derivative's plan, estimates, per-unit changes, one source for both products, the bench changes and the results |
+| [doc/physical16.rst](doc/physical16.rst) | The derivative's outline, columns, M7 bands and pins, which its abstract check reads |
 | [doc/release_1_5.rst](doc/release_1_5.rst) | The release 1.5 revision: the 1.1 GHz grade, the analysis of release 1.4's layout at 909 ps, the fixes, the attempts and the results at both clocks |
 | [tb/README.rst](tb/README.rst) | The testbench runs |
 | [runs/](runs/README.rst) | The run table and the record of each run that decided something |
@@ -383,10 +469,11 @@ outside the checkout if you like, since every result goes there.
 
 | Command | What it does |
 |---|---|
-| `make test` | The continuous-integration checks: model tests, the lane adder proof, the testbench with mutants under sign-off, the flow through placement at 909 ps with its checks and equivalence, sign-off's early check with both grades' constraints, and the scan shift and four-state reset simulations |
+| `make test` | The continuous-integration checks: model tests, the lane adder proof and check, then for each product the testbench under sign-off (with mutants for `wasp_sse`), the flow through placement with its checks and equivalence, sign-off's early check, and the scan shift and four-state reset simulations |
+| `PRODUCT=wasp_sse16` | Added to any flow or check target, builds or checks the derivative, in `build/flow16` |
 | `make place` | Synthesis, floorplan and placement |
 | `make flow-final` | The layout to GDS, with the hand-off views |
-| `make signoff` | Every result from a clean checkout, then the whole sign-off of both grades, `signoff/wasp_sse_fast.toml` (1.1 GHz) and `signoff/wasp_sse.toml` (1.0 GHz), with `--record`, and the project's own checks |
+| `make signoff` | Every result of both products from a clean checkout, then the whole sign-off of `signoff/wasp_sse_fast.toml` (1.1 GHz), `signoff/wasp_sse.toml` (1.0 GHz) and `signoff/wasp_sse16.toml`, with `--record`, and the project's own checks of each product |
 | `make signoff SIGNOFF_FLAGS=--release` | The same with the release bars, which compare the figures with `runs/signoff.csv` |
 | `make views` | The hand-off views (abstract, timing model at SS for both grades, netlist, SPEF, an SDC for each mode and grade, the spare list) from the final database |
 | `make spare-check spare-picture` | Holds the spare cells of the final layout to their rules (`spare-check-bad` shows it fails on `tests/cases/bad_spares`), and draws them over the placement into `doc/spares.png` |
@@ -394,10 +481,11 @@ outside the checkout if you like, since every result goes there.
 | `make clock-skew mode-timing cell-growth` | Skew and insertion delay at SS and FF, setup and hold of each mode at each corner (func at both grades' periods), and the cells added by cause, on the final layout |
 | `make period-analysis` | The worst paths of the final layout at a period (`ANALYSIS_PERIOD`, 909 by default), by unit, register pair and cause, with a slack histogram |
 | `make adder-proof adder-proof-bad` | Proves the lane adder equal to the plain sum, and shows that the proof fails on a planted wrong neighbour |
+| `make adder-check adder-check-bad` | Checks that every lane of the product's synthesized netlist keeps its adder module, and shows that the check fails on a flattened one |
 | `make feed-check` | Holds the feed points of the sign-off configuration to the M9 straps of the final layout |
 | `make vt-check` | Fails when SLVT cells pass 28% of the standard cells of the final netlist; `make vt-check-bad` shows it fails on `tests/cases/bad_vt` |
 | `make growth-analysis power-analysis` | The cells that each repair step added, by cause and by the class of the net that they serve, and sign-off's power by kind of cell and by unit, with each clock gate's enable activity on the workload (after `make signoff`) |
-| `make cases` | Regenerates `tests/cases` from the reference model |
+| `make cases` | Regenerates `tests/cases` (24 lanes) and `tests/cases/lanes16` from the reference model |
 | `python3 scripts/check_clock_layers.py DEF` | Checks that all clock trunk wire of a delivered layout, vias aside, lies on M5 and M6, and exits 1 on any other piece; `make clock-check` runs it on the final DEF |
 
 `.ci/run` runs `make test` on a clean checkout. The commands of synthesis,
