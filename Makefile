@@ -8,10 +8,10 @@ include flow/flow.mk
 include flow/scan.mk
 include flow/views.mk
 
-.PHONY: test product-ci model-test cases reset-check reset-check-bad adder-proof adder-proof-bad adder-check adder-check-bad signoff-ci signoff signoff-configs project-checks
+.PHONY: test product-ci model-test cases reset-check reset-check-bad adder-proof adder-proof-bad adder-check adder-check-bad sdc-period-check sdc-period-check-bad signoff-ci signoff signoff-configs project-checks
 
 # Run the continuous-integration checks, for each product in turn
-test: model-test adder-proof adder-proof-bad adder-check-bad
+test: model-test sdc-period-check sdc-period-check-bad adder-proof adder-proof-bad adder-check-bad
 	for product in $(PRODUCTS); do $(MAKE) --no-print-directory product-ci PRODUCT=$$product || exit 1; done
 
 # Checks of one product: sign-off's source checks, the flow through
@@ -31,6 +31,20 @@ model-test:
 # Regenerate the test cases from the model
 cases:
 	$(PYTHON) model/gen_cases.py
+
+# The functional constraints must stop without the period of a grade
+sdc-period-check:
+	tclsh scripts/check_sdc_period.tcl constraints/func.sdc
+
+# The period check must fail on constraints that default the period
+sdc-period-check-bad:
+	@echo "sdc period: planting tests/faults/func_sdc_period_default.patch in a copy"
+	@rm -rf build/sdc_period_bad && mkdir -p build/sdc_period_bad
+	@cp -r constraints build/sdc_period_bad/
+	@patch -s -d build/sdc_period_bad -p1 < tests/faults/func_sdc_period_default.patch
+	@if tclsh scripts/check_sdc_period.tcl build/sdc_period_bad/constraints/func.sdc > build/sdc_period_bad.log 2>&1; then cat build/sdc_period_bad.log; echo "the period check passed constraints with a default period"; exit 1; fi
+	@grep -q "reads to the end without CORE_PERIOD_PS" build/sdc_period_bad.log
+	@echo "sdc period: fails as it should on the planted default"
 
 # Prove the lane adder equal to the plain sum
 # The adder selects its high half by the low half's carry, a form that
