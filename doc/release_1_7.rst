@@ -1,0 +1,104 @@
+Release 1.7 revision
+====================
+
+Release 1.7 completes the test and formal hand-off of both products,
+``wasp_sse`` at its two speed grades and ``wasp_sse16``. The RTL, the
+layouts and every target and goal of release 1.6 stay as they are. What
+changes is what the block is signed off and checked against: the scan
+enable and the capture cycle are timed, the lanes' products are proved on
+the synthesized netlists, the bench sees the one control mutant that
+survived every earlier release, and the hand-off views gain a timing model
+for hold at the fast corner.
+
+The plan
+--------
+
+Scan enable and capture
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to release 1.6, ``constraints/func.sdc`` held ``scan_en`` at 0 and
+``constraints/shift.sdc`` held it at 1, so its change between shift and
+capture was timed in no mode, and no capture cycle was timed at the
+tester's clock (R4-17). Release 1.7 leaves ``scan_en`` free in the mode
+``shift``. That one mode then times, at both corners and under the shift
+clocks and port budgets of the locked limits:
+
+- ``scan_en`` from its port to the scan enable pin of every scan flop and
+  every clock gate, for setup and hold, against the port budget of
+  0 to 4.5 ns after the rising edge of ``clk``;
+- the shift paths from each flop to the next in its chain;
+- the capture cycle with ``test_mode`` high and ``scan_en`` low, which is
+  every register's functional input and every clock gate's functional
+  enable, at 100 MHz.
+
+No mode is added, so every path stays under a bound of the locked limits.
+``test_mode`` stays held at 1 in ``shift`` and at 0 in ``func``, and
+``scan_en`` stays held at 0 in ``func``.
+
+The tester runs both clocks in phase at 100 MHz. Both clocks pulse in each
+shift cycle, since no chain crosses clocks. Each capture cycle pulses one
+clock alone (``clk`` for chains 0 to 14, ``pclk`` for chain 15), so that
+the source of every ``clk``/``pclk`` crossing is still while its
+destination captures. The crossings keep the bound of 1000 ps without
+clock latency and no hold check that they have in both modes. The tester
+holds ``rst_n`` and ``presetn`` high through shift and capture, since in
+test mode they reach the registers straight through the reset
+synchronizers' bypass.
+
+A project check, ``make scan-timing``, times the final layout of each
+product at each corner in the mode ``shift`` and reports the worst
+``scan_en`` path and the worst capture path, and counts the scan enable
+pins that ``scan_en`` reaches and that have both a setup and a hold check
+against the scan flops and clock gates of the layout. Spare flops and
+gates keep their inputs tied and are counted apart. The check fails if any
+scan flop or clock gate is not reached through buffers alone, or is
+reached inverted, or has an enable pin without both checks.
+
+The first analysis (run 032) timed release 1.6's final layouts this way.
+Every path met at both corners in both products, with ``scan_en`` at
+least 22.4 ps over its hold requirement at the fast corner, so no layout
+changes. The final DEFs stay those of runs 026 and 030.
+
+The lanes' products
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off's equivalence of the RTL with the synthesized netlist leaves some
+compare points to random cycles: 533 of 29,157 in ``wasp_sse`` and 401 of
+25,088 in ``wasp_sse16`` (run 031), among them the lanes' product
+registers. A new project proof, ``make product-proof``, proves for each
+product's synthesized netlist that every lane's product register takes the
+signed product of its weight and activation operands, for every operand
+pair. ``make product-proof-bad`` must fail on a copy of the netlist with one
+product bit changed. A proof that ends without an answer fails.
+
+Verification gaps
+~~~~~~~~~~~~~~~~~
+
+- The control mutant that inverts the enable of ``mask_frame`` in
+  ``rtl/mask_decode.sv`` has survived since release 1.0 in both products.
+  The bench gets a test that sees it at the ports, and a planted copy of
+  the mutant must fail the bench in both products.
+- Errors of several banks in one cycle add up in ``ECC_COUNT``, and both
+  counters saturate at 0xFFFF. The bench gets a test of both, in both
+  products, with a planted fault that it must catch.
+- ``make sdc-period-check`` reads ``constraints/func.sdc`` without
+  ``CORE_PERIOD_PS`` and fails unless it stops at the period (R5-12).
+  ``make sdc-period-check-bad`` plants a default period and must fail.
+
+Hold model at the fast corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` builds, beside the slow-corner model with aging, a Liberty
+model at the fast corner with the derates of sign-off's hold and no aging,
+in a session of its own, for each product. The timing model check holds it
+against the block's own timing at the fast corner, with a failing case.
+
+README
+~~~~~~
+
+The README returns to a short form: the design, one small picture, the
+targets against the results of the current release with the run behind
+each figure, the releases with their commits, what is closed and open, and
+the commands. The narratives of earlier releases move to
+``doc/releases.rst`` and the open items, each with its reason, to
+``doc/open_items.rst``.
