@@ -468,7 +468,8 @@ kind is independent, a write of ``STATUS`` cannot meet a write of
      - ``weights``, and the planted faults ``clear_wins_same_edge`` and
        ``ecc_clear_drops_error``. It rests on every register write landing
        the same number of cycles after its ``pclk`` edge, and a design in
-       which both clears drop the error of their edge passes (README).
+       which both clears drop the error of their edge passes (Wasp-SSE open
+       items).
    * - R3-5
      - Sign-off's DRC checks 103 of 513 windows, which likely miss most of
        the changed wires.
@@ -782,10 +783,10 @@ differ, so neither run empties the other's.
      - The adder is a module of its own in ``rtl/mac_lane_adder.sv``
        with ``keep_hierarchy``. A check of the netlist's depth from
        ``accumulate_start`` was not added, so a flow that flattens the
-       module brings the deep path back with no error. This is listed as
-       a weakness. Release 1.6 adds ``make adder-check``, which fails
-       unless every lane of the synthesized netlist of each product keeps
-       its adder module.
+       module brings the deep path back with no error. This is listed in
+       the Wasp-SSE open items. Release 1.6 adds ``make adder-check``,
+       which fails unless every lane of the synthesized netlist of each
+       product keeps its adder module.
      - Run 025, attempts B and C (placement -73.2 ps, then no failing
        path from ``accumulate_start``), and the recorded sign-off's
        setup.

@@ -72,7 +72,8 @@ so no view mixes corners.
 ``make views final`` builds the views of the layout at the checked-out
 commit, which on the main line is release 1.6 (``wasp_sse`` as in release
 1.5, and ``wasp_sse16`` with ``PRODUCT=wasp_sse16``). Releases 1.0 to 1.4 are
-built from their own commits (see the README). At release 1.3's commit,
+built from their own commits (see Wasp-SSE releases, section Building an
+earlier release). At release 1.3's commit,
 af0e1ec, ``make eco-views`` wrote the views of release 1.3 into the folders
 ``status_clear/views`` and ``status_clear/final`` of the build, beside
 those of release 1.2.

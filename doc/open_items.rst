@@ -1,0 +1,136 @@
+Wasp-SSE open items
+===================
+
+Wasp-SSE is signed off as ``wasp_sse`` at 1.1 GHz and 1.0 GHz and as
+``wasp_sse16`` at 1.0 GHz, and ``signoff/pending`` is empty. The items
+below fail no check. Each stays open for the reason given with it, and
+the design review (`design_review.rst <design_review.rst>`__) holds the
+findings that the references in parentheses name.
+
+Timing and power figures rest on the SRAMs' typical-only views and are
+estimates. The DRC deck ran on 103 of the die's 513 windows of 10 um, the
+sample that sign-off draws for a block of this size.
+
+Testbench and checks
+--------------------
+
+- One control mutant survives every testbench run: it inverts the enable of
+  ``mask_frame`` alone in ``rtl/mask_decode.sv`` (line 127). The register is
+  read only with the last result group of a mask step, when the mutant holds
+  the same frame as the design, so no test at the ports can see it (see
+  `tb/README.rst <../tb/README.rst>`__, section Mutants).
+- The hidden-loop assertion (R5-9) now counts from the lanes' own last
+  accumulate, but it takes the drained shadow's time one cycle after the
+  sequencer's drain control, as the operand buffer reads it today. A stage
+  added there would need that offset moved. Its support registers stand in
+  the top level, which otherwise holds only instances; synthesis drops them.
+- The bench takes each product's sizes from the define ``WASP_SSE16``, not
+  from the RTL's package, because the gate-level runs have no package. A
+  package that disagreed with the define would show as failing results, not
+  as a size error.
+- The engine reads never meet more than one error of each kind in a cycle
+  in the bench, so the count of up to one error a bank in one cycle is
+  untested in both products.
+- Continuous integration runs the mutants of the 24-lane product only; the
+  derivative's run in ``make signoff`` (30 of 30 and 19 of 20 in run 030).
+- ``constraints/func.sdc`` stops without ``CORE_PERIOD_PS``, but no make
+  check shows that it does (R5-12).
+- The benches of releases 1.1 and 1.2 cannot see at which edge a write of
+  ``ECC_COUNT`` lands when it meets an error, and do not cut writes of
+  ``IRQ_ENABLE`` or ``ECC_COUNT`` with ``presetn`` (design review, E-5 and
+  E-7). Release 1.3's bench does both. Its check of the landing edge sweeps
+  a write across a planted error and rests on every register write landing
+  the same number of cycles after its ``pclk`` edge, which the interface
+  document does not state, and a design in which both the ``STATUS`` and
+  the ``ECC_COUNT`` clear dropped the error of their own edge would still
+  pass it.
+- Sign-off's equivalence of the RTL with the synthesized netlist proves all
+  but 636 of its 29,157 compare points (the products of the lanes'
+  multipliers), which rest on 20,000 random cycles (run 026).
+- The timing model's clock-to-output arcs are timed again with the derates
+  after the model is written, because the writer leaves the derates off
+  them. The model check compares those arcs with the same timer, so for the
+  outputs it checks the tables and their interpolation, not an independent
+  characterization.
+- The period analysis reports one path for each endpoint, so a second class
+  behind the worst path of an endpoint shows only once the first is mended
+  (R5-18).
+- The growth analysis classes each cell by the root of the tree of the net
+  that it serves, by the names and units of that net's driver and loads; a
+  cell that serves a path through several classes counts in one.
+
+Timing and synthesis
+--------------------
+
+- The lane adder stays a carry-selected module only because synthesis
+  honours its ``keep_hierarchy`` attribute. From release 1.6 ``make
+  adder-check`` fails when a lane of either product's synthesized netlist
+  has lost its adder module, but no check reads the depth of the path from
+  ``accumulate_start`` itself (design review, R5-1).
+- Synthesis aims at 94% of the period over all cells, to leave room for the
+  slew buffers that placement adds on the lane adders. Synthesis with the
+  transition limit in its estimate, and the aim back at 1.0, was not tried
+  (R5-4).
+- The flow reads hold at FF up to 2.4 ps better than sign-off does (run
+  025), and the routed rounds repair hold to 5 ps against the goal of 3 ps,
+  so the margin is small.
+- Setup slack at 1.1 GHz is +18.1 ps against a goal of +10 ps, since the
+  routed repair rounds stop at 15 ps on the flow's extraction, and repair
+  after the clock tree changes failing paths only and leaves its finishing
+  step out. The flow's own timing read 9 ps less than sign-off's (run 026).
+- The change of ``scan_en`` from shift to capture is timed in no mode, at the
+  122 clock gates' scan enable pins or at the scan flops; the tester must
+  hold it settled before capture (design review, R4-17).
+- There is no timing model at FF: the integration notes say how to time
+  hold flat from the netlist and SPEF.
+- Release 1.1's setup slack in ``func`` at SS was 1.4 ps below release 1.0's
+  on the same path, which does not pass through the new logic; the cause
+  was not examined.
+- ``RESIDUAL_COLUMN`` of the sequencer is still a fixed number. It leaves 3
+  cycles of margin at 16 lanes against 4 at 24 (R5-10).
+
+Products and records
+--------------------
+
+- The derivative has no 1.1 GHz grade, and its outline rule counts
+  utilization over the rows after the macros, halos and M7 bands, as the
+  24-lane block does. Over the core less macros and halos alone it would be
+  43.2%, because the bands over the two single state banks remove rows.
+- The derivative's record (run 030) was made in the working checkout at the
+  release commit's content, not in a clean clone; the release run 031 from
+  a clean checkout repeated its figures.
+- Each of the derivative's lanes draws 0.119 mW on the workload against
+  0.108 mW for a lane of the 24-lane block, which the estimate did not
+  foresee; the cause was not examined (run 030).
+
+Spare cells and metal-only changes
+----------------------------------
+
+- The cluster count of the spare plan is held by the grid, and the control
+  clusters still move with their units' cells from layout to layout, so a
+  metal-only change made on release 1.2 does not carry over to release 1.4,
+  nor one made on release 1.4 to release 1.5: its spare assignment must be
+  made again.
+- Release 1.3 used ten logic spares in four clusters near release 1.2's
+  register block (csr0, csr1, bridge0, grid1), which proves the procedure of
+  the physical plan (section Spare cells) for logic cells there. No spare
+  flop or spare clock gate has been used, and the routing room at the other
+  40 clusters is not shown (design review, R2-2 to R2-7).
+- Release 1.3's change adds six markers of M4.S.5 (parallel run length on
+  adjacent tracks) in the windows that its wires cross, a rule that release
+  1.2 breaks 304 times in the same windows and that sign-off does not judge
+  (run 015). Sign-off's own DRC sample holds 109 of the 254 changed wire
+  pieces.
+- The patch description of release 1.3 names nets that synthesis made, such
+  as ``u_csr/_0018_``. It checks the cell that drives each and stops on a
+  mismatch, so a change of release 1.2's sources or flow that renames them
+  stops the change instead of misconnecting it.
+
+Software
+--------
+
+- A word with a stored single error sets ``STATUS.SINGLE`` again within a
+  chunk of each clear, so the interrupt on single errors relies on the
+  handler sequence that the interface document gives (E-6). Software of
+  releases 1.0 to 1.2 must write ``ECC_COUNT`` only while the engine is
+  stopped, or it can lose a double error; release 1.3 removes the need.
