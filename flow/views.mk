@@ -85,21 +85,29 @@ lef-check-bad: $(VIEWS_OUT)/$(DESIGN).lef
 	@if $(LEF_CHECK) --lef $(FLOW_BUILD)/bad_lef/$(DESIGN).lef > $(FLOW_BUILD)/bad_lef/report.txt; then echo "the check passed a bad abstract"; exit 1; fi
 	$(call expect_reported,$(FLOW_BUILD)/bad_lef/report.txt,$(BAD_LEF)/expected_$(DESIGN).txt,$(BAD_LEF))
 
-# Timing model against the netlist view with its parasitics
+# Timing model against the netlist view with its parasitics, at the
+# model's corner
 # Each side is a session of its own. The first argument is the output
-# folder, the second the model to check.
+# folder, the second the model to check, the third its corner.
 define liberty_check
 	@mkdir -p $(1)
 	$(PYTHON) scripts/check_liberty.py wrapper --top $(DESIGN) $(VIEWS_OUT)/$(DESIGN).v $(1)/wrapper.v
-	$(STAGE_ENV) LIBERTY_CHECK_SIDE=block LIBERTY_CHECK_DIR=$(abspath $(1)) $(PNR_RUN) scripts/check_liberty.tcl > $(1)/block.log 2>&1 || { grep -E 'ERROR|Error' $(1)/block.log | tail -20; exit 1; }
+	$(STAGE_ENV) LIBERTY_CHECK_CORNER=$(3) LIBERTY_CHECK_SIDE=block LIBERTY_CHECK_DIR=$(abspath $(1)) $(PNR_RUN) scripts/check_liberty.tcl > $(1)/block.log 2>&1 || { grep -E 'ERROR|Error' $(1)/block.log | tail -20; exit 1; }
 	$(PYTHON) scripts/check_log.py $(1)/block.log
-	$(STAGE_ENV) LIBERTY_CHECK_SIDE=model LIBERTY_CHECK_DIR=$(abspath $(1)) LIBERTY_FILE=$(abspath $(2)) $(PNR_RUN) scripts/check_liberty.tcl > $(1)/model.log 2>&1 || { grep -E 'ERROR|Error' $(1)/model.log | tail -20; exit 1; }
+	$(STAGE_ENV) LIBERTY_CHECK_CORNER=$(3) LIBERTY_CHECK_SIDE=model LIBERTY_CHECK_DIR=$(abspath $(1)) LIBERTY_FILE=$(abspath $(2)) $(PNR_RUN) scripts/check_liberty.tcl > $(1)/model.log 2>&1 || { grep -E 'ERROR|Error' $(1)/model.log | tail -20; exit 1; }
 	$(PYTHON) scripts/check_log.py $(1)/model.log
+endef
+
+# Fail unless the comparison fails and reports every fault of a bad case:
+# output folder, case
+define liberty_check_fails
+	@if $(PYTHON) scripts/check_liberty.py compare $(1)/block_paths.txt $(1)/model_paths.txt > $(1)/report.txt; then cat $(1)/report.txt; echo "the check passed a faulty model"; exit 1; fi
+	$(call expect_reported,$(1)/report.txt,$(2)/expected.txt,$(2))
 endef
 
 LIBERTY_OUT := $(FLOW_BUILD)/liberty_check
 liberty-check: $(VIEWS_OUT)/$(DESIGN).lef
-	$(call liberty_check,$(LIBERTY_OUT),$(VIEWS_OUT)/$(DESIGN)_ss_aged.lib)
+	$(call liberty_check,$(LIBERTY_OUT),$(VIEWS_OUT)/$(DESIGN)_ss_aged.lib,slow)
 	$(PYTHON) scripts/check_liberty.py compare $(LIBERTY_OUT)/block_paths.txt $(LIBERTY_OUT)/model_paths.txt
 
 # The timing model check must fail on a copy of the model with one arc
@@ -110,9 +118,8 @@ liberty-check-bad: $(VIEWS_OUT)/$(DESIGN).lef
 	@echo "checking that the timing model check fails on $(BAD_LIBERTY)"
 	@mkdir -p $(LIBERTY_BAD_OUT)
 	$(PYTHON) $(BAD_LIBERTY)/make_bad.py $(VIEWS_OUT)/$(DESIGN)_ss_aged.lib $(LIBERTY_BAD_OUT)/$(DESIGN)_ss_aged.lib
-	$(call liberty_check,$(LIBERTY_BAD_OUT),$(LIBERTY_BAD_OUT)/$(DESIGN)_ss_aged.lib)
-	@if $(PYTHON) scripts/check_liberty.py compare $(LIBERTY_BAD_OUT)/block_paths.txt $(LIBERTY_BAD_OUT)/model_paths.txt > $(LIBERTY_BAD_OUT)/report.txt; then cat $(LIBERTY_BAD_OUT)/report.txt; echo "the check passed a model with an arc missing"; exit 1; fi
-	$(call expect_reported,$(LIBERTY_BAD_OUT)/report.txt,$(BAD_LIBERTY)/expected.txt,$(BAD_LIBERTY))
+	$(call liberty_check,$(LIBERTY_BAD_OUT),$(LIBERTY_BAD_OUT)/$(DESIGN)_ss_aged.lib,slow)
+	$(call liberty_check_fails,$(LIBERTY_BAD_OUT),$(BAD_LIBERTY))
 
 # Clock insertion delay at the clock pins, one session a corner
 CLOCK_INSERTION_OUT := $(FLOW_BUILD)/clock_insertion

@@ -47,20 +47,20 @@ def write_wrapper(args):
 
 
 def read_paths(path):
-    """Worst path through each port, keyed by (direction, port, delay)."""
+    """Worst path through each port, keyed by (point, direction, port, delay)."""
     paths = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
-            if len(fields) == 4 and fields[3] == "none":
-                paths[tuple(fields[:3])] = None
-            elif len(fields) == 8 and fields[0] in ("from", "to") and fields[2] in ("max", "min"):
+            if len(fields) == 5 and fields[4] == "none":
+                paths[tuple(fields[:4])] = None
+            elif len(fields) == 9 and fields[1] in ("from", "to") and fields[3] in ("max", "min"):
                 try:
-                    slack, first, last = (float(value) for value in fields[3:6])
+                    slack, first, last = (float(value) for value in fields[4:7])
                 except ValueError:
                     raise ValueError(f"cannot read line {number} of {path}: {line.strip()}")
-                paths[tuple(fields[:3])] = {"slack": slack, "first": first, "last": last,
-                                            "startpoint": fields[6], "endpoint": fields[7]}
+                paths[tuple(fields[:4])] = {"slack": slack, "first": first, "last": last,
+                                            "startpoint": fields[7], "endpoint": fields[8]}
             else:
                 raise ValueError(f"cannot read line {number} of {path}: {line.strip()}")
     if not paths:
@@ -83,40 +83,56 @@ def compare(args):
         print(f"FAIL: {error}")
         return 1
     failures = 0
+    compared = 0
+    unconnected = []
     print(f"liberty check: {len(block)} port paths, block {args.block}, model {args.model}")
-    print(f"{'path':<34} {'delay':<5} {'block ps':>9} {'model ps':>9} {'diff ps':>8} {'allowed':>8}  endpoint or startpoint in the block")
+    print(f"{'path':<36} {'point':<6} {'delay':<5} {'block ps':>9} {'model ps':>9} {'diff ps':>8} {'allowed':>8}  endpoint or startpoint in the block")
     for key in block:
-        direction, port, delay = key
+        point, direction, port, delay = key
         name = f"{port} {'into its register' if direction == 'from' else 'from its register'}"
+        label = f"{port} {delay} {point}"
         block_check = block[key]
-        model_check = model.get(key)
+        if key not in model:
+            print(f"FAIL: {label}: the model's side did not time the port")
+            failures += 1
+            continue
+        model_check = model[key]
+        if block_check is None and model_check is None:
+            unconnected.append(label)
+            continue
         if block_check is None:
-            print(f"FAIL: {port} {delay}: the netlist view has no timed path {direction} the port")
+            print(f"FAIL: {label}: the Liberty model has a timing check {direction} the port, the netlist view has no path")
             failures += 1
             continue
         if model_check is None:
-            print(f"FAIL: {port} {delay}: the Liberty model has no timing check {direction} the port")
+            print(f"FAIL: {label}: the Liberty model has no timing check {direction} the port")
             failures += 1
             continue
+        compared += 1
         block_slack = block_check["slack"]
         model_slack = model_check["slack"]
         allowed = max(FLOOR_PS, SHARE * abs(own_delay(block_check, direction)))
         difference = model_slack - block_slack
         inside = block_check["endpoint"] if direction == "from" else block_check["startpoint"]
-        line = f"{name:<34} {delay:<5} {block_slack:9.2f} {model_slack:9.2f} {difference:8.2f} {allowed:8.2f}  {inside}"
+        line = f"{name:<36} {point:<6} {delay:<5} {block_slack:9.2f} {model_slack:9.2f} {difference:8.2f} {allowed:8.2f}  {inside}"
         if abs(difference) > allowed:
             print(f"FAIL: {line}")
+            print(f"FAIL: {label}: the model's slack is {difference:+.2f} ps off the block's")
             failures += 1
         else:
             print(f"      {line}")
-    missing = sorted(set(model) - set(block))
-    for direction, port, delay in missing:
-        print(f"FAIL: {port} {delay}: timed in the model but not in the netlist view")
+    for point, direction, port, delay in sorted(set(model) - set(block)):
+        print(f"FAIL: {port} {delay} {point}: timed in the model but not in the netlist view")
         failures += 1
+    if unconnected:
+        print(f"liberty check: {len(unconnected)} port paths exist in neither the block nor the model: {', '.join(unconnected)}")
+    if not compared:
+        print("liberty check: FAIL, no port path was timed on both sides")
+        return 1
     if failures:
         print(f"liberty check: FAIL, {failures} of {len(block)} paths disagree or are missing")
         return 1
-    print(f"liberty check: pass, every path within {100 * SHARE:.0f}% or {FLOOR_PS:.0f} ps")
+    print(f"liberty check: pass, {compared} paths within {100 * SHARE:.0f}% or {FLOOR_PS:.0f} ps")
     return 0
 
 

@@ -2,28 +2,17 @@
 
 # One session a side: the block's netlist view with its parasitics, or a
 # wrapper that instantiates the block as a cell of its timing model. Both
-# time the same port paths at the slow corner with the functional
-# constraints of the views.
-set timing_corners slow
+# time every port path at the model's corner, with the functional
+# constraints of the views in that corner's role.
+set corner $::env(LIBERTY_CHECK_CORNER)
+set timing_corners [list $corner]
 source [file dirname [info script]]/../flow/stages/setup.tcl
+set ::env(SIGNOFF_ROLE) $corner
 
 set side $::env(LIBERTY_CHECK_SIDE)
 set folder $::env(LIBERTY_CHECK_DIR)
 set views_dir $build_dir/views
 file mkdir $folder
-
-# Paths: inputs into their registers, registers into outputs
-set port_paths {
-    from in_valid
-    from in_data[0]
-    from pwdata[0]
-    from paddr[2]
-    to out_valid
-    to out_data[0]
-    to prdata[0]
-    to pready
-    to irq
-}
 
 if {$side eq "block"} {
     # Netlist view, parasitics and the constraints of the views
@@ -67,23 +56,46 @@ if {$side eq "block"} {
     flow_error "LIBERTY_CHECK_SIDE is $side, not block or model"
 }
 
-# Worst path through each port, late and early
-# Each line gives the slack, the arrival at the path's first and last
-# point, and the path's ends.
+# Paths: every input but the clocks and resets into its registers, every
+# register into its outputs
+# The resets are asynchronous. Their bound is an exception from the port,
+# which the model's side does not carry, so they are left out.
+set port_paths {}
+foreach port [lsort -dictionary [lmap port [all_inputs -no_clocks] {get_full_name $port}]] {
+    if {$port ni {rst_n presetn}} {
+        lappend port_paths from $port
+    }
+}
+foreach port [lsort -dictionary [lmap port [all_outputs] {get_full_name $port}]] {
+    lappend port_paths to $port
+}
+
+# Worst path through each port, late and early, at two points
+# The first point is the constraints as read, with an ideal edge at the
+# clock pins. The second gives the clock pins a 40 ps transition and every
+# output 40 fF, so that the model's tables are read away from their first
+# row and column. Each line gives the point, the slack, the arrival at the
+# path's first and last point, and the path's ends.
 set channel [open $folder/${side}_paths.txt w]
-foreach {direction port} $port_paths {
-    foreach delay {max min} {
-        set found [find_timing_paths -$direction [get_ports $port] -path_delay $delay -group_path_count 1]
-        if {![llength $found]} {
-            puts $channel "$direction $port $delay none"
-            continue
+foreach point {ideal loaded} {
+    if {$point eq "loaded"} {
+        set_input_transition 40 [get_ports {clk pclk}]
+        set_load 40 [all_outputs]
+    }
+    foreach {direction port} $port_paths {
+        foreach delay {max min} {
+            set found [find_timing_paths -$direction [get_ports $port] -path_delay $delay -group_path_count 1]
+            if {![llength $found]} {
+                puts $channel "$point $direction $port $delay none"
+                continue
+            }
+            set path [lindex $found 0]
+            set points [get_property $path points]
+            puts $channel [format "%s %s %s %s %.4f %.4f %.4f %s %s" $point $direction $port $delay [get_property $path slack] \
+                [get_property [lindex $points 0] arrival] [get_property [lindex $points end] arrival] \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
         }
-        set path [lindex $found 0]
-        set points [get_property $path points]
-        puts $channel [format "%s %s %s %.4f %.4f %.4f %s %s" $direction $port $delay [get_property $path slack] \
-            [get_property [lindex $points 0] arrival] [get_property [lindex $points end] arrival] \
-            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
 }
 close $channel
-puts "timed [expr {[llength $port_paths] / 2}] port paths through the $side into $folder/${side}_paths.txt"
+puts "timed [expr {[llength $port_paths] / 2}] ports at two points at the $corner corner through the $side into $folder/${side}_paths.txt"
