@@ -37,9 +37,18 @@ $(VIEWS_OUT)/$(DESIGN)_spares.csv: $(FINAL_OUT)/$(DESIGN).odb scripts/check_spar
 	@mv $@.new $@
 	@tail -1 $(VIEWS_OUT)/spares.log
 
+# Timing model at the fast corner, for hold at the SoC
+# It is written in a session of its own, from the constraints that the
+# session of the other views wrote.
+$(VIEWS_OUT)/$(DESIGN)_ff.lib: $(VIEWS_OUT)/$(DESIGN).lef flow/stages/views_ff.tcl flow/stages/model_arcs.tcl
+	@echo "writing the timing model of $(DESIGN) at the fast corner"
+	$(STAGE_ENV) $(PNR_RUN) flow/stages/views_ff.tcl > $(VIEWS_OUT)/ff_log.txt 2>&1 || { grep -E 'FLOW-ERROR|ERROR|Error' $(VIEWS_OUT)/ff_log.txt | tail -20; exit 1; }
+	$(PYTHON) scripts/check_log.py $(VIEWS_OUT)/ff_log.txt
+	@grep '^timing model:' $(VIEWS_OUT)/ff_log.txt
+
 # Every view, with the constraints by mode, the spare list and the netlist
 # check
-views: $(foreach mode,$(VIEWS_SDC),$(VIEWS_OUT)/$(DESIGN)_$(mode).sdc) $(VIEWS_OUT)/$(DESIGN)_spares.csv netlist-check
+views: $(foreach mode,$(VIEWS_SDC),$(VIEWS_OUT)/$(DESIGN)_$(mode).sdc) $(VIEWS_OUT)/$(DESIGN)_ff.lib $(VIEWS_OUT)/$(DESIGN)_spares.csv netlist-check
 
 # Spares of the final layout: fixed, inputs tied, outputs open
 spare-check: $(FINAL_OUT)/$(DESIGN).odb

@@ -4,10 +4,11 @@
 # With several corners loaded, a timing model can take the clock-to-output
 # of the slow corner into a faster view, so the view of each corner gets a
 # session of its own. The constraints give the slow corner its aging
-# derate.
+# derate, whatever role the caller's environment names.
 set timing_corners slow
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/model_arcs.tcl
+set ::env(SIGNOFF_ROLE) slow
 
 load_stage final
 set views_dir $build_dir/views

@@ -1,0 +1,32 @@
+# Wasp-SSE timing model at the fast corner
+
+# One session, fast corner alone
+# The model for hold must carry no slow delay, so it is written apart from
+# the other views. The constraints take the fast corner's role, which
+# keeps the OCV and SRAM derates and leaves the aging factor out.
+set timing_corners fast
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/model_arcs.tcl
+set ::env(SIGNOFF_ROLE) fast
+
+load_stage final
+set views_dir $build_dir/views
+
+# Parasitics of the final layout, then the constraints of the views
+# The slow views session wrote these constraints without the driving
+# cells.
+source $platform/setRC.tcl
+read_spef $build_dir/final/$design.spef
+set ::clock_tree_built 1
+read_sdc $views_dir/constraints.sdc
+
+# Timing model at the fast corner
+set model $views_dir/${design}_ff.lib
+write_timing_model -library_name ${design}_ff -cell_name $design $model
+
+# Derates on the clock-to-output arcs and clock tree paths
+# The writer leaves the early derate off the early clock-to-output arcs,
+# which then came out about 5% long and would hide hold misses at the
+# SoC's registers. The tables are timed again in this session, at the fast
+# corner.
+derate_model_arcs $model
