@@ -1,6 +1,6 @@
 # Wasp-SSE hand-off views: constraints by mode and the checks of the views
 
-.PHONY: netlist-check netlist-check-bad lef-check lef-check-bad liberty-check liberty-check-bad clock-insertion pin-table spare-check spare-check-bad
+.PHONY: netlist-check netlist-check-bad lef-check lef-check-bad liberty-check liberty-check-bad liberty-check-ff liberty-check-ff-bad clock-insertion pin-table spare-check spare-check-bad
 
 # The views session derates the timing model's clock-to-output arcs
 $(VIEWS_OUT)/$(DESIGN).lef: flow/stages/model_arcs.tcl
@@ -129,6 +129,36 @@ liberty-check-bad: $(VIEWS_OUT)/$(DESIGN).lef
 	$(PYTHON) $(BAD_LIBERTY)/make_bad.py $(VIEWS_OUT)/$(DESIGN)_ss_aged.lib $(LIBERTY_BAD_OUT)/$(DESIGN)_ss_aged.lib
 	$(call liberty_check,$(LIBERTY_BAD_OUT),$(LIBERTY_BAD_OUT)/$(DESIGN)_ss_aged.lib,slow)
 	$(call liberty_check_fails,$(LIBERTY_BAD_OUT),$(BAD_LIBERTY))
+
+# The fast corner's model against the netlist view at the fast corner,
+# hold paths included
+LIBERTY_FF_OUT := $(FLOW_BUILD)/liberty_check_ff
+liberty-check-ff: $(VIEWS_OUT)/$(DESIGN)_ff.lib
+	$(call liberty_check,$(LIBERTY_FF_OUT),$(VIEWS_OUT)/$(DESIGN)_ff.lib,fast)
+	$(PYTHON) scripts/check_liberty.py compare $(LIBERTY_FF_OUT)/block_paths.txt $(LIBERTY_FF_OUT)/model_paths.txt
+
+# The fast corner's check must fail on a copy of the model without an
+# early clock-to-output arc and with a hold arc lowered, and must fail
+# when a side's paths are missing or hold a line that it cannot read
+BAD_LIBERTY_FF := tests/cases/bad_liberty_ff
+LIBERTY_FF_BAD_OUT := $(FLOW_BUILD)/bad_liberty_ff
+liberty-check-ff-bad: $(VIEWS_OUT)/$(DESIGN)_ff.lib
+	@echo "checking that the timing model check fails on $(BAD_LIBERTY_FF)"
+	@mkdir -p $(LIBERTY_FF_BAD_OUT)
+	$(PYTHON) $(BAD_LIBERTY_FF)/make_bad.py $(VIEWS_OUT)/$(DESIGN)_ff.lib $(LIBERTY_FF_BAD_OUT)/$(DESIGN)_ff.lib
+	$(call liberty_check,$(LIBERTY_FF_BAD_OUT),$(LIBERTY_FF_BAD_OUT)/$(DESIGN)_ff.lib,fast)
+	$(call liberty_check_fails,$(LIBERTY_FF_BAD_OUT),$(BAD_LIBERTY_FF))
+	@echo "checking that the comparison fails without the model's paths"
+	@if $(PYTHON) scripts/check_liberty.py compare $(LIBERTY_FF_BAD_OUT)/block_paths.txt $(LIBERTY_FF_BAD_OUT)/missing_paths.txt > $(LIBERTY_FF_BAD_OUT)/missing.txt; then echo "the check passed without the model's paths"; exit 1; fi
+	@grep -q "^FAIL: .*No such file" $(LIBERTY_FF_BAD_OUT)/missing.txt
+	@echo "checking that the comparison fails on a line that it cannot read"
+	@{ head -1 $(LIBERTY_FF_BAD_OUT)/model_paths.txt | cut -d' ' -f1-6; tail -n +2 $(LIBERTY_FF_BAD_OUT)/model_paths.txt; } > $(LIBERTY_FF_BAD_OUT)/cut_paths.txt
+	@if $(PYTHON) scripts/check_liberty.py compare $(LIBERTY_FF_BAD_OUT)/block_paths.txt $(LIBERTY_FF_BAD_OUT)/cut_paths.txt > $(LIBERTY_FF_BAD_OUT)/cut.txt; then echo "the check passed a cut line"; exit 1; fi
+	@grep -q "^FAIL: cannot read line 1 of" $(LIBERTY_FF_BAD_OUT)/cut.txt
+	@echo "checking that the model's side fails without its model"
+	@if $(STAGE_ENV) LIBERTY_CHECK_CORNER=fast LIBERTY_CHECK_SIDE=model LIBERTY_CHECK_DIR=$(abspath $(LIBERTY_FF_BAD_OUT)) LIBERTY_FILE=$(abspath $(LIBERTY_FF_BAD_OUT))/missing.lib $(PNR_RUN) scripts/check_liberty.tcl > $(LIBERTY_FF_BAD_OUT)/missing_model.log 2>&1; then echo "the model's side ran without its model"; exit 1; fi
+	@grep -q "ERROR.*missing.lib" $(LIBERTY_FF_BAD_OUT)/missing_model.log
+	@echo "the timing model check fails on every fault of $(BAD_LIBERTY_FF) and when it cannot run"
 
 # Clock insertion delay at the clock pins, one session a corner
 CLOCK_INSERTION_OUT := $(FLOW_BUILD)/clock_insertion
