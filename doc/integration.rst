@@ -52,13 +52,16 @@ constraints for the grade that you build.
    * - Block's shift constraints
      - ``wasp_sse_shift.sdc``
      - ``wasp_sse_shift.sdc``
-   * - Timing model
+   * - Timing model for setup
      - ``wasp_sse_ss_aged.lib``
      - ``wasp_sse_ss_aged.lib``
+   * - Timing model for hold
+     - ``wasp_sse_ff.lib``
+     - ``wasp_sse_ff.lib``
 
 The stream budgets keep their absolute values in both grades, so your side
 keeps its time at 1.1 GHz and the block absorbs the shorter period. The
-timing model's arcs do not depend on the period, so the one model serves
+timing models' arcs do not depend on the period, so each model serves
 both grades, and the period of ``clk`` comes from your own constraints.
 
 Views
@@ -67,7 +70,8 @@ Views
 ``make views`` writes the views below from the final database into the
 folder ``views`` of the build, and ``make final`` writes the GDS into the
 folder ``final``. Only the slow corner is loaded while the views are written,
-so no view mixes corners.
+and the FF timing model is written afterwards in a session of its own with
+only the fast corner loaded, so no view mixes corners.
 
 ``make views final`` builds the views of the layout at the checked-out
 commit, which on the main line is release 1.6 (``wasp_sse`` as in release
@@ -149,6 +153,10 @@ function. The arcs of its timing model differ from release 1.2's by
      - Timing model at SS (0.63 V, 100 C) with OCV and the aging derate,
        for both grades
      - Setup timing of the SoC at SS
+   * - ``wasp_sse_ff.lib``
+     - Timing model at FF (0.77 V, 0 C) with OCV and no aging, for both
+       grades. Its early arcs carry the early derates
+     - Hold timing of the SoC at FF
    * - ``wasp_sse.v``
      - Netlist without fillers and taps
      - Flat timing with the SPEF, gate-level simulation, equivalence
@@ -185,29 +193,35 @@ Use the views at these corners:
      - ``wasp_sse_ss_aged.lib``
      - SS, 0.63 V, 100 C, with aging
    * - Hold across the boundary
-     - ``wasp_sse.v`` and ``wasp_sse.spef`` with the PDK's FF libraries and
-       the SRAM views
+     - ``wasp_sse_ff.lib``, or for flat timing ``wasp_sse.v`` and
+       ``wasp_sse.spef`` with the PDK's FF libraries and the SRAM views
      - FF, 0.77 V, 0 C
    * - Power and static IR drop
      - ``wasp_sse.lef`` for the pins, the figures below for the load
      - TT, 0.70 V, 25 C
 
-No timing model is delivered for FF, so you time hold at FF flat, with the
-block's netlist and its SPEF. Apply the block's derates there: 0.95 early and
-1.05 late on cells and nets, and 0.90 early and 1.10 late on the SRAMs. The
+The FF timing model carries the derates of the block's hold sign-off: 0.95
+early and 1.05 late on cells and nets, and 0.90 early and 1.10 late on the
+SRAMs, without aging. Its early clock-to-output arcs give the earliest
+arrival at each output with these derates, which is what hold at your
+registers needs. If you time hold flat instead, apply the same derates. The
 stand-alone constraints carry the SS values, in which the late cell derate
 includes the aging factor (1.092, and 1.144 on the SRAMs). Each port budget in
 them counts from the register whose clock arrival is nearest the mean at SS.
 
-The timing model counts every arc from the edge at the ``clk`` or ``pclk``
-pin, so its setup and hold arcs contain the block's clock insertion delay.
+The timing models count every arc from the edge at the ``clk`` or ``pclk``
+pin, so their setup and hold arcs contain the block's clock insertion delay.
 The hold arcs of the stream inputs therefore ask for data held for some
 time after the edge at the ``clk`` pin, and a tree balanced as described
-under Clocks gives that hold. ``make liberty-check`` times four input paths
-and five output paths, ``irq`` among them, through the model and through the
-netlist with its SPEF, and requires them to agree within 1% of the block's
-own delay or 2 ps. On release 1.4's views every path agreed within that
-limit (run 022).
+under Clocks gives that hold. ``make liberty-check`` times the late and the
+early path through every port but the clocks and the asynchronous resets,
+through the SS model and through the netlist with its SPEF at SS.
+``make liberty-check-ff`` does the same for the FF model at FF, so it holds
+the hold arcs and the early clock-to-output arcs. Both time each path with
+an ideal clock edge and 10 fF on the outputs, and again with a 40 ps clock
+transition and 40 fF, and require the model to agree with the block within
+1% of the block's own delay or 2 ps. On release 1.4's views the nine paths
+that the check then timed agreed within that limit (run 022).
 
 Pins
 ----
@@ -437,9 +451,9 @@ and release 1.2's 59 ps lower than release 1.1's).
      - 34.6
      - 42.4
 
-The timing model gives the earliest and the latest arrival over registers
-and SRAMs at SS as its clock tree paths, as a function of the transition at
-the pin.
+Each timing model gives the earliest and the latest arrival over registers
+and SRAMs at its own corner as its clock tree paths, as a function of the
+transition at the pin.
 
 Resets
 ------
@@ -560,9 +574,10 @@ run 030, timed as for ``wasp_sse``.
    * - Functional and shift constraints
      - ``wasp_sse16_func.sdc``, ``wasp_sse16_shift.sdc``
      - ``wasp_sse_func.sdc`` (``_fast`` at 1.1 GHz), ``wasp_sse_shift.sdc``
-   * - Timing model, abstract, netlist, parasitics, spare list
-     - ``wasp_sse16_ss_aged.lib``, ``wasp_sse16.lef``, ``wasp_sse16.v``,
-       ``wasp_sse16.spef``, ``wasp_sse16_spares.csv``
+   * - Timing models, abstract, netlist, parasitics, spare list
+     - ``wasp_sse16_ss_aged.lib``, ``wasp_sse16_ff.lib``,
+       ``wasp_sse16.lef``, ``wasp_sse16.v``, ``wasp_sse16.spef``,
+       ``wasp_sse16_spares.csv``
      - the same with ``wasp_sse``
    * - Reserved M7 bands
      - six, over the macro columns, 1,264 of 3,786 tracks (33.4%)

@@ -887,6 +887,7 @@ platform's technology file and the cells' layouts from the kit's GDS, kept
 as instances. The kit has no layout of the SRAM macros, so they stay empty
 cells, which sign-off takes as black boxes. ``make views`` writes the
 hand-off views into ``build/flow/views`` in a session that loads the slow
+corner alone, and then the FF timing model in a session that loads the fast
 corner alone.
 
 .. list-table::
@@ -902,6 +903,9 @@ corner alone.
        constraints without ``set_driving_cell``, which would add the port's
        driving cell to every arc. Its arcs do not depend on the period, so
        it serves both grades
+   * - ``wasp_sse_ff.lib``
+     - Timing model at FF with the hold sign-off's derates and no aging,
+       from the same constraints in the fast corner's role
    * - ``wasp_sse.v``
      - Netlist without fillers and taps
    * - ``wasp_sse.spef``
@@ -919,8 +923,11 @@ corner alone.
 The timing model writer leaves the derates off the clock-to-output arcs
 and the clock tree paths, which made a late stream output over 50 ps short.
 ``flow/stages/model_arcs.tcl`` times those tables again in the views
-session with the derates. ``make liberty-check`` then compares eight port
-paths through the model with the netlist and its SPEF. For the outputs that
+session with the derates, and ``flow/stages/views_ff.tcl`` does the same
+at FF, where the writer's early arcs came out up to 20 ps late and hid hold
+at the outputs. ``make liberty-check`` and ``make liberty-check-ff`` then
+compare every port path, late and early, through each model with the
+netlist and its SPEF at the model's corner. For the outputs that
 comparison rests on the same timer that wrote the tables, so it checks the
 tables' interpolation and loads rather than an independent characterization.
 

@@ -130,9 +130,9 @@ outside the checkout if you like, since every result goes there.
 | `make flow-final` | The layout to GDS, with the hand-off views |
 | `make signoff` | Every result of both products from a clean checkout, then the whole sign-off of `signoff/wasp_sse_fast.toml` (1.1 GHz), `signoff/wasp_sse.toml` (1.0 GHz) and `signoff/wasp_sse16.toml`, with `--record`, and the project's own checks of each product |
 | `make signoff SIGNOFF_FLAGS=--release` | The same with the release bars, which compare the figures with `runs/signoff.csv` |
-| `make views` | The hand-off views (abstract, timing model at SS for both grades, netlist, SPEF, an SDC for each mode and grade, the spare list) from the final database |
+| `make views` | The hand-off views (abstract, timing models at SS and FF for both grades, netlist, SPEF, an SDC for each mode and grade, the spare list) from the final database |
 | `make spare-check spare-picture` | Holds the spare cells of the final layout to their rules (`spare-check-bad` shows it fails on `tests/cases/bad_spares`), and draws them over the placement into `doc/spares.png` |
-| `make lef-check liberty-check` | Hold the abstract to the plan and the timing model to the netlist with its parasitics; each has a `-bad` target that shows it fails on a faulty copy |
+| `make lef-check liberty-check liberty-check-ff` | Hold the abstract to the plan and each timing model to the netlist with its parasitics at the model's corner; each has a `-bad` target that shows it fails on a faulty copy |
 | `make clock-skew mode-timing cell-growth` | Skew and insertion delay at SS and FF, setup and hold of each mode at each corner (func at both grades' periods), and the cells added by cause, on the final layout |
 | `make period-analysis` | The worst paths of the final layout at a period (`ANALYSIS_PERIOD`, 909 by default), by unit, register pair and cause, with a slack histogram |
 | `make adder-proof adder-proof-bad` | Proves the lane adder equal to the plain sum, and shows that the proof fails on a planted wrong neighbour |
