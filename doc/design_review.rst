@@ -738,9 +738,11 @@ start flags, and lint of the RTL is clean.
        enable pins or at the scan flops. This was so in release 1.2, and F3
        adds four gates that depend on it.
      - Low
-     - Stands as in release 1.2. The tester holds ``scan_en`` settled
-       before capture, as the integration notes state (section Scan).
-     - Not covered by a check.
+     - Stood as in release 1.2 until release 1.7, which leaves
+       ``scan_en`` free in ``shift`` and so times it at every scan enable
+       pin (R7-1 to R7-5).
+     - ``make mode-timing`` and ``scan-timing-bad``, the release 1.7
+       sign-off of the mode ``shift``.
    * - R4-18
      - No failing case. The cases that held are those named above.
      - Low
@@ -902,8 +904,10 @@ differ, so neither run empties the other's.
      - High
      - ``func.sdc`` has no default, and the flow sets the period with
        ``:=``. The stamps hold the period, so a change rebuilds.
-     - Every session of the flow and of sign-off reads the variable. A
-       make check that must fail without it was not added.
+     - Every session of the flow and of sign-off reads the variable. From
+       release 1.7, ``make sdc-period-check`` fails unless the constraints
+       stop without it, and ``sdc-period-check-bad`` fails on a planted
+       default.
    * - R5-13
      - The stream budgets stay at 450 and 400 ps, so 459 and 509 ps remain
        inside. ``in_valid -> held_data`` missed by 3.9 ps on release 1.4's
@@ -1045,3 +1049,146 @@ and power plans, and the estimates against the first placements.
      - Low
      - Goals of 54,740 cells, 8,255 um2 and 67.5 mW, the estimates plus 5%.
      - The recorded sign-off of ``wasp_sse16``.
+
+Findings of the release 1.7 plan review
+---------------------------------------
+
+The plan of release 1.7 (Release 1.7 revision, section The plan) was
+reviewed before the constraint change landed, with the requirements, the
+proposed change to ``constraints/shift.sdc``, the first version of the scan
+timing check and its output on release 1.6's final layouts (run 032) in
+hand. The review hunted faults across both products and both modes: what
+``scan_en`` reaches, the clock gates in test, the crossings and resets in
+capture, hold at FF, the tester's waveform, sign-off's checks under the
+change, and the corner of the FF model. It found sound, on the final
+layouts of both products: ``scan_en`` reaches every scan flop (9,228 and
+7,907) and every clock gate (122 and 92) through buffers alone, 13 and 11
+levels deep, with no inversion and no other pin; every register is a scan
+flop or a clock gate; every spare is tied and unused; capture hold at FF
+equals functional hold, since the clock tree and the minimum budgets are
+the same; one clock per capture keeps every crossing sound, the
+synchronizers, the held data and the reset bypass included; port skew in
+shift stays near 57 ps against the bar of 500 ps; the ``[[inserted]]``
+enable is held in ``func`` alone; and the ``constrained`` and
+``exceptions`` checks pass with the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R7-1
+     - With ``scan_en`` free, sign-off's crossing search takes the mode
+       ``shift`` as capture with ``test_mode`` high, where the reset
+       bypass of ``rtl/reset_sync.sv`` carries ``rst_n`` and ``presetn``
+       to every register. The reset entry names the mode ``func`` alone,
+       so ``crossings`` failed with 9,559 unlisted crossings in
+       ``wasp_sse`` (8,208 in ``wasp_sse16``), in all three
+       configurations.
+     - High
+     - A ``[[crossing]]`` entry of scheme ``other`` for both resets in the
+       mode ``shift``, with the reason that the tester holds them high
+       through shift and capture, in ``signoff/wasp_sse_common.toml``. The
+       shift constraints' reset comment covers capture.
+     - The ``crossings`` check of every configuration (run 032, and the
+       release run).
+   * - R7-2
+     - The change times 9,350 (7,999) more endpoints in ``shift`` and
+       changes the count of exceptions, so sign-off's ``record`` check
+       fails against release 1.6's row in ``runs/signoff.csv``.
+     - High
+     - A whole recorded sign-off of all three configurations with the new
+       constraints, and the shift views rebuilt.
+     - The recorded run and the release run of release 1.7.
+   * - R7-3
+     - The timing takes ``pclk`` in phase with ``clk`` and counts the
+       ``scan_en`` budget from the mean ``clk`` arrival, but the
+       integration notes told the tester nothing of either, listed
+       ``scan_en`` as static, and described the shift bench's ``pclk`` a
+       quarter period late. With ``pclk`` 2.5 ns late, ``scan_en`` misses
+       setup at the ``pclk`` scan flops by 2.6 ns; a tester that changes
+       ``scan_en`` at the ``clk`` pin's edge misses hold by about 200 ps at
+       FF.
+     - Medium
+     - The integration notes give the waveform: both clocks' rising edges
+       together at the pins, and ``scan_en`` changed between 0.4 and
+       4.7 ns after a rising edge of ``clk`` at its pin. The interface
+       lists ``scan_en`` on ``clk``. The shift bench is a zero-delay
+       simulation whose ``pclk`` offset is its own.
+     - Run 032 gives the margins at both corners; integration notes,
+       section Scan.
+   * - R7-4
+     - One clock per capture keeps the crossings sound, but only the plan
+       said so. With both clocks in one capture (the four hold false
+       paths of the crossings removed), ``held_address[0]`` to
+       ``address[0]`` misses hold by 185 ps and ``request_toggle`` to the
+       request synchronizer by 170 ps at FF.
+     - Medium
+     - The integration notes give the capture procedure: ``clk`` alone for
+       chains 0 to 14, ``pclk`` alone for chain 15, never both, resets held
+       high, and the pattern generator's clock constraint to match.
+     - Run 032 records the both-clock timing as the reason.
+   * - R7-5
+     - The plan claimed that no capture cycle was timed before. The scan
+       flop's data checks carry no condition on its enable, so release
+       1.6's shift mode already timed every data path at 100 MHz; only the
+       scan enable pins were untimed. The check's worst capture path was
+       a crossing's bound of 1,000 ps, not a path at the tester's clock.
+     - Low
+     - The plan and the record say what is new: the 9,350 (7,999) scan
+       enable pins. The check also reports the worst capture path from a
+       register to a register of the same clock.
+     - ``make mode-timing`` (``scan`` lines), run 032.
+   * - R7-6
+     - The plan called the compare points that sign-off's RTL equivalence
+       leaves to random cycles the lanes' products. They are 533 in
+       ``wasp_sse`` and 401 in ``wasp_sse16``, of which 195 and 129 are
+       lane product bits. The rest are SEC-DED decoder data and flags,
+       mask products, gate unit terms and one CSR bit.
+     - Medium
+     - The record and the documents give the true counts and name what
+       the project's proof covers and what stays on random cycles, as an
+       open item with its reason.
+     - ``make product-proof``, the release run's ``rtl`` notes.
+   * - R7-7
+     - Both products' benches already have 12 runs, the most that
+       sign-off allows, at about 36 s of the 40 s bar. Saturating both
+       ECC counters needs at least 10,923 (16,384) cycles of erroneous
+       reads each.
+     - Medium
+     - The new tests fold into existing runs, and the bench's time is
+       measured in both products.
+     - Sign-off's ``bench`` check in both products.
+   * - R7-8
+     - The scan timing check passed a layout with a spare gate's input on
+       ``scan_en`` and a spare flop's data on a functional net. It took
+       every spare as tied without looking, ignored registers without a
+       scan enable, and had no failing case but the old constraints.
+     - Medium
+     - The check fails when ``scan_en`` reaches any other pin or passes an
+       inverter, when a spare's input (a spare flop's clock aside) is not
+       on a tie cell, when a register is neither scan flop nor clock gate,
+       and when an enable is not reached. ``make scan-timing-bad`` plants
+       each fault in the final layout, and the old constraints.
+     - ``make scan-timing-bad`` in both products' project checks.
+   * - R7-9
+     - The SoC gets no view of ``scan_en``: both timing models are written
+       from the functional constraints, where it is held at 0, yet the
+       scan enable has 22.4 ps (``wasp_sse16``) and 30.6 ps
+       (``wasp_sse``) of hold at FF.
+     - Medium
+     - The integration notes give the ``scan_en`` window in numbers at
+       both corners, from run 032. No test-mode timing model is written.
+     - Run 032; integration notes, section Scan.
+   * - R7-10
+     - The scripts of the slow views and of the model check never set the
+       corner's role, so an FF session made from them would carry the
+       aging derate, and its check would pass it.
+     - Low
+     - Every views and check session sets its role, and the FF check's
+       failing case includes a model written at FF with the slow role.
+     - ``make liberty-check-ff-bad``.

@@ -18,14 +18,16 @@ Scan enable and capture
 
 Up to release 1.6, ``constraints/func.sdc`` held ``scan_en`` at 0 and
 ``constraints/shift.sdc`` held it at 1, so its change between shift and
-capture was timed in no mode, and no capture cycle was timed at the
-tester's clock (R4-17). Release 1.7 leaves ``scan_en`` free in the mode
-``shift``. That one mode then times, at both corners and under the shift
-clocks and port budgets of the locked limits:
+capture was timed in no mode (R4-17). The scan flop's data checks carry no
+condition on its enable, so the shift mode already timed every register's
+functional input at 100 MHz, but none of the scan enable pins: 9,350 in
+``wasp_sse`` and 7,999 in ``wasp_sse16`` (R7-5). Release 1.7 leaves
+``scan_en`` free in the mode ``shift``. That one mode then times, at both
+corners and under the shift clocks and port budgets of the locked limits:
 
 - ``scan_en`` from its port to the scan enable pin of every scan flop and
   every clock gate, for setup and hold, against the port budget of
-  0 to 4.5 ns after the rising edge of ``clk``;
+  0 to 4.5 ns after the mean arrival of ``clk`` at the registers;
 - the shift paths from each flop to the next in its chain;
 - the capture cycle with ``test_mode`` high and ``scan_en`` low, which is
   every register's functional input and every clock gate's functional
@@ -64,8 +66,9 @@ The lanes' products
 
 Sign-off's equivalence of the RTL with the synthesized netlist leaves some
 compare points to random cycles: 533 of 29,157 in ``wasp_sse`` and 401 of
-25,088 in ``wasp_sse16`` (run 031), among them the lanes' product
-registers. A new project proof, ``make product-proof``, proves for each
+25,088 in ``wasp_sse16`` (run 031). Of these, 195 and 129 are bits of the
+lanes' product registers. The others are SEC-DED decoder data and flags,
+mask products, gate unit terms and one register bit (R7-6). A new project proof, ``make product-proof``, proves for each
 product's synthesized netlist that every lane's product register takes the
 signed product of its weight and activation operands, for every operand
 pair. ``make product-proof-bad`` must fail on a copy of the netlist with one
