@@ -1,4 +1,4 @@
-# Wasp-SSE scan shift mode
+# Wasp-SSE scan shift and capture mode
 
 # Units are ps and fF, as in the ASAP7 Liberty files.
 
@@ -9,7 +9,8 @@ if {[info exists ::env(SIGNOFF_ROLE)]} {
 }
 
 # Clocks
-# The tester runs both clocks at 100 MHz while the chains shift.
+# The tester runs both clocks at 100 MHz with their rising edges together
+# while the chains shift, and pulses one clock alone in each capture cycle.
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -17,8 +18,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test mode on, which passes the resets straight through
 set_case_analysis 1 [get_ports test_mode]
-# Scan shift on, so every flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
+
+# scan_en is left free, so this mode times both shift (every flop takes its
+# scan input, every clock gate is open) and capture (every register takes
+# its functional input behind its own clock gate), and scan_en's change
+# between them at every scan flop and clock gate.
 
 # Derates
 # OCV is 5% on cells and nets at every corner. At the slow corner the late
@@ -79,18 +83,21 @@ set_output_delay {*}$at_pclk -max 4500 $pclk_outputs
 set_output_delay {*}$at_pclk -min 0 $pclk_outputs
 
 # Test controls
-# Held by case analysis above, they still get the budget of every port.
+# scan_en changes only after a rising edge of clk, within the port budget.
+# test_mode, held by case analysis above, still gets the same budget.
 set_input_delay {*}$at_clk -max 4500 [get_ports {test_mode scan_en}]
 set_input_delay {*}$at_clk -min 0 [get_ports {test_mode scan_en}]
 
 # Crossings between clk and pclk
-# The crossings stay asynchronous in this mode too, since no chain crosses
-# clocks. Each is bounded to 1000 ps, the functional clk period of the
-# 1.0 GHz grade, without clock latency, and has no hold check. The toggles
-# and levels enter two-flop synchronizers. The held address and data stay
-# still from the request toggle until the synchronized request has been
-# seen, and the held read data and error from the acknowledge toggle until
-# the synchronized acknowledge completes the access.
+# The crossings stay asynchronous in this mode too. No chain crosses
+# clocks, and each capture cycle pulses one clock alone, so a crossing's
+# source is still while its destination captures. Each is bounded to
+# 1000 ps, the functional clk period of the 1.0 GHz grade, without clock
+# latency, and has no hold check. The toggles and levels enter two-flop
+# synchronizers. The held address and data stay still from the request
+# toggle until the synchronized request has been seen, and the held read
+# data and error from the acknowledge toggle until the synchronized
+# acknowledge completes the access.
 
 set request_sync [get_pins {u_apb_bridge/u_request_sync/stage1*/D}]
 # Request toggle into clk, bounded, no hold check
@@ -116,10 +123,12 @@ set_max_delay 1000 -ignore_clock_latency -from $held_response -to [get_clocks pc
 # Taken only after the synchronized acknowledge, so no hold relation
 set_false_path -hold -from $held_response -to [get_clocks pclk]
 
-# Resets in shift
+# Resets in shift and capture
 # While test_mode is high the reset synchronizers pass the pins straight
-# through, and the tester holds both resets still for the whole shift. Each
-# reset is bounded to one shift period and has no hold check.
+# through to the registers, and the tester holds both resets high through
+# shift and capture. Each reset is bounded to one shift period and has no
+# hold check.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-# The resets do not change during shift, so they have no hold relation
+# The resets do not change during shift or capture, so they have no hold
+# relation
 set_false_path -hold -from [get_ports {rst_n presetn}]

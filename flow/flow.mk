@@ -39,7 +39,7 @@ define expect_reported
 	@echo "the check reports every fault of $(3)"
 endef
 
-.PHONY: synth floorplan place cts route eco final views flow-final growth-analysis period-analysis power-analysis clock-check clock-check-bad clock-skew mode-timing cell-growth vt-check vt-check-bad feed-check feed-check-bad flow-ci flow-check flow-check-bad flow-equivalence flow-early flow-picture route-picture spare-picture FORCE
+.PHONY: synth floorplan place cts route eco final views flow-final growth-analysis period-analysis power-analysis clock-check clock-check-bad clock-skew mode-timing cell-growth vt-check vt-check-bad feed-check feed-check-bad flow-ci flow-check flow-check-bad scan-timing-bad flow-equivalence flow-early flow-picture route-picture spare-picture FORCE
 FORCE:
 
 # Synthesis in two passes
@@ -322,8 +322,25 @@ mode-timing: $(FINAL_OUT)/$(DESIGN).spef
 	for run in $(MODE_TIMING_RUNS); do mode=$${run%:*}; period=$${run#*:}; for corner in slow fast; do \
 	  $(STAGE_ENV) CORE_PERIOD_PS=$$period FLOW_SDC=$(abspath constraints/$$mode.sdc) TIMING_CORNER=$$corner $(PNR_RUN) scripts/mode_timing.tcl > $(FINAL_OUT)/timing_$${mode}_$${period}_$$corner.log 2>&1 || { tail -5 $(FINAL_OUT)/timing_$${mode}_$${period}_$$corner.log; exit 1; }; \
 	  $(PYTHON) scripts/check_log.py $(FINAL_OUT)/timing_$${mode}_$${period}_$$corner.log || exit 1; \
-	  grep '^timing ' $(FINAL_OUT)/timing_$${mode}_$${period}_$$corner.log; \
+	  grep -E '^(timing|scan) ' $(FINAL_OUT)/timing_$${mode}_$${period}_$$corner.log; \
 	done; done
+
+# The scan enable check of the shift mode must fail on faults planted in
+# the final layout one at a time, and on the constraints of release 1.6,
+# which held scan_en at 1 and so timed none of its pins
+SCAN_TIMING_BAD := $(FLOW_BUILD)/scan_timing_bad
+scan-timing-bad: $(FINAL_OUT)/$(DESIGN).spef
+	@mkdir -p $(SCAN_TIMING_BAD)
+	$(STAGE_ENV) $(PNR_RUN) scripts/scan_structure_bad.tcl > $(SCAN_TIMING_BAD)/structure.log 2>&1 || { grep -E '^scan|ERROR|Error' $(SCAN_TIMING_BAD)/structure.log | tail -20; exit 1; }
+	@grep '^scan structure' $(SCAN_TIMING_BAD)/structure.log
+	@echo "scan timing: planting tests/faults/shift_scan_en_held.patch in a copy of the constraints"
+	@rm -rf $(SCAN_TIMING_BAD)/constraints
+	@cp -r constraints $(SCAN_TIMING_BAD)/
+	@patch -s -d $(SCAN_TIMING_BAD) -p1 < tests/faults/shift_scan_en_held.patch
+	@if $(STAGE_ENV) FLOW_SDC=$(abspath $(SCAN_TIMING_BAD))/constraints/shift.sdc TIMING_CORNER=fast TIMING_REPORT_DIR=$(abspath $(SCAN_TIMING_BAD)) $(PNR_RUN) scripts/mode_timing.tcl > $(SCAN_TIMING_BAD)/log.txt 2>&1; then grep '^scan ' $(SCAN_TIMING_BAD)/log.txt; echo "the scan timing check passed constraints that hold scan_en"; exit 1; fi
+	@grep '^scan ' $(SCAN_TIMING_BAD)/log.txt
+	@grep -q "not every scan flop and clock gate enable is reached and timed" $(SCAN_TIMING_BAD)/log.txt
+	@echo "scan timing: fails as it should on the planted constraints"
 
 # Feed points of the sign-off configuration against the final straps
 feed-check: $(FINAL_OUT)/$(DESIGN).odb

@@ -26,6 +26,13 @@ if {![file exists $spef]} {
 }
 read_spef $spef
 
+# Reports go beside the layout unless a folder is given
+set report_dir $build_dir/$stage
+if {[info exists ::env(TIMING_REPORT_DIR)]} {
+    set report_dir $::env(TIMING_REPORT_DIR)
+    file mkdir $report_dir
+}
+
 # Worst setup and hold paths
 set mode [file rootname [file tail $::env(FLOW_SDC)]]
 if {$mode eq "func"} {
@@ -34,5 +41,10 @@ if {$mode eq "func"} {
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "timing %s %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $mode $corner $stage $setup [sta::total_negative_slack -max] $hold]
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $build_dir/$stage/hold_[string map {" at " _ " ps" ""} $mode]_$corner.txt
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $build_dir/$stage/setup_[string map {" at " _ " ps" ""} $mode]_$corner.txt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $report_dir/hold_[string map {" at " _ " ps" ""} $mode]_$corner.txt
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $report_dir/setup_[string map {" at " _ " ps" ""} $mode]_$corner.txt
+
+# Scan enable and capture paths of the shift mode
+if {$mode eq "shift"} {
+    source $script_dir/scan_timing.tcl
+}

@@ -20,6 +20,12 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "both resets are asynchronous pins, taken by a two-flop synchronizer in each clock domain"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "with test_mode high the reset synchronizers pass both pins straight to the registers, so that the tester controls the resets; it holds both high through shift and capture, and the shift constraints bound each pin by set_max_delay"
+
 # The first scan flop's scan input and each scan output are timed paths in
 # func too. Chain 15 is in the pclk domain, the others in the clk domain.
 [[timing.port]]
