@@ -496,19 +496,69 @@ The block has 16 scan chains, stitched by the flow after placement. Chains 0
 to 14 hold the ``clk`` domain and chain 15 the ``pclk`` domain, so no chain
 crosses clocks. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
 
-To shift, hold ``test_mode`` and ``scan_en`` at 1 and run both clocks at
-100 MHz. ``scan_en`` also enables every clock gate, so every scan flop shifts
-on each rising edge of its clock. Change ``scan_in`` away from the rising edges of
-its clock, and sample ``scan_out`` before the next rising edge. The block's
-scan shift testbench changes ``scan_in`` on the falling edge of ``clk`` and
-runs ``pclk`` a quarter period after ``clk``. Keep ``test_mode`` and
-``scan_en`` at 0 in normal operation. The block is signed off in the modes
-``func`` and ``shift`` only, so a capture cycle with ``scan_en`` low and
-``test_mode`` high is not timed as a mode of its own. Neither mode times
-the change of ``scan_en`` from shift to capture at the scan enable pins of
-the 122 clock gates or at the scan flops. The tester must therefore bring
-``scan_en`` to 0 and hold it settled before the capture edge, as in
-earlier releases.
+Scan test runs with ``test_mode`` at 1 throughout, both resets held high,
+and both clocks at 100 MHz with their rising edges together at the block's
+pins. Keep ``test_mode`` and ``scan_en`` at 0 in normal operation.
+
+To shift, hold ``scan_en`` at 1 and pulse both clocks. ``scan_en`` also
+enables every clock gate, so every scan flop shifts on each rising edge of
+its clock. Change ``scan_in`` away from the rising edges of its clock, and
+sample ``scan_out`` before the next rising edge.
+
+To capture, bring ``scan_en`` to 0 and pulse one clock alone: ``clk`` to
+capture into chains 0 to 14, or ``pclk`` to capture into chain 15, never
+both in one capture cycle. Each register then takes its functional input
+behind its own clock gate, which its functional enable controls. The
+crossings between ``clk`` and ``pclk`` have no hold check in either mode, so
+a crossing captured while its source clock also pulses would race. With one
+clock a capture, the source of every crossing is still, and its destination
+takes a known value. With both clocks in one capture, the held address and
+write data into ``clk`` and the request toggle into its synchronizer miss
+hold at FF by up to 186 ps in ``wasp_sse`` and 161 ps in ``wasp_sse16`` (run
+032). Set the pattern generator's clock constraints to match.
+
+Change ``scan_en`` only between 0.4 ns and 4.7 ns after a rising edge of
+``clk`` at its pin, once per change between shift and capture. Its budget
+counts from the mean arrival of ``clk`` at the registers (0 to 4.5 ns after
+it), which lies between 213 ps and 361 ps after the pin over both corners
+and both products, so a change at the pin's edge would miss hold at the
+scan flops by about 200 ps at FF. The shift mode times ``scan_en`` at every
+scan flop and clock gate, and the capture cycle, at both corners (run 032).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path in the mode ``shift`` (ps)
+     - ``wasp_sse`` SS
+     - ``wasp_sse`` FF
+     - ``wasp_sse16`` SS
+     - ``wasp_sse16`` FF
+   * - ``scan_en`` setup slack
+     - 4,452.1
+     - 4,900.6
+     - 4,668.6
+     - 5,016.4
+   * - ``scan_en`` hold slack
+     - 47.0
+     - 30.6
+     - 35.0
+     - 22.4
+   * - Capture setup slack, register to register in one clock
+     - 9,107.7
+     - 9,489.7
+     - 9,026.6
+     - 9,460.6
+   * - Capture hold slack, every functional input
+     - 13.8
+     - 7.9
+     - 20.9
+     - 6.8
+
+The block's scan shift testbench is a simulation without delays. It
+changes ``scan_in`` on the falling edge of ``clk`` and runs ``pclk`` a
+quarter period after ``clk``, so that its own drive stays away from the
+edges. That offset is the testbench's alone: the tester runs the clocks in
+phase, as the constraints time them.
 
 Every scan flop is an ``SDFH`` cell, which has only an inverted output, so
 each flop inverts the data that it passes on, and buffers on a link can add

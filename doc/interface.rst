@@ -125,8 +125,8 @@ Ports
    * - ``scan_en``
      - in
      - 1
-     - static
-     - Scan shift enable
+     - ``clk``
+     - Scan shift enable, 1 to shift and 0 to capture
    * - ``scan_in``
      - in
      - 16
