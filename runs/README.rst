@@ -311,3 +311,14 @@ that rest on the SRAMs' typical-only views are estimates.
      - 0 (router), 0 (deck)
      - 9,284, 7,839
      - `031 <031_release_1_6.rst>`_
+   * - 032
+     - Release 1.7, the mode ``shift`` with ``scan_en`` free on release
+       1.6's layouts; ``scan_en`` hold at FF of ``wasp_sse`` and
+       ``wasp_sse16``
+     -
+     - 0
+     - +30.6, +22.4
+     -
+     -
+     - 9,284, 7,839
+     - `032 <032_release_1_7_scan_timing.rst>`_
