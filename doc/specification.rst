@@ -611,10 +611,12 @@ and Vt mix) are given in the Wasp-SSE physical plan, section Speed grades.
 Test
 ----
 
-The sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run at
-100 MHz, ``scan_en`` and ``test_mode`` are 1 and 16 chains are shifted. Chains
-0 to 14 hold the ``clk`` domain and chain 15 the ``pclk`` domain, so no chain
-crosses clocks. Scan flops are swapped in and stitched by location in the
+The sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run in
+phase at 100 MHz and ``test_mode`` is 1. ``scan_en`` is 1 while the 16 chains
+shift and 0 in a capture cycle, which pulses one clock alone, and the mode
+times both and the change of ``scan_en`` between them (from release 1.7).
+Chains 0 to 14 hold the ``clk`` domain and chain 15 the ``pclk`` domain, so
+no chain crosses clocks. Scan flops are swapped in and stitched by location in the
 flow. The scan ports stand in the RTL with ``scan_out`` tied low. Clock gates
 take ``scan_en`` on their test enable.
 
