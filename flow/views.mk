@@ -138,16 +138,26 @@ liberty-check-ff: $(VIEWS_OUT)/$(DESIGN)_ff.lib
 	$(PYTHON) scripts/check_liberty.py compare $(LIBERTY_FF_OUT)/block_paths.txt $(LIBERTY_FF_OUT)/model_paths.txt
 
 # The fast corner's check must fail on a copy of the model without an
-# early clock-to-output arc and with a hold arc lowered, and must fail
+# early clock-to-output arc and with a hold arc lowered, on a copy written
+# with the constraints in the slow role, which adds the aging factor, and
 # when a side's paths are missing or hold a line that it cannot read
 BAD_LIBERTY_FF := tests/cases/bad_liberty_ff
 LIBERTY_FF_BAD_OUT := $(FLOW_BUILD)/bad_liberty_ff
+BAD_LIBERTY_FF_AGED := tests/cases/bad_liberty_ff_aged
+LIBERTY_FF_AGED_OUT := $(FLOW_BUILD)/bad_liberty_ff_aged
 liberty-check-ff-bad: $(VIEWS_OUT)/$(DESIGN)_ff.lib
 	@echo "checking that the timing model check fails on $(BAD_LIBERTY_FF)"
 	@mkdir -p $(LIBERTY_FF_BAD_OUT)
 	$(PYTHON) $(BAD_LIBERTY_FF)/make_bad.py $(VIEWS_OUT)/$(DESIGN)_ff.lib $(LIBERTY_FF_BAD_OUT)/$(DESIGN)_ff.lib
 	$(call liberty_check,$(LIBERTY_FF_BAD_OUT),$(LIBERTY_FF_BAD_OUT)/$(DESIGN)_ff.lib,fast)
 	$(call liberty_check_fails,$(LIBERTY_FF_BAD_OUT),$(BAD_LIBERTY_FF))
+	@echo "checking that the timing model check fails on $(BAD_LIBERTY_FF_AGED)"
+	@mkdir -p $(LIBERTY_FF_AGED_OUT)
+	@rm -f $(LIBERTY_FF_AGED_OUT)/$(DESIGN)_ff.lib
+	$(STAGE_ENV) LIBERTY_FILE=$(abspath $(LIBERTY_FF_AGED_OUT))/$(DESIGN)_ff.lib $(PNR_RUN) $(BAD_LIBERTY_FF_AGED)/write_aged.tcl > $(LIBERTY_FF_AGED_OUT)/write.log 2>&1 || { grep -E 'FLOW-ERROR|ERROR|Error' $(LIBERTY_FF_AGED_OUT)/write.log | tail -20; exit 1; }
+	$(PYTHON) scripts/check_log.py $(LIBERTY_FF_AGED_OUT)/write.log
+	$(call liberty_check,$(LIBERTY_FF_AGED_OUT),$(LIBERTY_FF_AGED_OUT)/$(DESIGN)_ff.lib,fast)
+	$(call liberty_check_fails,$(LIBERTY_FF_AGED_OUT),$(BAD_LIBERTY_FF_AGED))
 	@echo "checking that the comparison fails without the model's paths"
 	@if $(PYTHON) scripts/check_liberty.py compare $(LIBERTY_FF_BAD_OUT)/block_paths.txt $(LIBERTY_FF_BAD_OUT)/missing_paths.txt > $(LIBERTY_FF_BAD_OUT)/missing.txt; then echo "the check passed without the model's paths"; exit 1; fi
 	@grep -q "^FAIL: .*No such file" $(LIBERTY_FF_BAD_OUT)/missing.txt
@@ -158,7 +168,7 @@ liberty-check-ff-bad: $(VIEWS_OUT)/$(DESIGN)_ff.lib
 	@echo "checking that the model's side fails without its model"
 	@if $(STAGE_ENV) LIBERTY_CHECK_CORNER=fast LIBERTY_CHECK_SIDE=model LIBERTY_CHECK_DIR=$(abspath $(LIBERTY_FF_BAD_OUT)) LIBERTY_FILE=$(abspath $(LIBERTY_FF_BAD_OUT))/missing.lib $(PNR_RUN) scripts/check_liberty.tcl > $(LIBERTY_FF_BAD_OUT)/missing_model.log 2>&1; then echo "the model's side ran without its model"; exit 1; fi
 	@grep -q "ERROR.*missing.lib" $(LIBERTY_FF_BAD_OUT)/missing_model.log
-	@echo "the timing model check fails on every fault of $(BAD_LIBERTY_FF) and when it cannot run"
+	@echo "the timing model check fails on every fault of $(BAD_LIBERTY_FF) and $(BAD_LIBERTY_FF_AGED) and when it cannot run"
 
 # Clock insertion delay at the clock pins, one session a corner
 CLOCK_INSERTION_OUT := $(FLOW_BUILD)/clock_insertion

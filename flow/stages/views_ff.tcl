@@ -7,7 +7,16 @@
 set timing_corners fast
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/model_arcs.tcl
-set ::env(SIGNOFF_ROLE) fast
+
+# Role of the constraints
+# A script that sources this file may set ff_model_role and ff_model_file
+# first. Only the failing case of the model check does, to write a copy in
+# the slow role into a folder of its own. Neither is read from the
+# environment, so the hand-off model always takes the fast role.
+if {![info exists ff_model_role]} {
+    set ff_model_role fast
+}
+set ::env(SIGNOFF_ROLE) $ff_model_role
 
 load_stage final
 set views_dir $build_dir/views
@@ -22,6 +31,12 @@ read_sdc $views_dir/constraints.sdc
 
 # Timing model at the fast corner
 set model $views_dir/${design}_ff.lib
+if {[info exists ff_model_file]} {
+    set model $ff_model_file
+}
+if {$ff_model_role ne "fast" && [file normalize $model] eq [file normalize $views_dir/${design}_ff.lib]} {
+    flow_error "the model of the views must take the fast role, not $ff_model_role"
+}
 write_timing_model -library_name ${design}_ff -cell_name $design $model
 
 # Derates on the clock-to-output arcs and clock tree paths
