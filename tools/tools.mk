@@ -30,6 +30,10 @@ SIM_TOOL := poppy
 SIM_VERSION := $(shell $(SIM_TOOL) --version 2>/dev/null | head -1)
 SIM_FOURSTATE = tools/fourstate.sh
 
+# One run of the testbench: the folder for the build, the plusargs, then
+# the sources
+SIM_BENCH = tools/bench.sh
+
 # Scan shift simulation of a netlist: the folder with the chain include,
 # then the sources
 SIM_SCAN_SHIFT = tools/scan_shift.sh
