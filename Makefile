@@ -8,7 +8,7 @@ include flow/flow.mk
 include flow/scan.mk
 include flow/views.mk
 
-.PHONY: test product-ci model-test cases reset-check reset-check-bad adder-proof adder-proof-bad adder-check adder-check-bad sdc-period-check sdc-period-check-bad signoff-ci signoff signoff-configs project-checks
+.PHONY: test product-ci model-test cases reset-check reset-check-bad ecc-count-bad adder-proof adder-proof-bad adder-check adder-check-bad sdc-period-check sdc-period-check-bad signoff-ci signoff signoff-configs project-checks
 
 # Run the continuous-integration checks, for each product in turn
 test: model-test sdc-period-check sdc-period-check-bad adder-proof adder-proof-bad adder-check-bad
@@ -22,6 +22,7 @@ product-ci:
 	$(MAKE) --no-print-directory adder-check
 	$(MAKE) --no-print-directory reset-check
 	$(MAKE) --no-print-directory reset-check-bad
+	$(MAKE) --no-print-directory ecc-count-bad
 
 # Test the reference model
 model-test:
@@ -107,7 +108,7 @@ signoff-configs:
 	exit $$status
 
 # The project's own checks of one product's layout and views
-PROJECT_CHECKS := flow-check clock-check clock-skew mode-timing scan-timing-bad cell-growth vt-check vt-check-bad clock-check-bad feed-check feed-check-bad lef-check lef-check-bad liberty-check liberty-check-bad liberty-check-ff liberty-check-ff-bad netlist-check-bad spare-check spare-check-bad adder-check adder-check-bad reset-check reset-check-bad scan-shift-bad growth-analysis power-analysis
+PROJECT_CHECKS := flow-check clock-check clock-skew mode-timing scan-timing-bad cell-growth vt-check vt-check-bad clock-check-bad feed-check feed-check-bad lef-check lef-check-bad liberty-check liberty-check-bad liberty-check-ff liberty-check-ff-bad netlist-check-bad spare-check spare-check-bad adder-check adder-check-bad reset-check reset-check-bad ecc-count-bad scan-shift-bad growth-analysis power-analysis
 project-checks:
 	status=0; \
 	for check in $(PROJECT_CHECKS); do \
@@ -125,3 +126,19 @@ reset-check-bad:
 	@if (cd $(RESET_BUILD)_bad && $(abspath $(SIM_FOURSTATE)) sim $(SIM_DEFINES) $(RTL_FILES) tb/models/*.sv tb/reset_check_tb.sv) > $(RESET_BUILD)_bad.log 2>&1; then echo "the reset check passed a design with an unknown output"; exit 1; fi
 	@grep -q "reset check: FAIL" $(RESET_BUILD)_bad.log
 	@echo "reset check: fails as it should on the planted fault"
+
+# The weights run must fail on each planted fault of the error counters
+ECC_COUNT_FAULTS := ecc_count_one_bank ecc_count_wraps ecc_count_saturates_at_top
+FAULT_BENCH_BUILD := build/bench_faults/$(DESIGN)
+
+ecc-count-bad: $(addprefix bench-fault-,$(ECC_COUNT_FAULTS))
+
+bench-fault-%:
+	@echo "testbench: planting tests/faults/$*.patch in a copy"
+	@rm -rf $(FAULT_BENCH_BUILD)/$* && mkdir -p $(FAULT_BENCH_BUILD)/$*
+	@cp -r rtl tb tests $(FAULT_BENCH_BUILD)/$*/
+	@patch -s -d $(FAULT_BENCH_BUILD)/$* -p1 < tests/faults/$*.patch
+	@if (cd $(FAULT_BENCH_BUILD)/$* && $(abspath $(SIM_BENCH)) sim "+test=weights" $(SIM_DEFINES) $(RTL_FILES) tb/models/*.sv tb/wasp_sse_tb.sv) > $(FAULT_BENCH_BUILD)/$*.log 2>&1; then echo "the weights run passed tests/faults/$*.patch"; exit 1; fi
+	@grep -q "^BENCH FAIL" $(FAULT_BENCH_BUILD)/$*/sim/log.txt || { tail -5 $(FAULT_BENCH_BUILD)/$*.log; exit 1; }
+	@grep "^ERROR" $(FAULT_BENCH_BUILD)/$*/sim/log.txt | head -1
+	@echo "testbench: the weights run fails as it should on tests/faults/$*.patch"

@@ -48,3 +48,21 @@ fails = "bench"
 name = "adder_neighbours_swapped"
 patch = "tests/faults/adder_neighbours_swapped.patch"
 fails = "bench"
+
+# Faults in the error counters, which the weights run must find: one error
+# of each kind a cycle however many banks find one, a wrap at 0xFFFF, and
+# saturation only once a counter reads 0xFFFF
+[[fault]]
+name = "ecc_count_one_bank"
+patch = "tests/faults/ecc_count_one_bank.patch"
+fails = "bench"
+
+[[fault]]
+name = "ecc_count_wraps"
+patch = "tests/faults/ecc_count_wraps.patch"
+fails = "bench"
+
+[[fault]]
+name = "ecc_count_saturates_at_top"
+patch = "tests/faults/ecc_count_saturates_at_top.patch"
+fails = "bench"

@@ -35,15 +35,21 @@ module wasp_sse_tb;
 
   // Product sizes and the reference model's cases for them
   // The sizes follow the product define and not the RTL package, because
-  // the same bench also runs on netlists, which hold no package.
+  // the same bench also runs on netlists, which hold no package. The two
+  // bases come from the weight map: the mask layer, and the last layer that
+  // reads words 0 to 1365.
 `ifdef WASP_SSE16
   localparam int    LANES        = 16;
   localparam int    FRAME_PASSES = 1481;
   localparam string CASE_FOLDER  = "tests/cases/lanes16/";
+  localparam int    MASK_BASE    = 1382;
+  localparam int    CROSSING_BASE = 1348;
 `else
   localparam int    LANES        = 24;
   localparam int    FRAME_PASSES = 1769;
   localparam string CASE_FOLDER  = "tests/cases/";
+  localparam int    MASK_BASE    = 1670;
+  localparam int    CROSSING_BASE = 1294;
 `endif
   localparam int    BANKS        = LANES / 4;
   localparam int    LAST_BANK    = BANKS - 1;
@@ -1596,11 +1602,8 @@ module wasp_sse_tb;
     irq_settles(1'b1, "SINGLE from engine reads with IRQ_ENABLE[1] again");
     irq_free();
 
-    // Saturate both counters with two more chunks
-    reg_write(CTRL_ADDRESS, 32'h1);
-    for (int index = 0; index < 2 * CHUNK; index++) send_sample(6, $urandom());
-    wait_outputs("zero-weight chunks");
-    reg_expect(ECC_COUNT_ADDRESS, FULL_MASK, FULL_MASK, "saturated error counters");
+    // Add up several banks in one cycle, then saturate both counters, with two more chunks
+    count_bank_errors(bad_words);
     reg_expect(CHUNKS_ADDRESS, FULL_MASK, 32'd4, "chunk count");
     reg_write(ECC_COUNT_ADDRESS, 32'h0);
     check_quiet(2000, "zero-weight chunks");
@@ -1609,6 +1612,80 @@ module wasp_sse_tb;
     meet_status_clear();
     progress($sformatf("longest APB access took %0d wait states", apb_max_waits));
     progress($sformatf("irq settled at most %0d pclk cycles after an access completed", irq_max_edges));
+  endtask
+
+  // Errors of several banks in one cycle and saturation
+
+  localparam logic [31:0] SINGLE_CHECK = 32'h01;
+  localparam logic [31:0] DOUBLE_CHECK = 32'h03;
+
+  // Write zero words from a start address with the check-bit mask applied, so that the data stays zero
+  task automatic plant_errors(input int bank, input int first, input int count, input logic [31:0] check_mask);
+    reg_write(INJECT_CHECK_ADDRESS, check_mask);
+    reg_write(WADDR_ADDRESS, waddr_value(bank, first));
+    for (int index = 0; index < count; index++) reg_write(WDATA_ADDRESS, 32'h0);
+    reg_write(INJECT_CHECK_ADDRESS, 32'h0);
+  endtask
+
+  // Banks 0 and 1 hold a single and a double error in words 0 to bad_words - 1, and the counters hold one chunk of them
+  task automatic count_bank_errors(input int bad_words);
+    int          previous;
+    int          chunk_errors;
+    int          crossing_start;
+    int          crossing_end;
+    logic [31:0] data;
+
+    // Plant three mask-layer words: single errors in every bank, double errors in every bank, and single errors
+    // in the even banks with double errors in the odd ones
+    progress("errors of several banks in one cycle");
+    for (int bank = 0; bank < BANKS; bank++) begin
+      plant_errors(bank, MASK_BASE, 1, SINGLE_CHECK);
+      plant_errors(bank, MASK_BASE + 1, 1, DOUBLE_CHECK);
+      plant_errors(bank, MASK_BASE + 2, 1, bank % 2 == 0 ? SINGLE_CHECK : DOUBLE_CHECK);
+    end
+
+    // Count every bank's error of each read in one chunk
+    previous = CHUNK * bad_words;
+    chunk_errors = CHUNK * (bad_words + BANKS + BANKS / 2);
+    reg_write(CTRL_ADDRESS, 32'h1);
+    for (int index = 0; index < CHUNK; index++) send_sample(6, $urandom());
+    wait_delivered(3 * CHUNK);
+    reg_expect(ECC_COUNT_ADDRESS, FULL_MASK, 32'(previous + chunk_errors) * 32'h0001_0001,
+               "errors of several banks in one cycle counted in one chunk");
+    reg_expect(STATUS_ADDRESS, STATUS_MASK, 32'hC, "sticky bits from errors of several banks");
+
+    // Give banks 2 and 3 a single and a double error in the words of the last layer that reads words below
+    // bad_words, so that each read there adds two of each kind and the next chunk steps over 0xFFFF
+    reg_write(CTRL_ADDRESS, 32'h0);
+    reg_poll(STATUS_ADDRESS, 32'h1, 32'h1, "stop before the saturating chunk");
+    plant_errors(2, CROSSING_BASE, bad_words - CROSSING_BASE, SINGLE_CHECK);
+    plant_errors(3, CROSSING_BASE, bad_words - CROSSING_BASE, DOUBLE_CHECK);
+    crossing_start = previous + chunk_errors + CHUNK * CROSSING_BASE;
+    crossing_end = crossing_start + 2 * CHUNK * (bad_words - CROSSING_BASE);
+    if (crossing_start >= 32'hFFFF || crossing_end <= 32'hFFFF || crossing_start % 2 != 0)
+      fail($sformatf("the saturating chunk counts from %0d to %0d, which does not step over 0xFFFF by two",
+                     crossing_start, crossing_end));
+    progress($sformatf("saturating chunk counts from %0d in steps of two", crossing_start));
+
+    // Saturate both counters and hold them at 0xFFFF through further errors
+    reg_write(CTRL_ADDRESS, 32'h1);
+    for (int index = 0; index < CHUNK; index++) send_sample(6, $urandom());
+    wait_outputs("zero-weight chunks");
+    reg_expect(ECC_COUNT_ADDRESS, FULL_MASK, FULL_MASK, "saturated error counters");
+    reg_write(CTRL_ADDRESS, 32'h0);
+    reg_poll(STATUS_ADDRESS, 32'h1, 32'h1, "stop after the saturating chunk");
+    weight_read(0, 0, data);
+    reg_expect(WCHECK_ADDRESS, 32'h300, 32'h100, "single error read after saturation");
+    weight_read(1, 0, data);
+    reg_expect(WCHECK_ADDRESS, 32'h300, 32'h200, "double error read after saturation");
+    reg_expect(ECC_COUNT_ADDRESS, FULL_MASK, FULL_MASK, "error counters held at 0xFFFF");
+    reg_expect(STATUS_ADDRESS, STATUS_MASK, 32'hD, "sticky bits after saturation");
+
+    // Clear the planted words, so that only banks 0 and 1 hold errors again
+    plant_errors(2, CROSSING_BASE, bad_words - CROSSING_BASE, 32'h0);
+    plant_errors(3, CROSSING_BASE, bad_words - CROSSING_BASE, 32'h0);
+    for (int bank = 0; bank < BANKS; bank++) plant_errors(bank, MASK_BASE, 3, 32'h0);
+    reg_write(CTRL_ADDRESS, 32'h1);
   endtask
 
   // Write IRQ_ENABLE and ECC_COUNT while engine reads find a single and a double error in nearly every cycle
