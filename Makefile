@@ -8,7 +8,7 @@ include flow/flow.mk
 include flow/scan.mk
 include flow/views.mk
 
-.PHONY: test product-ci model-test cases reset-check reset-check-bad ecc-count-bad adder-proof adder-proof-bad adder-check adder-check-bad sdc-period-check sdc-period-check-bad signoff-ci signoff signoff-configs project-checks
+.PHONY: test product-ci model-test cases reset-check reset-check-bad ecc-count-bad adder-proof adder-proof-bad adder-check adder-check-bad sdc-period-check sdc-period-check-bad signoff-ci signoff signoff-configs project-checks product-proof product-proof-bad
 
 # Run the continuous-integration checks, for each product in turn
 test: model-test sdc-period-check sdc-period-check-bad adder-proof adder-proof-bad adder-check-bad
@@ -77,6 +77,31 @@ adder-check-bad:
 	@mkdir -p build
 	@if $(PYTHON) scripts/check_adder_kept.py $(BAD_ADDER)/flattened.v --lanes 2 > build/bad_adder_netlist.txt; then echo "the check passed a flattened adder"; exit 1; fi
 	$(call expect_reported,build/bad_adder_netlist.txt,$(BAD_ADDER)/expected.txt,$(BAD_ADDER))
+
+# Prove that the product registers of every lane and the mask byte
+# registers of the synthesized netlist take the products of their operands
+PRODUCT_PROOF := $(FLOW_BUILD)/product_proof
+product-proof: $(SYNTH_OUT)/$(DESIGN).v
+	$(PYTHON) scripts/register_proof.py $< --top $(DESIGN) --lanes $(LANES) --sets lanes,masks --label "product proof" --work $(PRODUCT_PROOF)
+
+# Fail unless a proof's log reports exactly the given failing groups:
+# log, lines separated by |
+define expect_failed_groups
+	@echo '$(2)' | tr '|' '\n' | while IFS= read -r line; do grep -qxF "$$line" $(1) || { echo "not reported: $$line"; exit 1; }; done
+	@test $$(grep -c ' FAIL, [0-9]* of [0-9]* bits proved' $(1)) = $$(echo '$(2)' | tr '|' '\n' | grep -c ' FAIL, ') || { echo "other groups failed too, see $(1)"; exit 1; }
+endef
+
+# The product proof must fail on exactly the two bits that a copy of the
+# netlist takes through an added inverter, one lane product bit and one
+# mask bit
+PRODUCT_PROOF_FAULTS := product proof: bank[2].lane[1] FAIL, 15 of 16 bits proved, product[9] differs|product proof: u_mask_decode value 3 FAIL, 7 of 8 bits proved, bytes[2] differs|product proof: lanes $(shell expr $(LANES) \* 16 - 1) of $(shell expr $(LANES) \* 16) bits proved|product proof: masks 63 of 64 bits proved
+product-proof-bad: $(SYNTH_OUT)/$(DESIGN).v
+	@rm -rf $(PRODUCT_PROOF)_bad && mkdir -p $(PRODUCT_PROOF)_bad
+	$(PYTHON) scripts/invert_register_input.py $< --top $(DESIGN) --instance 'bank[2].lane[1].u_mac_lane' --register 'product[9]' --out $(PRODUCT_PROOF)_bad/lane_fault.v
+	$(PYTHON) scripts/invert_register_input.py $(PRODUCT_PROOF)_bad/lane_fault.v --top $(DESIGN) --instance u_mask_decode --register 'mask_bytes[26]' --out $(PRODUCT_PROOF)_bad/$(DESIGN).v
+	@if $(PYTHON) scripts/register_proof.py $(PRODUCT_PROOF)_bad/$(DESIGN).v --top $(DESIGN) --lanes $(LANES) --sets lanes,masks --label "product proof" --work $(PRODUCT_PROOF)_bad/work > $(PRODUCT_PROOF)_bad.log 2>&1; then cat $(PRODUCT_PROOF)_bad.log; echo "the product proof passed inverted product bits"; exit 1; fi
+	$(call expect_failed_groups,$(PRODUCT_PROOF)_bad.log,$(PRODUCT_PROOF_FAULTS))
+	@echo "product proof: fails as it should on the two inverted bits"
 
 # Run the sign-off checks that need only the sources: the product's
 # checks of its last configuration, the others' lock
