@@ -8,7 +8,7 @@ include flow/flow.mk
 include flow/scan.mk
 include flow/views.mk
 
-.PHONY: test product-ci model-test cases reset-check reset-check-bad ecc-count-bad adder-proof adder-proof-bad adder-check adder-check-bad sdc-period-check sdc-period-check-bad signoff-ci signoff signoff-configs project-checks product-proof product-proof-bad
+.PHONY: test product-ci model-test cases reset-check reset-check-bad ecc-count-bad adder-proof adder-proof-bad adder-check adder-check-bad sdc-period-check sdc-period-check-bad signoff-ci signoff signoff-configs project-checks product-proof product-proof-bad ecc-proof ecc-proof-bad
 
 # Run the continuous-integration checks, for each product in turn
 test: model-test sdc-period-check sdc-period-check-bad adder-proof adder-proof-bad adder-check-bad
@@ -102,6 +102,23 @@ product-proof-bad: $(SYNTH_OUT)/$(DESIGN).v
 	@if $(PYTHON) scripts/register_proof.py $(PRODUCT_PROOF)_bad/$(DESIGN).v --top $(DESIGN) --lanes $(LANES) --sets lanes,masks --label "product proof" --work $(PRODUCT_PROOF)_bad/work > $(PRODUCT_PROOF)_bad.log 2>&1; then cat $(PRODUCT_PROOF)_bad.log; echo "the product proof passed inverted product bits"; exit 1; fi
 	$(call expect_failed_groups,$(PRODUCT_PROOF)_bad.log,$(PRODUCT_PROOF_FAULTS))
 	@echo "product proof: fails as it should on the two inverted bits"
+
+# Prove that the SEC-DED decoder registers of every bank and the encoded
+# weight word of the register block take their Hamming code functions
+ECC_PROOF := $(FLOW_BUILD)/ecc_proof
+ecc-proof: $(SYNTH_OUT)/$(DESIGN).v
+	$(PYTHON) scripts/register_proof.py $< --top $(DESIGN) --lanes $(LANES) --sets decoders,encoder --label "ecc proof" --work $(ECC_PROOF)
+
+# The ECC proof must fail on exactly one decoder data bit and one encoded
+# word bit, each taken through an added inverter
+ECC_PROOF_FAULTS := ecc proof: bank[1].u_secded_decoder FAIL, 33 of 34 bits proved, data[5] differs|ecc proof: u_csr.weight_word FAIL, 38 of 39 bits proved, word[38] differs|ecc proof: decoders $(shell expr $(LANES) / 4 \* 34 - 1) of $(shell expr $(LANES) / 4 \* 34) bits proved|ecc proof: encoder 38 of 39 bits proved
+ecc-proof-bad: $(SYNTH_OUT)/$(DESIGN).v
+	@rm -rf $(ECC_PROOF)_bad && mkdir -p $(ECC_PROOF)_bad
+	$(PYTHON) scripts/invert_register_input.py $< --top $(DESIGN) --instance 'bank[1].u_secded_decoder' --register 'data[5]' --out $(ECC_PROOF)_bad/decoder_fault.v
+	$(PYTHON) scripts/invert_register_input.py $(ECC_PROOF)_bad/decoder_fault.v --top $(DESIGN) --instance u_csr --register 'weight_word[38]' --out $(ECC_PROOF)_bad/$(DESIGN).v
+	@if $(PYTHON) scripts/register_proof.py $(ECC_PROOF)_bad/$(DESIGN).v --top $(DESIGN) --lanes $(LANES) --sets decoders,encoder --label "ecc proof" --work $(ECC_PROOF)_bad/work > $(ECC_PROOF)_bad.log 2>&1; then cat $(ECC_PROOF)_bad.log; echo "the ECC proof passed inverted register bits"; exit 1; fi
+	$(call expect_failed_groups,$(ECC_PROOF)_bad.log,$(ECC_PROOF_FAULTS))
+	@echo "ecc proof: fails as it should on the two inverted bits"
 
 # Run the sign-off checks that need only the sources: the product's
 # checks of its last configuration, the others' lock
