@@ -10,16 +10,21 @@ include flow/views.mk
 
 .PHONY: test product-ci model-test cases reset-check reset-check-bad ecc-count-bad adder-proof adder-proof-bad adder-check adder-check-bad sdc-period-check sdc-period-check-bad signoff-ci signoff signoff-configs project-checks product-proof product-proof-bad ecc-proof ecc-proof-bad
 
-# Run the continuous-integration checks, for each product in turn
+# Run the continuous-integration checks, for each product in turn, then
+# the failing cases of the product and ECC proofs on wasp_sse's netlist
 test: model-test sdc-period-check sdc-period-check-bad adder-proof adder-proof-bad adder-check-bad
 	for product in $(PRODUCTS); do $(MAKE) --no-print-directory product-ci PRODUCT=$$product || exit 1; done
+	$(MAKE) --no-print-directory product-proof-bad ecc-proof-bad
 
 # Checks of one product: sign-off's source checks, the flow through
-# placement with its checks, the lane adder and the reset simulation
+# placement with its checks, the lane adder, the product and ECC proofs,
+# the reset simulation and the ECC count faults
 product-ci:
 	$(MAKE) --no-print-directory signoff-ci
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory adder-check
+	$(MAKE) --no-print-directory product-proof
+	$(MAKE) --no-print-directory ecc-proof
 	$(MAKE) --no-print-directory reset-check
 	$(MAKE) --no-print-directory reset-check-bad
 	$(MAKE) --no-print-directory ecc-count-bad
@@ -150,7 +155,7 @@ signoff-configs:
 	exit $$status
 
 # The project's own checks of one product's layout and views
-PROJECT_CHECKS := flow-check clock-check clock-skew mode-timing scan-timing-bad cell-growth vt-check vt-check-bad clock-check-bad feed-check feed-check-bad lef-check lef-check-bad liberty-check liberty-check-bad liberty-check-ff liberty-check-ff-bad netlist-check-bad spare-check spare-check-bad adder-check adder-check-bad reset-check reset-check-bad ecc-count-bad scan-shift-bad growth-analysis power-analysis
+PROJECT_CHECKS := flow-check clock-check clock-skew mode-timing scan-timing-bad cell-growth vt-check vt-check-bad clock-check-bad feed-check feed-check-bad lef-check lef-check-bad liberty-check liberty-check-bad liberty-check-ff liberty-check-ff-bad netlist-check-bad spare-check spare-check-bad adder-check adder-check-bad product-proof product-proof-bad ecc-proof ecc-proof-bad reset-check reset-check-bad ecc-count-bad scan-shift-bad growth-analysis power-analysis
 project-checks:
 	status=0; \
 	for check in $(PROJECT_CHECKS); do \
