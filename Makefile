@@ -8,7 +8,7 @@ include flow/flow.mk
 include flow/scan.mk
 include flow/views.mk
 
-.PHONY: test product-ci model-test cases reset-check reset-check-bad ecc-count-bad adder-proof adder-proof-bad adder-check adder-check-bad sdc-period-check sdc-period-check-bad signoff-ci signoff signoff-configs project-checks product-proof product-proof-bad ecc-proof ecc-proof-bad
+.PHONY: test product-ci model-test cases reset-check reset-check-bad ecc-count-bad adder-proof adder-proof-bad adder-check adder-check-bad sdc-period-check sdc-period-check-bad signoff-ci signoff signoff-configs project-checks signoff-product product-proof product-proof-bad ecc-proof ecc-proof-bad
 
 # Run the continuous-integration checks, for each product in turn, then
 # the failing cases of the product and ECC proofs on wasp_sse's netlist
@@ -79,9 +79,9 @@ adder-check: $(SYNTH_OUT)/$(DESIGN).v
 BAD_ADDER := tests/cases/bad_adder_netlist
 adder-check-bad:
 	@echo "checking that the lane adder check fails on $(BAD_ADDER)"
-	@mkdir -p build
-	@if $(PYTHON) scripts/check_adder_kept.py $(BAD_ADDER)/flattened.v --lanes 2 > build/bad_adder_netlist.txt; then echo "the check passed a flattened adder"; exit 1; fi
-	$(call expect_reported,build/bad_adder_netlist.txt,$(BAD_ADDER)/expected.txt,$(BAD_ADDER))
+	@mkdir -p $(FLOW_BUILD)
+	@if $(PYTHON) scripts/check_adder_kept.py $(BAD_ADDER)/flattened.v --lanes 2 > $(FLOW_BUILD)/bad_adder_netlist.txt; then echo "the check passed a flattened adder"; exit 1; fi
+	$(call expect_reported,$(FLOW_BUILD)/bad_adder_netlist.txt,$(BAD_ADDER)/expected.txt,$(BAD_ADDER))
 
 # Prove that the product registers of every lane and the mask byte
 # registers of the synthesized netlist take the products of their operands
@@ -138,20 +138,23 @@ reset-check:
 # Rebuild every result of both products and run the whole sign-off of
 # wasp_sse at both grades and of wasp_sse16, then the project's own checks
 # of each product
-# The checks run even when sign-off fails, and any failure fails the
-# target.
+# The two products run side by side, each in its own log under build/,
+# whose last lines are shown when both have ended. The checks run even when
+# sign-off fails, and any failure fails the target.
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_JOBS ?= 7
 signoff:
-	status=0; \
-	for product in $(PRODUCTS); do $(MAKE) --no-print-directory views final PRODUCT=$$product || status=1; done; \
-	for product in $(PRODUCTS); do $(MAKE) --no-print-directory signoff-configs PRODUCT=$$product || status=1; done; \
-	for product in $(PRODUCTS); do $(MAKE) --no-print-directory project-checks PRODUCT=$$product || status=1; done; \
-	exit $$status
+	@mkdir -p build
+	@for product in $(PRODUCTS); do 	  echo "signoff: $$product in build/signoff_$$product.log"; 	  ( $(MAKE) --no-print-directory signoff-product PRODUCT=$$product > build/signoff_$$product.log 2>&1; echo $$? > build/signoff_$$product.status ) & 	done; 	wait; 	status=0; 	for product in $(PRODUCTS); do 	  grep -E '^(SIGNOFF|FAIL|make: )' build/signoff_$$product.log | sed "s/^/$$product: /"; 	  test "$$(cat build/signoff_$$product.status)" = 0 || { echo "signoff: $$product failed"; status=1; }; 	done; 	exit $$status
+
+# Every result, the sign-off and the project's checks of one product
+signoff-product:
+	status=0; 	$(MAKE) --no-print-directory views final || status=1; 	$(MAKE) --no-print-directory signoff-configs || status=1; 	$(MAKE) --no-print-directory project-checks || status=1; 	exit $$status
 
 # Sign-off of each configuration of one product
 signoff-configs:
 	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run $$config $(SIGNOFF_FLAGS) || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run $$config $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; done; \
 	exit $$status
 
 # The project's own checks of one product's layout and views
