@@ -145,11 +145,25 @@ SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= 7
 signoff:
 	@mkdir -p build
-	@for product in $(PRODUCTS); do 	  echo "signoff: $$product in build/signoff_$$product.log"; 	  ( $(MAKE) --no-print-directory signoff-product PRODUCT=$$product > build/signoff_$$product.log 2>&1; echo $$? > build/signoff_$$product.status ) & 	done; 	wait; 	status=0; 	for product in $(PRODUCTS); do 	  grep -E '^(SIGNOFF|FAIL|make: )' build/signoff_$$product.log | sed "s/^/$$product: /"; 	  test "$$(cat build/signoff_$$product.status)" = 0 || { echo "signoff: $$product failed"; status=1; }; 	done; 	exit $$status
+	@for product in $(PRODUCTS); do \
+	  echo "signoff: $$product in build/signoff_$$product.log"; \
+	  ( $(MAKE) --no-print-directory signoff-product PRODUCT=$$product > build/signoff_$$product.log 2>&1; echo $$? > build/signoff_$$product.status ) & \
+	done; \
+	wait; \
+	status=0; \
+	for product in $(PRODUCTS); do \
+	  grep -E '^(SIGNOFF|FAIL|make: )' build/signoff_$$product.log | sed "s/^/$$product: /"; \
+	  test "$$(cat build/signoff_$$product.status)" = 0 || { echo "signoff: $$product failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # Every result, the sign-off and the project's checks of one product
 signoff-product:
-	status=0; 	$(MAKE) --no-print-directory views final || status=1; 	$(MAKE) --no-print-directory signoff-configs || status=1; 	$(MAKE) --no-print-directory project-checks || status=1; 	exit $$status
+	status=0; \
+	$(MAKE) --no-print-directory views final || status=1; \
+	$(MAKE) --no-print-directory signoff-configs || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status
 
 # Sign-off of each configuration of one product
 signoff-configs:
