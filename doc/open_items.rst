@@ -28,13 +28,8 @@ Testbench and checks
   from the RTL's package, because the gate-level runs have no package. A
   package that disagreed with the define would show as failing results, not
   as a size error.
-- The engine reads never meet more than one error of each kind in a cycle
-  in the bench, so the count of up to one error a bank in one cycle is
-  untested in both products.
 - Continuous integration runs the mutants of the 24-lane product only; the
   derivative's run in ``make signoff`` (30 of 30 and 19 of 20 in run 030).
-- ``constraints/func.sdc`` stops without ``CORE_PERIOD_PS``, but no make
-  check shows that it does (R5-12).
 - The benches of releases 1.1 and 1.2 cannot see at which edge a write of
   ``ECC_COUNT`` lands when it meets an error, and do not cut writes of
   ``IRQ_ENABLE`` or ``ECC_COUNT`` with ``presetn`` (design review, E-5 and
@@ -44,9 +39,20 @@ Testbench and checks
   document does not state, and a design in which both the ``STATUS`` and
   the ``ECC_COUNT`` clear dropped the error of their own edge would still
   pass it.
-- Sign-off's equivalence of the RTL with the synthesized netlist proves all
-  but 636 of its 29,157 compare points (the products of the lanes'
-  multipliers), which rest on 20,000 random cycles (run 026).
+- Sign-off's equivalence of the RTL with the synthesized netlist leaves 533
+  of 29,157 compare points in ``wasp_sse`` and 401 of 25,088 in
+  ``wasp_sse16`` to 20,000 random cycles (run 031; run 026 read 636). From
+  release 1.7 ``make product-proof`` and ``make ecc-proof`` prove 457 and
+  325 of them register by register on the synthesized netlists: the lane
+  products, the mask bytes, the SEC-DED decoders' data and flags and the
+  encoded weight word. The 76 points of the gate unit's 16-bit products
+  (``forget_term2``, ``input_term2``, ``result4``) stay on random cycles,
+  because a BDD of one of their bits did not finish in 120 s. The flow's
+  equivalence of the placed netlist with the RTL covers them only as
+  behaviour at the outputs and memory pins, with ``scan_en`` at 0.
+- The product and ECC proofs take a register's next value from its data
+  pin and rely on synthesis keeping the RTL's register names; the load of
+  a clock-gated register is left to sign-off's equivalence.
 - The timing model's clock-to-output arcs are timed again with the derates
   after the model is written, because the writer leaves the derates off
   them. The model check compares those arcs with the same timer, so for the
@@ -78,11 +84,18 @@ Timing and synthesis
   routed repair rounds stop at 15 ps on the flow's extraction, and repair
   after the clock tree changes failing paths only and leaves its finishing
   step out. The flow's own timing read 9 ps less than sign-off's (run 026).
-- The change of ``scan_en`` from shift to capture is timed in no mode, at the
-  122 clock gates' scan enable pins or at the scan flops; the tester must
-  hold it settled before capture (design review, R4-17).
-- There is no timing model at FF: the integration notes say how to time
-  hold flat from the netlist and SPEF.
+- ``scan_en`` is timed in the mode ``shift`` from release 1.7, but no
+  timing model carries it: both models are written from the functional
+  constraints, where it is held at 0, so the SoC takes its window from the
+  integration notes, section Scan (R7-9).
+- The resets' crossings in the mode ``shift`` are listed with scheme
+  ``other``, which sign-off takes on its reason alone: the tester must hold
+  both resets high through shift and capture (R7-1).
+- The capture procedure, one clock a capture, rests on the timing of run
+  032. No pattern generator ran on the block.
+- The timing model checks leave out the resets, whose bound of one period
+  is an exception the model does not carry, and the ports ``scan_en``,
+  ``test_mode`` and ``paddr[1:0]``, which have no functional path.
 - Release 1.1's setup slack in ``func`` at SS was 1.4 ps below release 1.0's
   on the same path, which does not pass through the new logic; the cause
   was not examined.

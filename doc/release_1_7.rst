@@ -105,3 +105,146 @@ each figure, the releases with their commits, what is closed and open, and
 the commands. The narratives of earlier releases move to
 ``doc/releases.rst`` and the open items, each with its reason, to
 ``doc/open_items.rst``.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Part
+     - Change
+     - Check
+   * - ``constraints/shift.sdc``
+     - ``scan_en`` left free, so the mode ``shift`` covers capture and the
+       change of ``scan_en``. Comments on the tester's clocks, one clock a
+       capture and the resets held high.
+     - Sign-off's timing checks of the mode at SS, TT and FF
+   * - ``signoff/wasp_sse_common.toml``
+     - A reset crossing of scheme ``other`` for the mode ``shift`` (R7-1).
+     - Sign-off's ``crossings``
+   * - ``scripts/scan_checks.tcl``, ``scan_timing.tcl``,
+       ``scan_structure_bad.tcl``
+     - The scan structure and timing check in ``make mode-timing``, and its
+       failing cases.
+     - ``make scan-timing-bad``
+   * - ``scripts/register_proof.py``, ``tests/formal/register_references.v``
+     - Proofs of the lane products, mask bytes, SEC-DED decoders and
+       encoded weight word on each product's synthesized netlist.
+     - ``make product-proof-bad``, ``ecc-proof-bad``
+   * - ``tb/wasp_sse_tb.sv``
+     - The weights run counts errors of several banks in one cycle and
+       drives both counters into saturation.
+     - ``make ecc-count-bad``, three new sign-off faults
+   * - ``scripts/check_sdc_period.tcl``
+     - The period check of the functional constraints (R5-12).
+     - ``make sdc-period-check-bad``
+   * - ``flow/stages/views_ff.tcl``, ``scripts/check_liberty.*``
+     - The FF timing model of each product, and the model check at the
+       model's own corner over every port.
+     - ``make liberty-check-ff-bad``
+   * - ``Makefile``
+     - Continuous integration runs the proofs, ``make signoff`` runs the
+       two products side by side.
+     -
+
+The RTL, the flow's layout scripts and settings, the floorplans and every
+goal of the three configurations are release 1.6's. Nothing of the
+specification's targets changed.
+
+Scan enable and capture
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 032 timed the mode ``shift`` with ``scan_en`` free on release 1.6's
+layouts of both products. Every scan flop and clock gate takes its enable
+from ``scan_en`` through buffers alone, and every enable pin now has a
+setup and a hold check, where release 1.6's constraints timed none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - ``wasp_sse`` SS
+     - ``wasp_sse`` FF
+     - ``wasp_sse16`` SS
+     - ``wasp_sse16`` FF
+   * - Scan enable pins timed, of scan flops and clock gates
+     - 9,350 of 9,228 + 122
+     - 9,350
+     - 7,999 of 7,907 + 92
+     - 7,999
+   * - Worst ``scan_en`` setup slack
+     - 4,452.1
+     - 4,900.6
+     - 4,668.6
+     - 5,016.4
+   * - Worst ``scan_en`` hold slack
+     - 47.0
+     - 30.6
+     - 35.0
+     - 22.4
+   * - Worst capture setup slack, register to register in one clock
+     - 9,107.7
+     - 9,489.7
+     - 9,026.6
+     - 9,460.6
+   * - Worst capture hold slack
+     - 13.8
+     - 7.9
+     - 20.9
+     - 6.8
+
+No layout changed, so the final DEFs stay those of runs 026 and 030. The
+integration notes (section Scan) give the tester's procedure and the
+``scan_en`` window, and the interface lists ``scan_en`` on ``clk``.
+
+Compare points
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Compare points of sign-off's RTL equivalence
+     - ``wasp_sse``
+     - ``wasp_sse16``
+   * - All
+     - 29,157
+     - 25,088
+   * - Proved by sign-off
+     - 28,624
+     - 24,687
+   * - Left to random cycles by sign-off
+     - 533
+     - 401
+   * - Of these, proved by ``make product-proof`` (lane products, mask
+       bytes)
+     - 252
+     - 188
+   * - Proved by ``make ecc-proof`` (SEC-DED decoders, weight word)
+     - 205
+     - 137
+   * - Still on random cycles (gate unit's 16-bit products)
+     - 76
+     - 76
+
+The product proof covers all 384 (256) bits of the lane product registers
+and 64 mask byte bits, not only those that sign-off left undecided. Each
+bit is proved for every operand value by a BDD of the mismatch, and an
+undecided bit, a time-out or a missing register fails the proof. The proofs
+take 72 s and 78 s for the products, 15 s and 13 s for the ECC registers.
+The flow's equivalence of the placed netlist with the RTL, which must end
+with an answer, passed for both products, but it proves outputs and memory
+pins with the registers free, so the 76 gate unit points stay an open item.
+
+Bench
+~~~~~
+
+The weights run of both products now plants errors in every bank in the
+same cycle and checks that ``ECC_COUNT`` adds them exactly, then drives
+both counters over 0xFFFF in steps of two and checks that they hold there,
+also after a ``WDATA`` read of an error. ``tb/README.rst`` (section Errors
+of several banks) gives the words and counts. The three counter faults
+(one error a cycle, a wrap, saturation only at 0xFFFF) stand in sign-off's
+faults of both products and in ``make ecc-count-bad``. Release 1.6's
+weights run passed two of them.
