@@ -205,28 +205,37 @@ Compare points
 .. list-table::
    :header-rows: 1
 
-   * - Compare points of sign-off's RTL equivalence
+   * - Compare points of sign-off's RTL equivalence (run 033)
+     - ``wasp_sse_fast``
      - ``wasp_sse``
      - ``wasp_sse16``
    * - All
      - 29,157
+     - 29,157
      - 25,088
-   * - Proved by sign-off
-     - 28,624
-     - 24,687
    * - Left to random cycles by sign-off
      - 533
-     - 401
+     - 636
+     - 470
    * - Of these, proved by ``make product-proof`` (lane products, mask
        bytes)
      - 252
-     - 188
+     - 352
+     - 254
    * - Proved by ``make ecc-proof`` (SEC-DED decoders, weight word)
      - 205
-     - 137
+     - 208
+     - 140
    * - Still on random cycles (gate unit's 16-bit products)
      - 76
      - 76
+     - 76
+
+Sign-off gives each compare point a bounded time, so the points that it
+leaves undecided vary from run to run on the same netlist (run 031 left 533
+and 401). The project's proofs cover every register of the groups that
+appear, so every undecided point but the gate unit's 76 is proved in each
+run.
 
 The product proof covers all 384 (256) bits of the lane product registers
 and 64 mask byte bits, not only those that sign-off left undecided. Each

@@ -322,3 +322,14 @@ that rest on the SRAMs' typical-only views are estimates.
      -
      - 9,284, 7,839
      - `032 <032_release_1_7_scan_timing.rst>`_
+   * - 033
+     - Release 1.7, whole sign-off of ``wasp_sse`` at both grades and of
+       ``wasp_sse16`` with ``scan_en`` free in shift, recorded; WNS at
+       909 ps, 1,000 ps and of ``wasp_sse16``
+     - +18.1, +109.1, +33.7
+     - 0
+     - +4.4, +6.0
+     -
+     - 0 (router), 0 (deck)
+     - 9,284, 7,839
+     - `033 <033_release_1_7_record.rst>`_
