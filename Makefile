@@ -8,7 +8,7 @@ include flow/flow.mk
 include flow/scan.mk
 include flow/views.mk
 
-.PHONY: test product-ci model-test cases reset-check reset-check-bad ecc-count-bad adder-proof adder-proof-bad adder-check adder-check-bad sdc-period-check sdc-period-check-bad signoff-ci signoff signoff-configs project-checks signoff-product product-proof product-proof-bad ecc-proof ecc-proof-bad
+.PHONY: test product-ci model-test cases reset-check reset-check-bad ecc-count-bad adder-proof adder-proof-bad adder-check adder-check-bad sdc-period-check sdc-period-check-bad signoff-ci signoff signoff-configs project-checks signoff-product product-proof product-proof-bad ecc-proof ecc-proof-bad mask-frame-proof mask-frame-proof-bad
 
 # Run the continuous-integration checks, for each product in turn, then
 # the failing cases of the product and ECC proofs on wasp_sse's netlist
@@ -206,3 +206,21 @@ bench-fault-%:
 	@grep -q "^BENCH FAIL" $(FAULT_BENCH_BUILD)/$*/sim/log.txt || { tail -5 $(FAULT_BENCH_BUILD)/$*.log; exit 1; }
 	@grep "^ERROR" $(FAULT_BENCH_BUILD)/$*/sim/log.txt | head -1
 	@echo "testbench: the weights run fails as it should on tests/faults/$*.patch"
+
+# Prove that the surviving control mutant of the mask stage changes no
+# signal that leaves the sequencer, operand buffer, gate unit and mask unit,
+# so that no run can catch it
+# The proof takes up to an hour and a half a product, so it runs alone and
+# is not among the project checks of make signoff or continuous integration.
+MUTANT_PROOF_BUILD := build/mutant_proof/$(DESIGN)
+
+mask-frame-proof:
+	$(PYTHON) scripts/mutant_proof.py --design $(DESIGN_JSON) --patch tests/faults/mask_frame_enable_inverted.patch --build $(MUTANT_PROOF_BUILD)/mask_frame_enable_inverted
+
+# The proof must find a mask stage that stores every mask row as frame 0
+mask-frame-proof-bad:
+	@echo "mutant proof: tests/faults/mask_stage_frame_stuck.patch must differ from the design"
+	@mkdir -p $(MUTANT_PROOF_BUILD)
+	@if $(PYTHON) scripts/mutant_proof.py --design $(DESIGN_JSON) --patch tests/faults/mask_stage_frame_stuck.patch --build $(MUTANT_PROOF_BUILD)/mask_stage_frame_stuck > $(MUTANT_PROOF_BUILD)/mask_stage_frame_stuck.log 2>&1; then echo "the mutant proof passed a stuck mask frame"; exit 1; fi
+	@grep "counterexample" $(MUTANT_PROOF_BUILD)/mask_stage_frame_stuck.log || { tail -5 $(MUTANT_PROOF_BUILD)/mask_stage_frame_stuck.log; exit 1; }
+	@echo "mutant proof: fails as it should on the stuck mask frame"
