@@ -333,3 +333,13 @@ that rest on the SRAMs' typical-only views are estimates.
      - 0 (router), 0 (deck)
      - 9,284, 7,839
      - `033 <033_release_1_7_record.rst>`_
+   * - 035
+     - Release 1.7, proof that the ``mask_frame`` control mutant is
+       equivalent at the ports, both products
+     -
+     -
+     -
+     -
+     -
+     -
+     - `035 <035_release_1_7_mutant_proof.rst>`_
