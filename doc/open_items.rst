@@ -18,7 +18,14 @@ Testbench and checks
   ``mask_frame`` alone in ``rtl/mask_decode.sv`` (line 127). The register is
   read only with the last result group of a mask step, when the mutant holds
   the same frame as the design, so no test at the ports can see it (see
-  `tb/README.rst <../tb/README.rst>`__, section Mutants).
+  `tb/README.rst <../tb/README.rst>`__, section Mutants). Sign-off's bench
+  may not read the register inside the design, the mutants are drawn on
+  the RTL without its assertions, and the RTL has no scan, so neither a
+  bench assertion on the register nor a scan capture of it can catch the
+  mutant under sign-off. ``make mask-frame-proof`` proves it equivalent at
+  the ports of the sequencer, operand buffer, gate unit and mask unit for
+  each product (run 035), but it takes up to 90 minutes a product and runs
+  outside the project checks.
 - The hidden-loop assertion (R5-9) now counts from the lanes' own last
   accumulate, but it takes the drained shadow's time one cycle after the
   sequencer's drain control, as the operand buffer reads it today. A stage

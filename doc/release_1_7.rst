@@ -257,3 +257,80 @@ of several banks) gives the words and counts. The three counter faults
 (one error a cycle, a wrap, saturation only at 0xFFFF) stand in sign-off's
 faults of both products and in ``make ecc-count-bad``. Release 1.6's
 weights run passed two of them.
+
+FF timing model
+~~~~~~~~~~~~~~~
+
+``make views`` writes ``DESIGN_ff.lib`` for each product in a session with
+the fast corner alone, from the views' constraints in the fast role (OCV
+and SRAM derates, no aging), and times its clock-to-output arcs and clock
+tree paths again there, since the model writer left the early arcs up to
+20 ps late. The timing model check now takes the model's corner, and times
+every port but the clocks and the resets late and early, with an ideal
+clock edge and again at 40 ps and 40 fF. Both products' FF models agree
+with the block within 1% or 2 ps on 744 port paths. ``make
+liberty-check-ff-bad`` shows the check failing on a model without an early
+clock-to-output arc, with a hold arc 20 ps low, and on a model written at
+FF with the slow role, which fails 404 and 412 of 760 paths by 7 to 15 ps.
+
+Review
+------
+
+One plan review, before the constraint change landed, gave R7-1 to R7-10
+(Wasp-SSE design review, section Findings of the release 1.7 plan review).
+Two were High: the reset crossings that the capture mode brings to
+sign-off's crossing search, and the record that the change moves. Both were
+fixed before the record. The scan check gained the failing cases that the
+review's planted layout showed it lacked.
+
+Records
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it decided
+   * - 032
+     - The mode ``shift`` with ``scan_en`` free on release 1.6's layouts:
+       every enable pin timed, every path met, no layout change; the
+       both-clock capture that gives the one-clock rule
+   * - 033
+     - The recorded sign-off of all three configurations with the new
+       constraints and bench
+   * - 034
+     - The release run from a clean checkout
+
+Release run
+-----------
+
+Run 034 checked out the release commit (7aeff5d) clean, with ``build/``
+empty, and ran ``make signoff SIGNOFF_FLAGS=--release``, which now builds
+and signs off the two products side by side. It gave SIGNOFF PASS with the
+release bars for ``wasp_sse_fast`` (30 checks), ``wasp_sse`` (31) and
+``wasp_sse16`` (30), with the 12 goals and 17 recorded figures of each and
+the 12 planted faults of both products, every project check of both
+products passed, and it ended with exit 0 after 115 minutes (run 034). The
+final DEFs are byte for byte those of runs 026 and 030. Continuous
+integration passed on the release commit beside it.
+
+What stays open
+---------------
+
+- The ``mask_frame`` control mutant still survives in both products. The
+  mask stage register takes a new frame only with a mask result, and the
+  sequencer reads ``mask_frame`` only with the last result group of a mask
+  step, whose groups come in two runs of one frame, so at that read the
+  mutant holds the design's frame. No input at the ports can show it, so no
+  test can, and sign-off's bench rules keep a bench from reading the
+  register inside the design. ``make mask-frame-proof``, added after the
+  release commit, proves the mutant equivalent at the ports of the
+  sequencer, operand buffer, gate unit and mask unit in both products (run
+  035, 86 and 56 minutes), and finds a counterexample for a mask stage stuck
+  at frame 0. It is not among the release run's checks because of its time.
+- The gate unit's 76 compare points rest on sign-off's random cycles.
+- No test-mode timing model carries ``scan_en``, whose window the
+  integration notes give in numbers.
+- The reset crossings of the mode ``shift`` are of scheme ``other``, taken
+  on their reason.
+- The other open items stand as ``doc/open_items.rst`` lists them.

@@ -297,6 +297,34 @@ documents and records only. Continuous integration (``.ci/run`` on a clean
 checkout with an empty ``HOME``) passed on the release commit in 20
 minutes, beside the release run, and on the landing commit.
 
+Release 1.7
+-----------
+
+Release 1.7 completes the test and formal hand-off of both products
+(`release_1_7.rst <release_1_7.rst>`__). The RTL and both layouts are
+release 1.6's, with final DEFs byte for byte those of runs 026 and 030.
+``constraints/shift.sdc`` leaves ``scan_en`` free, so the mode ``shift``
+times the shift, the capture cycle and ``scan_en`` at every scan flop and
+clock gate (9,350 and 7,999 enable pins, none of them timed before), at
+both corners (run 032). The tester captures with one clock a capture, which
+the integration notes give with the ``scan_en`` window. ``make
+product-proof`` and ``make ecc-proof`` prove the lane products, mask bytes,
+SEC-DED decoders and encoded weight word on each product's synthesized
+netlist, which covers every compare point that sign-off leaves to random
+cycles but the gate unit's 76. The weights run tests errors of several banks
+in one cycle and both counters in saturation, with three new planted
+faults. ``make views`` adds a Liberty model at FF for hold, held by its own
+check. The plan review's R7-1 to R7-10 found, among others, the reset
+crossings of the capture mode and a scan check that passed untied spares.
+
+Release 1.7 is commit 7aeff5d. From a clean checkout of it, with ``build/``
+empty, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt both products and
+gave SIGNOFF PASS with the release bars for ``wasp_sse_fast``, ``wasp_sse``
+and ``wasp_sse16``, and every project check of both products passed (run
+034). Later commits change documents and records, and add ``make
+mask-frame-proof``, which proves the ``mask_frame`` survivor equivalent at
+the ports and runs outside the project checks (run 035).
+
 Building an earlier release
 ---------------------------
 
@@ -563,3 +591,7 @@ in full.
      - The release 1.6 revision: the derivative's plan, estimates, per-unit
        changes, one source for both products, the bench changes and the
        results
+   * - `release_1_7.rst <release_1_7.rst>`__
+     - The release 1.7 revision: scan enable and capture timing, the
+       product and ECC proofs, the bench's error counter tests, the FF
+       model and the review

@@ -333,6 +333,17 @@ that rest on the SRAMs' typical-only views are estimates.
      - 0 (router), 0 (deck)
      - 9,284, 7,839
      - `033 <033_release_1_7_record.rst>`_
+   * - 034
+     - Release 1.7, whole sign-off of ``wasp_sse`` at both grades and of
+       ``wasp_sse16`` with the release bars, from a clean checkout; WNS at
+       909 ps, 1,000 ps and of ``wasp_sse16``
+     - +18.1, +109.1, +33.7
+     - 0
+     - +4.4, +6.0
+     -
+     - 0 (router), 0 (deck)
+     - 9,284, 7,839
+     - `034 <034_release_1_7.rst>`_
    * - 035
      - Release 1.7, proof that the ``mask_frame`` control mutant is
        equivalent at the ports, both products

@@ -17,7 +17,7 @@ Wasp-SSE 16, `wasp_sse16`, has four weight banks and is signed off at
 
 <img src="doc/layout.png" alt="Routed layout of wasp_sse" width="360">
 
-The picture is the routed layout of `wasp_sse` in releases 1.5 and 1.6,
+The picture is the routed layout of `wasp_sse` in releases 1.5 to 1.7,
 from the recorded run 026. [doc/layout16.png](doc/layout16.png) is that of
 `wasp_sse16` (242 x 171 um) from its recorded run 030, and
 [doc/placement.png](doc/placement.png) and
@@ -25,28 +25,25 @@ from the recorded run 026. [doc/layout16.png](doc/layout16.png) is that of
 
 ## Targets and results
 
-The table gives release 1.6 against the specification, with the goal of the
-sign-off configuration in parentheses where one is set. `wasp_sse` keeps
-release 1.5's layout, so its figures are sign-off's of the recorded run
-026 at both grades. Those of `wasp_sse16` come from its recorded run 030.
-The release run 031 rebuilt both products from a clean checkout of the
-release commit with final DEFs byte for byte those of runs 026 and 030, so
-it repeated every figure. A cell that names run 031 gives the figure of
-release 1.6's bench, which rounds the frame count once (R6-4) and has two
-more checks. Run 026 ran release 1.5's bench, which read 1,784 cycles a
-frame and 99.4% of the branches.
+The table gives release 1.7 against the specification, with the goal of the
+sign-off configuration in parentheses where one is set. Release 1.7 keeps
+the layouts of release 1.6, whose final DEFs are byte for byte those of runs
+026 (`wasp_sse`) and 030 (`wasp_sse16`), so every layout figure is the same.
+The figures are sign-off's of the recorded run 033, and the scan enable
+figures come from the project's scan timing check of run 032. The release
+run 034 rebuilt both products from a clean checkout of the release commit.
 
-| Target | Specification | `wasp_sse` at 1.1 GHz (run 026) | `wasp_sse` at 1.0 GHz (run 026) | `wasp_sse16` at 1.0 GHz (run 030) |
+| Target | Specification | `wasp_sse` at 1.1 GHz (run 033) | `wasp_sse` at 1.0 GHz (run 033) | `wasp_sse16` at 1.0 GHz (run 033) |
 |---|---|---|---|---|
 | Setup in `func` at SS | 0.63 V, 100 C, 4% aging as a factor on 5% OCV, 30 ps uncertainty | +18.1 ps (at least +10) | +109.1 ps (at least +20) | +33.7 ps (at least +20) |
 | Hold | met at SS and FF in every mode, 8 ps uncertainty | +14.4 ps at SS, +4.4 ps at FF (at least +3) | the same | +16.7 ps at SS, +6.0 ps at FF (at least +3) |
 | APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | the same | the same |
-| Scan shift | 100 MHz on 16 chains | +640 ps, 16 chains shift through | the same | +655 ps, 16 chains shift through |
+| Scan shift and capture | 100 MHz on 16 chains | +640 ps setup, 16 chains shift through; `scan_en` timed at all 9,350 scan enable pins, +30.6 ps hold at FF (run 032) | the same | +655 ps setup, 16 chains shift through; `scan_en` at all 7,999 pins, +22.4 ps hold at FF (run 032) |
 | Transition | 80 ps data, 50 ps clock at SS | no violation, clock slew 30.1 ps | the same | no violation, clock slew 41.6 ps |
 | Clock latency | register latency at SS | 360.6 ps (at most 400) | the same | 328.5 ps (at most 400) |
 | Clock skew | port registers within 50 ps of the mean | 17.1 ps; 41.3 ps over all registers (at most 45) | the same | 16.3 ps; 31.7 ps over all registers (at most 45) |
 | Vt mix | SLVT at most 28% of cells | 10.3% | the same | 8.7% |
-| Throughput | at most 2,048 cycles a frame | 1,783 (run 031) | the same | 1,495 |
+| Throughput | at most 2,048 cycles a frame | 1,783 | the same | 1,495 |
 | Cells | about 48,000 | 45,746 at synthesis, 62,102 placed with 2,164 spares (at most 72,714) | the same | 38,694 at synthesis, 52,741 placed with 1,788 spares (at most 54,740) |
 | Cell area | | 9,284.4 um2 (at most 9,878) | the same | 7,839.1 um2 (at most 8,255) |
 | Spare cells | 1% to 2% of the cell area, in clusters | 44 clusters, 167.9 um2, 1.7%, all free | the same | 36 clusters, 140.5 um2, 1.8% |
@@ -57,7 +54,8 @@ frame and 99.4% of the branches.
 | Static IR drop | at most 3% per rail | 1.33% (9.3 mV) | 1.28% (9.0 mV) | 1.28% (9.0 mV) |
 | Power on the workload | | 81.89 mW (at most 88.0) | 78.21 mW (at most 80.0) | 63.47 mW (at most 67.5) |
 | DRC, LVS | no class beyond a stock block's | clean | the same | clean |
-| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 99.6%, 30 of 30 and 19 of 20 (run 031) | the same | 100% and 99.6%, 30 of 30 and 19 of 20 |
+| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 99.6%, 30 of 30 and 19 of 20, 12 of 12 planted faults | the same | 100% and 99.6%, 30 of 30 and 19 of 20, 12 of 12 planted faults |
+| Equivalence | the netlist equal to the RTL | 533 compare points left to random cycles by sign-off; the project's proofs cover all but the gate unit's 76 | 636 left; all but 76 proved | 470 left; all but 76 proved |
 
 Timing and power figures rest on the SRAMs' typical-only views and are
 estimates. The DRC deck ran on 103 of the die's 513 windows of 10 um, the
@@ -75,7 +73,7 @@ sample that sign-off draws for a block of this size.
 | 1.4 | 8c2c8bf | New base layout of release 1.3's function that takes back the area and power of repair | SIGNOFF PASS with every goal (run 023) |
 | 1.5 | b77a054 | The 1.1 GHz speed grade, a new base layout closed at 0.909 ns | SIGNOFF PASS for both grades with every goal (run 027) |
 | 1.6 | 1663f1c | The derivative `wasp_sse16` on its own outline, with `wasp_sse` unchanged and its final DEF byte for byte release 1.5's | SIGNOFF PASS for `wasp_sse` at both grades and `wasp_sse16` with every goal (run 031) |
-| 1.7 | | In progress | |
+| 1.7 | 7aeff5d | The test and formal hand-off: `scan_en` and capture timed in the mode `shift`, the lane products and ECC registers proved on the synthesized netlists, the error counters tested across banks and in saturation, a hold timing model at FF, with both layouts unchanged | SIGNOFF PASS for `wasp_sse` at both grades and `wasp_sse16` with every goal (run 034) |
 
 Each release run checked out the release commit clean, with `build/` empty,
 and ran `make signoff SIGNOFF_FLAGS=--release`, which signs off with the
@@ -85,18 +83,21 @@ commit.
 
 ## Sign-off status
 
-The design is signed off. Run 031 gave SIGNOFF PASS with the release bars
-for `wasp_sse_fast` (1.1 GHz, 30 checks), `wasp_sse` (1.0 GHz, 31 checks)
-and `wasp_sse16` (30 checks), every project check of both products passed,
-and [signoff/pending](signoff/pending) is empty. The RTL is frozen (see the
+The design is signed off. Run 034 gave SIGNOFF PASS with the release bars
+for `wasp_sse_fast` (1.1 GHz), `wasp_sse` (1.0 GHz) and `wasp_sse16`, every
+project check of both products passed, and
+[signoff/pending](signoff/pending) is empty. The RTL is frozen (see the
 specification, section RTL freeze). The block is flat, so no flat-timing
 script across levels is needed.
 
-What stays open fails no check. The hold margin at FF is small, the lane
-adder stays carry-selected only because synthesis honours an attribute,
-one control mutant survives because no port can see it, and the derivative
-has no 1.1 GHz grade. [doc/open_items.rst](doc/open_items.rst) lists every
-open item with its reason.
+Release 1.7 timed `scan_en` and capture, proved all but 76 of the points
+that sign-off's equivalence leaves to random cycles, tested the error
+counters across banks and in saturation, and added a checked hold model at
+FF. What stays open fails no check: the hold margin at FF is small, the
+`mask_frame` control mutant survives, proved equivalent at the ports (run
+035), the gate unit's 16-bit products rest on random cycles, and the
+derivative has no 1.1 GHz grade. [doc/open_items.rst](doc/open_items.rst)
+lists every open item with its reason.
 
 ## Documents
 
@@ -124,24 +125,29 @@ outside the checkout if you like, since every result goes there.
 
 | Command | What it does |
 |---|---|
-| `make test` | The continuous-integration checks: model tests, the lane adder proof and check, then for each product the testbench under sign-off (with mutants for `wasp_sse`), the flow through placement with its checks and equivalence, sign-off's early check, and the scan shift and four-state reset simulations |
+| `make test` | The continuous-integration checks: model tests, the period check of the functional constraints, the lane adder proof and check, then for each product the testbench under sign-off (with mutants for `wasp_sse`), the flow through placement with its checks and equivalence, sign-off's early check, the product and ECC proofs, the error counter faults, and the scan shift and four-state reset simulations |
 | `PRODUCT=wasp_sse16` | Added to any flow or check target, builds or checks the derivative, in `build/flow16` |
 | `make place` | Synthesis, floorplan and placement |
 | `make flow-final` | The layout to GDS, with the hand-off views |
-| `make signoff` | Every result of both products from a clean checkout, then the whole sign-off of `signoff/wasp_sse_fast.toml` (1.1 GHz), `signoff/wasp_sse.toml` (1.0 GHz) and `signoff/wasp_sse16.toml`, with `--record`, and the project's own checks of each product |
+| `make signoff` | Every result of both products from a clean checkout, the two products side by side, then the whole sign-off of `signoff/wasp_sse_fast.toml` (1.1 GHz), `signoff/wasp_sse.toml` (1.0 GHz) and `signoff/wasp_sse16.toml`, with `--record`, and the project's own checks of each product |
 | `make signoff SIGNOFF_FLAGS=--release` | The same with the release bars, which compare the figures with `runs/signoff.csv` |
 | `make views` | The hand-off views (abstract, timing models at SS and FF for both grades, netlist, SPEF, an SDC for each mode and grade, the spare list) from the final database |
 | `make spare-check spare-picture` | Holds the spare cells of the final layout to their rules (`spare-check-bad` shows it fails on `tests/cases/bad_spares`), and draws them over the placement into `doc/spares.png` |
 | `make lef-check liberty-check liberty-check-ff` | Hold the abstract to the plan and each timing model to the netlist with its parasitics at the model's corner; each has a `-bad` target that shows it fails on a faulty copy |
-| `make clock-skew mode-timing cell-growth` | Skew and insertion delay at SS and FF, setup and hold of each mode at each corner (func at both grades' periods), and the cells added by cause, on the final layout |
+| `make clock-skew mode-timing cell-growth` | Skew and insertion delay at SS and FF, setup and hold of each mode at each corner (func at both grades' periods) with the scan enable and capture paths of the mode `shift`, and the cells added by cause, on the final layout |
+| `make scan-timing-bad` | Shows that the scan enable check fails on faults planted in the final layout (an inverter in the `scan_en` tree, `scan_en` on a spare, an untied spare, an enable off `scan_en`, a flop without scan) and on constraints that hold `scan_en` |
 | `make period-analysis` | The worst paths of the final layout at a period (`ANALYSIS_PERIOD`, 909 by default), by unit, register pair and cause, with a slack histogram |
 | `make adder-proof adder-proof-bad` | Proves the lane adder equal to the plain sum, and shows that the proof fails on a planted wrong neighbour |
+| `make product-proof product-proof-bad` | Proves that every lane's product register and every mask byte register of the product's synthesized netlist take the signed product of their operands for every operand value, and shows that the proof fails on exactly the two bits inverted in a copy of the netlist |
+| `make ecc-proof ecc-proof-bad` | The same for the SEC-DED decoder registers of every bank and the register block's encoded weight word |
+| `make ecc-count-bad` | Shows that the weights run fails on three planted faults of the error counters |
+| `make mask-frame-proof mask-frame-proof-bad` | Proves the surviving `mask_frame` mutant equivalent at the ports, and finds a counterexample for a stuck mask frame (up to 90 minutes a product) |
+| `make sdc-period-check sdc-period-check-bad` | Checks that the functional constraints stop without `CORE_PERIOD_PS`, and that the check fails on a copy with a default period |
 | `make adder-check adder-check-bad` | Checks that every lane of the product's synthesized netlist keeps its adder module, and shows that the check fails on a flattened one |
 | `make feed-check` | Holds the feed points of the sign-off configuration to the M9 straps of the final layout |
 | `make vt-check` | Fails when SLVT cells pass 28% of the standard cells of the final netlist; `make vt-check-bad` shows it fails on `tests/cases/bad_vt` |
 | `make growth-analysis power-analysis` | The cells that each repair step added, by cause and by the class of the net that they serve, and sign-off's power by kind of cell and by unit, with each clock gate's enable activity on the workload (after `make signoff`) |
 | `make cases` | Regenerates `tests/cases` (24 lanes) and `tests/cases/lanes16` from the reference model |
-| `python3 scripts/check_clock_layers.py DEF` | Checks that all clock trunk wire of a delivered layout, vias aside, lies on M5 and M6, and exits 1 on any other piece; `make clock-check` runs it on the final DEF |
 
 `.ci/run` runs `make test` on a clean checkout. The commands of synthesis,
 the router, the simulator and the equivalence checker stand in
