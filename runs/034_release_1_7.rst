@@ -33,5 +33,6 @@ with an empty ``HOME``) passed beside this run in 43 minutes, with its
 processes held to four cores while the release run used the rest. It took
 28.5 minutes on 31fcd18 on four cores beside the record run.
 
-What was not checked: a run of ``.ci/run`` alone on an idle machine, which
-continuous integration makes after this release is handed over.
+After the run, ``.ci/run`` alone on the landing commit 0594be7, which adds
+only documents, records and the mask frame proof's make targets, passed in
+21 minutes 48 seconds.
