@@ -49,7 +49,6 @@ module stream_in (
   end
 
   // Ready for the next sample once the framer has taken this one
-  // The core-ready level closes the port as soon as a core reset acts.
   always_ff @(posedge clk) begin
     if (reset) begin
       ready_register <= 1'b0;
@@ -58,7 +57,9 @@ module stream_in (
     end
   end
 
-  assign in_ready = ready_register && core_ready;
+  // Closed in every cycle in which the core reset is asserted, then until
+  // the state banks are filled (core_ready)
+  assign in_ready = ready_register && core_ready && !reset;
 
   // Narrow to eight bits
   assign shifted = signed'(held_data) >>> in_shift;
