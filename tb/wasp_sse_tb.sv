@@ -395,6 +395,8 @@ module wasp_sse_tb;
   bit          hold_pending = 1'b0;
   logic [31:0] held_data = '0;
   logic [2:0]  held_stream = '0;
+  bit          offer_stalled = 1'b0;
+  bit          input_taken = 1'b0;
   bit          end_hold_armed = 1'b0;
 
   // Modes of out_ready, 0 always ready, 1 random, 2 held low
@@ -438,6 +440,12 @@ module wasp_sse_tb;
       hold_pending = out_valid && !out_ready && rst_n;
       held_data = out_data;
       held_stream = out_stream;
+
+      // No input taken at the edge at which a core reset withdraws an offered output
+      if (offer_stalled && !out_valid && input_taken)
+        fail("input sample taken at the edge at which the core reset withdraws the offered output");
+      offer_stalled = out_valid && !out_ready;
+      input_taken = in_valid && in_ready;
     end
   end
 
@@ -2129,10 +2137,77 @@ module wasp_sse_tb;
     feed_go = 1'b1;
   endtask
 
+  // Core reset against one input sample, with the output stalled
+  localparam int TRIAL_EDGES = 5;
+
+  task automatic reset_edge_trial(input int offered_edge);
+    bit     valid_ahead [TRIAL_EDGES + 2];
+    int     taken_edge = 0;
+    int     fall_edge = 0;
+    longint start;
+    string  what;
+
+    // Stall the first output of a fresh chunk, with the input idle
+    what = $sformatf("sample offered for edge %0d after rst_n falls", offered_edge);
+    out_ready_mode = 2;
+    reg_write(CTRL_ADDRESS, 32'h1);
+    for (int index = 0; index < CHUNK; index++) send_sample(0, $urandom());
+    wait_inputs_taken();
+    start = cycle;
+    while (!out_valid && cycle - start < longint'(OUTPUT_TIMEOUT)) wait_cycles(64);
+    @(negedge clk);
+    if (!out_valid || !in_ready)
+      fail($sformatf("%s: out_valid %0b and in_ready %0b before the reset", what, out_valid, in_ready));
+
+    // Drop rst_n between edges 0 and 1, and offer the sample across one edge alone
+    clk_drive_point();
+    rst_n = 1'b0;
+    fork
+      begin
+        #(reset_hold_ns() * 1ns);
+        rst_n = 1'b1;
+      end
+      begin
+        for (int edge_index = 1; edge_index <= TRIAL_EDGES + 1; edge_index++) begin
+          in_valid = edge_index == offered_edge;
+          in_stream = 3'($urandom());
+          in_data = $urandom();
+          @(negedge clk);
+          valid_ahead[edge_index] = out_valid;
+          if (in_valid && in_ready) taken_edge = edge_index;
+          clk_drive_point();
+        end
+        in_valid = 1'b0;
+      end
+    join
+
+    // Find the edge at which the reset withdraws the output
+    for (int edge_index = 1; edge_index <= TRIAL_EDGES && fall_edge == 0; edge_index++) begin
+      if (valid_ahead[edge_index] && !valid_ahead[edge_index + 1]) fall_edge = edge_index;
+    end
+    if (!valid_ahead[1]) fail($sformatf("%s: no output offered when rst_n falls", what));
+    else if (fall_edge == 0)
+      fail($sformatf("%s: out_valid still high %0d edges after rst_n falls", what, TRIAL_EDGES));
+    else if (fall_edge < 2 || fall_edge > 3)
+      fail($sformatf("%s: out_valid falls at edge %0d, not two or three edges after rst_n falls", what, fall_edge));
+    if (taken_edge != 0 && fall_edge != 0 && taken_edge >= fall_edge)
+      fail($sformatf("%s: taken at edge %0d, and the core reset withdraws the offered output at edge %0d", what,
+                     taken_edge, fall_edge));
+    progress($sformatf("%s: %s, out_valid falls at edge %0d", what,
+                       taken_edge == 0 ? "not taken" : $sformatf("taken at edge %0d", taken_edge), fall_edge));
+    wait_core_ready(what);
+  endtask
+
   task automatic run_reset_core();
     power_up();
     read_case("short");
     program_case();
+
+    // Offer a sample for each of the first edges after rst_n falls
+    for (int edge_index = 1; edge_index <= TRIAL_EDGES; edge_index++) reset_edge_trial(edge_index);
+    out_ready_mode = 0;
+    reg_write(SHIFT_ADDRESS, case_shift());
+
     dummy_stream = 7;
     for (int stream = 0; stream < STREAMS; stream++) begin
       if (!case_streams[stream]) dummy_stream = stream;
