@@ -221,3 +221,118 @@ proc derate_model_arcs {file} {
     close $channel
     puts [format "timing model: %d delay tables retimed with the derates, largest change %.1f ps" $changed $largest]
 }
+
+# Setup and hold tables of the inputs, with the line numbers of their values
+# Returns one entry {pin related type edge template first last} a table.
+proc constraint_tables {lines} {
+    set tables {}
+    set pin ""
+    set type ""
+    set table ""
+    set number -1
+    foreach line $lines {
+        incr number
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set type ""
+        } elseif {[regexp {^\s*timing\(\)} $line]} {
+            set related ""
+            set type ""
+        } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+        } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+        } elseif {[regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> edge template]} {
+            if {$type in {setup_rising hold_rising}} {
+                set table [list $pin $related $type $edge $template [expr {$number + 1}]]
+            } elseif {$type ni {min_pulse_width minimum_period}} {
+                flow_error "timing model: no alignment for the $type arc of $pin"
+            }
+        } elseif {$table ne "" && [regexp {^\s*\}} $line]} {
+            lappend tables [list {*}$table [expr {$number - 1}]]
+            set table ""
+        }
+    }
+    return $tables
+}
+
+# Align the setup and hold arcs of the inputs with the block's own paths
+# The writer merges both senses of a reconvergent input path into one arc,
+# and in_valid's hold came out 5 ps pessimistic. Each table is moved so
+# that its point at zero transitions equals the worst path from the input
+# at that edge to a register of the arc's clock, timed in this session
+# without clock uncertainty, which the arcs leave to the user. A table
+# whose worst path ends under a path delay of the constraints (the resets)
+# stays as written. The session's constraints change, so this step comes
+# last.
+proc align_input_arcs {file} {
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    lassign [model_tables $lines] templates
+    set tables [constraint_tables $lines]
+    if {![llength $tables]} {
+        flow_error "timing model: no setup or hold arcs in $file"
+    }
+
+    # Zero transitions and no uncertainty, as at the tables' first point
+    set_input_transition 0 [all_inputs]
+    set_clock_uncertainty -setup 0 [all_clocks]
+    set_clock_uncertainty -hold 0 [all_clocks]
+
+    # Move each table, from the last up so that line numbers hold
+    set changed 0
+    set kept 0
+    set largest 0.0
+    set largest_pin ""
+    foreach table [lsort -integer -decreasing -index 5 $tables] {
+        lassign $table pin related type edge template first last
+        lassign [dict get $templates $template] first_axis second_axis
+        if {[lindex $first_axis 0] != 0 || [lindex $second_axis 0] != 0} {
+            flow_error "timing model: the $type table of $pin does not start at zero transitions"
+        }
+        set clock [get_clocks -quiet $related]
+        if {$clock eq ""} {
+            flow_error "timing model: no clock named $related for the $type arc of $pin"
+        }
+
+        # Worst path from the input at this edge
+        set kind [expr {$type eq "hold_rising" ? "min" : "max"}]
+        set ends [find_timing_paths -${edge}_from [get_ports $pin] -to $clock -path_delay $kind -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $ends]} {
+            flow_error "timing model: no $kind path from a $edge at $pin to $related"
+        }
+        set end [lindex $ends 0]
+        if {[$end is_path_delay]} {
+            incr kept
+            continue
+        }
+        set points [get_property $end points]
+        set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+        set required [get_property [lindex $points end] required]
+        if {$kind eq "min"} {
+            set value [expr {$required - $delay}]
+        } else {
+            set value [expr {[get_property $clock period] - $required + $delay}]
+        }
+
+        # Shift every point by the difference at the first
+        set old [regexp -all -inline {[-0-9.]+} [join [lrange $lines $first $last]]]
+        if {[llength $old] != [llength $first_axis] * [llength $second_axis]} {
+            flow_error "timing model: table of $pin at line [expr {$first + 1}] has [llength $old] values"
+        }
+        set shift [expr {$value - [lindex $old 0]}]
+        set rows {}
+        set count [llength $second_axis]
+        for {set index 0} {$index < [llength $old]} {incr index $count} {
+            lappend rows [lmap before [lrange $old $index [expr {$index + $count - 1}]] {expr {$before + $shift}}]
+        }
+        set lines [lreplace $lines $first $last {*}[table_lines $rows]]
+        if {abs($shift) > abs($largest)} {
+            set largest $shift
+            set largest_pin "$pin $type $edge"
+        }
+        incr changed
+    }
+    set channel [open $file w]
+    puts -nonewline $channel [join $lines \n]
+    close $channel
+    puts [format "timing model: %d setup and hold tables aligned with the paths, largest shift %.2f ps (%s), %d under a path delay kept" $changed $largest $largest_pin $kept]
+}

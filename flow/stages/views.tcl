@@ -57,3 +57,6 @@ write_abstract_lef -bloat_occupied_layers $views_dir/${design}_closed.lef
 # tables are timed again here, last, because the retiming changes the
 # clock transitions and the output loads of this session.
 derate_model_arcs $model
+
+# Setup and hold arcs of the inputs, aligned with the block's paths
+align_input_arcs $model

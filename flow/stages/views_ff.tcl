@@ -45,3 +45,6 @@ write_timing_model -library_name ${design}_ff -cell_name $design $model
 # SoC's registers. The tables are timed again in this session, at the fast
 # corner.
 derate_model_arcs $model
+
+# Setup and hold arcs of the inputs, aligned with the block's paths
+align_input_arcs $model
