@@ -71,10 +71,14 @@ Findings of the plan review
        already filled, and a registered ``in_ready`` accepts a sample at the
        edge where the reset acts.
      - Medium
-     - A core-ready level gates ``in_ready`` and APB. Only the state banks
-       are filled after a core reset, and the weight banks only on command.
-     - ``reset_core``: a sample offered during reset and the fill, and a
-       transfer in the first cycle after the fill.
+     - The core reset itself and a core-ready level gate ``in_ready``, and
+       the core-ready level gates APB. Only the state banks are filled after
+       a core reset, and the weight banks only on command.
+     - ``reset_core``: a sample offered for each of the first five edges
+       after ``rst_n`` falls, with the output stalled, a sample offered
+       during reset and the fill, and a transfer in the first cycle after
+       the fill. Every run checks that no sample is taken at the edge at
+       which a core reset withdraws an offered output.
    * - DR-7
      - Registers behind closed clock gates never see a synchronous reset, so
        counts survive a mid-traffic reset and stay unknown in four-state

@@ -842,3 +842,9 @@ hidden size exceeds 16. The sequencer's prefetch lead becomes
 old lead of 20 left none (design review R5-10). The hidden-state loop
 assertion moves to the top level and counts from the lanes' own last
 accumulate (R5-9).
+
+Release 1.8 closes ``in_ready`` in every cycle in which the core reset is
+asserted, in both products. Its reason is the rule that no port accepts a
+transfer while the logic behind it is in reset (interface document, section
+Resets): the port's registers kept ``in_ready`` high until the edge at which
+the reset acts, so a sample offered for that edge was taken and lost.
