@@ -477,7 +477,8 @@ clocks must run while either reset is low.
        cycles of ``pclk``
    * - ``presetn``
      - 4 cycles of ``clk`` and 4 cycles of ``pclk``
-     - The first access may start in the fourth cycle of ``pclk``
+     - The setup phase of the first access may be sampled at the fourth
+       rising edge of ``pclk`` after ``presetn`` rises
 
 At power-up, hold both resets low together for the minimum length with both
 clocks running, then release them. Until the core is ready,

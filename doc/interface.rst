@@ -153,8 +153,12 @@ unchanged until the transfer. ``in_ready`` never depends on ``in_valid``,
 reset, until the state banks are filled), while any stream holds two complete
 chunks that the engine has not yet started, and for a few cycles after each
 accepted sample while the framer stores it (up to 7 cycles for a
-read-modify-write). A sample of a stream whose clear is
-pending is accepted and discarded.
+read-modify-write). It is also low while the engine, or a clear zeroing its
+stream's words, uses the state bank of the sample's stream: for at most 7
+cycles for the engine's stores and loads, and for at most 120 cycles for a
+clear of the other stream on that bank (its 96 writes, and up to 18 engine
+accesses that go first). A sample of a stream whose clear is pending is
+accepted and discarded.
 
 Each stream's samples are processed in chunks of 16, and each chunk gives 16
 output samples of that stream, in order. Chunks are processed in the order in
@@ -171,8 +175,9 @@ APB
 The slave follows APB3 with wait states. Accesses to the ``ID`` register are
 answered in the ``pclk`` domain with no wait state. Every other register lives
 in the ``clk`` domain, and an access to it waits for the request and
-acknowledge to cross, typically 4 to 6 cycles of ``pclk``. Reads of
-write-only bits return 0. An access to an address that holds no register
+acknowledge to cross, typically 4 to 6 cycles of ``pclk``. A write to a
+``clk``-domain register takes effect at one edge of ``clk`` while its access
+is under way. Reads of write-only bits return 0. An access to an address that holds no register
 completes with ``pslverr`` and has no effect.
 
 An access to a ``clk``-domain register while the core is not ready completes
@@ -210,7 +215,9 @@ Registers
      - ``SHIFT``
      - RW
      - 0
-     - bits 4:0 ``IN_SHIFT``, bits 11:8 ``OUT_SHIFT``
+     - bits 4:0 ``IN_SHIFT``, bits 11:8 ``OUT_SHIFT``. A new ``OUT_SHIFT``
+       applies to the samples that enter the output registers after it takes
+       effect. A sample waiting for ``out_ready`` keeps its value
    * - 0x010
      - ``WADDR``
      - RW
@@ -258,7 +265,11 @@ Registers
      - ``CHUNKS``
      - RO
      - 0
-     - Number of chunks completed, wrapping
+     - bits 31:0, chunks that the engine has finished (their last output
+       sample in the output holding register), wrapping. Chunks dropped by a
+       clear do not count
+
+Bits outside the listed fields read 0 and ignore writes.
 
 Engine control
 ~~~~~~~~~~~~~~
@@ -280,6 +291,7 @@ writes the word to bank ``BANK`` at ``ADDR``. A read of ``WDATA`` returns the
 corrected data of that word, records its stored check bits and flags in
 ``WCHECK``, and counts its error like an engine read. After either access
 ``ADDR`` increments by one and wraps from 2047 to 0, and ``BANK`` is unchanged.
+``WADDR`` can be written and read at any time.
 
 A ``WDATA`` access while the engine is not stopped, while a fill is busy, or
 with ``BANK`` beyond the last bank (above 5 in ``wasp_sse``, above 3 in
@@ -405,7 +417,8 @@ Where requests meet
    * - ``WDATA`` access during a fill
      - ``pslverr``, no effect
    * - Framer read-modify-write and engine access on one state bank
-     - The engine goes first. The framer waits, holding ``in_ready`` low
+     - The engine goes first. The framer waits, holding ``in_ready`` low for
+       at most 7 cycles
    * - Clear of a stream whose chunk is in process
      - The chunk finishes and its outputs are delivered, then the clear acts
    * - Clear of a stream with queued chunks
@@ -439,14 +452,15 @@ Where requests meet
    * - Write to a read-only register or field
      - Completes without ``pslverr`` and changes nothing
    * - ``WDATA`` access cut off by ``presetn``
-     - A write that has reached the ``clk`` domain takes effect. A read
-       still reads and checks the word but leaves ``WCHECK`` and ``ADDR``
-       unchanged
+     - A write that has reached the ``clk`` domain takes effect. A read that
+       has reached the ``clk`` domain counts its error, and advances ``ADDR``
+       and records ``WCHECK`` if it completed there before the reset acted.
+       Read ``WADDR`` back after ``presetn`` to tell which
    * - Write to another ``clk``-domain register, such as ``IRQ_ENABLE`` or
        ``ECC_COUNT``, cut off by ``presetn``
      - The write takes effect if it has reached the ``clk`` domain, and
        otherwise has no effect. Software reads the register back after
-       ``presetn`` to tell which
+       ``presetn`` to tell which. A ``CLEAR`` write is written again instead
    * - Write of 1 to ``STATUS`` bit 2 or 3 cut off by ``presetn``
      - The clear takes effect if the write has reached the ``clk`` domain,
        and otherwise has no effect. Software reads ``STATUS`` back after
@@ -465,14 +479,21 @@ Resets
      - Resets every ``clk``-domain register, the engine, the framer, the
        queues, the overlap-add carries and the ``clk`` end of the APB
        handshake, then zero-fills the state banks. The weight banks keep their
-       contents. The ``pclk`` end of the handshake is reset too. An APB access
-       in flight to a ``clk``-domain register completes with ``pslverr``
+       contents. A fill under way stops. Words that it has not reached keep
+       their contents and ``FILL_BUSY`` reads 0, so you write ``FILL`` again.
+       The ``pclk`` end of the handshake is reset too. An APB access in
+       flight to a ``clk``-domain register completes with ``pslverr``. A
+       ``WDATA`` write in flight may have written its word, so you write it
+       again
    * - ``presetn`` alone
      - Resets the APB slave, ``irq``'s register and both ends of the APB
        handshake. ``IRQ_ENABLE``, the counters and the sticky bits are kept,
-       so ``irq`` returns two or three ``pclk`` cycles after the release if
-       its condition still holds. Every ``clk``-domain register, the engine and the streams
-       keep running, and no access is repeated or made up
+       so ``irq`` returns at the fourth to sixth rising edge of ``pclk`` after
+       ``presetn`` rises, if its condition still holds. Every ``clk``-domain
+       register, the engine and the streams keep running, and no access is
+       repeated or made up. An access that completes after ``presetn`` falls,
+       before the reset acts, can complete with ``pslverr``. Its effect is
+       then that of an access cut off by ``presetn``
    * - Both
      - Every register is reset and the state banks are zero-filled
 
@@ -480,12 +501,15 @@ Each reset must be held low for at least 4 cycles of ``clk`` and 4 cycles of
 ``pclk``, with both clocks running. Each is taken by a two-flop synchronizer
 in each domain, so it acts two or three cycles after the pin falls and is
 released two or three cycles after the pin rises. No port accepts a transfer
-while the logic behind it is in reset. ``in_ready`` is low from when the reset
-acts until the state banks are filled. While ``presetn`` is in effect
-``pready`` is low.
+while the logic behind it is in reset. ``in_ready`` is low in every cycle in
+which the core reset is asserted in the ``clk`` domain, so no sample is taken
+at the edge at which the reset acts, and it stays low until the state banks
+are filled. In test mode it falls as soon as ``rst_n`` falls. ``pready`` is
+low in every cycle in which ``presetn`` is asserted in the ``pclk`` domain.
 
 After ``rst_n`` rises, ``in_ready`` can rise within 300 cycles of ``clk``
 (release, then the 256-cycle fill). APB accesses to ``clk``-domain registers
 succeed once the ready level has crossed, within 300 cycles of ``clk`` and 4
-cycles of ``pclk``. After ``presetn`` rises alone, the first access may start
-in the fourth ``pclk`` cycle.
+cycles of ``pclk``. After ``presetn`` rises alone, the setup phase of the
+first access may be sampled at the fourth rising edge of ``pclk`` after
+``presetn`` rises.
