@@ -11,8 +11,6 @@ source $flow_root/../scripts/clock_report.tcl
 set from_stage $::env(FLOW_ECO_FROM)
 set eco_stage $::env(FLOW_ECO_STAGE)
 load_stage $from_stage
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_dont_use $tree_dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -20,7 +18,13 @@ set trunk_nets [clock_trunk_nets]
 run_hook trunk_nets
 
 # Timing on the parasitics extracted from the routed design
+# The constraints come after the parasitics, because the port budgets
+# count from the register nearest the mean clock arrival, which the
+# extracted wires decide. Read before them, the budgets of in_valid came
+# out 9.6 ps easier than sign-off's.
 read_spef $build_dir/$from_stage/$design.spef
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 file mkdir $build_dir/$eco_stage
 report_timing_summary $build_dir/$eco_stage/before
 report_hold_summary $build_dir/$eco_stage/before

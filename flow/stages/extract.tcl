@@ -10,14 +10,17 @@ source $flow_root/../scripts/clock_report.tcl
 # this session saves nothing, and the stages that follow read its SPEF.
 set stage $::env(FLOW_STAGE)
 load_stage $stage
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 
 # Parasitics from the kit's one set of extraction rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/$stage/$design.spef
 read_spef $build_dir/$stage/$design.spef
+
+# Constraints on the extracted wires, which decide the port budgets'
+# reference register
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 
 # Timing, clock and limits on the extracted wires
 set folder $build_dir/$stage/extracted
