@@ -12,9 +12,13 @@ reset and test the block in the SoC, and which view to use for each task.
 The 16-lane derivative ``wasp_sse16`` is integrated the same way, and
 section Wasp-SSE 16 gives its own figures.
 
-Figures named run 022 were measured on the release 1.4 layout and its
-views, by the make targets given with them, and run 024 timed that layout
-at the 1.1 GHz grade's period. Older runs name older figures:
+Figures named run 037 were measured on the layouts of release 1.8, the
+current ones, by their recorded sign-off and the make targets given with
+them. Figures named run 026 are of release 1.5's layout of ``wasp_sse``,
+which releases 1.6 and 1.7 kept, and run 030 of release 1.6's layout of
+``wasp_sse16``, which release 1.7 kept. Figures named run 022 were
+measured on the release 1.4 layout and its views, and run 024 timed that
+layout at the 1.1 GHz grade's period. Older runs name older figures:
 run 013 those of release 1.2, and runs 010 and 011 those of releases 1.0
 and 1.1. Every timing and power figure rests in part on the SRAM views of
 the PDK, which are typical-only, and is therefore an estimate.
@@ -74,13 +78,25 @@ and the FF timing model is written afterwards in a session of its own with
 only the fast corner loaded, so no view mixes corners.
 
 ``make views final`` builds the views of the layout at the checked-out
-commit, which on the main line is release 1.6 (``wasp_sse`` as in release
-1.5, and ``wasp_sse16`` with ``PRODUCT=wasp_sse16``). Releases 1.0 to 1.4 are
-built from their own commits (see Wasp-SSE releases, section Building an
-earlier release). At release 1.3's commit,
-af0e1ec, ``make eco-views`` wrote the views of release 1.3 into the folders
-``status_clear/views`` and ``status_clear/final`` of the build, beside
-those of release 1.2.
+commit, which on the main line is release 1.8 (``wasp_sse16`` with
+``PRODUCT=wasp_sse16``). Earlier releases are built from their own
+commits (see Wasp-SSE releases, section Building an earlier release). At
+release 1.3's commit, af0e1ec, ``make eco-views`` wrote the views of
+release 1.3 into the folders ``status_clear/views`` and
+``status_clear/final`` of the build, beside those of release 1.2.
+
+Release 1.8 lays out both products again from synthesis, because
+``in_ready`` is now also held low by the core reset itself (see the
+interface document, section Resets). ``wasp_sse`` keeps release 1.1's
+outline, pins, supply straps and reserved M7 bands, which sign-off's frozen
+check holds, so a floorplan made for an earlier release serves it
+unchanged. ``wasp_sse16`` keeps its outline, supply straps and bands, but
+most of its signal pins moved along their edges (see Wasp-SSE 16). In both
+products the placement, clock tree and routing are new, so take release
+1.8's GDS, netlist, SPEF, timing models and spare list, and balance your
+clocks for their new insertion delays (see Clocks). A spare assignment made
+on an earlier list must be made again on release 1.8's. The registers are
+unchanged, so software sees no change from release 1.7.
 
 Release 1.5 is a new base layout of release 1.4's function on release
 1.1's footprint, closed at the 1.1 GHz grade's period so that it serves
@@ -111,13 +127,13 @@ because the placement is new. Its spare assignment must be made again on
 release 1.4's list.
 
 Release 1.3 is release 1.2 changed in the metal layers alone. Software sees
-one change, which holds for releases 1.4 and 1.5 too: bits 2 (``DOUBLE``)
+one change, which holds for every later release too: bits 2 (``DOUBLE``)
 and 3 (``SINGLE``) of ``STATUS`` are write-1-to-clear, where releases 1.0
 to 1.2 ignore every write of ``STATUS``. A driver that writes ``STATUS`` with
 those bits at 1, by writing all ones, by writing back a value that it read,
 or by a save and restore of the registers, now clears the pending error
 reports. Use the handler sequences of the interface document (section
-Error reporting) for releases 1.3 to 1.5, which never write ``ECC_COUNT``
+Error reporting) for release 1.3 and later, which never write ``ECC_COUNT``
 while the engine runs.
 
 For the SoC, release 1.4 is a new layout, so every mask changes. Release
@@ -220,8 +236,8 @@ through the SS model and through the netlist with its SPEF at SS.
 the hold arcs and the early clock-to-output arcs. Both time each path with
 an ideal clock edge and 10 fF on the outputs, and again with a 40 ps clock
 transition and 40 fF, and require the model to agree with the block within
-1% of the block's own delay or 2 ps. On release 1.4's views the nine paths
-that the check then timed agreed within that limit (run 022).
+1% of the block's own delay or 2 ps. On release 1.8's views the 744 port
+paths of each model agreed within that limit, in both products (run 037).
 
 Pins
 ----
@@ -286,7 +302,7 @@ Reserved M7 bands
 Six vertical bands on M7 are left to your routes. Each runs from the south to
 the north edge of the die, and the block puts no shape in it. The
 coordinates are those of the physical plan. ``make lef-check`` found every
-band open in the abstracts of runs 010 and 022.
+band open in the abstracts of runs 010, 022 and 037.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +345,7 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``, on its M9 straps. Each strap is
 a supply pin and runs from the south to the north edge. The supply table
-above gives their widths and positions (run 022), which are release
+above gives their widths and positions (run 037), which are release
 1.1's. Feed the straps from your grid or bumps above them. M8 is obstructed
 over the whole block, because the block ties its straps together on M8
 along its south margin.
@@ -351,7 +367,10 @@ build. Each figure was measured at that grade's clock.
    * - Figure
      - 1.0 GHz grade
      - 1.1 GHz grade
-   * - Power on the testbench workload, TT, release 1.5
+   * - Power on the testbench workload, TT, release 1.8
+     - 78.15 mW, of which 66.20 mW in the SRAM models (run 037)
+     - 81.83 mW, of which 68.87 mW in the SRAM models (run 037)
+   * - Power on the testbench workload, TT, releases 1.5 to 1.7
      - 78.21 mW, of which 66.20 mW in the SRAM models (run 026)
      - 81.89 mW, of which 68.87 mW in the SRAM models (run 026)
    * - Power on the testbench workload, TT, release 1.4's layout
@@ -360,7 +379,11 @@ build. Each figure was measured at that grade's clock.
    * - Power on the testbench workload, TT, release 1.2
      - 80.0 mW (run 013)
      - not measured
-   * - Static IR drop at sign-off, fed as assumed above, release 1.5
+   * - Static IR drop at sign-off, fed as assumed above, release 1.8
+     - 1.28% on ``VDD`` (8.97 mV), 1.26% on ``VSS`` (8.84 mV) (run 037)
+     - 1.33% on ``VDD`` (9.28 mV), 1.31% on ``VSS`` (9.14 mV) (run 037)
+   * - Static IR drop at sign-off, fed as assumed above, releases 1.5 to
+       1.7
      - 1.28% on ``VDD`` (8.97 mV), 1.26% on ``VSS`` (8.84 mV) (run 026)
      - 1.33% on ``VDD`` (9.28 mV), 1.31% on ``VSS`` (9.14 mV) (run 026)
    * - Static IR drop at sign-off, fed as assumed above, release 1.4
@@ -382,21 +405,22 @@ interface by the mean latency below, and likewise for ``pclk``.
 
 Both grades share one clock tree, so they share one insertion delay. The
 figures below are the arrivals of a rising edge from each pin of release
-1.5, with an ideal edge at the pin, the extracted parasitics of the final
+1.8, with an ideal edge at the pin, the extracted parasitics of the final
 layout and the derates of the constraints (0.95 early, 1.092 late on cells
-at SS and 1.05 at FF, 1.05 late on nets), and for comparison release 1.4's
-mean. Each corner was timed in a session of its own (``make
-clock-insertion``, runs 026 and 022). The SRAM clock pins are clocked early
-on purpose and are listed apart. The registers include the 68 spare flops
-(66 on ``clk``, 2 on ``pclk``).
+at SS and 1.05 at FF, 1.05 late on nets), and for comparison the mean of
+release 1.7, whose layout is release 1.5's. Each corner was timed in a
+session of its own (``make clock-insertion``, runs 037 and 026). The SRAM
+clock pins are clocked early on purpose and are listed apart. The
+registers include the 68 spare flops (66 on ``clk``, 2 on ``pclk``).
 
-Release 1.5's mean register latency of ``clk`` is 7 ps lower at SS and
-5 ps lower at FF than release 1.4's, and that of ``pclk`` 24 ps and 14 ps
-lower, so rebalance a tree made for release 1.4 for the figures below, or
-the stream inputs lose that much setup and the stream outputs that much
-hold at your registers. Trees made for earlier releases are further off
-(release 1.4's mean of ``clk`` was 31 ps lower at SS than release 1.2's,
-and release 1.2's 59 ps lower than release 1.1's).
+Release 1.8's mean register latency of ``clk`` is 6 ps higher at SS and
+4 ps higher at FF than release 1.7's, and that of ``pclk`` 21 ps and 12 ps
+higher, so rebalance a tree made for releases 1.5 to 1.7 for the figures
+below, or the stream and APB inputs lose that much hold and the outputs
+that much setup at your registers. Release 1.4's mean of ``clk`` was
+364.3 ps at SS (run 022), and trees made for earlier releases are further
+off (release 1.2's mean of ``clk`` was 31 ps higher at SS than release
+1.4's, and release 1.1's 59 ps higher than release 1.2's).
 
 .. list-table::
    :header-rows: 1
@@ -407,49 +431,49 @@ and release 1.2's 59 ps lower than release 1.1's).
      - Minimum (ps)
      - Mean (ps)
      - Maximum (ps)
-     - Mean, release 1.4 (ps)
+     - Mean, release 1.7 (ps)
    * - ``clk``
      - SS
      - 9,204 registers
-     - 307.5
+     - 316.7
+     - 362.9
+     - 417.0
      - 357.1
-     - 414.0
-     - 364.3
    * - ``clk``
      - SS
      - 10 SRAM clock pins
-     - 219.7
+     - 222.8
+     - 259.7
+     - 298.6
      - 249.0
-     - 278.6
-     - 263.3
    * - ``clk``
      - FF
      - 9,204 registers
-     - 202.4
+     - 204.6
+     - 232.8
+     - 274.3
      - 229.0
-     - 264.8
-     - 234.1
    * - ``clk``
      - FF
      - 10 SRAM clock pins
-     - 149.3
+     - 152.8
+     - 169.6
+     - 184.3
      - 163.9
-     - 180.0
-     - 171.4
    * - ``pclk``
      - SS
      - 92 registers
-     - 36.3
+     - 56.1
+     - 69.2
+     - 81.3
      - 47.9
-     - 58.9
-     - 72.2
    * - ``pclk``
      - FF
      - 92 registers
-     - 22.1
+     - 34.3
+     - 41.2
+     - 47.4
      - 28.8
-     - 34.6
-     - 42.4
 
 Each timing model gives the earliest and the latest arrival over registers
 and SRAMs at its own corner as its clock tree paths, as a function of the
@@ -515,16 +539,19 @@ a crossing captured while its source clock also pulses would race. With one
 clock a capture, the source of every crossing is still, and its destination
 takes a known value. With both clocks in one capture, the held address and
 write data into ``clk`` and the request toggle into its synchronizer miss
-hold at FF by up to 186 ps in ``wasp_sse`` and 161 ps in ``wasp_sse16`` (run
-032). Set the pattern generator's clock constraints to match.
+hold at FF by up to 186 ps in ``wasp_sse`` and 161 ps in ``wasp_sse16``
+(run 032, on release 1.7's layouts). Set the pattern generator's clock
+constraints to match.
 
 Change ``scan_en`` only between 0.4 ns and 4.7 ns after a rising edge of
 ``clk`` at its pin, once per change between shift and capture. Its budget
-counts from the mean arrival of ``clk`` at the registers (0 to 4.5 ns after
-it), which lies between 213 ps and 361 ps after the pin over both corners
-and both products, so a change at the pin's edge would miss hold at the
-scan flops by about 200 ps at FF. The shift mode times ``scan_en`` at every
-scan flop and clock gate, and the capture cycle, at both corners (run 032).
+(0 to 4.5 ns) counts from the arrival of ``clk`` at the register nearest
+the mean. For hold that is the early arrival, at most 343 ps after the pin,
+and for setup the late arrival, at least 231 ps after the pin, over both
+corners and both products (run 037). A change at the pin's edge would
+therefore miss hold at the scan flops by 168 ps to 290 ps. The shift mode
+times ``scan_en`` at every scan flop and clock gate, and the capture cycle,
+at both corners (run 037).
 
 .. list-table::
    :header-rows: 1
@@ -535,25 +562,25 @@ scan flop and clock gate, and the capture cycle, at both corners (run 032).
      - ``wasp_sse16`` SS
      - ``wasp_sse16`` FF
    * - ``scan_en`` setup slack
-     - 4,452.1
-     - 4,900.6
-     - 4,668.6
-     - 5,016.4
+     - 4,522.0
+     - 4,934.6
+     - 4,629.3
+     - 4,991.9
    * - ``scan_en`` hold slack
-     - 47.0
-     - 30.6
-     - 35.0
-     - 22.4
+     - 53.2
+     - 17.4
+     - 63.5
+     - 33.3
    * - Capture setup slack, register to register in one clock
      - 9,107.7
-     - 9,489.7
-     - 9,026.6
-     - 9,460.6
+     - 9,489.4
+     - 9,025.5
+     - 9,439.3
    * - Capture hold slack, every functional input
-     - 13.8
-     - 7.9
-     - 20.9
-     - 6.8
+     - 19.3
+     - 7.6
+     - 21.3
+     - 7.0
 
 The block's scan shift testbench is a simulation without delays. It
 changes ``scan_in`` on the falling edge of ``clk`` and runs ``pclk`` a
@@ -570,7 +597,7 @@ shifted bit, unless a link inverter changes the count.
 ``python3 scripts/scan_chains.py wasp_sse.v --json chains.json`` lists the
 flops of each chain in shift order.
 
-The chains of release 1.4 (run 022, traced from the final netlist):
+The chains of release 1.8 (run 037, traced from the final netlist):
 
 .. list-table::
    :header-rows: 1
@@ -593,9 +620,11 @@ The chains of release 1.4 (run 022, traced from the final netlist):
      - no
 
 The chains hold 9,228 flops in all. The 68 spare flops are on no chain.
-Releases 1.0 to 1.3 had other orders and inversions (runs 010, 011 and
-013): take the table of the release that you test, or list the chains from
-its netlist with ``scripts/scan_chains.py``.
+The lengths and inversions are those of release 1.4's chains (run 022), but
+the placement is new, so the flops stand in another order. Releases 1.0 to
+1.3 had other orders and inversions (runs 010, 011 and 013): take the table
+of the release that you test, or list the chains from its netlist with
+``scripts/scan_chains.py``.
 
 Wasp-SSE 16
 -----------
@@ -605,14 +634,14 @@ with the same ports, registers, clocks, resets and scan as ``wasp_sse``
 (see the interface document), at 1.0 GHz only. You build its views with
 ``make views final PRODUCT=wasp_sse16``, into the folders ``views`` and
 ``final`` of ``build/flow16``. Its figures below are from its recorded
-run 030, timed as for ``wasp_sse``.
+run 037, timed as for ``wasp_sse``.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - ``wasp_sse16``
-     - ``wasp_sse`` (release 1.5 layout)
+     - ``wasp_sse``
    * - Outline
      - 242.352 x 171.180 um
      - 263.574 x 189.000 um
@@ -638,16 +667,18 @@ run 030, timed as for ``wasp_sse``.
        170 um), listed in ``signoff/wasp_sse16_layout.toml``
      - 20 pairs, 80 points
    * - Power on the testbench workload, TT
-     - 63.47 mW, of which 54.59 mW in the SRAM models
-     - 78.21 mW at 1.0 GHz
+     - 63.43 mW, of which 54.59 mW in the SRAM models
+     - 78.15 mW at 1.0 GHz
    * - Static IR drop at sign-off, fed as assumed
-     - 1.28% on ``VDD`` (8.97 mV)
-     - 1.28% at 1.0 GHz
+     - 1.28% on ``VDD`` (8.97 mV), 1.25% on ``VSS`` (8.76 mV)
+     - 1.28% on ``VDD`` at 1.0 GHz
 
 Balance your clock tree for the derivative's own insertion delay, which is
-about 34 ps lower at SS than ``wasp_sse``'s (``make clock-insertion
-PRODUCT=wasp_sse16``, run 030). The SRAM clock pins are clocked early on
-purpose.
+about 41 ps lower at SS than ``wasp_sse``'s (``make clock-insertion
+PRODUCT=wasp_sse16``, run 037). Its mean register latency of ``clk`` is
+within 1 ps of release 1.7's (run 030) at both corners, and that of
+``pclk`` is 5 ps lower at SS and 2 ps lower at FF. The SRAM clock pins are
+clocked early on purpose.
 
 .. list-table::
    :header-rows: 1
@@ -661,45 +692,75 @@ purpose.
    * - ``clk``
      - SS
      - 7,875 registers
-     - 279.5
-     - 323.0
+     - 278.5
+     - 322.2
      - 368.9
    * - ``clk``
      - SS
      - 8 SRAM clock pins
-     - 189.3
-     - 220.4
-     - 254.9
+     - 189.8
+     - 222.4
+     - 253.6
    * - ``pclk``
      - SS
      - 92 registers
-     - 61.5
-     - 74.5
-     - 87.0
+     - 57.9
+     - 69.9
+     - 80.7
    * - ``clk``
      - FF
      - 7,875 registers
-     - 185.5
-     - 209.6
-     - 241.4
+     - 184.2
+     - 208.9
+     - 243.6
    * - ``clk``
      - FF
      - 8 SRAM clock pins
-     - 131.8
-     - 146.7
-     - 160.1
+     - 132.1
+     - 147.7
+     - 160.9
    * - ``pclk``
      - FF
      - 92 registers
-     - 37.7
-     - 44.3
-     - 50.8
+     - 36.2
+     - 42.0
+     - 47.1
 
 The derivative's pins are placed by side: the stream ports on M4 along the
 west edge, APB, ``irq``, ``clk`` and the resets on M5 along the south edge,
-and the test ports on M5 along the north edge.
+and the test ports on M5 along the north edge. Release 1.8 placed them
+again, so 171 of its 194 signal pins stand elsewhere along their edges than
+in release 1.7, those of the west edge by up to 21 um and those of the
+south edge by up to 11 um. ``clk``, ``rst_n``, ``test_mode``, ``scan_in``
+and the supply pins keep their places. Take release 1.8's abstract into
+your floorplan.
 
 .. include:: pin_table16.inc
+
+The derivative's chains are shorter than those of ``wasp_sse`` (release
+1.8, run 037, traced from the final netlist ``wasp_sse16.v``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Inverting at ``scan_out``
+   * - 0, 1, 2, 4, 5, 6, 7, 8, 9, 10, 12, 13, 14
+     - ``clk``
+     - 521
+     - yes
+   * - 3, 11
+     - ``clk``
+     - 522
+     - no
+   * - 15
+     - ``pclk``
+     - 90
+     - no
+
+The chains hold 7,907 flops in all. The 60 spare flops are on no chain.
 
 Estimates
 ---------
