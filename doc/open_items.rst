@@ -46,11 +46,11 @@ Testbench and checks
   document does not state, and a design in which both the ``STATUS`` and
   the ``ECC_COUNT`` clear dropped the error of their own edge would still
   pass it.
-- Sign-off's equivalence of the RTL with the synthesized netlist leaves 533
-  of 29,157 compare points in ``wasp_sse`` and 401 of 25,088 in
-  ``wasp_sse16`` to 20,000 random cycles (run 031; run 026 read 636). From
-  release 1.7 ``make product-proof`` and ``make ecc-proof`` prove 457 and
-  325 of them register by register on the synthesized netlists: the lane
+- Sign-off's equivalence of the RTL with the synthesized netlist leaves 636
+  of 29,157 compare points in ``wasp_sse`` and 472 of 25,088 in
+  ``wasp_sse16`` to 20,000 random cycles (run 037). ``make product-proof``
+  and ``make ecc-proof`` prove 560 and 396 of them register by register on
+  the synthesized netlists: the lane
   products, the mask bytes, the SEC-DED decoders' data and flags and the
   encoded weight word. The 76 points of the gate unit's 16-bit products
   (``forget_term2``, ``input_term2``, ``result4``) stay on random cycles,
@@ -65,6 +65,22 @@ Testbench and checks
   them. The model check compares those arcs with the same timer, so for the
   outputs it checks the tables and their interpolation, not an independent
   characterization.
+- From release 1.8 each setup and hold table of an input is moved so that
+  its point at zero transitions equals the block's worst path from that
+  input, because the writer merges both senses of a reconvergent path
+  (``in_valid``'s hold came out 5 ps pessimistic, run 036). The rest of
+  each table keeps the writer's shape, and the model check reads the same
+  timer at that point, so for the inputs too it checks the shape and the
+  interpolation rather than an independent characterization.
+- The interface document bounds the time that a sample waits for its state
+  bank (7 cycles behind the engine, 120 behind a clear of the other stream
+  on the bank) from the design's access pattern. No testbench run makes a
+  sample wait behind a clear's writes, and the longest wait behind the
+  engine seen in the bench's runs was 1 cycle.
+- The reset-edge trials of ``reset_core`` drop ``rst_n`` a quarter period
+  after a ``clk`` edge. A fall close to an edge, where the synchronizer's
+  first flop may take either value, is left to the rule that the reset
+  acts two or three cycles after the pin falls, which the trials accept.
 - The period analysis reports one path for each endpoint, so a second class
   behind the worst path of an endpoint shows only once the first is mended
   (R5-18).
@@ -87,10 +103,12 @@ Timing and synthesis
 - The flow reads hold at FF up to 2.4 ps better than sign-off does (run
   025), and the routed rounds repair hold to 5 ps against the goal of 3 ps,
   so the margin is small.
-- Setup slack at 1.1 GHz is +18.1 ps against a goal of +10 ps, since the
-  routed repair rounds stop at 15 ps on the flow's extraction, and repair
-  after the clock tree changes failing paths only and leaves its finishing
-  step out. The flow's own timing read 9 ps less than sign-off's (run 026).
+- Setup slack at 1.1 GHz is +17.9 ps against a goal of +10 ps (run 037),
+  since the routed repair rounds stop at 15 ps on the flow's extraction,
+  and repair after the clock tree changes failing paths only and leaves its
+  finishing step out. The flow's final timing read +16.7 ps. Until release
+  1.7 the routed rounds read the constraints before the parasitics, which
+  made the port budgets up to 9.6 ps easier than sign-off's (run 036).
 - ``scan_en`` is timed in the mode ``shift`` from release 1.7, but no
   timing model carries it: both models are written from the functional
   constraints, where it is held at 0, so the SoC takes its window from the
@@ -116,9 +134,10 @@ Products and records
   utilization over the rows after the macros, halos and M7 bands, as the
   24-lane block does. Over the core less macros and halos alone it would be
   43.2%, because the bands over the two single state banks remove rows.
-- The derivative's record (run 030) was made in the working checkout at the
-  release commit's content, not in a clean clone; the release run 031 from
-  a clean checkout repeated its figures.
+- The derivative's record (run 030) and release 1.8's record of all three
+  configurations (run 037) were made in the working checkout, not in a
+  clean clone. The release runs 031 and 038 from a clean checkout repeated
+  their figures.
 - Each of the derivative's lanes draws 0.119 mW on the workload against
   0.108 mW for a lane of the 24-lane block, which the estimate did not
   foresee; the cause was not examined (run 030).
