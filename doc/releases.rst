@@ -325,12 +325,38 @@ and ``wasp_sse16``, and every project check of both products passed (run
 mask-frame-proof``, which proves the ``mask_frame`` survivor equivalent at
 the ports and runs outside the project checks (run 035).
 
+Release 1.8
+-----------
+
+Release 1.8 closes ``in_ready`` in every cycle in which the core reset is
+asserted, so that the input port takes no sample at the edge at which the
+reset acts (`release_1_8.rst <release_1_8.rst>`__). The RTL change is one
+term, and both products were laid out again from synthesis with it, on
+``wasp_sse``'s frozen footprint and ``wasp_sse16``'s outline. The bench's
+``reset_core`` run offers a sample at each of the first five edges after
+``rst_n`` falls, with the output held, and failed on release 1.7's RTL.
+The first layouts (run 036) decided two changes of the flow: the routed
+repair rounds and the extraction read the constraints after the
+parasitics, since the port budgets' reference register was picked on
+unextracted wires and the flow read the ``in_valid`` budget 9.6 ps easier
+than sign-off, and the timing models' input arcs are aligned with the
+block's own worst paths, since the model writer wrote ``in_valid``'s hold
+5 ps pessimistic. The interface document closes twelve gaps and corrects
+the outcome of a ``WDATA`` read cut off by ``presetn``.
+
+Release 1.8 is commit 2bd17a7. From a clean checkout of it, with
+``build/`` empty, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt both
+products and gave SIGNOFF PASS with the release bars for
+``wasp_sse_fast``, ``wasp_sse`` and ``wasp_sse16``, and every project check
+of both products passed (run 038).
+
 Building an earlier release
 ---------------------------
 
 Every release is built from its own commit: ``git checkout`` 3dd1950 (1.0),
-512cf61 (1.1), 987708a (1.2), af0e1ec (1.3), 8c2c8bf (1.4) or b77a054
-(1.5), then ``make signoff`` with ``build/`` empty. At 8c2c8bf this builds
+512cf61 (1.1), 987708a (1.2), af0e1ec (1.3), 8c2c8bf (1.4), b77a054
+(1.5), 1663f1c (1.6), 7aeff5d (1.7) or 2bd17a7 (1.8), then ``make
+signoff`` with ``build/`` empty. At 8c2c8bf this builds
 release 1.4's layout at 1.0 GHz and signs off its one configuration. At
 af0e1ec this builds release 1.2, makes the change on it and signs off both.
 
@@ -342,10 +368,11 @@ planted faults of release 1.3 are faults of `signoff/wasp_sse.toml
 <../signoff/wasp_sse.toml>`__, in ``tests/faults/status_*.patch``. The
 procedures of release 1.1's ECO stage and of release 1.3's metal-only
 routing (``metal_route.tcl``, ``metal_final.tcl``) stay in `flow/eco
-<../flow/eco>`__, and the scripts of the change in ``scripts/``, for the
-next change. On the main line ``make signoff`` builds both products of
-release 1.6 and signs off ``wasp_sse`` at both grades and ``wasp_sse16``.
-The 24-lane layout is release 1.5's, byte for byte.
+<../flow/eco>`__, and the scripts of the change in ``scripts/``, outside
+the build and continuous integration; they run at the release commits
+512cf61 and af0e1ec. On the main line ``make signoff`` builds both
+products of release 1.8 and signs off ``wasp_sse`` at both grades and
+``wasp_sse16``.
 
 Results of each release
 -----------------------
@@ -356,8 +383,10 @@ repeated), release 1.3's from run 015 (which run 016 repeated), release
 1.4's from run 022 (which run 023 repeated), and release 1.5's from run 026
 (which run 027 repeated), at 1.1 GHz and, where it differs, at 1.0 GHz.
 Release 1.6 keeps release 1.5's 24-lane layout and adds ``wasp_sse16``,
-whose figures come from run 030 (which run 031 repeated). Timing and power
-figures rest on the SRAMs' typical-only views and are estimates.
+whose figures come from run 030 (which run 031 repeated). Release 1.7 keeps
+both layouts. Release 1.8 lays both products out again, and its figures
+come from run 037 (which run 038 repeated). Timing and power figures rest
+on the SRAMs' typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -371,6 +400,8 @@ figures rest on the SRAMs' typical-only views and are estimates.
      - Release 1.4 (run 022)
      - Release 1.5 (run 026)
      - Wasp-SSE 16, release 1.6 (run 030)
+     - Release 1.8 (run 037)
+     - Wasp-SSE 16, release 1.8 (run 037)
    * - Core clock
      - 1.0 GHz, and 1.1 GHz from release 1.5, at SS (0.63 V, 100 C), 4%
        aging as a factor on 5% OCV, 30 ps setup uncertainty
@@ -382,6 +413,9 @@ figures rest on the SRAMs' typical-only views and are estimates.
      - +18.1 ps at 1.1 GHz (goal: at least +10 ps), +109.1 ps at 1.0 GHz
        (goal: at least +20 ps)
      - 1.0 GHz: +33.7 ps (goal: at least +20 ps)
+     - +17.9 ps at 1.1 GHz (goal: at least +10 ps), +108.9 ps at 1.0 GHz
+       (goal: at least +20 ps)
+     - 1.0 GHz: +27.3 ps (goal: at least +20 ps)
    * - Hold
      - met at SS and FF in every mode, 8 ps uncertainty
      - +3.4 ps at SS, +4.4 ps at FF
@@ -391,9 +425,13 @@ figures rest on the SRAMs' typical-only views and are estimates.
      - +6.4 ps at SS, +3.6 ps at FF (goal: at least +3 ps)
      - +14.4 ps at SS, +4.4 ps at FF (goal: at least +3 ps)
      - +16.7 ps at SS, +6.0 ps at FF (goal: at least +3 ps)
+     - +11.1 ps at SS, +5.8 ps at FF (goal: at least +3 ps)
+     - +14.9 ps at SS, +6.2 ps at FF (goal: at least +3 ps)
    * - APB clock
      - 100 MHz, asynchronous
      - met, crossings bounded and listed
+     - the same
+     - the same
      - the same
      - the same
      - the same
@@ -409,6 +447,8 @@ figures rest on the SRAMs' typical-only views and are estimates.
      - +618 ps; 16 chains shift through
      - +640 ps; 16 chains shift through
      - +655 ps; 16 chains shift through
+     - +406 ps; 16 chains shift through
+     - +307 ps; 16 chains shift through
    * - Transition
      - 80 ps data, 50 ps clock at SS
      - no violation; clock slew 21.6 ps at TT
@@ -418,6 +458,8 @@ figures rest on the SRAMs' typical-only views and are estimates.
      - no violation; 28.7 ps
      - no violation; 30.1 ps
      - no violation; 41.6 ps
+     - no violation; 35.6 ps
+     - no violation; 37.5 ps
    * - Clock latency
      - register latency at SS at most 400 ps (release 1.2)
      - 458.0 ps
@@ -427,6 +469,8 @@ figures rest on the SRAMs' typical-only views and are estimates.
      - 368.8 ps
      - 360.6 ps
      - 328.5 ps (goal: at most 400 ps)
+     - 366.4 ps
+     - 327.1 ps (goal: at most 400 ps)
    * - Clock skew
      - port registers within 50 ps of the mean; all registers at most 45 ps
        at SS (release 1.2)
@@ -437,6 +481,8 @@ figures rest on the SRAMs' typical-only views and are estimates.
      - 18.3 ps; 40.1 ps
      - 17.1 ps; 41.3 ps
      - 16.3 ps; 31.7 ps (goal: at most 45 ps)
+     - 25.7 ps; 39.7 ps
+     - 19.9 ps; 32.8 ps (goal: at most 45 ps)
    * - Vt mix
      - SLVT at most 28% of cells
      - 9.8% of cells
@@ -446,6 +492,8 @@ figures rest on the SRAMs' typical-only views and are estimates.
      - 8.9% (goal: at most release 1.2's 11.0%)
      - 10.3%
      - 8.7%
+     - 9.5%
+     - 8.5%
    * - Throughput
      - at most 2,048 cycles a frame
      - 1,784
@@ -454,6 +502,8 @@ figures rest on the SRAMs' typical-only views and are estimates.
      - 1,784
      - 1,784
      - 1,784
+     - 1,495
+     - 1,783
      - 1,495
    * - Cells
      - about 48,000
@@ -467,6 +517,10 @@ figures rest on the SRAMs' typical-only views and are estimates.
        most 72,714); 9,284.4 um2 (goal: at most 9,878)
      - 38,694 at synthesis, 52,741 placed, 1,788 of them spares (goal: at
        most 54,740); 7,839.1 um2 (goal: at most 8,255)
+     - 45,545 at synthesis, 61,444 placed, 2,164 of them spares (goal: at
+       most 72,714); 9,236.0 um2 (goal: at most 9,878)
+     - 38,664 at synthesis, 53,097 placed, 1,788 of them spares (goal: at
+       most 54,740); 7,883.3 um2 (goal: at most 8,255)
    * - Spare cells
      - 1% to 2% of the cell area, in clusters (release 1.2)
      - none
@@ -476,6 +530,8 @@ figures rest on the SRAMs' typical-only views and are estimates.
      - the same 44 clusters and mix, all free
      - the same 44 clusters and mix, all free
      - 36 clusters, 140.5 um2, 1.8%
+     - the same 44 clusters and mix, all free
+     - the same 36 clusters and mix, all free
    * - ECO
      - no start cell moved, at most 100 added and 20 removed (1.1); no cell
        added, removed, moved or resized, at most 50 nets (1.3)
@@ -487,6 +543,8 @@ figures rest on the SRAMs' typical-only views and are estimates.
      - (new base layout)
      - (new base layout)
      - (new product)
+     - (new base layout)
+     - (new base layout)
    * - Outline
      - 49,300 to 50,300 um2, width 1.35 to 1.45 x height
      - 263.574 x 189.000 um, 49,815 um2, 1.395
@@ -497,6 +555,8 @@ figures rest on the SRAMs' typical-only views and are estimates.
      - the same (frozen)
      - 242.352 x 171.180 um, 41,486 um2, 1.416 (52% of the first synthesis;
        goal: within 1%)
+     - the same (frozen)
+     - the same
    * - Pins
      - stream west, APB south, test north
      - as planned (floorplan and abstract checks)
@@ -506,6 +566,8 @@ figures rest on the SRAMs' typical-only views and are estimates.
      - release 1.1's (frozen)
      - release 1.1's (frozen)
      - stream west, APB south, test north (pins placed by side)
+     - release 1.1's (frozen)
+     - the same
    * - Layers
      - signals M1 to M7, a third of M7 reserved, power on M8 and M9
      - no signal above M7, 33.5% of M7 tracks in bands
@@ -515,6 +577,8 @@ figures rest on the SRAMs' typical-only views and are estimates.
      - no signal above M7, the M7 bands kept
      - no signal above M7, the M7 bands kept
      - no signal above M7, 33.4% of M7 tracks in bands
+     - no signal above M7, the M7 bands kept
+     - no signal above M7, the M7 bands kept
    * - Clock trunk
      - M5 and M6 only
      - all trunk wire on M5 and M6
@@ -524,12 +588,16 @@ figures rest on the SRAMs' typical-only views and are estimates.
      - the same (SLVT cells)
      - the same
      - all trunk wire on M5 and M6
+     - the same
+     - the same
    * - Static IR drop
      - at most 3% per rail, fed at one point per M9 strap every 50 um
      - 1.28% on VDD, 1.26% on VSS
      - the same
      - the same
      - the same
+     - 1.28% (9.0 mV)
+     - 1.28% (9.0 mV) at 1.0 GHz, 1.33% (9.3 mV) at 1.1 GHz
      - 1.28% (9.0 mV)
      - 1.28% (9.0 mV) at 1.0 GHz, 1.33% (9.3 mV) at 1.1 GHz
      - 1.28% (9.0 mV)
@@ -543,12 +611,17 @@ figures rest on the SRAMs' typical-only views and are estimates.
      - 78.21 mW at 1.0 GHz (goal: at most 80.0 mW), 81.89 mW at 1.1 GHz
        (goal: at most 88.0 mW)
      - 63.47 mW (goal: at most 67.5 mW), 54.59 mW of it in the SRAM models
+     - 78.15 mW at 1.0 GHz (goal: at most 80.0 mW), 81.83 mW at 1.1 GHz
+       (goal: at most 88.0 mW)
+     - 63.43 mW (goal: at most 67.5 mW), 54.59 mW of it in the SRAM models
    * - DRC, LVS
      - clean (ASAP7: no class beyond a stock block's)
      - clean
      - clean
      - clean
      - clean; no new marker of a kept rule in the 11 windows of the change
+     - clean
+     - clean
      - clean
      - clean
      - clean
@@ -561,6 +634,8 @@ figures rest on the SRAMs' typical-only views and are estimates.
      - 100% and 99.4%; 30 of 30 and 19 of 20
      - 100% and 99.4%; 30 of 30 and 19 of 20
      - 100% and 99.6%; 30 of 30 and 19 of 20
+     - 100% and 99.6%; 30 of 30 and 19 of 20, with the new test
+     - 100% and 99.6%; 30 of 30 and 19 of 20, with the new test
 
 Release documents
 -----------------
@@ -595,3 +670,6 @@ in full.
      - The release 1.7 revision: scan enable and capture timing, the
        product and ECC proofs, the bench's error counter tests, the FF
        model and the review
+   * - `release_1_8.rst <release_1_8.rst>`__
+     - The release 1.8 revision: ``in_ready`` closed by the core reset, its
+       test, the new layouts and the two flow changes that they decided

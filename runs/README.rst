@@ -354,3 +354,37 @@ that rest on the SRAMs' typical-only views are estimates.
      -
      -
      - `035 <035_release_1_7_mutant_proof.rst>`_
+   * - 036
+     - Release 1.8, first layouts of both products with ``in_ready`` closed
+       by the core reset; ``wasp_sse`` missed the 1.1 GHz goal and the
+       timing model checks failed on ``in_valid``; WNS at 909 ps and of
+       ``wasp_sse16``
+     - +7.1, +27.3
+     - 0
+     - +5.7, +6.2
+     -
+     - 0 (router)
+     - 9,236, 7,883
+     - `036 <036_release_1_8_first_layouts.rst>`_
+   * - 037
+     - Release 1.8, whole sign-off of ``wasp_sse`` at both grades and of
+       ``wasp_sse16``, recorded; WNS at 909 ps, 1,000 ps and of
+       ``wasp_sse16``
+     - +17.9, +108.9, +27.3
+     - 0
+     - +5.8, +6.2
+     -
+     - 0 (router), 0 (deck)
+     - 9,236, 7,883
+     - `037 <037_release_1_8_record.rst>`_
+   * - 038
+     - Release 1.8, whole sign-off of ``wasp_sse`` at both grades and of
+       ``wasp_sse16`` with the release bars, from a clean checkout; WNS at
+       909 ps, 1,000 ps and of ``wasp_sse16``
+     - +17.9, +108.9, +27.3
+     - 0
+     - +5.8, +6.2
+     -
+     - 0 (router), 0 (deck)
+     - 9,236, 7,883
+     - `038 <038_release_1_8.rst>`_

@@ -17,45 +17,43 @@ Wasp-SSE 16, `wasp_sse16`, has four weight banks and is signed off at
 
 <img src="doc/layout.png" alt="Routed layout of wasp_sse" width="360">
 
-The picture is the routed layout of `wasp_sse` in releases 1.5 to 1.7,
-from the recorded run 026. [doc/layout16.png](doc/layout16.png) is that of
-`wasp_sse16` (242 x 171 um) from its recorded run 030, and
+The picture is the routed layout of `wasp_sse` in release 1.8, from the
+recorded run 037. [doc/layout16.png](doc/layout16.png) is that of
+`wasp_sse16` (242 x 171 um) from the same run, and
 [doc/placement.png](doc/placement.png) and
 [doc/placement16.png](doc/placement16.png) are their placements.
 
 ## Targets and results
 
-The table gives release 1.7 against the specification, with the goal of the
-sign-off configuration in parentheses where one is set. Release 1.7 keeps
-the layouts of release 1.6, whose final DEFs are byte for byte those of runs
-026 (`wasp_sse`) and 030 (`wasp_sse16`), so every layout figure is the same.
-The figures are sign-off's of the recorded run 033, and the scan enable
-figures come from the project's scan timing check of run 032. The release
-run 034 rebuilt both products from a clean checkout of the release commit.
+The table gives release 1.8 against the specification, with the goal of the
+sign-off configuration in parentheses where one is set. The figures are
+sign-off's of the recorded run 037, and the scan enable figures come from
+the project's scan timing check of the same run. The release run 038
+rebuilt both products from a clean checkout of the release commit.
 
-| Target | Specification | `wasp_sse` at 1.1 GHz (run 033) | `wasp_sse` at 1.0 GHz (run 033) | `wasp_sse16` at 1.0 GHz (run 033) |
+| Target | Specification | `wasp_sse` at 1.1 GHz (run 037) | `wasp_sse` at 1.0 GHz (run 037) | `wasp_sse16` at 1.0 GHz (run 037) |
 |---|---|---|---|---|
-| Setup in `func` at SS | 0.63 V, 100 C, 4% aging as a factor on 5% OCV, 30 ps uncertainty | +18.1 ps (at least +10) | +109.1 ps (at least +20) | +33.7 ps (at least +20) |
-| Hold | met at SS and FF in every mode, 8 ps uncertainty | +14.4 ps at SS, +4.4 ps at FF (at least +3) | the same | +16.7 ps at SS, +6.0 ps at FF (at least +3) |
+| Setup in `func` at SS | 0.63 V, 100 C, 4% aging as a factor on 5% OCV, 30 ps uncertainty | +17.9 ps (at least +10) | +108.9 ps (at least +20) | +27.3 ps (at least +20) |
+| Hold | met at SS and FF in every mode, 8 ps uncertainty | +11.1 ps at SS, +5.8 ps at FF (at least +3) | the same | +14.9 ps at SS, +6.2 ps at FF (at least +3) |
 | APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | the same | the same |
-| Scan shift and capture | 100 MHz on 16 chains | +640 ps setup, 16 chains shift through; `scan_en` timed at all 9,350 scan enable pins, +30.6 ps hold at FF (run 032) | the same | +655 ps setup, 16 chains shift through; `scan_en` at all 7,999 pins, +22.4 ps hold at FF (run 032) |
-| Transition | 80 ps data, 50 ps clock at SS | no violation, clock slew 30.1 ps | the same | no violation, clock slew 41.6 ps |
-| Clock latency | register latency at SS | 360.6 ps (at most 400) | the same | 328.5 ps (at most 400) |
-| Clock skew | port registers within 50 ps of the mean | 17.1 ps; 41.3 ps over all registers (at most 45) | the same | 16.3 ps; 31.7 ps over all registers (at most 45) |
-| Vt mix | SLVT at most 28% of cells | 10.3% | the same | 8.7% |
+| Scan shift and capture | 100 MHz on 16 chains | +406 ps setup (`rst_n` to `in_ready` through the test-mode reset bypass), 16 chains shift through; `scan_en` timed at all 9,350 scan enable pins, +17.4 ps hold at FF | the same | +307 ps setup, 16 chains shift through; `scan_en` at all 7,999 pins, +33.3 ps hold at FF |
+| Transition | 80 ps data, 50 ps clock at SS | no violation, clock slew 35.6 ps | the same | no violation, clock slew 37.5 ps |
+| Clock latency | register latency at SS | 366.4 ps (at most 400) | the same | 327.1 ps (at most 400) |
+| Clock skew | port registers within 50 ps of the mean | 25.7 ps; 39.7 ps over all registers (at most 45) | the same | 19.9 ps; 32.8 ps over all registers (at most 45) |
+| Vt mix | SLVT at most 28% of cells | 9.5% | the same | 8.5% |
 | Throughput | at most 2,048 cycles a frame | 1,783 | the same | 1,495 |
-| Cells | about 48,000 | 45,746 at synthesis, 62,102 placed with 2,164 spares (at most 72,714) | the same | 38,694 at synthesis, 52,741 placed with 1,788 spares (at most 54,740) |
-| Cell area | | 9,284.4 um2 (at most 9,878) | the same | 7,839.1 um2 (at most 8,255) |
-| Spare cells | 1% to 2% of the cell area, in clusters | 44 clusters, 167.9 um2, 1.7%, all free | the same | 36 clusters, 140.5 um2, 1.8% |
+| Cells | about 48,000 | 45,545 at synthesis, 61,444 placed with 2,164 spares (at most 72,714) | the same | 38,664 at synthesis, 53,097 placed with 1,788 spares (at most 54,740) |
+| Cell area | | 9,236.0 um2 (at most 9,878) | the same | 7,883.3 um2 (at most 8,255) |
+| Spare cells | 1% to 2% of the cell area, in clusters | 44 clusters, 167.9 um2, 1.8%, all free | the same | 36 clusters, 140.5 um2, 1.8% |
 | Outline | width 1.35 to 1.45 x height | 263.574 x 189.000 um, 49,815 um2, 1.395, frozen at release 1.1's footprint (49,300 to 50,300 um2) | the same | 242.352 x 171.180 um, 41,486 um2, 1.416 (52% of the first synthesis; goal: within 1%) |
 | Pins | stream west, APB south, test north | release 1.1's (frozen) | the same | placed by side as specified |
 | Layers | signals M1 to M7, a third of M7 reserved, power on M8 and M9 | no signal above M7, the M7 bands kept | the same | no signal above M7, 33.4% of M7 tracks in bands |
 | Clock trunk | M5 and M6 only | all trunk wire on M5 and M6 | the same | the same |
 | Static IR drop | at most 3% per rail | 1.33% (9.3 mV) | 1.28% (9.0 mV) | 1.28% (9.0 mV) |
-| Power on the workload | | 81.89 mW (at most 88.0) | 78.21 mW (at most 80.0) | 63.47 mW (at most 67.5) |
+| Power on the workload | | 81.83 mW (at most 88.0) | 78.15 mW (at most 80.0) | 63.43 mW (at most 67.5) |
 | DRC, LVS | no class beyond a stock block's | clean | the same | clean |
-| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 99.6%, 30 of 30 and 19 of 20, 12 of 12 planted faults | the same | 100% and 99.6%, 30 of 30 and 19 of 20, 12 of 12 planted faults |
-| Equivalence | the netlist equal to the RTL | 533 compare points left to random cycles by sign-off; the project's proofs cover all but the gate unit's 76 | 636 left; all but 76 proved | 470 left; all but 76 proved |
+| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 99.6%, 30 of 30 and 19 of 20 | the same, 12 of 12 planted faults | 100% and 99.6%, 30 of 30 and 19 of 20, 12 of 12 planted faults |
+| Equivalence | the netlist equal to the RTL | 636 compare points left to random cycles by sign-off; the project's proofs cover all but the gate unit's 76 | 636 left; all but 76 proved | 472 left; all but 76 proved |
 
 Timing and power figures rest on the SRAMs' typical-only views and are
 estimates. The DRC deck ran on 103 of the die's 513 windows of 10 um, the
@@ -74,6 +72,7 @@ sample that sign-off draws for a block of this size.
 | 1.5 | b77a054 | The 1.1 GHz speed grade, a new base layout closed at 0.909 ns | SIGNOFF PASS for both grades with every goal (run 027) |
 | 1.6 | 1663f1c | The derivative `wasp_sse16` on its own outline, with `wasp_sse` unchanged and its final DEF byte for byte release 1.5's | SIGNOFF PASS for `wasp_sse` at both grades and `wasp_sse16` with every goal (run 031) |
 | 1.7 | 7aeff5d | The test and formal hand-off: `scan_en` and capture timed in the mode `shift`, the lane products and ECC registers proved on the synthesized netlists, the error counters tested across banks and in saturation, a hold timing model at FF, with both layouts unchanged | SIGNOFF PASS for `wasp_sse` at both grades and `wasp_sse16` with every goal (run 034) |
+| 1.8 | 2bd17a7 | `in_ready` low in every cycle in which the core reset is asserted, so no sample is taken at the edge at which the reset acts, with new layouts of both products | SIGNOFF PASS for `wasp_sse` at both grades and `wasp_sse16` with every goal (run 038) |
 
 Each release run checked out the release commit clean, with `build/` empty,
 and ran `make signoff SIGNOFF_FLAGS=--release`, which signs off with the
@@ -81,23 +80,36 @@ release bars. [doc/releases.rst](doc/releases.rst) describes each release
 and its release run, and says how you build an earlier release from its
 commit.
 
+The scripts of the earlier changes made on a finished layout stay in the
+tree, outside the build and continuous integration, and run at their
+release commits: the ECO procedures of release 1.1 (`flow/eco/cone.tcl`,
+`scripts/patched_design.py`) at 512cf61, and the metal-only change of
+release 1.3 (`flow/eco/metal_route.tcl` and `flow/eco/metal_final.tcl`,
+which stand as `flow/wasp_sse/status_clear.tcl` and
+`status_clear_final.tcl` at that commit, with `flow/eco/paths.tcl`,
+`scripts/assign_spares.py`, `scripts/splice_nets.py`,
+`scripts/def_wires.py`, `scripts/drc_sample.py`, `scripts/change_drc.py`,
+`scripts/change_picture.py` and `scripts/layout_delta.py`) at af0e1ec.
+Release 1.8 needs none of them, because it lays both products out again.
+
 ## Sign-off status
 
-The design is signed off. Run 034 gave SIGNOFF PASS with the release bars
+The design is signed off. Run 038 gave SIGNOFF PASS with the release bars
 for `wasp_sse_fast` (1.1 GHz), `wasp_sse` (1.0 GHz) and `wasp_sse16`, every
 project check of both products passed, and
 [signoff/pending](signoff/pending) is empty. The RTL is frozen (see the
-specification, section RTL freeze). The block is flat, so no flat-timing
-script across levels is needed.
+specification, section RTL freeze, which names the reason of each later
+change). The block is flat, so no flat-timing script across levels is
+needed.
 
-Release 1.7 timed `scan_en` and capture, proved all but 76 of the points
-that sign-off's equivalence leaves to random cycles, tested the error
-counters across banks and in saturation, and added a checked hold model at
-FF. What stays open fails no check: the hold margin at FF is small, the
-`mask_frame` control mutant survives, proved equivalent at the ports (run
-035), the gate unit's 16-bit products rest on random cycles, and the
-derivative has no 1.1 GHz grade. [doc/open_items.rst](doc/open_items.rst)
-lists every open item with its reason.
+Release 1.8 closes `in_ready` in every cycle in which the core reset is
+asserted, and lays both products out again with that change. What stays
+open fails no check: the hold margin at FF is small, the `mask_frame`
+control mutant survives, proved equivalent at the ports (run 035), the
+gate unit's 16-bit products rest on random cycles, the timing models'
+input arcs are aligned with the block's own timer, and the derivative has
+no 1.1 GHz grade. [doc/open_items.rst](doc/open_items.rst) lists every open
+item with its reason.
 
 ## Documents
 
