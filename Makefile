@@ -172,7 +172,7 @@ signoff-configs:
 	exit $$status
 
 # The project's own checks of one product's layout and views
-PROJECT_CHECKS := flow-check clock-check clock-skew mode-timing scan-timing-bad cell-growth vt-check vt-check-bad clock-check-bad feed-check feed-check-bad lef-check lef-check-bad liberty-check liberty-check-bad liberty-check-ff liberty-check-ff-bad netlist-check-bad spare-check spare-check-bad adder-check adder-check-bad product-proof product-proof-bad ecc-proof ecc-proof-bad reset-check reset-check-bad ecc-count-bad scan-shift-bad growth-analysis power-analysis
+PROJECT_CHECKS := flow-check clock-check clock-slew clock-slew-signoff clock-slew-bad clock-skew mode-timing scan-timing-bad cell-growth vt-check vt-check-bad clock-check-bad feed-check feed-check-bad lef-check lef-check-bad liberty-check liberty-check-bad liberty-check-ff liberty-check-ff-bad netlist-check-bad spare-check spare-check-bad adder-check adder-check-bad product-proof product-proof-bad ecc-proof ecc-proof-bad reset-check reset-check-bad ecc-count-bad scan-shift-bad growth-analysis power-analysis
 project-checks:
 	status=0; \
 	for check in $(PROJECT_CHECKS); do \

@@ -39,6 +39,7 @@ define expect_reported
 	@echo "the check reports every fault of $(3)"
 endef
 
+.PHONY: clock-slew clock-slew-signoff clock-slew-bad
 .PHONY: synth floorplan place cts route eco final views flow-final growth-analysis period-analysis power-analysis clock-check clock-check-bad clock-skew mode-timing cell-growth vt-check vt-check-bad feed-check feed-check-bad flow-ci flow-check flow-check-bad scan-timing-bad flow-equivalence flow-early flow-picture route-picture spare-picture FORCE
 FORCE:
 
@@ -267,6 +268,46 @@ clock-check-bad:
 	@mkdir -p $(FLOW_BUILD)
 	@if $(PYTHON) scripts/check_clock_layers.py $(BAD_CLOCK)/bad.def > $(FLOW_BUILD)/bad_clock.txt; then echo "the check passed a bad layout"; exit 1; fi
 	$(call expect_reported,$(FLOW_BUILD)/bad_clock.txt,$(BAD_CLOCK)/expected.txt,$(BAD_CLOCK))
+
+# Clock-path slew of the final layout against the constraints' limit on
+# clock paths, in both modes at each sign-off corner, a session each, on
+# the flow's extraction (clock-slew) and on sign-off's (clock-slew-signoff,
+# after a sign-off run of the product's first configuration)
+CLOCK_SLEW_MODES := func shift
+CLOCK_SLEW_CORNERS := slow:SS typical:TT fast:FF
+CLOCK_SLEW_OUT := $(FLOW_BUILD)/clock_slew
+CLOCK_SLEW_SIGNOFF := $(SIGNOFF_POWER)/parasitics
+
+# Sessions of the slew check: report folder, then SPEF folder or nothing
+define clock_slew_sessions
+	@rm -rf $(1) && mkdir -p $(1)
+	@for mode in $(CLOCK_SLEW_MODES); do for pair in $(CLOCK_SLEW_CORNERS); do corner=$${pair%:*}; name=$${pair#*:}; \
+	  $(STAGE_ENV) FLOW_THREADS=1 FLOW_SDC=$(abspath constraints/$$mode.sdc) TIMING_CORNER=$$corner CLOCK_SLEW_REPORT=$(abspath $(1))/$${mode}_$$name.txt $(if $(2),CLOCK_SLEW_SPEF=$(abspath $(2))/$$name.spef) $(PNR_RUN) scripts/clock_slew.tcl > $(1)/$${mode}_$$name.log 2>&1 & \
+	done; done; wait
+	@status=0; for mode in $(CLOCK_SLEW_MODES); do for pair in $(CLOCK_SLEW_CORNERS); do name=$${pair#*:}; \
+	  grep -E '^clock slew ' $(1)/$${mode}_$$name.log || { echo "clock slew: no result for $$mode at $$name"; tail -3 $(1)/$${mode}_$$name.log; }; \
+	  $(PYTHON) scripts/check_log.py $(1)/$${mode}_$$name.log > /dev/null || { echo "clock slew: $$mode at $$name fails, see $(1)/$${mode}_$$name.txt"; status=1; }; \
+	done; done; exit $$status
+endef
+
+clock-slew: $(FINAL_OUT)/$(DESIGN).spef
+	$(call clock_slew_sessions,$(CLOCK_SLEW_OUT),)
+
+clock-slew-signoff: $(FINAL_OUT)/$(DESIGN).odb
+	@for pair in $(CLOCK_SLEW_CORNERS); do test -f $(CLOCK_SLEW_SIGNOFF)/$${pair#*:}.spef || { echo "clock slew: no sign-off parasitics $(CLOCK_SLEW_SIGNOFF)/$${pair#*:}.spef"; exit 1; }; done
+	$(call clock_slew_sessions,$(CLOCK_SLEW_OUT)_signoff,$(CLOCK_SLEW_SIGNOFF))
+
+# The slew check must fail on the final layout with its most loaded leaf
+# clock buffer swapped for the smallest size, and name that buffer's pins
+CLOCK_SLEW_BAD := $(FLOW_BUILD)/clock_slew_bad
+clock-slew-bad: $(FINAL_OUT)/$(DESIGN).spef
+	@rm -rf $(CLOCK_SLEW_BAD) && mkdir -p $(CLOCK_SLEW_BAD)
+	@echo "clock slew: swapping the most loaded leaf clock buffer for BUFx2 in the check's session"
+	@if $(STAGE_ENV) FLOW_THREADS=1 FLOW_SDC=$(abspath constraints/func.sdc) TIMING_CORNER=slow CLOCK_SLEW_REPORT=$(abspath $(CLOCK_SLEW_BAD))/report.txt CLOCK_SLEW_DOWNSIZE=most_loaded_leaf $(PNR_RUN) scripts/clock_slew.tcl > $(CLOCK_SLEW_BAD)/log.txt 2>&1; then grep '^clock slew' $(CLOCK_SLEW_BAD)/log.txt; echo "the clock slew check passed a layout with a weak clock buffer"; exit 1; fi
+	@grep '^clock slew' $(CLOCK_SLEW_BAD)/log.txt
+	@buffer=$$(sed -n 's/^clock slew: bad case, \([^ ]*\) is now .*/\1/p' $(CLOCK_SLEW_BAD)/log.txt); test -n "$$buffer" || { echo "clock slew: the bad case swapped nothing"; exit 1; }; \
+	grep -qF "FAIL $$buffer/Y " $(CLOCK_SLEW_BAD)/report.txt || { echo "clock slew: $$buffer/Y is not reported"; exit 1; }
+	@echo "clock slew: fails as it should on the weak clock buffer"
 
 # Clock skew and insertion delay of the final layout, a session a corner
 clock-skew: $(FINAL_OUT)/$(DESIGN).spef

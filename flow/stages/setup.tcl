@@ -26,12 +26,13 @@ read_lef $platform/lef/fakeram7_256x256.lef
 
 # Timing views
 # Placement times the slow corner alone. A stage that repairs hold sets
-# timing_corners to slow and fast before it sources this file. The SRAM
+# timing_corners to slow and fast before it sources this file, and a check
+# may time the typical corner. The SRAM
 # views are typical-only and serve both corners.
 if {![info exists timing_corners]} {
     set timing_corners slow
 }
-set corner_suffix {slow SS fast FF}
+set corner_suffix {slow SS fast FF typical TT}
 set cell_groups {INVBUF_LVT_%s_nldm_220122 SIMPLE_LVT_%s_nldm_211120 AO_LVT_%s_nldm_211120 OA_LVT_%s_nldm_211120 INVBUF_SLVT_%s_nldm_220122 SIMPLE_SLVT_%s_nldm_211120 AO_SLVT_%s_nldm_211120 OA_SLVT_%s_nldm_211120}
 if {[llength $timing_corners] > 1} {
     define_corners {*}$timing_corners
