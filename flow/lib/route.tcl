@@ -69,8 +69,12 @@ proc larger_buffer {master_name} {
 }
 
 # Split a clock net along the column: the loads on each side of its driver
-# go behind a new buffer at their centre, so that every load gains the
-# same one level, and the names of the new buffers return
+# go behind a new buffer, so that every load gains the same one level, and
+# the names of the new buffers return
+# Each new buffer stands between the driver and the centre of its loads,
+# at most 10 um from the driver: the driver, which has no larger size,
+# then drives short wires, and the new buffer, which can grow, the long
+# ones.
 proc split_clock_net {net driver} {
     lassign [inst_centre $driver] driver_x driver_y
     set sides {}
@@ -89,8 +93,8 @@ proc split_clock_net {net driver} {
             set sum_x [expr {$sum_x + [lindex $load 0]}]
             set sum_y [expr {$sum_y + [lindex $load 1]}]
         }
-        set x [expr {$sum_x / [llength $loads]}]
-        set y [expr {$sum_y / [llength $loads]}]
+        set x [expr {$driver_x + max(-10.0, min(10.0, $sum_x / [llength $loads] - $driver_x))}]
+        set y [expr {$driver_y + max(-10.0, min(10.0, $sum_y / [llength $loads] - $driver_y))}]
         # Plain names, since escaped brackets in a new net's name reach the
         # parasitics file in a form that its readers reject
         regsub -all {[^A-Za-z0-9_]+} [$net getName]_$side _ name
@@ -101,17 +105,60 @@ proc split_clock_net {net driver} {
     return $buffers
 }
 
-# Upsize the buffer that drives each clock net whose loads see a slew over
-# a limit in ps, or, with split set, split a net of a leaf tree where the
-# buffer has no larger size, and return the count; with roots, only in the
-# trees under those nets
+# The nets to split together with a clock net, as a key and a list of net
+# and driver pairs, or an empty list where the level can't be split evenly
+# A clock gate's net stands alone. A buffer's net goes with the nets of the
+# other buffers on its input net, provided that net drives buffers alone.
+proc clock_split_level {net driver} {
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+        return [list [$net getName] [list $net $driver]]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        return {}
+    }
+    set parent [$input getNet]
+    set pairs {}
+    foreach iterm [$parent getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set sibling [$iterm getInst]
+        if {![string match BUFx* [[$sibling getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} {
+            return {}
+        }
+        set output [[$sibling findITerm Y] getNet]
+        if {$output eq "NULL"} {
+            return {}
+        }
+        lappend pairs $output $sibling
+    }
+    return [list [$parent getName] $pairs]
+}
+
+# Upsize the driver of each clock net whose loads see a slew over a limit
+# in ps, or, with split set, split the nets of a leaf tree's level where
+# the driver has no larger size, and return the count; with roots, only in
+# the trees under those nets
 # Repair of the design rules leaves clock nets alone, and extraction can
-# find a slew over the tree's own estimate on a long branch.
+# find a slew over the tree's own estimate on a long branch. A split adds
+# one buffer level, so it goes to every load at once: a clock gate's net
+# is split as a whole, and a tree buffer's net together with the nets of
+# every buffer beside it on the same input net. A level whose input net
+# also drives clock sinks can't be split evenly, and no level is split
+# twice: those are reported instead.
 proc upsize_clock_drivers {limit split {roots {}}} {
+    global clock_split_levels
+    if {![info exists clock_split_levels]} {
+        set clock_split_levels {}
+    }
     set block [ord::get_db_block]
     set count 0
     foreach name [clock_trunk_nets 1 $roots] {
         set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
         set worst 0.0
         set driver ""
         foreach iterm [$net getITerms] {
@@ -130,8 +177,22 @@ proc upsize_clock_drivers {limit split {roots {}}} {
         }
         set larger [larger_buffer [[$driver getMaster] getName]]
         if {$larger eq "" && $split && ![string match clock_* [$driver getName]]} {
-            set buffers [split_clock_net $net $driver]
-            puts [format "clock net %s: %.1f ps, split behind %s" $name $worst [join $buffers {, }]]
+            set level [clock_split_level $net $driver]
+            if {![llength $level]} {
+                puts [format "clock net %s: %.1f ps, its driver %s has no larger size and its level can't be split evenly" $name $worst [$driver getName]]
+                continue
+            }
+            lassign $level key pairs
+            if {[dict exists $clock_split_levels $key]} {
+                puts [format "clock net %s: %.1f ps, its level was split already" $name $worst]
+                continue
+            }
+            dict set clock_split_levels $key 1
+            set buffers {}
+            foreach {level_net level_driver} $pairs {
+                lappend buffers {*}[split_clock_net $level_net $level_driver]
+            }
+            puts [format "clock net %s: %.1f ps, split with %d nets of its level behind %s" $name $worst [expr {[llength $pairs] / 2}] [join $buffers {, }]]
             incr count
             continue
         }

@@ -101,6 +101,12 @@ set east_repeater_column lane_1
 set lane_splitter_column lane_2
 set west_spine west
 
+# SRAM branch of the hub
+# The state stacks stand on the hub's two edges, about 50 um north of the
+# hub's SRAM driver, which drives their repeaters itself: that net stays
+# under 44 ps at them on the extracted wires at SS.
+set hub_sram_relay 0
+
 # Spines: name, column and place across it
 # The hub holds most of the registers and has two spines, at a quarter and
 # three quarters of its width. Every other spine runs up the middle of its

@@ -126,6 +126,14 @@ set east_repeater_column lane_1
 set lane_splitter_column lane_2
 set west_spine state_channel
 
+# SRAM branch of the hub
+# The state stacks stand at the north edge, 42 and 83 um north of the
+# hub's SRAM driver at the middle of the core. Where that driver drives
+# both stack repeaters itself at the largest size, the west one reads
+# 50.4 ps on the extracted wires at SS (run 039), over the clock paths'
+# limit of 50 ps, so a relay among the stacks drives them.
+set hub_sram_relay 1
+
 # Spines: name, column and place across it
 # Each spine runs up the middle of its column. With two spines at a
 # quarter and three quarters of the narrower hub, the clock gates of the

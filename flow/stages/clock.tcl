@@ -288,6 +288,15 @@ foreach edge {west east} {
     lappend trunk_nets [clock_net [$repeater getName]_out $repeater $loads]
     lappend stack_list $repeater
 }
+# Where the product asks for it, a relay on the hub's axis at the mean
+# height of the stack repeaters drives them, one level more for every
+# state bank alike
+if {$hub_sram_relay} {
+    set ys [lmap repeater $stack_list {lindex [inst_centre $repeater] 1}]
+    set relay [place_clock_buffer clock_hub_sram_relay $trunk_cell $hub_middle_x [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+    lappend trunk_nets [clock_net clock_hub_sram_relay_out $relay $stack_list]
+    set stack_list [list $relay]
+}
 lappend trunk_nets [clock_net clock_hub_sram_out $hub_sram $stack_list]
 foreach name $lane_names {
     foreach half {north south} {
@@ -319,13 +328,16 @@ detailed_placement
 # Long branches
 # Where a branch of the trunk or of a leaf tree would pass 35 ps of slew on
 # the placement's estimate, its driver grows, because extraction adds up
-# to a third to the estimate on the long clock wires of a lane channel.
-# No branch is split: a split adds a level under some registers of a tap
-# and not under the others.
+# to a third to the estimate on the long clock wires of a lane channel,
+# and the clock paths' limit is 50 ps. Where the driver has no larger
+# size (a clock gate, or the largest buffer), the net is split together
+# with every net of its level, so that each load below gains the same one
+# level: a split of one branch alone would add a level under some
+# registers of a tap and not under the others.
 proc mend_branches {roots} {
     for {set pass 1} {$pass <= 3} {incr pass} {
         estimate_parasitics -placement
-        set mended [upsize_clock_drivers 35.0 0 $roots]
+        set mended [upsize_clock_drivers 35.0 1 $roots]
         puts "pass $pass: mended $mended slow branches of the leaf trees"
         if {!$mended} {
             break
@@ -336,11 +348,12 @@ proc mend_branches {roots} {
 # Leaf trees
 # The gated nets get their trees first, so that the trees of the taps
 # count the delay behind each clock gate and balance the gated registers
-# against the free ones. The trunk
-# nets are left as they are. pclk gets a tree of its own from its pin. A
-# gated tree can span a whole lane channel, so no wire of the tree runs
-# over 50 um between two of its cells. The leaf trees take no wide
-# spacing: only the trunk above the taps carries the rule of its own.
+# against the free ones. The trunk nets are left as they are. pclk gets a
+# tree of its own from its pin. A gated tree can span a whole lane
+# channel, so no wire of the tree runs over 50 um between two of its
+# cells; in a lane channel, a lane's registers can lie in two groups 90 um
+# apart. The leaf trees take no wide spacing: only the trunk above the
+# taps carries the rule of its own.
 set gated_roots {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
@@ -363,41 +376,12 @@ foreach name [concat $gated_roots $leaf_roots] {
     incr bypassed [bypass_root_buffer [$block findNet $name]]
 }
 puts "took out $bypassed root buffers of the leaf trees"
-mend_branches {}
 
-# Long nets behind clock gates
-# A clock gate has no larger size. Where its own net passes 60 ps of slew
-# on the placement's estimate, which extraction can take over the 80 ps
-# limit, the net is split into a north and a south branch with a buffer
-# each. Every register of the gate then gets the same extra level, and the
-# taps are balanced after this. In a lane channel, a lane's registers can
-# lie in two groups 90 um apart.
-estimate_parasitics -placement
-set split_gates 0
-foreach name $gated_roots {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set driver ""
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } elseif {[$iterm isInputSignal]} {
-            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            if {[llength $pin]} {
-                set worst [expr {max($worst, [get_property $pin slew_max])}]
-            }
-        }
-    }
-    if {$driver ne "" && $worst > 60.0} {
-        set buffers [split_clock_net $net $driver]
-        puts [format "clock net %s: %.1f ps behind its gate, split behind %s" $name $worst [join $buffers {, }]]
-        incr split_gates
-    }
-}
-puts "split $split_gates nets behind clock gates"
+# Long branches mended
+# A split here adds a level under the registers of a clock gate or of a
+# level, which the trees of the taps were balanced without; the taps are
+# balanced again below, and repair after the tree times the rest.
+mend_branches {}
 detailed_placement
 fix_trunk clock_
 

@@ -42,13 +42,18 @@ unset_case_analysis [get_ports $test_ports]
 set slew_failures [sta::max_slew_violation_count]
 set_case_analysis 0 [get_ports $test_ports]
 
-# Clock slew to aim at on the extracted wires, under the limit of 50 ps,
-# and margins of slew and hold for the nets that the round changes, which
-# are timed on estimates until the next extraction
+# Clock slew to aim at on the extracted wires, under the clock paths'
+# limit of 50 ps, and the margin of hold for the nets that the round
+# changes, which are timed on estimates until the next extraction
 # Sign-off's extraction has read hold at FF up to 2.4 ps below the flow's,
 # and the goal is 3 ps, so hold is repaired to 5 ps.
+# Slew and load are repaired to the limits themselves, with no margin: the
+# nets that the electrical repair sees carry extracted parasitics, and a
+# full adder's sum output reads about 74 ps into a single buffer beside it,
+# which no buffering brings under a margin of 10% on the limit of 80 ps;
+# buffers strung behind it only lengthen its net.
 set clock_slew_aim 46.0
-set slew_margin 10
+set slew_margin 0
 set hold_margin 5
 
 # Setup margin of the rounds, the product's goal with 5 ps for the nets
