@@ -107,6 +107,16 @@ set west_spine west
 # under 44 ps at them on the extracted wires at SS.
 set hub_sram_relay 0
 
+# Leaf trees behind the clock gates
+# The tree builder's root buffer behind each clock gate stays, and the
+# taps' trees stay as first built. With the root buffers taken out, the
+# gated nets that had to be split stood a level later than the rest of
+# their tap, and skew over all registers read 46.1 ps at sign-off against
+# the goal of 45 ps; with the taps' trees built again over them, 47.4 ps;
+# with the root buffers kept, 44.5 ps (run 039).
+set gate_root_buffers keep
+set rebuild_tap_trees 0
+
 # Spines: name, column and place across it
 # The hub holds most of the registers and has two spines, at a quarter and
 # three quarters of its width. Every other spine runs up the middle of its

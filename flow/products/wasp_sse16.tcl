@@ -134,6 +134,16 @@ set west_spine state_channel
 # limit of 50 ps, so a relay among the stacks drives them.
 set hub_sram_relay 1
 
+# Leaf trees behind the clock gates
+# The tree builder's root buffer behind each clock gate is taken out, and
+# the taps' trees are built again over the gated trees once they are
+# mended. With the root buffers kept, setup read -109.2 ps at the flow's
+# final timing, and with the taps' trees left as first built, skew over
+# all registers read 44.2 ps at sign-off against the goal of 45 ps; built
+# again, 36.8 ps (run 039).
+set gate_root_buffers bypass
+set rebuild_tap_trees 1
+
 # Spines: name, column and place across it
 # Each spine runs up the middle of its column. With two spines at a
 # quarter and three quarters of the narrower hub, the clock gates of the

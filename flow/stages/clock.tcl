@@ -368,21 +368,70 @@ clock_tree_synthesis -clk_nets $leaf_roots {*}$tree_options
 
 # Root buffers of the leaf trees taken out
 # The tree builder puts a buffer of its own at the root of each tree, in
-# series with the tap or clock gate a few micrometres away. Each tap and
-# clock gate drives the first branch level itself, one level less on every
-# register's path. The taps are balanced after this.
+# series with the tap or clock gate a few micrometres away. Each tap
+# drives the first branch level itself, one level less on every register's
+# path, and the taps are balanced after this. Behind the clock gates the
+# product decides (gate_root_buffers): taken out, each gate drives its
+# first branch level itself; kept, that level hangs on a buffer that can
+# grow where the gate can't, and the taps' trees, which were balanced with
+# it in place, stay balanced.
+set bypass_roots $leaf_roots
+if {$gate_root_buffers eq "bypass"} {
+    set bypass_roots [concat $gated_roots $leaf_roots]
+} elseif {$gate_root_buffers ne "keep"} {
+    flow_error "gate_root_buffers must be keep or bypass, not $gate_root_buffers"
+}
 set bypassed 0
-foreach name [concat $gated_roots $leaf_roots] {
+foreach name $bypass_roots {
     incr bypassed [bypass_root_buffer [$block findNet $name]]
 }
 puts "took out $bypassed root buffers of the leaf trees"
 
 # Long branches mended
-# A split here adds a level under the registers of a clock gate or of a
-# level, which the trees of the taps were balanced without; the taps are
-# balanced again below, and repair after the tree times the rest.
 mend_branches {}
 detailed_placement
+
+# Taps' trees built again, where the product asks for it
+# The taps' trees were balanced against the gated trees as the tree
+# builder left them, before root buffers were taken out and nets split.
+# Taken out and built again over the gated trees as they now stand, they
+# balance the gated registers against the free ones of their tap, and
+# their long branches are mended as before. No level of a gated tree is
+# split again. pclk's tree, which hangs on its pin with no trunk, stays
+# as built.
+proc tree_buffers_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend found [$inst getName]
+            lappend found {*}[tree_buffers_below [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $found
+}
+if {$rebuild_tap_trees} {
+    set tap_roots [lmap net $tap_nets {$net getName}]
+    set tap_tree_buffers {}
+    foreach name $tap_roots {
+        lappend tap_tree_buffers {*}[tree_buffers_below [$block findNet $name]]
+    }
+    puts "taking out [llength $tap_tree_buffers] buffers of the taps' trees"
+    if {[llength $tap_tree_buffers]} {
+        remove_buffers {*}$tap_tree_buffers
+    }
+    clock_tree_synthesis -clk_nets $tap_roots {*}$tree_options
+    set bypassed 0
+    foreach name $tap_roots {
+        incr bypassed [bypass_root_buffer [$block findNet $name]]
+    }
+    puts "took out $bypassed root buffers of the taps' new trees"
+    mend_branches {}
+    detailed_placement
+}
 fix_trunk clock_
 
 # SRAM clock pins on their branch

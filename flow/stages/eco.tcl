@@ -26,6 +26,9 @@ read_spef $build_dir/$from_stage/$design.spef
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 file mkdir $build_dir/$eco_stage
+# A stage that needs no repair round writes no growth notes, so none of an
+# earlier run may stay
+file delete $build_dir/$eco_stage/growth.txt
 report_timing_summary $build_dir/$eco_stage/before
 report_hold_summary $build_dir/$eco_stage/before
 start_records $build_dir/$eco_stage
@@ -37,7 +40,12 @@ note_endpoints $build_dir/$eco_stage/endpoints.tsv "routed"
 # A round runs only where something fails. The stage's own extraction
 # session then times the result.
 set setup_worst [sta::worst_slack -max]
+# Hold counts scan_en at the scan enable pins too, as the mode shift times
+# it: from the mean clock arrival with no minimum delay
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 set hold_worst [get_property [lindex [find_timing_paths -path_delay min -group_path_count 1] 0] slack]
+set_case_analysis 0 [get_ports scan_en]
 unset_case_analysis [get_ports $test_ports]
 set slew_failures [sta::max_slew_violation_count]
 set_case_analysis 0 [get_ports $test_ports]
@@ -106,7 +114,11 @@ if {$setup_worst < $setup_margin || $hold_worst < 0 || $slew_failures > 0 || [ll
     note_growth $build_dir/$eco_stage "setup repair"
     note_cells $build_dir/$eco_stage/cells.tsv "setup repair" $masters_before
     set masters_before [instance_masters]
+    # Hold of scan_en at the scan enable pins is repaired with the rest:
+    # the latest registers stand some 60 ps after the mean at FF
+    unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $hold_margin {*}$hold_tool_args
+    set_case_analysis 0 [get_ports scan_en]
     note_growth $build_dir/$eco_stage "hold repair"
     note_cells $build_dir/$eco_stage/cells.tsv "hold repair" $masters_before
     detailed_placement
