@@ -383,8 +383,13 @@ frozen footprint.
      - Medium
      - Root buffers are taken out before the taps are balanced. The trim
        runs in the first repair round, before its hold repair, and the
-       second round repairs again on new extraction.
-     - Sign-off's clock slew, and hold at SS and FF.
+       second round repairs again on new extraction. A slow clock net
+       whose driver has no larger size is split with every net of its
+       level (release 1.9).
+     - Sign-off's hold at SS and FF; the project's clock-path slew check
+       (``make clock-slew``, ``clock-slew-signoff``, ``clock-slew-bad``),
+       from run 039, since sign-off's electrical check passed clock-path
+       pins over the constraints' 50 ps.
    * - R2-11
      - A lower latency moves the port timing that the SoC sees, which the
        block's own sign-off hides.

@@ -12,9 +12,10 @@ reset and test the block in the SoC, and which view to use for each task.
 The 16-lane derivative ``wasp_sse16`` is integrated the same way, and
 section Wasp-SSE 16 gives its own figures.
 
-Figures named run 037 were measured on the layouts of release 1.8, the
+Figures named run 040 were measured on the layouts of release 1.9, the
 current ones, by their recorded sign-off and the make targets given with
-them. Figures named run 026 are of release 1.5's layout of ``wasp_sse``,
+them. Figures named run 037 are of release 1.8's layouts. Figures named
+run 026 are of release 1.5's layout of ``wasp_sse``,
 which releases 1.6 and 1.7 kept, and run 030 of release 1.6's layout of
 ``wasp_sse16``, which release 1.7 kept. Figures named run 022 were
 measured on the release 1.4 layout and its views, and run 024 timed that
@@ -78,25 +79,27 @@ and the FF timing model is written afterwards in a session of its own with
 only the fast corner loaded, so no view mixes corners.
 
 ``make views final`` builds the views of the layout at the checked-out
-commit, which on the main line is release 1.8 (``wasp_sse16`` with
+commit, which on the main line is release 1.9 (``wasp_sse16`` with
 ``PRODUCT=wasp_sse16``). Earlier releases are built from their own
 commits (see Wasp-SSE releases, section Building an earlier release). At
 release 1.3's commit, af0e1ec, ``make eco-views`` wrote the views of
 release 1.3 into the folders ``status_clear/views`` and
 ``status_clear/final`` of the build, beside those of release 1.2.
 
-Release 1.8 lays out both products again from synthesis, because
-``in_ready`` is now also held low by the core reset itself (see the
-interface document, section Resets). ``wasp_sse`` keeps release 1.1's
-outline, pins, supply straps and reserved M7 bands, which sign-off's frozen
-check holds, so a floorplan made for an earlier release serves it
-unchanged. ``wasp_sse16`` keeps its outline, supply straps and bands, but
-most of its signal pins moved along their edges (see Wasp-SSE 16). In both
-products the placement, clock tree and routing are new, so take release
-1.8's GDS, netlist, SPEF, timing models and spare list, and balance your
-clocks for their new insertion delays (see Clocks). A spare assignment made
-on an earlier list must be made again on release 1.8's. The registers are
-unchanged, so software sees no change from release 1.7.
+Release 1.9 builds the clock trees of both products again, so that every
+pin on a clock path stays within the constraints' 50 ps of slew (see the
+Wasp-SSE physical plan, section Leaf trees), and routes both products
+again. Synthesis, placement, the pins of both products and the RTL are
+release 1.8's. ``wasp_sse`` keeps release 1.1's outline, pins, supply
+straps and reserved M7 bands, which sign-off's frozen check holds, so a
+floorplan made for an earlier release serves it unchanged.
+``wasp_sse16`` keeps release 1.8's outline, pins, supply straps and bands
+(see Wasp-SSE 16). In both products the clock tree, repair and routing are
+new, so take release 1.9's GDS, netlist, SPEF, timing models and spare
+list, and balance your clocks for their new insertion delays (see
+Clocks). A spare assignment made on an earlier list must be made again on
+release 1.9's. The registers are unchanged, so software sees no change
+from release 1.7.
 
 Release 1.5 is a new base layout of release 1.4's function on release
 1.1's footprint, closed at the 1.1 GHz grade's period so that it serves
@@ -236,8 +239,8 @@ through the SS model and through the netlist with its SPEF at SS.
 the hold arcs and the early clock-to-output arcs. Both time each path with
 an ideal clock edge and 10 fF on the outputs, and again with a 40 ps clock
 transition and 40 fF, and require the model to agree with the block within
-1% of the block's own delay or 2 ps. On release 1.8's views the 744 port
-paths of each model agreed within that limit, in both products (run 037).
+1% of the block's own delay or 2 ps. On release 1.9's views the 744 port
+paths of each model agreed within that limit, in both products (run 040).
 
 Pins
 ----
@@ -367,6 +370,9 @@ build. Each figure was measured at that grade's clock.
    * - Figure
      - 1.0 GHz grade
      - 1.1 GHz grade
+   * - Power on the testbench workload, TT, release 1.9
+     - 78.57 mW, of which 66.20 mW in the SRAM models (run 040)
+     - 82.28 mW, of which 68.87 mW in the SRAM models (run 040)
    * - Power on the testbench workload, TT, release 1.8
      - 78.15 mW, of which 66.20 mW in the SRAM models (run 037)
      - 81.83 mW, of which 68.87 mW in the SRAM models (run 037)
@@ -405,21 +411,23 @@ interface by the mean latency below, and likewise for ``pclk``.
 
 Both grades share one clock tree, so they share one insertion delay. The
 figures below are the arrivals of a rising edge from each pin of release
-1.8, with an ideal edge at the pin, the extracted parasitics of the final
+1.9, with an ideal edge at the pin, the extracted parasitics of the final
 layout and the derates of the constraints (0.95 early, 1.092 late on cells
 at SS and 1.05 at FF, 1.05 late on nets), and for comparison the mean of
-release 1.7, whose layout is release 1.5's. Each corner was timed in a
-session of its own (``make clock-insertion``, runs 037 and 026). The SRAM
-clock pins are clocked early on purpose and are listed apart. The
-registers include the 68 spare flops (66 on ``clk``, 2 on ``pclk``).
+release 1.8. Each corner was timed in a session of its own (``make
+clock-insertion``, runs 040 and 037). The SRAM clock pins are clocked early
+on purpose and are listed apart. The registers include the 68 spare flops
+(66 on ``clk``, 2 on ``pclk``).
 
-Release 1.8's mean register latency of ``clk`` is 6 ps higher at SS and
-4 ps higher at FF than release 1.7's, and that of ``pclk`` 21 ps and 12 ps
-higher, so rebalance a tree made for releases 1.5 to 1.7 for the figures
-below, or the stream and APB inputs lose that much hold and the outputs
-that much setup at your registers. Release 1.4's mean of ``clk`` was
-364.3 ps at SS (run 022), and trees made for earlier releases are further
-off (release 1.2's mean of ``clk`` was 31 ps higher at SS than release
+Release 1.9's mean register latency of ``clk`` is 15 ps higher at SS and
+10 ps higher at FF than release 1.8's, and that of ``pclk`` 5 ps and 4 ps
+higher, because the tree builder's root buffer behind each clock gate now
+stays, so rebalance a tree made for release 1.8 for the figures below, or
+the stream and APB inputs lose that much hold and the outputs that much
+setup at your registers. Release 1.7's mean of ``clk`` was 357.1 ps at SS
+and 229.0 ps at FF (run 026), and its ``pclk`` 47.9 ps and 28.8 ps; trees
+made for earlier releases are further off (release 1.4's mean of ``clk``
+was 364.3 ps at SS, run 022, release 1.2's 31 ps higher at SS than release
 1.4's, and release 1.1's 59 ps higher than release 1.2's).
 
 .. list-table::
@@ -431,49 +439,49 @@ off (release 1.2's mean of ``clk`` was 31 ps higher at SS than release
      - Minimum (ps)
      - Mean (ps)
      - Maximum (ps)
-     - Mean, release 1.7 (ps)
+     - Mean, release 1.8 (ps)
    * - ``clk``
      - SS
      - 9,204 registers
-     - 316.7
+     - 328.3
+     - 378.0
+     - 438.5
      - 362.9
-     - 417.0
-     - 357.1
    * - ``clk``
      - SS
      - 10 SRAM clock pins
-     - 222.8
+     - 239.9
+     - 276.4
+     - 318.4
      - 259.7
-     - 298.6
-     - 249.0
    * - ``clk``
      - FF
      - 9,204 registers
-     - 204.6
+     - 209.4
+     - 242.9
+     - 280.6
      - 232.8
-     - 274.3
-     - 229.0
    * - ``clk``
      - FF
      - 10 SRAM clock pins
-     - 152.8
+     - 162.5
+     - 178.5
+     - 194.6
      - 169.6
-     - 184.3
-     - 163.9
    * - ``pclk``
      - SS
      - 92 registers
-     - 56.1
+     - 66.6
+     - 74.2
+     - 82.2
      - 69.2
-     - 81.3
-     - 47.9
    * - ``pclk``
      - FF
      - 92 registers
-     - 34.3
+     - 40.3
+     - 44.8
+     - 49.9
      - 41.2
-     - 47.4
-     - 28.8
 
 Each timing model gives the earliest and the latest arrival over registers
 and SRAMs at its own corner as its clock tree paths, as a function of the
@@ -547,11 +555,11 @@ Change ``scan_en`` only between 0.4 ns and 4.7 ns after a rising edge of
 ``clk`` at its pin, once per change between shift and capture. Its budget
 (0 to 4.5 ns) counts from the arrival of ``clk`` at the register nearest
 the mean. For hold that is the early arrival, at most 343 ps after the pin,
-and for setup the late arrival, at least 231 ps after the pin, over both
-corners and both products (run 037). A change at the pin's edge would
-therefore miss hold at the scan flops by 168 ps to 290 ps. The shift mode
+and for setup the late arrival, at least 247 ps after the pin, over both
+corners and both products (run 040). A change at the pin's edge would
+therefore miss hold at the scan flops by 174 ps to 310 ps. The shift mode
 times ``scan_en`` at every scan flop and clock gate, and the capture cycle,
-at both corners (run 037).
+at both corners (run 040).
 
 .. list-table::
    :header-rows: 1
@@ -562,25 +570,25 @@ at both corners (run 037).
      - ``wasp_sse16`` SS
      - ``wasp_sse16`` FF
    * - ``scan_en`` setup slack
-     - 4,522.0
-     - 4,934.6
-     - 4,629.3
-     - 4,991.9
+     - 4,477.7
+     - 4,906.4
+     - 4,636.3
+     - 4,987.2
    * - ``scan_en`` hold slack
-     - 53.2
-     - 17.4
-     - 63.5
-     - 33.3
+     - 33.4
+     - 22.6
+     - 72.9
+     - 40.3
    * - Capture setup slack, register to register in one clock
-     - 9,107.7
-     - 9,489.4
-     - 9,025.5
-     - 9,439.3
+     - 9,109.5
+     - 9,492.9
+     - 9,025.8
+     - 9,446.3
    * - Capture hold slack, every functional input
-     - 19.3
-     - 7.6
-     - 21.3
-     - 7.0
+     - 20.4
+     - 6.6
+     - 21.0
+     - 6.8
 
 The block's scan shift testbench is a simulation without delays. It
 changes ``scan_in`` on the falling edge of ``clk`` and runs ``pclk`` a
@@ -597,7 +605,7 @@ shifted bit, unless a link inverter changes the count.
 ``python3 scripts/scan_chains.py wasp_sse.v --json chains.json`` lists the
 flops of each chain in shift order.
 
-The chains of release 1.8 (run 037, traced from the final netlist):
+The chains of release 1.9 (run 040, traced from the final netlist):
 
 .. list-table::
    :header-rows: 1
@@ -634,7 +642,7 @@ with the same ports, registers, clocks, resets and scan as ``wasp_sse``
 (see the interface document), at 1.0 GHz only. You build its views with
 ``make views final PRODUCT=wasp_sse16``, into the folders ``views`` and
 ``final`` of ``build/flow16``. Its figures below are from its recorded
-run 037, timed as for ``wasp_sse``.
+run 040, timed as for ``wasp_sse``.
 
 .. list-table::
    :header-rows: 1
@@ -667,18 +675,18 @@ run 037, timed as for ``wasp_sse``.
        170 um), listed in ``signoff/wasp_sse16_layout.toml``
      - 20 pairs, 80 points
    * - Power on the testbench workload, TT
-     - 63.43 mW, of which 54.59 mW in the SRAM models
-     - 78.15 mW at 1.0 GHz
+     - 63.77 mW, of which 54.59 mW in the SRAM models
+     - 78.57 mW at 1.0 GHz
    * - Static IR drop at sign-off, fed as assumed
      - 1.28% on ``VDD`` (8.97 mV), 1.25% on ``VSS`` (8.76 mV)
      - 1.28% on ``VDD`` at 1.0 GHz
 
 Balance your clock tree for the derivative's own insertion delay, which is
-about 41 ps lower at SS than ``wasp_sse``'s (``make clock-insertion
-PRODUCT=wasp_sse16``, run 037). Its mean register latency of ``clk`` is
-within 1 ps of release 1.7's (run 030) at both corners, and that of
-``pclk`` is 5 ps lower at SS and 2 ps lower at FF. The SRAM clock pins are
-clocked early on purpose.
+about 40 ps lower at SS than ``wasp_sse``'s (``make clock-insertion
+PRODUCT=wasp_sse16``, run 040). Its mean register latency of ``clk`` is
+15.7 ps higher at SS and 8.1 ps higher at FF than release 1.8's (322.2 ps
+and 208.9 ps, run 037), and that of ``pclk`` is the same. The SRAM clock
+pins are clocked early on purpose.
 
 .. list-table::
    :header-rows: 1
@@ -692,15 +700,15 @@ clocked early on purpose.
    * - ``clk``
      - SS
      - 7,875 registers
-     - 278.5
-     - 322.2
-     - 368.9
+     - 291.0
+     - 337.9
+     - 384.5
    * - ``clk``
      - SS
      - 8 SRAM clock pins
-     - 189.8
-     - 222.4
-     - 253.6
+     - 197.7
+     - 230.0
+     - 267.7
    * - ``pclk``
      - SS
      - 92 registers
@@ -710,35 +718,35 @@ clocked early on purpose.
    * - ``clk``
      - FF
      - 7,875 registers
-     - 184.2
-     - 208.9
-     - 243.6
+     - 190.7
+     - 217.0
+     - 255.1
    * - ``clk``
      - FF
      - 8 SRAM clock pins
-     - 132.1
-     - 147.7
-     - 160.9
+     - 139.0
+     - 150.9
+     - 165.1
    * - ``pclk``
      - FF
      - 92 registers
      - 36.2
      - 42.0
-     - 47.1
+     - 47.2
 
 The derivative's pins are placed by side: the stream ports on M4 along the
 west edge, APB, ``irq``, ``clk`` and the resets on M5 along the south edge,
-and the test ports on M5 along the north edge. Release 1.8 placed them
-again, so 171 of its 194 signal pins stand elsewhere along their edges than
-in release 1.7, those of the west edge by up to 21 um and those of the
-south edge by up to 11 um. ``clk``, ``rst_n``, ``test_mode``, ``scan_in``
-and the supply pins keep their places. Take release 1.8's abstract into
-your floorplan.
+and the test ports on M5 along the north edge. Release 1.9's pins are
+release 1.8's. Release 1.8 placed them again, so 171 of its 194 signal
+pins stand elsewhere along their edges than in release 1.7, those of the
+west edge by up to 21 um and those of the south edge by up to 11 um.
+``clk``, ``rst_n``, ``test_mode``, ``scan_in`` and the supply pins keep
+their places. Take release 1.8's or 1.9's abstract into your floorplan.
 
 .. include:: pin_table16.inc
 
 The derivative's chains are shorter than those of ``wasp_sse`` (release
-1.8, run 037, traced from the final netlist ``wasp_sse16.v``):
+1.9, run 040, traced from the final netlist ``wasp_sse16.v``):
 
 .. list-table::
    :header-rows: 1

@@ -103,12 +103,46 @@ Timing and synthesis
 - The flow reads hold at FF up to 2.4 ps better than sign-off does (run
   025), and the routed rounds repair hold to 5 ps against the goal of 3 ps,
   so the margin is small.
-- Setup slack at 1.1 GHz is +17.9 ps against a goal of +10 ps (run 037),
+- Setup slack at 1.1 GHz is +18.0 ps against a goal of +10 ps (run 040),
   since the routed repair rounds stop at 15 ps on the flow's extraction,
   and repair after the clock tree changes failing paths only and leaves its
-  finishing step out. The flow's final timing read +16.7 ps. Until release
+  finishing step out. The flow's final timing read +18.5 ps. Until release
   1.7 the routed rounds read the constraints before the parasitics, which
   made the port budgets up to 9.6 ps easier than sign-off's (run 036).
+- Sign-off's electrical check holds the data pins to the constraints'
+  80 ps, but it passed pins on clock paths over the constraints' own limit
+  of 50 ps on clock paths (``set_max_transition -clock_path``): 37 pins of
+  release 1.8's ``wasp_sse`` and 34 of ``wasp_sse16`` at SS, up to
+  64.1 ps (run 039). The project's check stands in for that limit: ``make
+  clock-slew`` and ``clock-slew-signoff`` walk the clock network from each
+  clock's source and hold every pin on it, in ``func`` and ``shift`` at SS,
+  TT and FF, on the flow's and on sign-off's extraction, and ``make
+  clock-slew-bad`` shows that it fails on a weak leaf buffer. Its walk
+  passes the clock through buffers, inverters and clock gates only, which
+  are all that the clock network holds; a clock through any other cell
+  would end the walk there. On sign-off's parasitics of release 1.8 it
+  found the pins and counts at SS and FF of an independent slew check of
+  those layouts (items such as ``wasp_sse:electrical:slew/func/SS``), its
+  worst pin at SS 0.08 ps higher, and 7 pins over at TT where that check
+  counted 8, so its figures and that check's need not agree to the last
+  pin. Release 1.9's worst pins are 43.10 ps (``wasp_sse``) and 39.12 ps
+  (``wasp_sse16``) at SS on sign-off's extraction (run 039).
+- Skew over all registers is 44.5 ps in ``wasp_sse`` (run 040) against
+  the goal of 45 ps (39.7 ps in release 1.8), from
+  ``u_operand_buffer/broadcast[3]`` at 362.4 ps to the framer's
+  ``word_register`` at 406.9 ps at SS.
+  In ``wasp_sse`` the 15 split levels come after the taps' trees were
+  built, so a split gate's registers stand a level later than the rest of
+  their tap; building the taps' trees again over them gave 47.4 ps there
+  (run 039, attempt 039-4), though it serves ``wasp_sse16`` (36.8 ps). The
+  layout is repeatable, so the margin of 0.5 ps holds for this layout, but
+  any change to it can cross the goal. Keeping the tree builder's root
+  buffer behind each clock gate raised ``wasp_sse``'s mean register
+  latency by 15 ps at SS (378.0 ps).
+- The routed repair rounds now time ``scan_en`` into the scan enable pins
+  for hold as the mode ``shift`` does (from the mean clock arrival, no
+  minimum delay), but not the rest of the mode ``shift``: its capture and
+  reset bypass paths are timed by sign-off and ``make mode-timing`` alone.
 - ``scan_en`` is timed in the mode ``shift`` from release 1.7, but no
   timing model carries it: both models are written from the functional
   constraints, where it is held at 0, so the SoC takes its window from the
@@ -137,7 +171,10 @@ Products and records
 - The derivative's record (run 030) and release 1.8's record of all three
   configurations (run 037) were made in the working checkout, not in a
   clean clone. The release runs 031 and 038 from a clean checkout repeated
-  their figures.
+  their figures. Release 1.9's record (run 040) signed off only the checks
+  whose figures move with the layout (timing, size, placement, routing and
+  power) in the working checkout; the release run 041 signed off the whole
+  from a clean checkout.
 - Each of the derivative's lanes draws 0.119 mW on the workload against
   0.108 mW for a lane of the 24-lane block, which the estimate did not
   foresee; the cause was not examined (run 030).

@@ -663,21 +663,38 @@ behind each clock gate and balance the gated registers against the free
 ones. The tree builder leaves the trunk as it stands. From release 1.2 the
 leaf trees are built of BUFx8 and BUFx12, with clusters of up to 32 sinks
 over at most 25 um, and the tree builder's own root buffer behind each tap
-and each clock gate is taken out, since it stood in series with the tap or
-gate a few micrometres away. Together these took about 55 ps off every
-register's latency (runs 012 and 013). Where a branch passes 35 ps of slew
-on the placement's estimate, its driver grows, because extraction adds up to
-a third on the long clock wires of a lane channel. No branch of a tap's
-tree is split, since a split adds a level under part of a tap's registers
-and not under the rest.
+is taken out, since it stood in series with the tap a few micrometres
+away. Until release 1.8 the root buffer behind each clock gate was taken
+out too; together these took about 55 ps off every register's latency
+(runs 012 and 013). From release 1.9 the product decides: ``wasp_sse``
+keeps the root buffer behind each clock gate, so that the taps' trees,
+which were balanced with it in place, stay balanced, and the root buffer,
+which can grow, drives the gate's first branch level. ``wasp_sse16`` takes
+it out, and once the long branches are mended it takes the taps' trees out
+and builds them again over the gated trees as they then stand (pclk's tree
+stays as first built). The other choices missed the skew goal of 45 ps in
+``wasp_sse`` (46.1 ps and 47.4 ps at sign-off) and setup in ``wasp_sse16``
+(-109.2 ps in the flow), run 039.
 
-No step sizes a clock gate up. From release 1.5, where the net behind a
-clock gate passes 60 ps of slew on the placement's estimate, which
-extraction can take over the 80 ps limit, the net is split into a north
-and a south branch, each behind a BUFx12 at the centre of its loads. Every
-register of the gate then gets the same extra level, and the taps are
-balanced after this. Such nets occur in the lane channels, where a lane's
-registers can lie in two groups 90 um apart.
+The constraints hold every pin on a clock path to 50 ps of slew, apart
+from the 80 ps of the data paths. Where a branch of the trunk or of a leaf
+tree passes 35 ps on the placement's estimate, its driver grows, because
+extraction adds up to a third on the long clock wires of a lane channel.
+From release 1.9, where the driver has no larger size (a clock gate, all
+of which stand at ICGx8DC by then, or a BUFx24), the net is split instead:
+its loads north and south of the driver each go behind a new BUFx12 within
+10 um of the driver, so that the driver, which can't grow, drives short
+wires and the new buffers, which can, the long ones. A split goes to every
+load alike: a clock gate's net is split as a whole, and a tree buffer's
+net together with the nets of every buffer on the same input net, so that
+each register below gains the same one level. No level is split twice.
+Split nets occur behind the clock gates of the lanes, the weight banks,
+the state banks and the operand buffer, where a gate's registers can lie in
+two groups 90 um apart. In release 1.9 the mending split 15 levels in
+``wasp_sse`` and 21 in ``wasp_sse16`` (run 039). The splits come after the
+taps' trees were first built, so in ``wasp_sse`` a split gate's registers
+stand a level later than the rest of their tap; in ``wasp_sse16`` the
+taps' new trees balance them.
 
 Every tap stands at the same trunk depth, so the taps differ only in their
 wires and in the depth of their leaf trees. A leaf tree that balances a deep
@@ -1040,6 +1057,12 @@ ends in the state channel, whose spine also takes the registers of the
 strip west of S1's band. The hub has one spine of 8 taps: with two spines
 at a quarter and three quarters of its width, the clock gates of the gate
 unit and operand buffer stood west of the middle, and the west spine took
-2,742 registers against 173 (attempt 16-03). The derivative keeps the 24
+2,742 registers against 173 (attempt 16-03). The state stacks stand at
+the north edge, 42 and 83 um north of the hub's SRAM driver, so from
+release 1.9 a relay among them, on the hub's axis at the middle of their
+repeaters' heights, drives both stack repeaters, one level more for every
+state bank alike: driven by the hub's SRAM driver itself at BUFx24, the
+west stack's repeater read 50.4 ps at SS, over the clock paths' limit of
+50 ps (run 039). The derivative keeps the 24
 control clusters of spare cells (its control units are the 24-lane
 block's), three in each lane channel and six on the grid: 36 clusters.

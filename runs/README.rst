@@ -388,3 +388,27 @@ that rest on the SRAMs' typical-only views are estimates.
      - 0 (router), 0 (deck)
      - 9,236, 7,883
      - `038 <038_release_1_8.rst>`_
+   * - 039
+     - Release 1.9, the project's clock-path slew check: release 1.8's
+       layouts fail it (37 pins over 50 ps at SS in ``wasp_sse``, 37 in
+       ``wasp_sse16``); six attempts at the clock tree and repair, of
+       which 039-6 is release 1.9's layout; WNS at 909 ps and of
+       ``wasp_sse16`` on sign-off's timing of 039-6
+     - +18.0, +31.3
+     - 0
+     - +5.5, +5.8
+     -
+     - 0 (router)
+     - 9,312, 7,904
+     - `039 <039_release_1_9_clock_slew.rst>`_
+   * - 040
+     - Release 1.9, record of the three configurations (timing, size,
+       placement, routing and power) and the project checks; WNS at
+       909 ps, 1,000 ps and of ``wasp_sse16``
+     - +18.0, +109.0, +31.3
+     - 0
+     - +5.5, +5.8
+     -
+     - 0 (router)
+     - 9,312, 7,904
+     - `040 <040_release_1_9_record.rst>`_
