@@ -47,10 +47,10 @@ Testbench and checks
   the ``ECC_COUNT`` clear dropped the error of their own edge would still
   pass it.
 - Sign-off's equivalence of the RTL with the synthesized netlist leaves 636
-  of 29,157 compare points in ``wasp_sse`` and 472 of 25,088 in
-  ``wasp_sse16`` to 20,000 random cycles (run 037). ``make product-proof``
-  and ``make ecc-proof`` prove 560 and 396 of them register by register on
-  the synthesized netlists: the lane
+  of 9,233 register points in ``wasp_sse`` and 395 of 7,912 in
+  ``wasp_sse16`` to 20,000 random cycles (run 041; the set varies from run
+  to run). ``make product-proof`` and ``make ecc-proof`` prove 560 and 319
+  of them register by register on the synthesized netlists: the lane
   products, the mask bytes, the SEC-DED decoders' data and flags and the
   encoded weight word. The 76 points of the gate unit's 16-bit products
   (``forget_term2``, ``input_term2``, ``result4``) stay on random cycles,
@@ -112,7 +112,8 @@ Timing and synthesis
 - Sign-off's electrical check holds the data pins to the constraints'
   80 ps, but it passed pins on clock paths over the constraints' own limit
   of 50 ps on clock paths (``set_max_transition -clock_path``): 37 pins of
-  release 1.8's ``wasp_sse`` and 34 of ``wasp_sse16`` at SS, up to
+  release 1.8's ``wasp_sse`` (sign-off's extraction) and 37 of
+  ``wasp_sse16`` (the flow's) at SS, up to
   64.1 ps (run 039). The project's check stands in for that limit: ``make
   clock-slew`` and ``clock-slew-signoff`` walk the clock network from each
   clock's source and hold every pin on it, in ``func`` and ``shift`` at SS,

@@ -127,3 +127,25 @@ Records
      - Record of the three configurations on release 1.9's layouts
    * - 041
      - The release run from a clean checkout
+
+Release run
+-----------
+
+Run 041 checked out the release commit (253c401) clean, with ``build/``
+empty, and ran ``make signoff SIGNOFF_FLAGS=--release``. It gave SIGNOFF
+PASS with the release bars for ``wasp_sse_fast`` (30 checks), ``wasp_sse``
+(31) and ``wasp_sse16`` (30), with the 12 goals and 17 recorded figures of
+each and the 12 planted faults of both products, every project check of
+both products passed, the three clock-path slew checks among them, and it
+ended with exit 0 after 101 minutes. The final DEFs are byte for byte those
+of run 040. Continuous integration passed on the release commit beside it.
+
+What stays open
+---------------
+
+The open items of release 1.8 stand, with their figures taken again on the
+new layouts, as ``doc/open_items.rst`` lists them. Release 1.9 adds these:
+sign-off's electrical check does not apply the constraints' clock-path
+limit, so the project's check stands in for it; ``wasp_sse``'s skew stands
+0.5 ps under its goal; and the routed repair rounds time the mode ``shift``
+only for the hold of ``scan_en``.

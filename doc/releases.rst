@@ -350,12 +350,37 @@ products and gave SIGNOFF PASS with the release bars for
 ``wasp_sse_fast``, ``wasp_sse`` and ``wasp_sse16``, and every project check
 of both products passed (run 038).
 
+Release 1.9
+-----------
+
+Release 1.9 holds every pin on a clock path of both products within the
+constraints' limit of 50 ps of slew, which sign-off's electrical check does
+not apply, and adds the project's own check of that limit
+(`release_1_9.rst <release_1_9.rst>`__). On release 1.8's layouts the check
+found 37 pins of ``wasp_sse`` and 37 of ``wasp_sse16`` over it at SS, up to
+64.1 ps, all on the first net below a clock gate or a largest tree buffer
+(run 039). The clock tree stage now splits a slow clock net whose driver
+can't grow, together with every net of its level; ``wasp_sse`` keeps the
+tree builder's root buffer behind each clock gate and ``wasp_sse16``
+builds its taps' trees again over the mended gated trees;
+``wasp_sse16``'s SRAM branch gets a relay; and the routed repair rounds
+repair slew without margin and the hold of ``scan_en`` as the mode
+``shift`` times it. The RTL, synthesis, placement, pins and outlines are
+release 1.8's.
+
+Release 1.9 is commit 253c401. From a clean checkout of it, with
+``build/`` empty, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt both
+products, with final DEFs byte for byte those of the record run 040, and
+gave SIGNOFF PASS with the release bars for ``wasp_sse_fast``, ``wasp_sse``
+and ``wasp_sse16``, and every project check of both products passed, the
+clock-path slew checks among them (run 041).
+
 Building an earlier release
 ---------------------------
 
 Every release is built from its own commit: ``git checkout`` 3dd1950 (1.0),
 512cf61 (1.1), 987708a (1.2), af0e1ec (1.3), 8c2c8bf (1.4), b77a054
-(1.5), 1663f1c (1.6), 7aeff5d (1.7) or 2bd17a7 (1.8), then ``make
+(1.5), 1663f1c (1.6), 7aeff5d (1.7), 2bd17a7 (1.8) or 253c401 (1.9), then ``make
 signoff`` with ``build/`` empty. At 8c2c8bf this builds
 release 1.4's layout at 1.0 GHz and signs off its one configuration. At
 af0e1ec this builds release 1.2, makes the change on it and signs off both.
@@ -371,7 +396,7 @@ routing (``metal_route.tcl``, ``metal_final.tcl``) stay in `flow/eco
 <../flow/eco>`__, and the scripts of the change in ``scripts/``, outside
 the build and continuous integration; they run at the release commits
 512cf61 and af0e1ec. On the main line ``make signoff`` builds both
-products of release 1.8 and signs off ``wasp_sse`` at both grades and
+products of release 1.9 and signs off ``wasp_sse`` at both grades and
 ``wasp_sse16``.
 
 Results of each release
@@ -385,8 +410,15 @@ repeated), release 1.3's from run 015 (which run 016 repeated), release
 Release 1.6 keeps release 1.5's 24-lane layout and adds ``wasp_sse16``,
 whose figures come from run 030 (which run 031 repeated). Release 1.7 keeps
 both layouts. Release 1.8 lays both products out again, and its figures
-come from run 037 (which run 038 repeated). Timing and power figures rest
-on the SRAMs' typical-only views and are estimates.
+come from run 037 (which run 038 repeated). Release 1.9 builds the clock
+trees and routing of both products again, and its figures come from run
+040, with the IR drop, DRC, LVS and coverage of run 041, which repeated
+run 040's layouts byte for byte. Until release 1.8 "no violation" in the
+row Transition is sign-off's electrical check, which does not apply the
+constraints' 50 ps limit on clock paths: release 1.8's layouts had 37
+(``wasp_sse``) and 37 (``wasp_sse16``) clock-path pins over it at SS
+(run 039), and the earlier layouts were not measured. Timing and power
+figures rest on the SRAMs' typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +434,8 @@ on the SRAMs' typical-only views and are estimates.
      - Wasp-SSE 16, release 1.6 (run 030)
      - Release 1.8 (run 037)
      - Wasp-SSE 16, release 1.8 (run 037)
+     - Release 1.9 (run 040)
+     - Wasp-SSE 16, release 1.9 (run 040)
    * - Core clock
      - 1.0 GHz, and 1.1 GHz from release 1.5, at SS (0.63 V, 100 C), 4%
        aging as a factor on 5% OCV, 30 ps setup uncertainty
@@ -416,6 +450,9 @@ on the SRAMs' typical-only views and are estimates.
      - +17.9 ps at 1.1 GHz (goal: at least +10 ps), +108.9 ps at 1.0 GHz
        (goal: at least +20 ps)
      - 1.0 GHz: +27.3 ps (goal: at least +20 ps)
+     - +18.0 ps at 1.1 GHz (goal: at least +10 ps), +109.0 ps at 1.0 GHz
+       (goal: at least +20 ps)
+     - 1.0 GHz: +31.3 ps (goal: at least +20 ps)
    * - Hold
      - met at SS and FF in every mode, 8 ps uncertainty
      - +3.4 ps at SS, +4.4 ps at FF
@@ -427,9 +464,13 @@ on the SRAMs' typical-only views and are estimates.
      - +16.7 ps at SS, +6.0 ps at FF (goal: at least +3 ps)
      - +11.1 ps at SS, +5.8 ps at FF (goal: at least +3 ps)
      - +14.9 ps at SS, +6.2 ps at FF (goal: at least +3 ps)
+     - +20.5 ps at SS, +5.5 ps at FF (goal: at least +3 ps)
+     - +18.1 ps at SS, +5.8 ps at FF (goal: at least +3 ps)
    * - APB clock
      - 100 MHz, asynchronous
      - met, crossings bounded and listed
+     - the same
+     - the same
      - the same
      - the same
      - the same
@@ -449,6 +490,8 @@ on the SRAMs' typical-only views and are estimates.
      - +655 ps; 16 chains shift through
      - +406 ps; 16 chains shift through
      - +307 ps; 16 chains shift through
+     - +386 ps; 16 chains shift through
+     - +298 ps; 16 chains shift through
    * - Transition
      - 80 ps data, 50 ps clock at SS
      - no violation; clock slew 21.6 ps at TT
@@ -460,6 +503,8 @@ on the SRAMs' typical-only views and are estimates.
      - no violation; 41.6 ps
      - no violation; 35.6 ps
      - no violation; 37.5 ps
+     - no data violation; clock paths at most 43.10 ps at SS (project check)
+     - no data violation; clock paths at most 39.12 ps at SS (project check)
    * - Clock latency
      - register latency at SS at most 400 ps (release 1.2)
      - 458.0 ps
@@ -471,6 +516,8 @@ on the SRAMs' typical-only views and are estimates.
      - 328.5 ps (goal: at most 400 ps)
      - 366.4 ps
      - 327.1 ps (goal: at most 400 ps)
+     - 382.1 ps
+     - 342.7 ps (goal: at most 400 ps)
    * - Clock skew
      - port registers within 50 ps of the mean; all registers at most 45 ps
        at SS (release 1.2)
@@ -483,6 +530,8 @@ on the SRAMs' typical-only views and are estimates.
      - 16.3 ps; 31.7 ps (goal: at most 45 ps)
      - 25.7 ps; 39.7 ps
      - 19.9 ps; 32.8 ps (goal: at most 45 ps)
+     - 24.8 ps; 44.5 ps
+     - 23.5 ps; 36.8 ps (goal: at most 45 ps)
    * - Vt mix
      - SLVT at most 28% of cells
      - 9.8% of cells
@@ -494,6 +543,8 @@ on the SRAMs' typical-only views and are estimates.
      - 8.7%
      - 9.5%
      - 8.5%
+     - 9.7%
+     - 8.5%
    * - Throughput
      - at most 2,048 cycles a frame
      - 1,784
@@ -502,6 +553,8 @@ on the SRAMs' typical-only views and are estimates.
      - 1,784
      - 1,784
      - 1,784
+     - 1,495
+     - 1,783
      - 1,495
      - 1,783
      - 1,495
@@ -521,6 +574,10 @@ on the SRAMs' typical-only views and are estimates.
        most 72,714); 9,236.0 um2 (goal: at most 9,878)
      - 38,664 at synthesis, 53,097 placed, 1,788 of them spares (goal: at
        most 54,740); 7,883.3 um2 (goal: at most 8,255)
+     - 45,545 at synthesis, 62,005 placed, 2,164 of them spares (goal: at
+       most 72,714); 9,312.2 um2 (goal: at most 9,878)
+     - 38,664 at synthesis, 53,154 placed, 1,788 of them spares (goal: at
+       most 54,740); 7,904.3 um2 (goal: at most 8,255)
    * - Spare cells
      - 1% to 2% of the cell area, in clusters (release 1.2)
      - none
@@ -530,6 +587,8 @@ on the SRAMs' typical-only views and are estimates.
      - the same 44 clusters and mix, all free
      - the same 44 clusters and mix, all free
      - 36 clusters, 140.5 um2, 1.8%
+     - the same 44 clusters and mix, all free
+     - the same 36 clusters and mix, all free
      - the same 44 clusters and mix, all free
      - the same 36 clusters and mix, all free
    * - ECO
@@ -545,6 +604,8 @@ on the SRAMs' typical-only views and are estimates.
      - (new product)
      - (new base layout)
      - (new base layout)
+     - (new clock tree and routing)
+     - (new clock tree and routing)
    * - Outline
      - 49,300 to 50,300 um2, width 1.35 to 1.45 x height
      - 263.574 x 189.000 um, 49,815 um2, 1.395
@@ -555,6 +616,8 @@ on the SRAMs' typical-only views and are estimates.
      - the same (frozen)
      - 242.352 x 171.180 um, 41,486 um2, 1.416 (52% of the first synthesis;
        goal: within 1%)
+     - the same (frozen)
+     - the same
      - the same (frozen)
      - the same
    * - Pins
@@ -568,6 +631,8 @@ on the SRAMs' typical-only views and are estimates.
      - stream west, APB south, test north (pins placed by side)
      - release 1.1's (frozen)
      - the same
+     - release 1.1's (frozen)
+     - release 1.8's
    * - Layers
      - signals M1 to M7, a third of M7 reserved, power on M8 and M9
      - no signal above M7, 33.5% of M7 tracks in bands
@@ -577,6 +642,8 @@ on the SRAMs' typical-only views and are estimates.
      - no signal above M7, the M7 bands kept
      - no signal above M7, the M7 bands kept
      - no signal above M7, 33.4% of M7 tracks in bands
+     - no signal above M7, the M7 bands kept
+     - no signal above M7, the M7 bands kept
      - no signal above M7, the M7 bands kept
      - no signal above M7, the M7 bands kept
    * - Clock trunk
@@ -590,12 +657,16 @@ on the SRAMs' typical-only views and are estimates.
      - all trunk wire on M5 and M6
      - the same
      - the same
+     - the same
+     - the same, with a relay on the SRAM branch
    * - Static IR drop
      - at most 3% per rail, fed at one point per M9 strap every 50 um
      - 1.28% on VDD, 1.26% on VSS
      - the same
      - the same
      - the same
+     - 1.28% (9.0 mV)
+     - 1.28% (9.0 mV) at 1.0 GHz, 1.33% (9.3 mV) at 1.1 GHz
      - 1.28% (9.0 mV)
      - 1.28% (9.0 mV) at 1.0 GHz, 1.33% (9.3 mV) at 1.1 GHz
      - 1.28% (9.0 mV)
@@ -614,12 +685,17 @@ on the SRAMs' typical-only views and are estimates.
      - 78.15 mW at 1.0 GHz (goal: at most 80.0 mW), 81.83 mW at 1.1 GHz
        (goal: at most 88.0 mW)
      - 63.43 mW (goal: at most 67.5 mW), 54.59 mW of it in the SRAM models
+     - 78.57 mW at 1.0 GHz (goal: at most 80.0 mW), 82.28 mW at 1.1 GHz
+       (goal: at most 88.0 mW)
+     - 63.77 mW (goal: at most 67.5 mW)
    * - DRC, LVS
      - clean (ASAP7: no class beyond a stock block's)
      - clean
      - clean
      - clean
      - clean; no new marker of a kept rule in the 11 windows of the change
+     - clean
+     - clean
      - clean
      - clean
      - clean
@@ -636,6 +712,8 @@ on the SRAMs' typical-only views and are estimates.
      - 100% and 99.6%; 30 of 30 and 19 of 20
      - 100% and 99.6%; 30 of 30 and 19 of 20, with the new test
      - 100% and 99.6%; 30 of 30 and 19 of 20, with the new test
+     - 100% and 99.6%; 30 of 30 and 19 of 20
+     - 100% and 99.6%; 30 of 30 and 19 of 20
 
 Release documents
 -----------------
@@ -673,3 +751,6 @@ in full.
    * - `release_1_8.rst <release_1_8.rst>`__
      - The release 1.8 revision: ``in_ready`` closed by the core reset, its
        test, the new layouts and the two flow changes that they decided
+   * - `release_1_9.rst <release_1_9.rst>`__
+     - The release 1.9 revision: the clock-path slew miss, the project's
+       check of it, the clock tree and repair changes and their results

@@ -412,3 +412,14 @@ that rest on the SRAMs' typical-only views are estimates.
      - 0 (router)
      - 9,312, 7,904
      - `040 <040_release_1_9_record.rst>`_
+   * - 041
+     - Release 1.9, whole sign-off of ``wasp_sse`` at both grades and of
+       ``wasp_sse16`` with the release bars, from a clean checkout; WNS at
+       909 ps, 1,000 ps and of ``wasp_sse16``
+     - +18.0, +109.0, +31.3
+     - 0
+     - +5.5, +5.8
+     -
+     - 0 (router), 0 (deck)
+     - 9,312, 7,904
+     - `041 <041_release_1_9.rst>`_

@@ -17,43 +17,45 @@ Wasp-SSE 16, `wasp_sse16`, has four weight banks and is signed off at
 
 <img src="doc/layout.png" alt="Routed layout of wasp_sse" width="360">
 
-The picture is the routed layout of `wasp_sse` in release 1.8, from the
-recorded run 037. [doc/layout16.png](doc/layout16.png) is that of
+The picture is the routed layout of `wasp_sse` in release 1.9, from the
+recorded run 040. [doc/layout16.png](doc/layout16.png) is that of
 `wasp_sse16` (242 x 171 um) from the same run, and
 [doc/placement.png](doc/placement.png) and
 [doc/placement16.png](doc/placement16.png) are their placements.
 
 ## Targets and results
 
-The table gives release 1.8 against the specification, with the goal of the
+The table gives release 1.9 against the specification, with the goal of the
 sign-off configuration in parentheses where one is set. The figures are
-sign-off's of the recorded run 037, and the scan enable figures come from
-the project's scan timing check of the same run. The release run 038
-rebuilt both products from a clean checkout of the release commit.
+sign-off's of the recorded run 040, the clock-path slew and scan enable
+figures come from the project's own checks on the same layouts, and the IR
+drop, DRC, LVS, coverage and equivalence figures from the release run 041,
+which rebuilt both products from a clean checkout of the release commit
+(its final DEFs are byte for byte run 040's).
 
-| Target | Specification | `wasp_sse` at 1.1 GHz (run 037) | `wasp_sse` at 1.0 GHz (run 037) | `wasp_sse16` at 1.0 GHz (run 037) |
+| Target | Specification | `wasp_sse` at 1.1 GHz (run 040) | `wasp_sse` at 1.0 GHz (run 040) | `wasp_sse16` at 1.0 GHz (run 040) |
 |---|---|---|---|---|
-| Setup in `func` at SS | 0.63 V, 100 C, 4% aging as a factor on 5% OCV, 30 ps uncertainty | +17.9 ps (at least +10) | +108.9 ps (at least +20) | +27.3 ps (at least +20) |
-| Hold | met at SS and FF in every mode, 8 ps uncertainty | +11.1 ps at SS, +5.8 ps at FF (at least +3) | the same | +14.9 ps at SS, +6.2 ps at FF (at least +3) |
+| Setup in `func` at SS | 0.63 V, 100 C, 4% aging as a factor on 5% OCV, 30 ps uncertainty | +18.0 ps (at least +10) | +109.0 ps (at least +20) | +31.3 ps (at least +20) |
+| Hold | met at SS and FF in every mode, 8 ps uncertainty | +20.5 ps at SS, +5.5 ps at FF (at least +3) | the same | +18.1 ps at SS, +5.8 ps at FF (at least +3) |
 | APB clock | 100 MHz, asynchronous | met, crossings bounded and listed | the same | the same |
-| Scan shift and capture | 100 MHz on 16 chains | +406 ps setup (`rst_n` to `in_ready` through the test-mode reset bypass), 16 chains shift through; `scan_en` timed at all 9,350 scan enable pins, +17.4 ps hold at FF | the same | +307 ps setup, 16 chains shift through; `scan_en` at all 7,999 pins, +33.3 ps hold at FF |
-| Transition | 80 ps data, 50 ps clock at SS | no violation, clock slew 35.6 ps | the same | no violation, clock slew 37.5 ps |
-| Clock latency | register latency at SS | 366.4 ps (at most 400) | the same | 327.1 ps (at most 400) |
-| Clock skew | port registers within 50 ps of the mean | 25.7 ps; 39.7 ps over all registers (at most 45) | the same | 19.9 ps; 32.8 ps over all registers (at most 45) |
-| Vt mix | SLVT at most 28% of cells | 9.5% | the same | 8.5% |
+| Scan shift and capture | 100 MHz on 16 chains | +386 ps setup, 16 chains shift through; `scan_en` timed at all 9,350 scan enable pins, +22.6 ps hold at FF | the same | +298 ps setup, 16 chains shift through; `scan_en` at all 7,999 pins, +40.3 ps hold at FF |
+| Transition | 80 ps data, 50 ps clock at SS | no data violation; clock paths at most 43.10 ps (SS), none over 50 ps at SS, TT or FF in `func` or `shift` | the same | no data violation; clock paths at most 39.12 ps (SS), none over 50 ps |
+| Clock latency | register latency at SS | 382.1 ps (at most 400) | the same | 342.7 ps (at most 400) |
+| Clock skew | port registers within 50 ps of the mean | 24.8 ps; 44.5 ps over all registers (at most 45) | the same | 23.5 ps; 36.8 ps over all registers (at most 45) |
+| Vt mix | SLVT at most 28% of cells | 9.7% | the same | 8.5% |
 | Throughput | at most 2,048 cycles a frame | 1,783 | the same | 1,495 |
-| Cells | about 48,000 | 45,545 at synthesis, 61,444 placed with 2,164 spares (at most 72,714) | the same | 38,664 at synthesis, 53,097 placed with 1,788 spares (at most 54,740) |
-| Cell area | | 9,236.0 um2 (at most 9,878) | the same | 7,883.3 um2 (at most 8,255) |
+| Cells | about 48,000 | 45,545 at synthesis, 62,005 placed with 2,164 spares (at most 72,714) | the same | 38,664 at synthesis, 53,154 placed with 1,788 spares (at most 54,740) |
+| Cell area | | 9,312.2 um2 (at most 9,878) | the same | 7,904.3 um2 (at most 8,255) |
 | Spare cells | 1% to 2% of the cell area, in clusters | 44 clusters, 167.9 um2, 1.8%, all free | the same | 36 clusters, 140.5 um2, 1.8% |
 | Outline | width 1.35 to 1.45 x height | 263.574 x 189.000 um, 49,815 um2, 1.395, frozen at release 1.1's footprint (49,300 to 50,300 um2) | the same | 242.352 x 171.180 um, 41,486 um2, 1.416 (52% of the first synthesis; goal: within 1%) |
-| Pins | stream west, APB south, test north | release 1.1's (frozen) | the same | placed by side as specified |
+| Pins | stream west, APB south, test north | release 1.1's (frozen) | the same | placed by side as specified, release 1.8's |
 | Layers | signals M1 to M7, a third of M7 reserved, power on M8 and M9 | no signal above M7, the M7 bands kept | the same | no signal above M7, 33.4% of M7 tracks in bands |
 | Clock trunk | M5 and M6 only | all trunk wire on M5 and M6 | the same | the same |
 | Static IR drop | at most 3% per rail | 1.33% (9.3 mV) | 1.28% (9.0 mV) | 1.28% (9.0 mV) |
-| Power on the workload | | 81.83 mW (at most 88.0) | 78.15 mW (at most 80.0) | 63.43 mW (at most 67.5) |
+| Power on the workload | | 82.28 mW (at most 88.0) | 78.57 mW (at most 80.0) | 63.77 mW (at most 67.5) |
 | DRC, LVS | no class beyond a stock block's | clean | the same | clean |
 | Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 99.6%, 30 of 30 and 19 of 20 | the same, 12 of 12 planted faults | 100% and 99.6%, 30 of 30 and 19 of 20, 12 of 12 planted faults |
-| Equivalence | the netlist equal to the RTL | 636 compare points left to random cycles by sign-off; the project's proofs cover all but the gate unit's 76 | 636 left; all but 76 proved | 472 left; all but 76 proved |
+| Equivalence | the netlist equal to the RTL | 636 compare points left to random cycles by sign-off; the project's proofs cover all but the gate unit's 76 | 636 left; all but 76 proved | 395 left; all but 76 proved |
 
 Timing and power figures rest on the SRAMs' typical-only views and are
 estimates. The DRC deck ran on 103 of the die's 513 windows of 10 um, the
@@ -73,6 +75,7 @@ sample that sign-off draws for a block of this size.
 | 1.6 | 1663f1c | The derivative `wasp_sse16` on its own outline, with `wasp_sse` unchanged and its final DEF byte for byte release 1.5's | SIGNOFF PASS for `wasp_sse` at both grades and `wasp_sse16` with every goal (run 031) |
 | 1.7 | 7aeff5d | The test and formal hand-off: `scan_en` and capture timed in the mode `shift`, the lane products and ECC registers proved on the synthesized netlists, the error counters tested across banks and in saturation, a hold timing model at FF, with both layouts unchanged | SIGNOFF PASS for `wasp_sse` at both grades and `wasp_sse16` with every goal (run 034) |
 | 1.8 | 2bd17a7 | `in_ready` low in every cycle in which the core reset is asserted, so no sample is taken at the edge at which the reset acts, with new layouts of both products | SIGNOFF PASS for `wasp_sse` at both grades and `wasp_sse16` with every goal (run 038) |
+| 1.9 | 253c401 | Every clock-path pin of both products within the constraints' 50 ps of slew, with new clock trees and routing of release 1.8's placements, and the project's own check of that limit | SIGNOFF PASS for `wasp_sse` at both grades and `wasp_sse16` with every goal (run 041) |
 
 Each release run checked out the release commit clean, with `build/` empty,
 and ran `make signoff SIGNOFF_FLAGS=--release`, which signs off with the
@@ -90,26 +93,33 @@ which stand as `flow/wasp_sse/status_clear.tcl` and
 `scripts/assign_spares.py`, `scripts/splice_nets.py`,
 `scripts/def_wires.py`, `scripts/drc_sample.py`, `scripts/change_drc.py`,
 `scripts/change_picture.py` and `scripts/layout_delta.py`) at af0e1ec.
-Release 1.8 needs none of them, because it lays both products out again.
+Releases 1.8 and 1.9 need none of them, because they lay both products
+out again.
 
 ## Sign-off status
 
-The design is signed off. Run 038 gave SIGNOFF PASS with the release bars
+The design is signed off. Run 041 gave SIGNOFF PASS with the release bars
 for `wasp_sse_fast` (1.1 GHz), `wasp_sse` (1.0 GHz) and `wasp_sse16`, every
 project check of both products passed, and
 [signoff/pending](signoff/pending) is empty. The RTL is frozen (see the
 specification, section RTL freeze, which names the reason of each later
-change). The block is flat, so no flat-timing script across levels is
-needed.
+change); release 1.9 changes the layouts alone. The block is flat, so no
+flat-timing script across levels is needed.
 
-Release 1.8 closes `in_ready` in every cycle in which the core reset is
-asserted, and lays both products out again with that change. What stays
-open fails no check: the hold margin at FF is small, the `mask_frame`
-control mutant survives, proved equivalent at the ports (run 035), the
-gate unit's 16-bit products rest on random cycles, the timing models'
-input arcs are aligned with the block's own timer, and the derivative has
-no 1.1 GHz grade. [doc/open_items.rst](doc/open_items.rst) lists every open
-item with its reason.
+Release 1.9 holds every pin on a clock path within the constraints' limit
+of 50 ps of slew (`set_max_transition -clock_path`), which sign-off's
+electrical check does not apply: it passed 37 pins of release 1.8's
+`wasp_sse` (on sign-off's extraction) and 37 of `wasp_sse16` (on the
+flow's) over it at SS, up to 64.1 ps (run 039).
+The project's own check stands in for that limit (`make clock-slew` and
+`clock-slew-signoff`, among the project checks of `make signoff`). What
+stays open fails no check: the skew of `wasp_sse` stands 0.5 ps under its
+goal, the hold margin at FF is small, the `mask_frame` control mutant
+survives, proved equivalent at the ports (run 035), the gate unit's 16-bit
+products rest on random cycles, the timing models' input arcs are aligned
+with the block's own timer, and the derivative has no 1.1 GHz grade.
+[doc/open_items.rst](doc/open_items.rst) lists every open item with its
+reason.
 
 ## Documents
 
@@ -146,6 +156,7 @@ outside the checkout if you like, since every result goes there.
 | `make views` | The hand-off views (abstract, timing models at SS and FF for both grades, netlist, SPEF, an SDC for each mode and grade, the spare list) from the final database |
 | `make spare-check spare-picture` | Holds the spare cells of the final layout to their rules (`spare-check-bad` shows it fails on `tests/cases/bad_spares`), and draws them over the placement into `doc/spares.png` |
 | `make lef-check liberty-check liberty-check-ff` | Hold the abstract to the plan and each timing model to the netlist with its parasitics at the model's corner; each has a `-bad` target that shows it fails on a faulty copy |
+| `make clock-slew clock-slew-signoff clock-slew-bad` | Holds every pin on a clock path of the final layout to the constraints' clock-path slew limit, in `func` and `shift` at SS, TT and FF, on the flow's extraction and on sign-off's (after `make signoff`), and shows that the check fails on a leaf clock buffer swapped for BUFx2 |
 | `make clock-skew mode-timing cell-growth` | Skew and insertion delay at SS and FF, setup and hold of each mode at each corner (func at both grades' periods) with the scan enable and capture paths of the mode `shift`, and the cells added by cause, on the final layout |
 | `make scan-timing-bad` | Shows that the scan enable check fails on faults planted in the final layout (an inverter in the `scan_en` tree, `scan_en` on a spare, an untied spare, an enable off `scan_en`, a flop without scan) and on constraints that hold `scan_en` |
 | `make period-analysis` | The worst paths of the final layout at a period (`ANALYSIS_PERIOD`, 909 by default), by unit, register pair and cause, with a slack histogram |
